@@ -1,0 +1,321 @@
+Interface of calicut_npd
+========================
+
+calicut_npd takes one equalized sample per core_clk cycle on its west edge and
+returns one hard decision per cycle on its east edge, a fixed 39 cycles later.
+Firmware writes the coefficient sets into the block's SRAMs over APB, and the
+servo sequencer selects the set for the current head and zone with a strobe.
+This document gives everything that can be seen at the ports and registers. The
+arithmetic of the detector is in :doc:`specification`.
+
+Cycles are counted from the cycle in which a sample or strobe is on the pins
+(cycle 0). Edge n is the rising edge of core_clk that ends cycle n - 1, so a
+value on the pins in cycle 0 is captured at edge 1.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - core_clk
+     - in
+     -
+     - Core clock, 1.06 GHz (943 ps) in functional mode, 100 MHz in scan shift.
+   * - core_rst_n
+     - in
+     - core_clk
+     - Synchronous reset of the core domain, active low.
+   * - eq_sample[7:0]
+     - in
+     - core_clk
+     - Equalized sample, two's complement.
+   * - eq_valid
+     - in
+     - core_clk
+     - eq_sample holds a sample in this cycle.
+   * - eq_sync
+     - in
+     - core_clk
+     - First sample of a sector. Meaningful only with eq_valid.
+   * - ldpc_dec
+     - out
+     - core_clk
+     - Hard decision (1 for the level +1, 0 for -1). 0 whenever ldpc_valid is low.
+   * - ldpc_valid
+     - out
+     - core_clk
+     - eq_valid delayed by 39 cycles.
+   * - ldpc_sync
+     - out
+     - core_clk
+     - eq_sync delayed by 39 cycles.
+   * - hz_load
+     - in
+     - core_clk
+     - One-cycle strobe that loads the set of hz_head and hz_zone.
+   * - hz_head[2:0]
+     - in
+     - core_clk
+     - Head of the set, sampled with hz_load.
+   * - hz_zone[3:0]
+     - in
+     - core_clk
+     - Zone of the set, sampled with hz_load.
+   * - apb_clk
+     - in
+     -
+     - APB clock, 200 MHz, asynchronous to core_clk.
+   * - apb_presetn
+     - in
+     - apb_clk
+     - Synchronous reset of the APB domain, active low.
+   * - apb_psel, apb_penable, apb_pwrite
+     - in
+     - apb_clk
+     - APB control (AMBA APB3).
+   * - apb_paddr[11:0]
+     - in
+     - apb_clk
+     - Byte address. Bits 1:0 are ignored.
+   * - apb_pwdata[31:0]
+     - in
+     - apb_clk
+     - Write data.
+   * - apb_prdata[31:0]
+     - out
+     - apb_clk
+     - Read data, valid while apb_pready is high in the access phase of a read, else 0.
+   * - apb_pready
+     - out
+     - apb_clk
+     - Ends the access phase. Low while apb_presetn is low.
+   * - apb_pslverr
+     - out
+     - apb_clk
+     - Error response, valid with apb_pready.
+   * - scan_en
+     - in
+     - both
+     - Scan shift enable. Held at 0 in functional operation.
+   * - scan_in[15:0]
+     - in
+     - both
+     - Scan chain inputs. Chain 15 holds the apb_clk flops, chains 0 to 14 the core_clk flops.
+   * - scan_out[15:0]
+     - out
+     - both
+     - Scan chain outputs, driven by the last flop of each chain.
+
+Every output is driven straight from a flip-flop, so no path runs from an input
+port to an output port inside a cycle.
+
+Samples and decisions
+---------------------
+
+The pipeline advances in every cycle and never stalls. A cycle with eq_valid
+low carries the sample 0 through the detector, and its branch metrics are 0,
+so the trellis keeps running through gaps. Sectors of 4,096 samples follow each
+other with no gap, and the trellis runs on across the boundary. eq_sync does
+not reset anything inside the block.
+
+For a sample on the pins in cycle k, ldpc_valid and ldpc_sync are high in
+cycle k + 39 exactly when eq_valid and eq_sync were high in cycle k, and
+ldpc_dec is the decision for that sample. The latency does not depend on gaps,
+loads or APB traffic. The decisions are defined bit for bit in
+:doc:`specification` and by the reference model ``model/npd_model.py``.
+
+Head and zone select
+--------------------
+
+A strobe on hz_load in cycle c selects set s = 16 hz_head + hz_zone. The
+block then reads words 2s and 2s + 1 of all four SRAMs and writes the
+coefficient flops at fixed edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - c + 1
+     - hz_load, hz_head and hz_zone are captured.
+   * - c + 8
+     - The SRAMs read word 2s.
+   * - c + 9
+     - The SRAMs read word 2s + 1. Word 2s is held in a register.
+   * - c + 10
+     - Every coefficient flop takes the new set.
+   * - c + 11
+     - The 16 ideal branch values are computed from the new target taps.
+
+Each stage reads its coefficients from the flops while it works on a sample, so
+a sample switches to the new value of a field when its stage passes the write
+edge. For a strobe in cycle c, sample k (on the pins in cycle k) uses the new
+value of each field when:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fields
+     - Read at edge
+     - New set from sample
+   * - sample weights, decision weights, hidden biases
+     - k + 4
+     - c + 7
+   * - hidden shift
+     - k + 6
+     - c + 5
+   * - output weights, output biases
+     - k + 7
+     - c + 4
+   * - output shift
+     - k + 9
+     - c + 2
+   * - ideal branch values (from the target taps)
+     - k + 10
+     - c + 2
+
+So every sample up to cycle c + 1 uses only the old set, and every sample
+from cycle c + 7 uses only the new one. The servo sequencer must send no valid
+sample in cycles c + 1 to c + 16. A valid sample in that window is still
+processed, with the fields that the table gives, and sets the sticky status bit
+LOAD_OVERLAP. The window of 16 cycles leaves room for a later change of the
+edges.
+
+A strobe in cycle c' cancels the write of an earlier strobe in cycle c when the
+write is still ahead, that is when c' is at most c + 8. The load then
+restarts, and the old set stays in the flops until edge c' + 10. A strobe in
+cycle c + 9 lets the first write happen at edge c + 10 and writes again at
+edge c + 19.
+
+A load has priority over SRAM commands from APB. A command that reaches the
+core while a load is pending (from edge c + 1 to edge c + 10) waits until the
+load has read the SRAMs, and apb_pready stays low meanwhile. A command that the
+core accepted before the strobe was captured completes first, so a load reads
+the data that such a command wrote.
+
+hz_load is accepted in every cycle in which core_rst_n is high, whatever the
+state of the APB side.
+
+APB registers
+-------------
+
+The APB slave follows AMBA APB3. Register accesses complete with no wait
+state. Writes to CMD, and writes of 1 to STATUS bit 1, start a command to the
+core and hold apb_pready low until the command ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 68
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - DATA0
+     - RW
+     - Bits 31:0 of the 128-bit staging word.
+   * - 0x004
+     - DATA1
+     - RW
+     - Bits 63:32 of the staging word.
+   * - 0x008
+     - DATA2
+     - RW
+     - Bits 95:64 of the staging word.
+   * - 0x00C
+     - DATA3
+     - RW
+     - Bits 127:96 of the staging word.
+   * - 0x010
+     - CMD
+     - RW
+     - Bits 7:0 ADDRESS (SRAM word), bits 9:8 SRAM (0 to 3), bit 16 WRITE.
+       Other bits read 0. A write starts the command.
+   * - 0x014
+     - STATUS
+     - RO, bit 1 W1C
+     - Bit 0 CORE_READY, bit 1 LOAD_OVERLAP. Other bits read 0.
+
+An access to any other offset ends with apb_pslverr high, changes nothing and
+reads 0. DATA0 to DATA3 and CMD are not reset by apb_presetn, and their value
+after power-up is undefined.
+
+Commands
+--------
+
+A write to CMD with WRITE set copies the staging word into the addressed SRAM
+word. With WRITE clear it reads the SRAM word into the staging word, and DATA0
+to DATA3 then return it. A write of 1 to STATUS bit 1 clears LOAD_OVERLAP in the
+core. Each command takes a four-phase request and acknowledge handshake with
+the core, through two-stage synchronizers, and lasts about four apb_clk cycles
+when no load is pending.
+
+A command ends with apb_pslverr high, and is not carried out, when CORE_READY is
+low at its access phase. A command that has started ends with apb_pslverr high
+if CORE_READY falls before the core acknowledges it. In that case it may or may
+not have been carried out: the SRAM word holds its old or its new value, and
+firmware writes it again. A read that ends without error always returns the
+stored word.
+
+The write data and address of a command are taken from DATA0 to DATA3 and CMD,
+which no APB transfer can change while the command runs, because apb_pready is
+low.
+
+Status
+------
+
+CORE_READY is the core's ready flag, seen through a two-stage synchronizer. A
+core reset clears the flag. The core sets it again in the first cycle after the
+reset in which it sees the APB request low, so even a one-cycle core reset is
+seen by the APB side when a command is pending.
+
+LOAD_OVERLAP is set in the core by a valid sample in cycles c + 1 to c + 16 of
+a strobe in cycle c, and stays set until a clear command or a core reset. It is
+read through a two-stage synchronizer.
+
+Resets
+------
+
+core_rst_n and apb_presetn are synchronous to their own clocks and each resets
+only its own domain.
+
+A core reset clears the path metrics, survivors, sample window, tentative
+decisions, the valid and sync delay lines, the coefficient flops and ideal
+values, any pending load, LOAD_OVERLAP and the ready flag. The datapath
+registers between the window and the branch metrics are not reset, because the
+cleared valid line masks them. After a core reset every coefficient is 0 until
+the next load, so the sequencer must complete an hz_load before the first valid
+sample. Samples and strobes are accepted from the first cycle in which
+core_rst_n is high again, and the decisions of those samples are exactly those
+of a detector that starts from the cleared state. The core's SRAM read-data
+register is not reset and changes only when a read command completes.
+
+An APB reset clears the command state, the request, the APB sides of the
+synchronizers and the response registers. apb_pready is low while apb_presetn
+is low. A transfer whose setup phase is in the first cycle after apb_presetn
+rises is served, but a command in it ends with apb_pslverr, because CORE_READY
+reads 0 until the synchronizer has filled. Commands whose access phase ends at
+the third apb_clk edge after the reset, or later, are carried out when the core
+is ready.
+
+After a core reset with no command pending, commands are carried out again once
+one core_clk cycle and three apb_clk cycles have passed.
+
+SRAM contents are kept through either reset. They are undefined after a scan
+test, and firmware writes them again. The SRAM chip enable is held low while
+scan_en is high or core_rst_n is low.
+
+Scan
+----
+
+The block has full scan with 16 chains of muxed scan flops. Chain 15 holds the
+apb_clk flops, chains 0 to 14 the core_clk flops, so no chain mixes clocks. In
+shift mode both clocks run at 100 MHz and scan_en is 1. Clock gates pass the
+clock while scan_en is 1.

@@ -1,0 +1,280 @@
+calicut_npd specification
+=========================
+
+calicut_npd is the noise-predictive Viterbi detector of the read channel. Each
+core_clk cycle it takes one 8-bit equalized sample and returns one hard
+decision, 39 cycles later. A small neural network predicts the
+pattern-dependent noise of each sample from a window of five samples and four
+tentative decisions, and the branch metrics of an 8-state trellis subtract that
+prediction. The network's coefficients and the partial-response target come
+from four 256x128 SRAMs, written by firmware over APB and selected by head and
+zone. The block is hardened once, as one flat macro in ASAP7, and the SoC
+places two copies.
+
+The ports, registers and load timing are in :doc:`interface`. The bit-exact
+reference is ``model/npd_model.py``, which follows this document.
+
+Data flow
+---------
+
+Samples run west to east through six units, each a module of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+   * - Windows
+     - ``npd_window``
+     - input registers, five-sample window, sample delay to the branch
+       metrics, tentative decision delay
+   * - Hidden layer
+     - ``npd_hidden``
+     - N neurons: products, sum, shift, round, ReLU, saturate
+   * - Output layer
+     - ``npd_output``
+     - 8 predictions: products, sum, shift, round, saturate
+   * - Branch metrics
+     - ``npd_branch``
+     - 16 errors, squares, shift, saturate
+   * - Detector
+     - ``npd_acs``
+     - 8-state add-compare-select, register exchange, best-state selection,
+       output registers
+   * - Coefficient store
+     - ``npd_coef``
+     - SRAMs, APB slave, clock-domain crossing, set load, coefficient flops,
+       ideal values
+
+The top is ``calicut_npd``. Sizes, stage edges and the set map are in
+``npd_pkg``. SRAMs, clock gates and synchronizers are used only through the
+wrappers ``npd_sram``, ``npd_clock_gate`` and ``npd_sync``.
+
+Pipeline
+--------
+
+Sample k is on the pins in cycle 0. Each row gives the edge at which the
+stage register for sample k is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - 1
+     - I
+     - input register
+   * - 2, 3
+     - W1, W2
+     - the window waits for x[k+2]
+   * - 4
+     - H1
+     - Booth rows of the five sample products, decision rows, bias row,
+       first compressor levels
+   * - 5
+     - H2
+     - compressor to two rows, 16-bit adder
+   * - 6
+     - HA
+     - shift, round, ReLU, saturate
+   * - 7, 8
+     - O1, O2
+     - output-layer rows, compressor, adder
+   * - 9
+     - OA
+     - shift, round, saturate
+   * - 10
+     - B1
+     - errors of the 16 branches
+   * - 11
+     - B2
+     - squares, shift, saturate; 0 for an invalid sample
+   * - 12
+     - A
+     - ACS of sample k, which decides a[k-3]
+   * - 38
+     - A + 26
+     - a[k] reaches the oldest (24th) survivor column
+   * - 39
+     - T
+     - best state, oldest survivor bit into the output register
+
+The decision-to-metric loop runs from T through two delay stages and H1 to B2
+back into A, 12 stages. The tentative decisions for sample k are therefore
+taken from the best state after the ACS of sample k - 12.
+
+Numbers
+-------
+
+A decision bit of 1 stands for the level +1 and 0 for -1, written A(a) below.
+Samples, weights, biases, taps, sums, predictions and errors are two's
+complement. Shifts are unsigned.
+
+The sample of a cycle is x = eq_sample when eq_valid is high, else 0.
+
+Hidden layer
+~~~~~~~~~~~~
+
+The window of sample k is x[k-2], x[k-1], x[k], x[k+1], x[k+2] (taps 0 to 4),
+and its tentative decisions are d0 = a[k-12], d1 = a[k-13], d2 = a[k-14] and
+d3 = a[k-15] (see the detector below). Neuron n (0 to N - 1) forms
+
+    sum_n = bh[n] + sum over i of wx[n][i] x[k-2+i] + sum over j of A(dj) wd[n][j]
+
+wrapped to 16 bits. A(dj) wd is the weight or its negative, so a decision
+weight of -32 and a decision of 0 give +32. The result is then shifted by the
+hidden shift s and rounded half up, in 17 bits:
+
+    r = (sign-extend-17(sum) + (s > 0 ? 2^(s-1) : 0)) >>> s
+
+and h[n] = 0 if r < 0, 63 if r > 63, else r.
+
+With 6-bit weights and 10-bit biases a hidden sum lies between -20,960 and
+21,119, so the 16-bit wrap is never reached. The 17th bit matters: at s = 15 a
+sum of 16,384 rounds to 1, where 16 bits would give -1.
+
+Output layer
+~~~~~~~~~~~~
+
+Prediction m (0 to 7) forms
+
+    sum_m = bo[m] + sum over n < N of wo[m][n] h[n]
+
+wrapped to 16 bits, shifts and rounds it by the output shift in the same way,
+and saturates to 8 bits: p[m] = min(127, max(-128, r)). An output sum lies
+between -16,640 and 16,135.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+A state holds the three previous decisions. State number
+S = 4 a[k-1] + 2 a[k-2] + a[k-3] (bits 0 or 1). The branch from state p to
+state q for sample k carries the pattern a[k], a[k-1], a[k-2], a[k-3], and its
+number is b = 8 a[k] + 4 a[k-1] + 2 a[k-2] + a[k-3] = 2 q + (p mod 2).
+
+The ideal value of branch b is
+
+    ideal[b] = t0 A(a[k]) + t1 A(a[k-1]) + t2 A(a[k-2]) + t3 A(a[k-3])
+
+with the four 8-bit target taps. It lies within 11 bits and changes only at a
+load, so the 16 values are registered after each load (edge c + 11).
+
+Branch b selects the prediction of its three newest bits,
+m = 4 a[k] + 2 a[k-1] + a[k-2] = b >> 1, which is the number of the next
+state. Its error and metric are
+
+    e[b] = x[k] - ideal[b] - p[m]
+    bm[b] = 255 if |e| >= 256, else (e * e) >> 8
+
+so bm lies between 0 and 255. e lies within -767 and 767. For an invalid
+sample every bm is 0.
+
+Detector
+~~~~~~~~
+
+Path metrics are 11 bits, modulo 2048. For each next state q, the two
+predecessors are p0 = 2 (q mod 4) and p1 = p0 + 1, whose oldest bits are 0 and
+1. The candidates are
+
+    c0 = pm[p0] + bm[2q] and c1 = pm[p1] + bm[2q + 1], modulo 2048
+
+and the survivor is p1 when (c1 - c0) modulo 2048, read as an 11-bit signed
+number, is negative, else p0. Ties go to p0. The new metric of q is the
+survivor's candidate, and its decision bit is 1 for p1 and 0 for p0. This
+decision is a[k-3].
+
+Metrics of at most 255 and a memory of three bits bound the spread of the path
+metrics to 765, and two candidates differ by at most 1,020, which is below
+1,024. The sign of the 11-bit difference therefore always compares correctly.
+
+Each state keeps 24 decided survivor columns, column 0 the newest. At the ACS,
+the new column 0 of q is its decision bit and columns 1 to 23 are columns 0 to
+22 of the chosen predecessor.
+
+Best-state selection
+~~~~~~~~~~~~~~~~~~~~
+
+One selection serves both the output and the loop, in one stage (T). It finds
+the state with the smallest path metric after the current ACS, comparing two
+metrics by the sign of their 11-bit difference, and a tie goes to the lower
+state number. Because the spread is below 1,024 this order is consistent, so a
+tree of pairwise comparisons and a comparison of all 28 pairs give the same
+state. From the same edge's survivors it selects
+
+- column 23 of the best state, for the output register (ldpc_dec), and
+- the state number and column 0 of the best state, for the tentative
+  decisions.
+
+After the ACS of sample j, the best state's number is a[j], a[j-1], a[j-2]
+(bit 2 to bit 0) and its column 0 holds a[j-3]. The tentative decisions of
+sample k are these four bits after the ACS of sample k - 12: d0 = bit 2,
+d1 = bit 1, d2 = bit 0 and d3 = column 0.
+
+The selection must never read a survivor column a cycle after the ACS that it
+belongs to, because the next ACS has already moved it.
+
+Start state
+~~~~~~~~~~~
+
+After a core reset every path metric, survivor bit, window sample, tentative
+decision and coefficient is 0. An ACS on all-zero metrics and an invalid
+sample leaves this state unchanged, so the pipeline's cycles before the first
+sample after reset have no effect.
+
+Coefficient sets
+----------------
+
+The SRAMs hold 128 sets (8 heads times 16 zones) of 1,024 bits. Set
+s = 16 head + zone is split into eight 128-bit slices, and slice j is word
+2s + (j mod 2) of SRAM j div 2. SRAMs 0 and 1 stand north and hold the hidden
+layer's fields. SRAMs 2 and 3 stand south and hold the output layer's fields,
+both shifts and the target.
+
+The north vector is the 512 bits {slice 3, slice 2, slice 1, slice 0} and the
+south vector {slice 7, slice 6, slice 5, slice 4}, slice 0 in the lowest bits.
+Fields are packed from bit 0 up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Vector
+     - Field
+     - Bits
+     - Index
+   * - north
+     - wx[n][i], sample weight, 6 bits
+     - 6 (5n + i)
+     - n = 0 to 7, i = 0 to 4 (x[k-2] to x[k+2])
+   * - north
+     - wd[n][j], decision weight, 6 bits
+     - 240 + 6 (4n + j)
+     - j = 0 to 3 (a[k-12] to a[k-15])
+   * - north
+     - bh[n], hidden bias, 10 bits
+     - 432 + 10 n
+     -
+   * - south
+     - wo[m][n], output weight, 6 bits
+     - 6 (8m + n)
+     - m = 0 to 7, n = 0 to 7
+   * - south
+     - bo[m], output bias, 10 bits
+     - 384 + 10 m
+     -
+   * - south
+     - hidden shift, 4 bits
+     - 464
+     -
+   * - south
+     - output shift, 4 bits
+     - 468
+     -
+   * - south
+     - t[i], target tap, 8 bits
+     - 472 + 8 i
+     - i = 0 to 3 (a[k] to a[k-3])
+
+Bits 504 to 511 of the south vector are not used. The map is the same for
+every N from 4 to 8. Fields of neurons N and above are stored but not read.
