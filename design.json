@@ -1,0 +1,38 @@
+{
+  "top": "calicut_npd",
+  "files": [
+    "rtl/npd_pkg.sv",
+    "rtl/npd_sync.sv",
+    "rtl/npd_clock_gate.sv",
+    "rtl/npd_sram.sv",
+    "rtl/npd_window.sv",
+    "rtl/npd_hidden.sv",
+    "rtl/npd_output.sv",
+    "rtl/npd_branch.sv",
+    "rtl/npd_acs.sv",
+    "rtl/npd_coef.sv",
+    "rtl/calicut_npd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "apb_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "calicut_npd_tb",
+    "files": ["tb/calicut_npd_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/npd_model.py",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/calicut_npd.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": ["SIMD Multiply-accumulate Unit Design for Multimedia Data Processing"]}
+}

@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later on the same basis. Each
+finding below came with a failing case. The fixes are in :doc:`specification`
+and :doc:`interface`, and the last column names the test or run that covers
+each one. Test names are the testbench runs (``+test=NAME``) and the cases of
+``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Best-state selection read the survivors one ACS late, so in a clean
+       run ldpc_dec in cycle k + 38 carried a[k+1] while valid and sync
+       belonged to sample k, and the fourth tentative bit came from the wrong
+       path.
+     - serious
+     - One selection in one stage reads the survivor columns of the same
+       edge. The three newest tentative bits are the best state's number and
+       the fourth is its column 0.
+     - ``vectors`` (case ``noisy``, survivors not merged) and ``workload``
+       against the reference model; ``FIGURE loop_cycles``.
+   * - DR-2
+     - With 24 columns counted from the ACS, three were undecided and the
+       latency came to 41 cycles against the limit of 40.
+     - serious
+     - 24 decided columns, best state and 8:1 select in one stage straight
+       into the output register, latency 39.
+     - ``workload``: ``FIGURE latency_cycles``, asserted constant; the models
+       keep 24 decided columns.
+   * - DR-3
+     - A two-cycle core reset was missed by the APB side's synchronizer, which
+       then ran a stale request, and a reset between the SRAM write and the
+       acknowledge reported an error for a word that was written.
+     - serious
+     - Core ready flag, cleared by core reset, returned through a
+       synchronizer and set again only after the core sees the request low.
+       While it is low commands end with apb_pslverr. A command in flight at
+       either reset may or may not be carried out.
+     - ``resets``: each reset alone at several phases of a command, old or
+       new word accepted, an access in the first cycle after each reset.
+   * - DR-4
+     - The plan added a rule (hz_load at least 12 cycles after the last
+       sample) that the requirements lack, and a load in the first gap cycle
+       mixed two sets in the sector's last decisions.
+     - serious
+     - The load writes every coefficient flop at edge c + 10 and the ideal
+       values at c + 11, after every sample up to the strobe has passed B1.
+       The only rule left is no valid sample in the 16 cycles after a strobe,
+       flagged by LOAD_OVERLAP. A second strobe restarts the load.
+     - ``loads`` and case ``overlap``: a strobe in the first gap cycle, valid
+       samples in the window, two strobes in a row, against the model.
+   * - DR-5
+     - The fallback floorplan (upright SRAMs in one column) did not fit, and
+       pin access to turned SRAMs was unproven.
+     - serious
+     - A floorplan trial proves pin access and the macro grid before the
+       outline is frozen. The fallback stands the SRAMs upright in pairs at
+       the west and east ends.
+     - Floorplan trial, ``runs/floorplan_trial.rst``.
+   * - DR-6
+     - The rounding add overflowed 16 bits (21,119 at shift 15 gave -1), and
+       half an LSB was undefined at shift 0.
+     - minor
+     - Round in 17 bits after the wrap and add nothing at shift 0.
+     - Case ``extremes`` and ``extremes`` run; model unit tests.
+   * - DR-7
+     - At N = 8 the hidden fields and the hidden shift (516 bits) overflowed
+       the north SRAM pair (512 bits).
+     - minor
+     - Both shifts stand in the south pair, which then holds 504 bits.
+     - Set map in :doc:`specification`; model pack and unpack tests.
+   * - DR-8
+     - The plan read two words from each SRAM at once, but the SRAM has one
+       port.
+     - minor
+     - Two reads on successive edges, all four SRAMs in parallel.
+     - ``loads``: the load edges against the model.
+   * - DR-9
+     - decisions_per_cycle read 0.998 because gaps and loads entered it.
+     - minor
+     - Count over each group of back-to-back sectors only.
+     - ``workload``: ``FIGURE decisions_per_cycle``.
+   * - DR-10
+     - Some ports had budgets in one mode only, though they are live in both.
+     - minor
+     - Every port is held in both modes, to half the period where no figure
+       is given in func and to 3 ns in shift.
+     - Sign-off timing checks in both modes; the early check in CI.
+   * - DR-11
+     - Scan data in the enable registers wrote the SRAM at the first edge
+       after scan_en fell.
+     - minor
+     - The chip enable is held low while scan_en is high or core_rst_n is
+       low. SRAM contents are undefined after scan.
+     - ``resets`` (no write during core reset); scan-shift simulation.
+   * - DR-12
+     - scan_en held at 1 in the flow's constraints left the clock-gated
+       registers untimed in the flow.
+     - minor
+     - The flow's SDC leaves scan_en free. Only the sign-off modes set it.
+     - Sign-off timing, mode ``shift``.
+   * - R2-1
+     - After a one-cycle core reset with a command pending, the core ignored
+       samples and hz_load for up to 20 cycles, so a strobe five cycles after
+       reset was lost or kept depending on firmware traffic.
+     - serious
+     - The ready flag gates only SRAM commands. Samples and strobes are
+       accepted from the first cycle with core_rst_n high.
+     - ``resets``: strobe and samples right after a core reset with a
+       command pending; case ``reset``.
+   * - R2-2
+     - A core reset between the acknowledge and its capture on the APB side
+       cleared the read-data register, so firmware got zeros without an
+       error.
+     - serious
+     - The core's read-data register is not reset and changes only when a
+       read completes.
+     - ``resets``: core reset at several phases of a read, the word or an
+       error accepted.
+   * - R2-3
+     - The coefficient set after a core reset was not defined, so the model
+       and the RTL could disagree.
+     - minor
+     - A core reset aborts any load and clears the coefficient flops and
+       ideal values. The sequencer loads a set before the first valid sample.
+     - Case ``reset`` against the model.
