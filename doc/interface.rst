@@ -299,14 +299,24 @@ register is not reset and changes only when a read command completes.
 
 An APB reset clears the command state, the request, the APB sides of the
 synchronizers and the response registers. apb_pready is low while apb_presetn
-is low. A transfer whose setup phase is in the first cycle after apb_presetn
-rises is served, but a command in it ends with apb_pslverr, because CORE_READY
-reads 0 until the synchronizer has filled. Commands whose access phase ends at
-the third apb_clk edge after the reset, or later, are carried out when the core
-is ready.
+is low. Take cycle R as the last apb_clk cycle with apb_presetn low. A transfer
+whose setup phase is in cycle R + 1 is served with no wait state, but
+CORE_READY reads 0 until the synchronizer has filled, so a command set up in
+cycle R + 1 or R + 2 ends with apb_pslverr. Commands set up in cycle R + 3 or
+later are carried out when the core is ready. If the core had already accepted
+a command when the APB reset came, it completes the SRAM access but sends no
+acknowledge.
 
-After a core reset with no command pending, commands are carried out again once
-one core_clk cycle and three apb_clk cycles have passed.
+The core's side of the request synchronizer is not reset by core_rst_n. A
+command that is pending at a core reset therefore keeps the ready flag low
+until the APB side has ended it with apb_pslverr. With no command pending, the
+ready flag is set again at the end of the first core_clk cycle with core_rst_n
+high, and commands set up from the third apb_clk cycle after that are carried
+out. Commands set up earlier either succeed or end with apb_pslverr.
+
+If a valid sample sets LOAD_OVERLAP in the same cycle in which a clear command
+clears it, the flag stays set. A core reset also ends the guard window of a
+strobe made before it.
 
 SRAM contents are kept through either reset. They are undefined after a scan
 test, and firmware writes them again. The SRAM chip enable is held low while

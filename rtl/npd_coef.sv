@@ -1,0 +1,585 @@
+// Coefficient store of calicut_npd. Firmware reaches the four SRAMs over APB,
+// and each SRAM command crosses to core_clk as a four-phase request that the
+// core carries out between set loads. A strobe on hz_load reads the two words
+// of one set from every SRAM into the coefficient flops at fixed edges, and the
+// 16 ideal branch values are registered one edge later from the new taps.
+
+module npd_coef
+  import npd_pkg::*;
+(
+  input  logic                                               core_clk,
+  input  logic                                               core_rst_n,
+  input  logic                                               scan_en,
+  input  logic                                               hz_load,
+  input  logic [2:0]                                         hz_head,
+  input  logic [3:0]                                         hz_zone,
+  input  logic                                               sample_valid,
+  input  logic                                               apb_clk,
+  input  logic                                               apb_presetn,
+  input  logic                                               apb_psel,
+  input  logic                                               apb_penable,
+  input  logic                                               apb_pwrite,
+  input  logic [11:0]                                        apb_paddr,
+  input  logic [31:0]                                        apb_pwdata,
+  output logic [31:0]                                        apb_prdata,
+  output logic                                               apb_pready,
+  output logic                                               apb_pslverr,
+  output logic [HIDDEN-1:0][TAPS-1:0][WEIGHT_BITS-1:0]       sample_weight,
+  output logic [HIDDEN-1:0][DECISIONS-1:0][WEIGHT_BITS-1:0]  decision_weight,
+  output logic [HIDDEN-1:0][BIAS_BITS-1:0]                   hidden_bias,
+  output logic [SHIFT_BITS-1:0]                              hidden_shift,
+  output logic [OUTPUTS-1:0][HIDDEN-1:0][WEIGHT_BITS-1:0]    output_weight,
+  output logic [OUTPUTS-1:0][BIAS_BITS-1:0]                  output_bias,
+  output logic [SHIFT_BITS-1:0]                              output_shift,
+  output logic [BRANCHES-1:0][IDEAL_BITS-1:0]                ideal
+);
+
+  localparam int SET_BITS = SRAM_ADDR_BITS - 1;
+  localparam int VECTOR_BITS = 4 * SRAM_BITS;
+  localparam int TARGET_TAPS = 4;
+  localparam int GUARD_BITS = $clog2(LOAD_GUARD_CYCLES + 1);
+  localparam int STAGING_WORDS = SRAM_BITS / 32;
+  localparam logic [9:0] WORD_STAGING_END = 10'(STAGING_WORDS);
+  localparam logic [9:0] WORD_CMD = 10'd4;
+  localparam logic [9:0] WORD_STATUS = 10'd5;
+
+  localparam logic [3:0] STEP_READ_EVEN = 4'(LOAD_READ_EVEN_EDGE - 2);
+  localparam logic [3:0] STEP_READ_ODD = 4'(LOAD_READ_ODD_EDGE - 2);
+  localparam logic [3:0] STEP_HOLD = 4'(LOAD_READ_ODD_EDGE - 1);
+  localparam logic [3:0] STEP_WRITE = 4'(LOAD_WRITE_EDGE - 1);
+  localparam logic [3:0] STEP_IDEAL = 4'(LOAD_IDEAL_EDGE - 1);
+
+  // APB side registers read by the core
+  logic [STAGING_WORDS-1:0][31:0] staging;
+  logic [SRAM_ADDR_BITS-1:0]      cmd_address;
+  logic [1:0]                     cmd_sram;
+  logic                           cmd_write;
+  logic                           cmd_clear;
+  logic                           request;
+
+  // core side registers read by the APB side
+  logic                           acknowledge;
+  logic                           core_ready;
+  logic                           load_overlap;
+  logic [SRAM_BITS-1:0]           core_read_data;
+
+  // set load (core_clk)
+  logic                load_strobe;
+  logic [SET_BITS-1:0] load_set;
+  logic [3:0]          load_step;
+  logic                read_even;
+  logic                read_odd;
+  logic                hold_capture;
+  logic                coef_write;
+  logic                ideal_write;
+  logic                load_pending;
+
+  always_ff @(posedge core_clk) begin
+    if (hz_load)
+      load_set <= {hz_head, hz_zone};
+  end
+
+  // load_step is j in cycle c + j of the latest strobe (j = 2 to 10), else 0
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      load_strobe <= 1'b0;
+      load_step <= '0;
+    end else begin
+      load_strobe <= hz_load;
+      if (load_strobe)
+        load_step <= 4'd2;
+      else if (load_step != '0 && load_step < STEP_IDEAL)
+        load_step <= load_step + 4'd1;
+      else
+        load_step <= '0;
+    end
+  end
+
+  // We decode each action in the cycle that ends at its edge, and the SRAM
+  // reads one cycle earlier again because the SRAM inputs are registered. A
+  // strobe sent in cycle c + 8 is seen in cycle c + 9 and cancels the write.
+  assign read_even = load_step == STEP_READ_EVEN;
+  assign read_odd = load_step == STEP_READ_ODD;
+  assign hold_capture = load_step == STEP_HOLD;
+  assign coef_write = load_step == STEP_WRITE && !load_strobe;
+  assign ideal_write = load_step == STEP_IDEAL;
+  assign load_pending = load_strobe || (load_step != '0 && load_step <= STEP_WRITE);
+
+  // command handshake (core_clk)
+  typedef enum logic [2:0] {
+    CORE_IDLE,
+    CORE_ISSUE,
+    CORE_ACCESS,
+    CORE_CAPTURE,
+    CORE_ACK
+  } core_state_t;
+
+  core_state_t core_state;
+  logic        request_seen;
+  logic        accept;
+
+  // The request synchronizer is kept out of core reset, so that after a core
+  // reset the ready flag stays low for as long as a command is really pending.
+  npd_sync u_sync_request (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  assign accept = core_ready && core_state == CORE_IDLE && request_seen && !load_pending;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_state <= CORE_IDLE;
+      core_ready <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      if (!request_seen)
+        core_ready <= 1'b1;
+
+      case (core_state)
+        CORE_IDLE:
+          if (accept)
+            core_state <= CORE_ISSUE;
+        CORE_ISSUE:
+          core_state <= CORE_ACCESS;
+        CORE_ACCESS:
+          core_state <= CORE_CAPTURE;
+        // A request dropped by an APB reset gets no acknowledge, so that a late
+        // one cannot end the next command.
+        CORE_CAPTURE:
+          if (request_seen) begin
+            acknowledge <= 1'b1;
+            core_state <= CORE_ACK;
+          end else begin
+            core_state <= CORE_IDLE;
+          end
+        CORE_ACK:
+          if (!request_seen) begin
+            acknowledge <= 1'b0;
+            core_state <= CORE_IDLE;
+          end
+        default:
+          core_state <= CORE_IDLE;
+      endcase
+    end
+  end
+
+  // command capture
+  logic                      command_clk;
+  logic                      core_write;
+  logic                      core_clear;
+  logic [1:0]                core_sram;
+  logic [SRAM_ADDR_BITS-1:0] core_address;
+  logic [SRAM_BITS-1:0]      core_data;
+
+  npd_clock_gate u_gate_command (
+    .clk       (core_clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    core_write <= cmd_write;
+    core_clear <= cmd_clear;
+    core_sram <= cmd_sram;
+    core_address <= cmd_address;
+    core_data <= staging;
+  end
+
+  // SRAMs
+  logic [SRAMS-1:0]                sram_select;
+  logic [SRAMS-1:0]                sram_enable;
+  logic                            sram_write;
+  logic [SRAM_ADDR_BITS-1:0]       sram_address;
+  logic [SRAMS-1:0][SRAM_BITS-1:0] sram_read_data;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      sram_select <= '0;
+    else if (read_even || read_odd)
+      sram_select <= '1;
+    else if (core_state == CORE_ISSUE && !core_clear)
+      sram_select <= SRAMS'(1) << core_sram;
+    else
+      sram_select <= '0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_even || read_odd) begin
+      sram_write <= 1'b0;
+      sram_address <= {load_set, read_odd};
+    end else begin
+      sram_write <= core_write;
+      sram_address <= core_address;
+    end
+  end
+
+  // SRAM contents are undefined after scan anyway, and gating the enable keeps
+  // scan shift and core reset from writing them
+  assign sram_enable = sram_select & {SRAMS{core_rst_n && !scan_en}};
+
+  npd_sram u_sram0 (
+    .clk          (core_clk),
+    .chip_enable  (sram_enable[0]),
+    .write_enable (sram_write),
+    .address      (sram_address),
+    .write_data   (core_data),
+    .read_data    (sram_read_data[0])
+  );
+
+  npd_sram u_sram1 (
+    .clk          (core_clk),
+    .chip_enable  (sram_enable[1]),
+    .write_enable (sram_write),
+    .address      (sram_address),
+    .write_data   (core_data),
+    .read_data    (sram_read_data[1])
+  );
+
+  npd_sram u_sram2 (
+    .clk          (core_clk),
+    .chip_enable  (sram_enable[2]),
+    .write_enable (sram_write),
+    .address      (sram_address),
+    .write_data   (core_data),
+    .read_data    (sram_read_data[2])
+  );
+
+  npd_sram u_sram3 (
+    .clk          (core_clk),
+    .chip_enable  (sram_enable[3]),
+    .write_enable (sram_write),
+    .address      (sram_address),
+    .write_data   (core_data),
+    .read_data    (sram_read_data[3])
+  );
+
+  // read data, kept through core reset
+  logic read_done;
+  logic read_clk;
+
+  assign read_done = core_state == CORE_CAPTURE && !core_write && !core_clear && core_rst_n;
+
+  npd_clock_gate u_gate_read (
+    .clk       (core_clk),
+    .enable    (read_done),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    core_read_data <= sram_read_data[core_sram];
+  end
+
+  // LOAD_OVERLAP window: guard_count runs from 16 down to 1 in cycles c + 2
+  // to c + 17, where sample_valid shows the samples of cycles c + 1 to c + 16
+  logic [GUARD_BITS-1:0] guard_count;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      guard_count <= '0;
+      load_overlap <= 1'b0;
+    end else begin
+      if (load_strobe)
+        guard_count <= GUARD_BITS'(LOAD_GUARD_CYCLES);
+      else if (guard_count != '0)
+        guard_count <= guard_count - 1'b1;
+
+      if (sample_valid && guard_count != '0)
+        load_overlap <= 1'b1;
+      else if (core_state == CORE_ISSUE && core_clear)
+        load_overlap <= 1'b0;
+    end
+  end
+
+  // hold register
+  logic [1:0][SRAM_BITS-1:0] hold_north;
+  logic [1:0][SRAM_BITS-1:0] hold_south;
+  logic                      hold_north_clk;
+  logic                      hold_south_clk;
+
+  npd_clock_gate u_gate_hold_north (
+    .clk       (core_clk),
+    .enable    (hold_capture),
+    .scan_en   (scan_en),
+    .gated_clk (hold_north_clk)
+  );
+
+  npd_clock_gate u_gate_hold_south (
+    .clk       (core_clk),
+    .enable    (hold_capture),
+    .scan_en   (scan_en),
+    .gated_clk (hold_south_clk)
+  );
+
+  always_ff @(posedge hold_north_clk) begin
+    hold_north <= sram_read_data[1:0];
+  end
+
+  always_ff @(posedge hold_south_clk) begin
+    hold_south <= sram_read_data[3:2];
+  end
+
+  // set vectors, even words from the hold register and odd words from the SRAMs
+  logic [VECTOR_BITS-1:0] north;
+  logic [VECTOR_BITS-1:0] south;
+
+  assign north = {sram_read_data[1], hold_north[1], sram_read_data[0], hold_north[0]};
+  assign south = {sram_read_data[3], hold_south[1], sram_read_data[2], hold_south[0]};
+
+  // coefficient flops, cleared by core reset
+  logic coef_enable;
+  logic north_clk;
+  logic south_clk;
+
+  assign coef_enable = coef_write || !core_rst_n;
+
+  npd_clock_gate u_gate_north (
+    .clk       (core_clk),
+    .enable    (coef_enable),
+    .scan_en   (scan_en),
+    .gated_clk (north_clk)
+  );
+
+  npd_clock_gate u_gate_south (
+    .clk       (core_clk),
+    .enable    (coef_enable),
+    .scan_en   (scan_en),
+    .gated_clk (south_clk)
+  );
+
+  // north fields
+  always_ff @(posedge north_clk) begin
+    if (!core_rst_n) begin
+      sample_weight <= '0;
+      decision_weight <= '0;
+      hidden_bias <= '0;
+    end else begin
+      for (int n = 0; n < HIDDEN; n++) begin
+        for (int i = 0; i < TAPS; i++)
+          sample_weight[n][i] <=
+            north[NORTH_SAMPLE_WEIGHT + WEIGHT_BITS * (TAPS * n + i) +: WEIGHT_BITS];
+        for (int j = 0; j < DECISIONS; j++)
+          decision_weight[n][j] <=
+            north[NORTH_DECISION_WEIGHT + WEIGHT_BITS * (DECISIONS * n + j) +: WEIGHT_BITS];
+        hidden_bias[n] <= north[NORTH_HIDDEN_BIAS + BIAS_BITS * n +: BIAS_BITS];
+      end
+    end
+  end
+
+  // south fields
+  logic [TARGET_TAPS-1:0][TARGET_BITS-1:0] target;
+
+  always_ff @(posedge south_clk) begin
+    if (!core_rst_n) begin
+      output_weight <= '0;
+      output_bias <= '0;
+      hidden_shift <= '0;
+      output_shift <= '0;
+      target <= '0;
+    end else begin
+      for (int m = 0; m < OUTPUTS; m++) begin
+        for (int n = 0; n < HIDDEN; n++)
+          output_weight[m][n] <=
+            south[SOUTH_OUTPUT_WEIGHT + WEIGHT_BITS * (HIDDEN_MAX * m + n) +: WEIGHT_BITS];
+        output_bias[m] <= south[SOUTH_OUTPUT_BIAS + BIAS_BITS * m +: BIAS_BITS];
+      end
+      hidden_shift <= south[SOUTH_HIDDEN_SHIFT +: SHIFT_BITS];
+      output_shift <= south[SOUTH_OUTPUT_SHIFT +: SHIFT_BITS];
+      for (int i = 0; i < TARGET_TAPS; i++)
+        target[i] <= south[SOUTH_TARGET + TARGET_BITS * i +: TARGET_BITS];
+    end
+  end
+
+  // ideal branch values
+  function automatic logic [IDEAL_BITS-1:0] level_tap(logic [TARGET_BITS-1:0] tap, logic level);
+    logic [IDEAL_BITS-1:0] wide;
+    wide = IDEAL_BITS'(signed'(tap));
+    return level ? wide : -wide;
+  endfunction
+
+  // Branch b = 8 a[k] + 4 a[k-1] + 2 a[k-2] + a[k-3] is the sum of the pair
+  // sum of taps 0 and 1 chosen by b[3:2] and that of taps 2 and 3 by b[1:0].
+  logic [3:0][IDEAL_BITS-1:0]          upper_pair;
+  logic [3:0][IDEAL_BITS-1:0]          lower_pair;
+  logic [BRANCHES-1:0][IDEAL_BITS-1:0] next_ideal;
+
+  always_comb begin
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      upper_pair[pattern] = level_tap(target[0], pattern[1]) + level_tap(target[1], pattern[0]);
+      lower_pair[pattern] = level_tap(target[2], pattern[1]) + level_tap(target[3], pattern[0]);
+    end
+    for (int b = 0; b < BRANCHES; b++)
+      next_ideal[b] = upper_pair[b / 4] + lower_pair[b % 4];
+  end
+
+  logic ideal_clk;
+
+  npd_clock_gate u_gate_ideal (
+    .clk       (core_clk),
+    .enable    (ideal_write || !core_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (ideal_clk)
+  );
+
+  always_ff @(posedge ideal_clk) begin
+    if (!core_rst_n)
+      ideal <= '0;
+    else
+      ideal <= next_ideal;
+  end
+
+  // APB slave (apb_clk)
+  typedef enum logic [1:0] {
+    APB_IDLE,
+    APB_START,
+    APB_REQUEST
+  } apb_state_t;
+
+  apb_state_t  apb_state;
+  logic        ack_seen;
+  logic        ready_seen;
+  logic        overlap_seen;
+  logic [9:0]  apb_word;
+  logic        apb_setup;
+  logic        access_end;
+  logic        word_known;
+  logic        start_command;
+  logic        cmd_update;
+  logic        staging_fill;
+  logic [31:0] register_value;
+
+  npd_sync u_sync_acknowledge (
+    .clk   (apb_clk),
+    .rst_n (apb_presetn),
+    .d     (acknowledge),
+    .q     (ack_seen)
+  );
+
+  npd_sync #(.WIDTH(2)) u_sync_status (
+    .clk   (apb_clk),
+    .rst_n (apb_presetn),
+    .d     ({load_overlap, core_ready}),
+    .q     ({overlap_seen, ready_seen})
+  );
+
+  // decode in the setup phase
+  assign apb_word = apb_paddr[11:2];
+  assign apb_setup = apb_psel && !apb_penable && apb_state == APB_IDLE;
+  assign access_end = apb_psel && apb_penable && apb_pready;
+  assign word_known = apb_word <= WORD_STATUS;
+  assign start_command = apb_pwrite
+                      && (apb_word == WORD_CMD || (apb_word == WORD_STATUS && apb_pwdata[1]));
+
+  always_comb begin
+    register_value = '0;
+    if (apb_word < WORD_STAGING_END)
+      register_value = staging[apb_word[1:0]];
+    else if (apb_word == WORD_CMD)
+      register_value = {15'b0, cmd_write, 6'b0, cmd_sram, cmd_address};
+    else if (apb_word == WORD_STATUS)
+      register_value = {30'b0, overlap_seen, ready_seen};
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_presetn) begin
+      apb_state <= APB_IDLE;
+      request <= 1'b0;
+      cmd_clear <= 1'b0;
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata <= '0;
+    end else begin
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata <= '0;
+
+      case (apb_state)
+        APB_IDLE:
+          if (apb_setup) begin
+            if (start_command) begin
+              cmd_clear <= apb_word == WORD_STATUS;
+              if (!ready_seen) begin
+                apb_pready <= 1'b1;
+                apb_pslverr <= 1'b1;
+              end else if (!ack_seen) begin
+                request <= 1'b1;
+                apb_state <= APB_REQUEST;
+              end else begin
+                apb_state <= APB_START;
+              end
+            end else begin
+              apb_pready <= 1'b1;
+              apb_pslverr <= !word_known;
+              apb_prdata <= apb_pwrite ? '0 : register_value;
+            end
+          end
+        APB_START:
+          if (!ready_seen) begin
+            apb_pready <= 1'b1;
+            apb_pslverr <= 1'b1;
+            apb_state <= APB_IDLE;
+          end else if (!ack_seen) begin
+            request <= 1'b1;
+            apb_state <= APB_REQUEST;
+          end
+        APB_REQUEST:
+          if (ack_seen) begin
+            request <= 1'b0;
+            apb_pready <= 1'b1;
+            apb_state <= APB_IDLE;
+          end else if (!ready_seen) begin
+            request <= 1'b0;
+            apb_pready <= 1'b1;
+            apb_pslverr <= 1'b1;
+            apb_state <= APB_IDLE;
+          end
+        default:
+          apb_state <= APB_IDLE;
+      endcase
+    end
+  end
+
+  // CMD is written when the command is decoded, so the core finds it in place
+  assign cmd_update = apb_setup && apb_pwrite && apb_word == WORD_CMD;
+
+  logic cmd_clk;
+
+  npd_clock_gate u_gate_cmd (
+    .clk       (apb_clk),
+    .enable    (cmd_update),
+    .scan_en   (scan_en),
+    .gated_clk (cmd_clk)
+  );
+
+  always_ff @(posedge cmd_clk) begin
+    cmd_write <= apb_pwdata[16];
+    cmd_sram <= apb_pwdata[9:8];
+    cmd_address <= apb_pwdata[7:0];
+  end
+
+  // staging word, from APB writes and from read commands
+  assign staging_fill = apb_state == APB_REQUEST && ack_seen && !cmd_write && !cmd_clear;
+
+  for (genvar word = 0; word < STAGING_WORDS; word++) begin : g_staging
+    logic        staging_clk;
+    logic [31:0] value;
+
+    npd_clock_gate u_gate (
+      .clk       (apb_clk),
+      .enable    (staging_fill || (access_end && apb_pwrite && apb_word == 10'(word))),
+      .scan_en   (scan_en),
+      .gated_clk (staging_clk)
+    );
+
+    always_ff @(posedge staging_clk) begin
+      value <= staging_fill ? core_read_data[32 * word +: 32] : apb_pwdata;
+    end
+
+    assign staging[word] = value;
+  end
+
+endmodule
