@@ -5,6 +5,7 @@
     "rtl/npd_sync.sv",
     "rtl/npd_clock_gate.sv",
     "rtl/npd_sram.sv",
+    "rtl/npd_carry_save.sv",
     "rtl/npd_window.sv",
     "rtl/npd_hidden.sv",
     "rtl/npd_output.sv",
@@ -15,24 +16,60 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "apb_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "calicut_npd_tb",
-    "files": ["tb/calicut_npd_tb.sv"],
+    "files": [
+      "tb/calicut_npd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/npd_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/calicut_npd.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/calicut_npd.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": ["SIMD Multiply-accumulate Unit Design for Multimedia Data Processing"]}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "SIMD Multiply-accumulate Unit Design for Multimedia Data Processing"
+    ]
+  }
 }
