@@ -277,8 +277,8 @@ reset in which it sees the APB request low, so even a one-cycle core reset is
 seen by the APB side when a command is pending.
 
 LOAD_OVERLAP is set in the core by a valid sample in cycles c + 1 to c + 16 of
-a strobe in cycle c, and stays set until a clear command or a core reset. It is
-read through a two-stage synchronizer.
+a strobe in cycle c, at edge k + 2 for a sample in cycle k, and stays set until
+a clear command or a core reset. It is read through a two-stage synchronizer.
 
 Resets
 ------
