@@ -1,0 +1,60 @@
+# calicut_npd: sign-off configuration of the implementation
+
+include = "signoff/calicut_npd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/calicut_npd.v"
+def = "build/flow/results/final.def"
+gds = "build/flow/results/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# Each mode file sets scan_en_value ahead of the constraints that the layout
+# flow reads alone, with scan_en free. func is the main mode.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/calicut_npd.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "constraints/calicut_npd.sdc"]
+
+# clock-domain crossings of the coefficient store
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_coef.request*"]
+reason = "APB command request, taken into core_clk by u_sync_request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_coef.acknowledge*"]
+reason = "core acknowledge of a command, taken into apb_clk by u_sync_acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_coef.core_ready*", "u_coef.load_overlap*"]
+reason = "CORE_READY and LOAD_OVERLAP, read by APB through u_sync_status"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_coef.g_staging*value*", "u_coef.cmd_*"]
+reason = "staging word and command fields stay put while apb_pready is low, and the core takes them through a clock gate opened by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_coef.core_read_data*"]
+reason = "read data stays put until the next command, and the staging word takes it once the synchronized acknowledge is seen"
+
+# scan chains are stitched in the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; the RTL ties scan_out low and leaves scan_in unread"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address of word registers, whose low bits APB ignores"
