@@ -45,6 +45,13 @@ set_keep_registers
 read_rtl -top $option(top) {*}$sources
 read_sdc -read_dir /opt/signoff $option(sdc)
 
+# Room for placement. gatesyn spends any slack it is given on area, which
+# left ripple adders with no margin in the detector loop, so synthesis sees
+# 150 ps more setup uncertainty on core_clk and a late cell derate 5% over
+# the layout's.
+set_clock_uncertainty -setup [expr {28 + 150}] [get_clocks core_clk]
+set_timing_derate -late -cell_delay 1.10
+
 # The limits name the RVT BUFx2 as port driver, which the LVT set lacks, so
 # its LVT twin stands in for synthesis.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
