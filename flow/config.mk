@@ -1,0 +1,62 @@
+# ORFS settings of calicut_npd
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR ?= $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = calicut_npd
+export DESIGN_NICKNAME = calicut_npd
+export PLATFORM = asap7
+
+# inputs
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/calicut_npd.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/calicut_npd.sdc
+
+# Libraries and corners
+#
+# The netlist is LVT. SLVT is read so that timing repair can swap a critical
+# cell to it, and RVT buffers only for the driving cell that the SDC names.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+                        $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+                        $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
+# The platform sets its own list after this file, so ours must override it.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+# floorplan
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 1.08
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# SRAMs
+#
+# Turned SRAMs along the north and south edges leave every M4 pin shut in by
+# the SRAM's own M4 obstruction, so they stand upright at the west and east
+# ends (runs/floorplan_trial.rst).
+export SRAM_ARRANGEMENT = upright
+export SRAM_PIN_CHANNEL = 3
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M5
+
+# placement
+export PLACE_DENSITY = 0.60
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+export NUM_CORES ?= 4
