@@ -395,25 +395,35 @@ module npd_coef
   end
 
   // ideal branch values
-  function automatic logic [IDEAL_BITS-1:0] level_tap(logic [TARGET_BITS-1:0] tap, logic level);
-    logic [IDEAL_BITS-1:0] wide;
-    wide = IDEAL_BITS'(signed'(tap));
-    return level ? wide : -wide;
+  //
+  // Each term t A(a) is t or ~t + 1. We invert the sign bit of each term and
+  // take 2^(TARGET_BITS-1) off for it, so the four terms need no sign
+  // extension, and the +1 of every -1 level goes into the same constant.
+  // Branch b = 8 a[k] + 4 a[k-1] + 2 a[k-2] + a[k-3] is then a single sum of
+  // four rows and its constant, with no negation or pair sum ahead of it.
+  function automatic logic [IDEAL_BITS-1:0] ideal_offset(logic [TARGET_TAPS-1:0] levels);
+    int offset = -TARGET_TAPS * 2 ** (TARGET_BITS - 1);
+    for (int i = 0; i < TARGET_TAPS; i++) begin
+      if (!levels[i])
+        offset++;
+    end
+    return IDEAL_BITS'(offset);
   endfunction
 
-  // Branch b = 8 a[k] + 4 a[k-1] + 2 a[k-2] + a[k-3] is the sum of the pair
-  // sum of taps 0 and 1 chosen by b[3:2] and that of taps 2 and 3 by b[1:0].
-  logic [3:0][IDEAL_BITS-1:0]          upper_pair;
-  logic [3:0][IDEAL_BITS-1:0]          lower_pair;
   logic [BRANCHES-1:0][IDEAL_BITS-1:0] next_ideal;
 
   always_comb begin
-    for (int pattern = 0; pattern < 4; pattern++) begin
-      upper_pair[pattern] = level_tap(target[0], pattern[1]) + level_tap(target[1], pattern[0]);
-      lower_pair[pattern] = level_tap(target[2], pattern[1]) + level_tap(target[3], pattern[0]);
+    for (int b = 0; b < BRANCHES; b++) begin
+      logic [TARGET_TAPS-1:0] levels;
+      logic [TARGET_BITS-1:0] term;
+      levels = TARGET_TAPS'(b);
+      next_ideal[b] = ideal_offset(levels);
+      for (int i = 0; i < TARGET_TAPS; i++) begin
+        term = levels[TARGET_TAPS-1-i] ? target[i] : ~target[i];
+        next_ideal[b] = next_ideal[b]
+                        + IDEAL_BITS'({~term[TARGET_BITS-1], term[TARGET_BITS-2:0]});
+      end
     end
-    for (int b = 0; b < BRANCHES; b++)
-      next_ideal[b] = upper_pair[b / 4] + lower_pair[b % 4];
   end
 
   logic ideal_clk;

@@ -4,8 +4,9 @@
 // one carry-save tree that ends in a single adder. The radix-4 Booth digits
 // are decoded from the weight flops, so a sample only passes a row
 // multiplexer before the tree. Row sign bits are inverted and H2 takes off the
-// constant this adds, while the Booth negation bits and the decision offset
-// go into a bias row that depends on coefficients alone.
+// constant this adds. The bias, the Booth negation bits and the decision
+// offset depend on coefficients alone and go into a small carry-save tree of
+// their own, whose two rows H2 adds with the others.
 module npd_hidden
   import npd_pkg::*;
 (
@@ -24,15 +25,22 @@ module npd_hidden
   localparam int ROWS = TAPS * DIGITS + DECISIONS;
   // four rows between H1 and H2 give the two stages about the same depth
   localparam int STORED_ROWS = 4;
-  // bias, negation bits and decision offset together stay within 11 bits
+  // bias rows: negation bits of each tap, decision offsets and the bias
+  localparam int BIAS_ROWS = TAPS + DECISIONS + 1;
+  // The bias rows are unsigned and add up to less than 2^11, so no carry is
+  // lost and H2 can widen the two stored rows with zeros.
   localparam int BIAS_ROW_BITS = BIAS_BITS + 1;
   localparam logic signed [SUM_BITS:0] HALVES_MAX = 2 * (2 ** HIDDEN_BITS - 1);
 
   // Each inverted sign bit adds 2^msb to its row, and H2 takes it off again.
   // A decision term A(d) w is taken as 2 d w - w, so its row is an AND of the
-  // decision and the weight, and -w goes into the bias row.
+  // decision and the weight, and -w goes into the bias rows as ~w + 1. With
+  // its sign bit inverted that is {w[msb], ~w[msb-1:0]} - (2^(msb) - 1). The
+  // bias enters with its sign bit inverted too.
   localparam int SIGN_CORRECTION = -TAPS * ((4 ** DIGITS - 1) / 3) * 2 ** SAMPLE_BITS
-                                   - DECISIONS * 2 ** WEIGHT_BITS;
+                                   - DECISIONS * 2 ** WEIGHT_BITS
+                                   - DECISIONS * (2 ** (WEIGHT_BITS - 1) - 1)
+                                   - 2 ** (BIAS_BITS - 1);
 
   // bits that each row can set
   function automatic logic [ROWS-1:0][SUM_BITS-1:0] row_live();
@@ -48,7 +56,23 @@ module npd_hidden
     return live;
   endfunction
 
+  function automatic logic [BIAS_ROWS-1:0][BIAS_ROW_BITS-1:0] bias_live();
+    logic [BIAS_ROWS-1:0][BIAS_ROW_BITS-1:0] live;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      live[tap] = '0;
+      for (int k = 0; k < DIGITS; k++) begin
+        live[tap][2*k] = 1'b1;
+      end
+    end
+    for (int j = 0; j < DECISIONS; j++) begin
+      live[TAPS + j] = BIAS_ROW_BITS'(2 ** WEIGHT_BITS - 1);
+    end
+    live[TAPS + DECISIONS] = BIAS_ROW_BITS'(2 ** BIAS_BITS - 1);
+    return live;
+  endfunction
+
   localparam logic [ROWS-1:0][SUM_BITS-1:0] ROW_LIVE = row_live();
+  localparam logic [BIAS_ROWS-1:0][BIAS_ROW_BITS-1:0] BIAS_LIVE = bias_live();
 
   typedef struct packed {
     logic negative;
@@ -85,14 +109,14 @@ module npd_hidden
     return {~row[WEIGHT_BITS-1], row[WEIGHT_BITS-2:0], 1'b0};
   endfunction
 
-  booth_t [HIDDEN-1:0][TAPS-1:0][DIGITS-1:0]        digit;
-  logic [HIDDEN-1:0][ROWS-1:0][SUM_BITS-1:0]        row;
-  logic [HIDDEN-1:0][BIAS_ROW_BITS-1:0]             bias_row;
-  logic [HIDDEN-1:0][STORED_ROWS-1:0][SUM_BITS-1:0] stored_row;
-  logic [HIDDEN-1:0][BIAS_ROW_BITS-1:0]             stored_bias;
-  logic [HIDDEN-1:0][SUM_BITS-1:0]                  total;
-  logic [HIDDEN-1:0][SUM_BITS-1:0]                  sum;
-  logic [HIDDEN-1:0][HIDDEN_BITS-1:0]               hidden_next;
+  booth_t [HIDDEN-1:0][TAPS-1:0][DIGITS-1:0]           digit;
+  logic [HIDDEN-1:0][ROWS-1:0][SUM_BITS-1:0]           row;
+  logic [HIDDEN-1:0][BIAS_ROWS-1:0][BIAS_ROW_BITS-1:0] bias_row;
+  logic [HIDDEN-1:0][STORED_ROWS-1:0][SUM_BITS-1:0]    stored_row;
+  logic [HIDDEN-1:0][1:0][BIAS_ROW_BITS-1:0]           stored_bias;
+  logic [HIDDEN-1:0][SUM_BITS-1:0]                     total;
+  logic [HIDDEN-1:0][SUM_BITS-1:0]                     sum;
+  logic [HIDDEN-1:0][HIDDEN_BITS-1:0]                  hidden_next;
 
   // H1: Booth digits of the sample weights
   always_comb begin
@@ -110,21 +134,24 @@ module npd_hidden
   // H1: rows
   always_comb begin
     for (int n = 0; n < HIDDEN; n++) begin
-      bias_row[n] = BIAS_ROW_BITS'(signed'(hidden_bias[n]));
       for (int tap = 0; tap < TAPS; tap++) begin
+        bias_row[n][tap] = '0;
         for (int k = 0; k < DIGITS; k++) begin
           row[n][DIGITS*tap + k] = SUM_BITS'(product_row(window_sample[tap], digit[n][tap][k])) << (2 * k);
-          bias_row[n] = bias_row[n] + (BIAS_ROW_BITS'(digit[n][tap][k].negative) << (2 * k));
+          bias_row[n][tap][2*k] = digit[n][tap][k].negative;
         end
       end
       for (int j = 0; j < DECISIONS; j++) begin
         row[n][TAPS*DIGITS + j] = SUM_BITS'(decision_row(window_decision[j], decision_weight[n][j]));
-        bias_row[n] = bias_row[n] - BIAS_ROW_BITS'(signed'(decision_weight[n][j]));
+        bias_row[n][TAPS + j] = BIAS_ROW_BITS'({decision_weight[n][j][WEIGHT_BITS-1],
+                                                ~decision_weight[n][j][WEIGHT_BITS-2:0]});
       end
+      bias_row[n][TAPS + DECISIONS] = BIAS_ROW_BITS'({!hidden_bias[n][BIAS_BITS-1],
+                                                     hidden_bias[n][BIAS_BITS-2:0]});
     end
   end
 
-  // H1: first compressor levels
+  // H1: first compressor levels, bias rows
   for (genvar n = 0; n < HIDDEN; n++) begin : g_neuron
     npd_carry_save #(
       .ROWS     (ROWS),
@@ -136,16 +163,24 @@ module npd_hidden
       .row    (row[n]),
       .stored (stored_row[n])
     );
-  end
 
-  always_ff @(posedge clk) begin
-    stored_bias <= bias_row;
+    npd_carry_save #(
+      .ROWS     (BIAS_ROWS),
+      .ROWS_OUT (2),
+      .WIDTH    (BIAS_ROW_BITS),
+      .LIVE     (BIAS_LIVE)
+    ) u_bias_carry_save (
+      .clk    (clk),
+      .row    (bias_row[n]),
+      .stored (stored_bias[n])
+    );
   end
 
   // H2: last compressor levels and the adder
   always_comb begin
     for (int n = 0; n < HIDDEN; n++) begin
-      total[n] = SUM_BITS'(signed'(stored_bias[n])) + SUM_BITS'(SIGN_CORRECTION);
+      total[n] = SUM_BITS'(stored_bias[n][0]) + SUM_BITS'(stored_bias[n][1])
+                 + SUM_BITS'(SIGN_CORRECTION);
       for (int r = 0; r < STORED_ROWS; r++) begin
         total[n] = total[n] + stored_row[n][r];
       end

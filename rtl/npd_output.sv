@@ -4,7 +4,8 @@
 // its bias in one carry-save tree with a single adder, as in the hidden layer.
 // The hidden values are unsigned, so the sign of each Booth row is its
 // negation bit, which comes from the weights alone. Only the magnitude bits
-// enter the tree, and every negation correction goes into the bias row.
+// enter the tree. The bias and every negation correction go into a small
+// carry-save tree of their own, whose two rows O2 adds with the others.
 module npd_output
   import npd_pkg::*;
 (
@@ -24,8 +25,21 @@ module npd_output
   localparam logic signed [SUM_BITS:0] HALVES_MAX = 2 ** PREDICTION_BITS - 2;
   localparam logic signed [SUM_BITS:0] HALVES_MIN = -(2 ** PREDICTION_BITS) - 1;
 
-  // a negative digit leaves ~m in the row for -m, which is 2^PRODUCT_BITS - 1 too much
-  localparam logic [SUM_BITS-1:0] NEGATION_CORRECTION = SUM_BITS'(2 ** PRODUCT_BITS - 1);
+  // bias rows: negation bits of each hidden value, and the bias
+  localparam int BIAS_ROWS = HIDDEN + 1;
+
+  // A negative digit leaves ~m in the row for -m, which is 2^PRODUCT_BITS - 1
+  // too much. The bias rows take it off as +1 at the digit and
+  // +2^PRODUCT_BITS for a positive digit, so they stay unsigned, and O2 adds
+  // the constant that assumes every digit positive. The bias enters with its
+  // sign bit inverted, which the same constant takes off again.
+  function automatic logic [SUM_BITS-1:0] bias_offset();
+    int offset = -(2 ** (BIAS_BITS - 1));
+    for (int k = 0; k < DIGITS; k++) begin
+      offset -= HIDDEN * 2 ** (PRODUCT_BITS + 2 * k);
+    end
+    return SUM_BITS'(offset);
+  endfunction
 
   // bits that each row can set
   function automatic logic [ROWS-1:0][SUM_BITS-1:0] row_live();
@@ -38,7 +52,21 @@ module npd_output
     return live;
   endfunction
 
+  function automatic logic [BIAS_ROWS-1:0][SUM_BITS-1:0] bias_live();
+    logic [BIAS_ROWS-1:0][SUM_BITS-1:0] live;
+    for (int n = 0; n < HIDDEN; n++) begin
+      live[n] = '0;
+      for (int k = 0; k < DIGITS; k++) begin
+        live[n][2*k] = 1'b1;
+        live[n][PRODUCT_BITS + 2*k] = 1'b1;
+      end
+    end
+    live[HIDDEN] = SUM_BITS'(2 ** BIAS_BITS - 1);
+    return live;
+  endfunction
+
   localparam logic [ROWS-1:0][SUM_BITS-1:0] ROW_LIVE = row_live();
+  localparam logic [BIAS_ROWS-1:0][SUM_BITS-1:0] BIAS_LIVE = bias_live();
 
   typedef struct packed {
     logic negative;
@@ -63,9 +91,9 @@ module npd_output
 
   booth_t [OUTPUTS-1:0][HIDDEN-1:0][DIGITS-1:0]        digit;
   logic [OUTPUTS-1:0][ROWS-1:0][SUM_BITS-1:0]          row;
-  logic [OUTPUTS-1:0][SUM_BITS-1:0]                    bias_row;
+  logic [OUTPUTS-1:0][BIAS_ROWS-1:0][SUM_BITS-1:0]     bias_row;
   logic [OUTPUTS-1:0][STORED_ROWS-1:0][SUM_BITS-1:0]   stored_row;
-  logic [OUTPUTS-1:0][SUM_BITS-1:0]                    stored_bias;
+  logic [OUTPUTS-1:0][1:0][SUM_BITS-1:0]               stored_bias;
   logic [OUTPUTS-1:0][SUM_BITS-1:0]                    total;
   logic [OUTPUTS-1:0][SUM_BITS-1:0]                    sum;
   logic [OUTPUTS-1:0][PREDICTION_BITS-1:0]             prediction_next;
@@ -86,19 +114,19 @@ module npd_output
   // O1: rows
   always_comb begin
     for (int m = 0; m < OUTPUTS; m++) begin
-      bias_row[m] = SUM_BITS'(signed'(output_bias[m]));
       for (int n = 0; n < HIDDEN; n++) begin
+        bias_row[m][n] = '0;
         for (int k = 0; k < DIGITS; k++) begin
           row[m][DIGITS*n + k] = SUM_BITS'(product_row(hidden[n], digit[m][n][k])) << (2 * k);
-          if (digit[m][n][k].negative) begin
-            bias_row[m] = bias_row[m] - (NEGATION_CORRECTION << (2 * k));
-          end
+          bias_row[m][n][2*k] = digit[m][n][k].negative;
+          bias_row[m][n][PRODUCT_BITS + 2*k] = !digit[m][n][k].negative;
         end
       end
+      bias_row[m][HIDDEN] = SUM_BITS'({!output_bias[m][BIAS_BITS-1], output_bias[m][BIAS_BITS-2:0]});
     end
   end
 
-  // O1: first compressor levels
+  // O1: first compressor levels, bias rows
   for (genvar m = 0; m < OUTPUTS; m++) begin : g_prediction
     npd_carry_save #(
       .ROWS     (ROWS),
@@ -110,16 +138,23 @@ module npd_output
       .row    (row[m]),
       .stored (stored_row[m])
     );
-  end
 
-  always_ff @(posedge clk) begin
-    stored_bias <= bias_row;
+    npd_carry_save #(
+      .ROWS     (BIAS_ROWS),
+      .ROWS_OUT (2),
+      .WIDTH    (SUM_BITS),
+      .LIVE     (BIAS_LIVE)
+    ) u_bias_carry_save (
+      .clk    (clk),
+      .row    (bias_row[m]),
+      .stored (stored_bias[m])
+    );
   end
 
   // O2: last compressor levels and the adder
   always_comb begin
     for (int m = 0; m < OUTPUTS; m++) begin
-      total[m] = stored_bias[m];
+      total[m] = stored_bias[m][0] + stored_bias[m][1] + bias_offset();
       for (int r = 0; r < STORED_ROWS; r++) begin
         total[m] = total[m] + stored_row[m][r];
       end
