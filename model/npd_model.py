@@ -4,7 +4,7 @@ from bisect import bisect_right
 from dataclasses import dataclass, field
 
 # sizes, mirrored from npd_pkg
-HIDDEN = 6
+HIDDEN = 8
 HIDDEN_MAX = 8
 OUTPUTS = 8
 TAPS = 5

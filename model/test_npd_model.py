@@ -480,7 +480,7 @@ FAULTS = {
     "best_tie_to_upper": ({"best_state": faulty_best(lambda a, b: not modulo_below(b, a))},
                           None, ALL),
     "metrics_of_invalid_samples": ({}, InvalidMetrics, ALL),
-    "invalid_samples_in_window": ({}, InvalidSamples, TRAFFIC),
+    "invalid_samples_in_window": ({}, InvalidSamples, ["noisy", "overlap"]),
     "late_selection": ({}, LateSelection, ALL),
     "decisions_reversed": ({}, ReversedDecisions, TRAFFIC),
     "decisions_inverted": ({}, InvertedDecisions, TRAFFIC),
@@ -489,8 +489,6 @@ FAULTS = {
     "reset_keeps_overlap": ({}, keeping("overlap", "overlap_from", "last_strobe"), ["overlap", "reset"]),
     "strobe_in_reset": ({}, StrobeInReset, RESET),
     "guard_from_strobe_cycle": ({}, GuardFromStrobeCycle, ["overlap", "reset"]),
-    "reads_unused_neurons": ({}, lambda sram: NpdModel(sram, hidden=model.HIDDEN_MAX),
-                             ["extremes", "overlap", "reset"]),
     "head_and_zone_swapped": ({"set_number": lambda head, zone: 8 * zone + head}, None, ALL),
     "odd_and_even_words_swapped": ({"slice_address": lambda s, j: (j // 2, 2 * s + 1 - j % 2)}, None, ALL),
     "cancel_up_to_c_plus_7": ({"CANCEL_CYCLES": 7}, None, OVERLAP),
@@ -499,6 +497,10 @@ FAULTS = {
     "guard_17_cycles": ({"GUARD_CYCLES": 17}, None, OVERLAP),
     "overlap_delay_1": ({}, overlap_delay(1), ["overlap", "reset"]),
 }
+# Fields of neurons N and above are stored but never read.
+if model.HIDDEN < model.HIDDEN_MAX:
+    FAULTS["reads_unused_neurons"] = ({}, lambda sram: NpdModel(sram, hidden=model.HIDDEN_MAX),
+                                      ["extremes", "overlap", "reset"])
 for value in (10, 11, 13, 14):
     FAULTS[f"loop_lag_{value}"] = ({}, lag(value), TRAFFIC)
 for group in model.SWITCH_SAMPLE:

@@ -2,7 +2,7 @@
 package npd_pkg;
 
   // network and trellis sizes
-  localparam int HIDDEN = 6;
+  localparam int HIDDEN = 8;
   localparam int HIDDEN_MAX = 8;
   localparam int OUTPUTS = 8;
   localparam int TAPS = 5;
