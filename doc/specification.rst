@@ -278,3 +278,72 @@ Fields are packed from bit 0 up:
 
 Bits 504 to 511 of the south vector are not used. The map is the same for
 every N from 4 to 8. Fields of neurons N and above are stored but not read.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - core_clk
+     - 943 ps
+     - 10 ns
+     - 28 ps
+     - 8 ps
+   * - apb_clk
+     - 5 ns
+     - 10 ns
+     - 150 ps
+     - 8 ps
+
+943 ps is 1.06 GHz rounded down to a whole picosecond. The two clocks are
+asynchronous in both modes. Timing is signed off at SS (0.63 V, 100 C) with
+5% on-chip variation, and hold also at FF. The SRAM has only a typical view,
+so its arcs carry a 10% derate.
+
+Only the coefficient store crosses between the clocks. The APB side and the
+core exchange each command with a four-phase request and acknowledge through
+two-stage synchronizers (``npd_sync``). The staging word and the command
+fields are held by the APB side while the request is up and are taken by core
+flops that the synchronized request enables. The read data is held by the core
+until the next read and is taken by APB flops that the synchronized acknowledge
+enables. The ready flag and LOAD_OVERLAP reach the APB side through
+synchronizers. Every crossing path is bounded to one core_clk period in the
+constraints, with the hold check removed, so the bound stays visible to timing
+sign-off.
+
+Resets are synchronous and active low, and each resets only its own domain
+(see :doc:`interface`). There are two modes, ``func`` and ``shift``. In sign-off
+``func`` holds scan_en at 0 and ``shift`` at 1 by case analysis. The layout
+flow's own constraints leave scan_en free, because a clock gate whose test
+enable is held at 1 passes no clock edge in the timer and its registers would
+go unrepaired.
+
+Scan is full scan with muxed scan flops (ASAP7 SDFH), 16 chains. Chain 15
+holds the apb_clk flops and chains 0 to 14 the core_clk flops, so no chain
+mixes clocks. Clock gates are ICG cells whose test enable is scan_en. The
+scan ports stand in the RTL with scan_out tied low, and the layout flow swaps
+the flops for their scan twins after the floorplan and stitches the chains by
+location after global placement.
+
+Verification
+------------
+
+The reference model ``model/npd_model.py`` follows this document and the
+interface document cycle by cycle at the core_clk ports. It also writes the
+test cases in ``tests/cases`` from a channel model: random NRZ data through a
+4-tap target with transition jitter, a dibit shift, correlated noise and
+baseline wander, and coefficient sets whose output layer is fitted to that
+noise. Over 200,000 bits the fitted sets cut the bit errors from 1.94e-2 to
+4.31e-3 on one zone and from 6.75e-3 to 5.22e-3 on the other, against the same
+detector with every prediction 0 (``python3 model/npd_channel.py --ber
+200000``, N = 8).
+
+The self-checking testbench in ``tb/`` has its own reference model, written
+from this specification, and compares every output in every cycle after reset.
+Its runs are listed in ``tb/README.rst``.
