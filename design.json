@@ -42,6 +42,8 @@
   "bench": {
     "top": "calicut_npd_tb",
     "files": [
+      "tb/npd_reference.sv",
+      "tb/npd_stimulus.sv",
       "tb/calicut_npd_tb.sv"
     ],
     "inc": [],
@@ -50,7 +52,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=vectors",
+      "+test=apb",
+      "+test=resets",
+      "+test=loads",
+      "+test=extremes",
+      "+test=resets +seed=2",
+      "+test=loads +seed=2",
+      "+test=extremes +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
