@@ -2,28 +2,58 @@
 
 SHELL := /bin/bash
 PYTHON ?= python3
+OPENROAD ?= openroad
 SIGNOFF_CONFIG := signoff/calicut_npd.toml
 
-.PHONY: all model-test cases bench function ci clean
+.PHONY: all model-test cases bench function floorplan-check early ci clean
 
 all: bench
 
 include tools/synth.mk
 include tools/flow.mk
+-include tools/eqcheck.mk
+-include tools/checks.mk
 
-# reference model
+# reference model and its cases
 model-test:
-	$(PYTHON) -m pytest -q model
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider model
 
 cases:
 	$(PYTHON) model/npd_channel.py --cases tests/cases
 
-# testbench on the RTL, with mutants
+# testbench on the RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
+# placed design against the floorplan and scan targets
+floorplan-check:
+	FLOW_HOME=$(FLOW_HOME) PLACED_DEF=$(FLOW_RESULTS)/3_place.def \
+	  FLOORPLAN_DEF=$(FLOW_RESULTS)/2_floorplan.def \
+	  $(OPENROAD) -exit scripts/check_floorplan.tcl
+
+# constraints and taps of the placed design
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def
+
+# every CI step runs, and the summary line counts them
+CI_STEPS := model-test function synth flow-place floorplan-check placed-check eqcheck early
+
+ci:
+	@passed=0; failed=0; failures=; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 clean:
-	rm -rf build/synth build/flow build/signoff
+	rm -rf build/synth build/flow build/signoff build/eqcheck
