@@ -5,14 +5,14 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 SIGNOFF_CONFIG := signoff/calicut_npd.toml
 
-.PHONY: all model-test cases bench function floorplan-check early ci clean
+.PHONY: all model-test cases bench function floorplan-check placed-check early ci clean
 
 all: bench
 
 include tools/synth.mk
 include tools/flow.mk
 -include tools/eqcheck.mk
--include tools/checks.mk
+-include tools/own.mk
 
 # reference model and its cases
 model-test:
@@ -33,6 +33,11 @@ floorplan-check:
 	FLOW_HOME=$(FLOW_HOME) PLACED_DEF=$(FLOW_RESULTS)/3_place.def \
 	  FLOORPLAN_DEF=$(FLOW_RESULTS)/2_floorplan.def \
 	  $(OPENROAD) -exit scripts/check_floorplan.tcl
+
+# placed design: constraints matched, endpoints constrained, macros legal, supplies joined
+placed-check:
+	FLOW_HOME=$(FLOW_HOME) PLACED_DEF=$(FLOW_RESULTS)/3_place.def \
+	  $(OPENROAD) -exit scripts/check_placed.tcl
 
 # constraints and taps of the placed design
 early:
