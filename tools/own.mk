@@ -1,0 +1,82 @@
+# Own checks of the routed layout, beside the sign-off command
+#
+# Run alone as 'make -f tools/own.mk own-checks', or include from the top
+# Makefile.
+
+FLOW_HOME ?= /opt/orfs/flow
+POPPY ?= poppy
+OWN_OPENROAD ?= openroad
+OWN_PYTHON ?= python3
+OWN_THREADS ?= 4
+
+OWN_WORK ?= build/own
+OWN_RESULTS ?= build/flow/results/asap7/calicut_npd/base
+OWN_NETLIST ?= $(OWN_RESULTS)/6_final.v
+OWN_DEF ?= $(OWN_RESULTS)/6_final.def
+OWN_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+OWN_SRAM_MODEL ?= $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
+
+# Parasitics: sign-off's own SS extraction where one is newer than the
+# layout, else the flow's.
+ifndef OWN_SPEF
+OWN_SIGNOFF_SPEF := $(shell find build/signoff -path '*/parasitics/SS.spef' -newer $(OWN_DEF) \
+	-printf '%T@ %p\n' 2>/dev/null | sort -n | tail -n 1 | cut -d' ' -f2)
+OWN_SPEF := $(or $(OWN_SIGNOFF_SPEF),$(OWN_RESULTS)/6_final.spef)
+endif
+
+# Four-state simulation of the netlist, zero delay. Poppy warns once for each
+# scan_en buffer, whose output net has the buffer's name; the warnings are
+# left out of what is shown.
+OWN_SIM = $(POPPY) sim -nospecify --threads $(OWN_THREADS) --build-threads $(OWN_THREADS) \
+	-f $(OWN_WORK)/cells/cells.f $(OWN_SRAM_MODEL) $(OWN_NETLIST)
+OWN_SIM_NOISE = names an instance and a net|more like \[row 1297\]
+
+OWN_CHECKS := scan-sim reset-sim slvt-share acs-path
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+own-checks:
+	@passed=0; failures=; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failures="$$failures $$check"; \
+	  fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed checks:$$failures"; \
+	echo "$$passed of $(words $(OWN_CHECKS)) own checks passed"; \
+	[ -z "$$failures" ]
+
+$(OWN_WORK)/cells/cells.f: scripts/scan_shift.py
+	$(OWN_PYTHON) scripts/scan_shift.py models --kit $(OWN_CELL_MODELS) --out $(@D)
+
+scan-sim: $(OWN_WORK)/cells/cells.f
+	mkdir -p $(OWN_WORK)/scan_shift
+	$(OWN_PYTHON) scripts/scan_shift.py trace $(OWN_NETLIST) --out $(OWN_WORK)/scan_shift
+	$(OWN_SIM) --top scan_shift scripts/scan_shift.sv +chains=$(OWN_WORK)/scan_shift/chains.txt \
+	  > $(OWN_WORK)/scan_shift/sim.log 2>&1 \
+	  || { grep -Ev '$(OWN_SIM_NOISE)' $(OWN_WORK)/scan_shift/sim.log | tail -n 30; exit 1; }
+	$(OWN_PYTHON) scripts/scan_shift.py check $(OWN_WORK)/scan_shift/sim.log \
+	  --chains $(OWN_WORK)/scan_shift/chains.txt
+
+reset-sim: $(OWN_WORK)/cells/cells.f
+	mkdir -p $(OWN_WORK)/reset_x
+	@status=0; \
+	$(OWN_SIM) --top reset_x scripts/reset_x.sv > $(OWN_WORK)/reset_x/sim.log 2>&1 || status=$$?; \
+	grep -Ev '$(OWN_SIM_NOISE)' $(OWN_WORK)/reset_x/sim.log | grep -o 'Reset: .*' \
+	  || grep -Ev '$(OWN_SIM_NOISE)' $(OWN_WORK)/reset_x/sim.log | tail -n 30; \
+	[ $$status -eq 0 ] && grep -q '^Reset: pass' $(OWN_WORK)/reset_x/sim.log
+
+slvt-share:
+	$(OWN_PYTHON) scripts/slvt_share.py $(OWN_NETLIST) --limit 25
+
+acs-path:
+	mkdir -p $(OWN_WORK)/acs_path
+	@echo "layout $(OWN_DEF), parasitics $(OWN_SPEF)"
+	@FLOW_HOME=$(FLOW_HOME) ACS_DEF=$(OWN_DEF) ACS_SPEF=$(OWN_SPEF) PROJECT_DIR=$(CURDIR) \
+	  $(OWN_OPENROAD) -no_splash -threads $(OWN_THREADS) -exit scripts/acs_path.tcl \
+	  > $(OWN_WORK)/acs_path/acs_path.log 2>&1 \
+	  || { tail -n 30 $(OWN_WORK)/acs_path/acs_path.log; exit 1; }
+	@awk '/^Startpoint/ { shown = 1 } shown || /^ACS loop/' $(OWN_WORK)/acs_path/acs_path.log
