@@ -136,16 +136,24 @@ set order($core_chains) [u_turn [lmap inst $flops {
   set inst
 }]]
 
-# the last flop that captures from its own clock alone goes to the end
+# The last flop of a chain drives scan_out in functional mode too, so it
+# must capture from its own clock alone and be cleared by reset, or
+# scan_out stays unknown after reset. Synthesis names each flop after its
+# kind, and only the $_SDFF kinds have a synchronous reset.
+proc is_reset_flop {inst} {
+  return [string match {*$_SDFF*} [$inst getName]]
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members $order($chain)
   for {set k [expr {[llength $members] - 1}]} {$k >= 0} {incr k -1} {
-    if {![dict exists $captures [lindex $members $k]]} {
+    set inst [lindex $members $k]
+    if {![dict exists $captures $inst] && [is_reset_flop $inst]} {
       break
     }
   }
   if {$k < 0} {
-    error "every flop of chain $chain captures from the other clock"
+    error "chain $chain has no reset flop that captures from its own clock alone"
   }
   set order($chain) [concat [lreplace $members $k $k] [list [lindex $members $k]]]
 }
@@ -192,8 +200,10 @@ set leaf_buffer [$db findMaster BUFx4_ASAP7_75t_L]
 set mid_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# The output net is named apart from its buffer, because parasitics of a
+# net that shares its name with an instance are lost when they are read.
 proc add_buffer {block master name input pins} {
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   set buffer [odb::dbInst_create $block $master $name]
   set x 0
   set y 0
