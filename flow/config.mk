@@ -59,4 +59,29 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 
+# clock tree
+#
+# Sizes and bounds are derived in runs/first_route.rst. CLOCK_SKEW_LIMIT and
+# CLOCK_SINK_SLEW are in ps and go to the tree builder through tools/flow.mk.
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 15
+export CTS_BUF_DISTANCE = 60
+export CLOCK_SKEW_LIMIT = 30
+export CLOCK_SINK_SLEW = 60
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+
+# Timing is repaired in POST_CTS_TCL, once the port delays count from the
+# built tree. SDC_FILE is gone by then, so the hooks read the constraints
+# from PROJECT_SDC. The hold margin is in ps.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PROJECT_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15
+
+# routing and final report
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+
 export NUM_CORES ?= 4

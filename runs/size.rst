@@ -187,3 +187,29 @@ line of the N = 6 run reports the clock missed by 31 ps on a path from
 apb_presetn into the acknowledge synchronizer. That figure comes from the
 tool's layout estimate alone, and its timer and OpenSTA both give that path
 over 2 ns of slack.
+
+Decision and result
+-------------------
+
+We set N = 8, the count nearest the plan. Before that, the coefficient-only
+rows were rebuilt as carry-save trees (commit "Coefficient-only rows as
+carry-save trees"), which took the O1 bias row from -210 ps to +161 ps at
+synthesis and cut the N = 8 netlist from 32,315 to 26,394 cells, because
+synthesis no longer had to rescue a clock that one path missed by far.
+
+.. list-table::
+   :header-rows: 1
+
+   * - N = 8
+     - Cells
+     - From
+   * - Synthesis
+     - 26,394 (4,460 flops)
+     - ``make synth``
+   * - Placed, after the tree, repair and routing
+     - 29,637 standard cells and 4 SRAMs (1,524 taps and the fill not
+       counted)
+     - ``runs/first_route.rst``
+
+The routed block has 29,637 cells, 38% below the planned 48,000. The planned
+size is corrected to that figure. Nothing was padded or cut.

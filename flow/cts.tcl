@@ -1,0 +1,149 @@
+# After the tree: SRAM clocks, constraints on the built tree, timing repair
+
+source [file join [file dirname [info script]] stage_report.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc is_tree_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_flop {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && [$master findMTerm D] ne "NULL"}]
+}
+
+# buffers of the tree below a net that drive flops directly
+proc tree_leaves {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_flop $inst]} {
+        incr flops
+      } elseif {[is_tree_buffer $inst]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {$flops && [$iterm isOutputSignal] && [is_tree_buffer [$iterm getInst]]} {
+        lappend leaves [$iterm getInst]
+      }
+    }
+  }
+  return $leaves
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# SRAM clocks
+#
+# An SRAM clock pin loads like fifty flops and lies up to 60 um from the
+# nearest leaf, so each SRAM gets a pair of buffers: one beside a buffer of
+# the tree, driving the long wire, and one at the pin. The pair is tried on
+# the net of the nearest leaf buffer and on each net above it, and stays on
+# the one that brings the SRAM closest to the mean arrival of the registers
+# at both corners. A late SRAM clock costs hold buffers on every SRAM input.
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+
+set master [$db findMaster [lindex $::env(CTS_BUF_LIST) end]]
+set mean {}
+set count 0
+foreach entry $::sram_clocks {
+  lassign $entry sram_name net_name
+  set sram [$block findInst $sram_name]
+  set pin [$sram findITerm clk]
+  lassign [centre [$pin getBBox]] pin_x pin_y
+  if {![dict exists $mean $net_name]} {
+    foreach corner {slow fast} {
+      dict set mean $net_name $corner [mean_clock_arrival $net_name $corner]
+    }
+  }
+
+  set nearest ""
+  set best 0
+  foreach leaf [tree_leaves [$block findNet $net_name]] {
+    lassign [centre [$leaf getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf buffer under $net_name for $sram_name"
+  }
+
+  set driver [odb::dbInst_create $block $master "sram_clock_driver_$count"]
+  set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$count"]
+  set wire [odb::dbNet_create $block "sram_clock_wire_$count"]
+  set net [odb::dbNet_create $block "sram_clock_$count"]
+  foreach new_net [list $wire $net] {
+    $new_net setSigType CLOCK
+  }
+  [$driver findITerm Y] connect $wire
+  [$buffer findITerm A] connect $wire
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+
+  set tries {}
+  for {set tree_buffer $nearest} {$tree_buffer ne "" && [is_tree_buffer $tree_buffer]} \
+      {set tree_buffer [net_driver [[$tree_buffer findITerm A] getNet]]} {
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect [[$tree_buffer findITerm Y] getNet]
+    $driver setLocation {*}[$tree_buffer getLocation]
+    $driver setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set lags {}
+    foreach corner {slow fast} {
+      lappend lags [expr {[clock_latency [get_pins "$sram_name/clk"] $net_name $corner] - [dict get $mean $net_name $corner]}]
+    }
+    lappend tries [list [tcl::mathfunc::max {*}[lmap lag $lags {expr {abs($lag)}}]] $tree_buffer $lags]
+  }
+  lassign [lindex [lsort -real -index 0 $tries] 0] off tree_buffer lags
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect [[$tree_buffer findITerm Y] getNet]
+  $driver setLocation {*}[$tree_buffer getLocation]
+  puts [format "Clock tree: %s below %s (%d tried), %+.1f ps slow, %+.1f ps fast from the mean" \
+    $sram_name [$tree_buffer getName] [llength $tries] {*}$lags]
+  incr count
+}
+
+# new buffers on rows and supplies
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Port delays now count from the mean arrival of the built tree.
+source $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+stage_report cts_built
+
+# setup and hold
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+stage_report cts
