@@ -12,12 +12,20 @@ FLOW_SDC ?= $(CURDIR)/constraints/calicut_npd.sdc
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/calicut_npd/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/calicut_npd/$(FLOW_VARIANT)
 
+# laypnr's tree builder takes the skew bound and the sink slew as options of
+# its own, and CTS_ARGS replaces every stock option, so the tree settings of
+# the config are named here again. The inner make expands them.
+FLOW_CTS_ARGS = -buf_list {$$(CTS_BUF_LIST)} -sink_clustering_size $$(CTS_CLUSTER_SIZE) \
+	-sink_clustering_max_diameter $$(CTS_CLUSTER_DIAMETER) \
+	-distance_between_buffers $$(CTS_BUF_DISTANCE) \
+	-max_skew $$(CLOCK_SKEW_LIMIT) -max_sink_slew $$(CLOCK_SINK_SLEW)
+
 # The netlist comes from our own synthesis, so ORFS's synthesis outputs are
 # plain copies, and -o keeps ORFS from rebuilding them at every call.
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
-	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) 'CTS_ARGS=$(FLOW_CTS_ARGS)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # OpenROAD and the sign-off command cannot read laypnr's databases, so each
@@ -25,7 +33,8 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_DEF = ODB_FILE=$(FLOW_RESULTS)/$(1).odb DEF_FILE=$(FLOW_RESULTS)/$(1).def \
 	$(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
-.PHONY: flow-netlist flow-floorplan flow-place flow-sram-trial flow-clean
+.PHONY: flow-netlist flow-floorplan flow-place flow-cts flow-grt flow-route flow-final \
+	flow-sram-trial flow-clean
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(@D)
@@ -44,6 +53,24 @@ flow-floorplan: flow-netlist
 flow-place: flow-floorplan
 	$(FLOW_ORFS) place
 	$(call FLOW_DEF,3_place)
+
+flow-cts: flow-place
+	$(FLOW_ORFS) cts
+	$(call FLOW_DEF,4_cts)
+
+flow-grt: flow-cts
+	$(FLOW_ORFS) grt
+	$(call FLOW_DEF,5_1_grt)
+
+flow-route: flow-grt
+	$(FLOW_ORFS) route
+	$(call FLOW_DEF,5_route)
+
+# Sign-off reads the layout from results/final.def and final.gds.
+flow-final: flow-route
+	$(FLOW_ORFS) finish
+	cp -p $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/results/final.def
+	cp -p $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/results/final.gds
 
 # floorplan trial: the placed design routed, with markers counted at the
 # SRAM pins
