@@ -5,7 +5,7 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 SIGNOFF_CONFIG := signoff/calicut_npd.toml
 
-.PHONY: all model-test cases bench function floorplan-check placed-check early ci clean
+.PHONY: all model-test cases bench function floorplan-check placed-check early ci signoff clean
 
 all: bench
 
@@ -26,7 +26,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # placed design against the floorplan and scan targets
 floorplan-check:
@@ -60,5 +60,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# the whole block from the RTL to GDS, sign-off and the own checks
+signoff:
+	$(MAKE) synth
+	$(MAKE) flow-final
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) own-checks
+
 clean:
-	rm -rf build/synth build/flow build/signoff build/eqcheck
+	rm -rf build/synth build/flow build/signoff build/eqcheck build/own
