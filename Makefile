@@ -13,6 +13,7 @@ include tools/synth.mk
 include tools/flow.mk
 -include tools/eqcheck.mk
 -include tools/own.mk
+-include tools/views.mk
 
 # reference model and its cases
 model-test:
@@ -66,6 +67,7 @@ signoff:
 	$(MAKE) flow-final
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks
+	$(MAKE) views
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/eqcheck build/own
+	rm -rf build/synth build/flow build/signoff build/eqcheck build/own build/views

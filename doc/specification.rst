@@ -347,3 +347,45 @@ detector with every prediction 0 (``python3 model/npd_channel.py --ber
 The self-checking testbench in ``tb/`` has its own reference model, written
 from this specification, and compares every output in every cycle after reset.
 Its runs are listed in ``tb/README.rst``.
+
+Floorplan
+---------
+
+calicut_npd is one flat macro with a 2:1 outline, wide east-west. The core is
+sized from the synthesized netlist by ``flow/floorplan.tcl``: the cell area,
+with every flop counted as its scan twin, plus the four SRAMs, over the
+starting utilization of 53%. For the N = 8 netlist (26,390 cells) that gives a
+core of 194.94 x 96.39 um and a die of 197.1 x 98.55 um. The cell area was
+4,515 um² and the utilization 54% in the routed layout (sign-off run of
+``runs/first_route.rst``).
+
+The SRAMs stand upright in pairs, SRAMs 0 and 1 at the west end and 2 and 3 at
+the east end, each pair with a 10 um channel between its two SRAMs and with
+every pin edge facing the band in the middle. The plan laid them on their
+sides along the north and south edges, but the floorplan trial showed that
+the router can't reach the pins of a turned SRAM: every via onto a turned M4
+pin reaches into the abstract's M4 obstruction (``runs/floorplan_trial.rst``).
+The datapath band runs west to east between the pairs, with the window at the
+west end, the two layers and the branch metrics in the middle and the
+detector at the east end beside the decision outputs. The sample pins stand
+on the west edge and the decision pins on the east edge, in the strips above
+the SRAM pairs. The APB and head/zone pins stand on the north edge, and the
+clocks, the core reset and the scan ports on the south edge.
+
+Signals route on M2 to M7. The grid has M1 and M2 rails, M5, M6 and M7 straps
+and an M8 and M9 mesh whose M9 straps are the block's supply pins, and every
+M4 supply stripe of every SRAM has a via from the grid. The straps were sized
+for the 3% limit on static drop, with each SRAM counted at 1.2 mW. The clock
+trees run on M5 and above, and the SRAM clock pins join the register tree
+after it is built. Taps stand within 30 um of every cell.
+
+Size
+----
+
+The hidden-neuron count N sets the size. Synthesis gave 18,951, 25,552 and
+32,315 cells at N = 4, 6 and 8 (``runs/size.rst``), so no N in the allowed
+range comes within 10% of the planned 48,000 placed cells, and N = 8 comes
+nearest. After the coefficient-only rows were rebuilt as carry-save trees the
+N = 8 netlist has 26,390 cells, and the routed block 29,421 standard cells and
+the four SRAMs. The planned size is corrected to that figure. Nothing was
+padded or cut.

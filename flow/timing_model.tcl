@@ -3,7 +3,11 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-# With several corners loaded, every model gets the slow clock-to-output.
+# OpenROAD's timer gives every model the slow clock-to-output when several
+# corners are loaded, and counts the clock port's driving cell into every
+# arc. The router's model came out the same either way in a trial, but the
+# views are written as both timers need them, one corner a session and from
+# constraints without set_driving_cell.
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   error "one corner a session, not '$corner'"
@@ -14,8 +18,7 @@ set out $::env(VIEWS_DIR)
 read_db $::env(VIEWS_DB)
 read_spef $out/calicut_npd.spef
 
-# The model would count the clock port's driving cell into every arc, and
-# the top counts its real driver again, so set_driving_cell is left out.
+# constraints without set_driving_cell
 set in [open $::env(VIEWS_SDC)]
 set lines [split [string map [list "\\\n" " "] [read $in]] \n]
 close $in
@@ -23,7 +26,7 @@ set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 set sdc [open $out/work/calicut_npd_$label.sdc w]
 puts $sdc [join $kept \n]
 close $sdc
-puts "Views: $corner: [expr {[llength $lines] - [llength $kept]}] set_driving_cell lines left out"
+puts "Views: $corner: set_driving_cell commands left out: [expr {[llength $lines] - [llength $kept]}]"
 
 set ::clock_tree_built 1
 source $out/work/calicut_npd_$label.sdc
