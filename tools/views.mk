@@ -1,0 +1,72 @@
+# Hand-off views of the routed macro: laypnr sessions through ORFS's run
+# target, read back in OpenROAD and OpenSTA
+#
+# Run alone as 'make -f tools/views.mk views', or include from the top
+# Makefile.
+
+LAYPNR ?= $(shell command -v laypnr)
+FLOW_HOME ?= /opt/orfs/flow
+VIEWS_OPENROAD ?= openroad
+VIEWS_STA ?= sta
+VIEWS_THREADS ?= 4
+
+VIEWS_DIR ?= build/views
+VIEWS_RESULTS ?= build/flow/results/asap7/calicut_npd/base
+VIEWS_DB ?= $(VIEWS_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final.gds
+VIEWS_SDC ?= constraints/calicut_npd.sdc
+VIEWS_LOGS = $(VIEWS_DIR)/logs
+
+VIEWS_LAYOUT = $(addprefix $(VIEWS_DIR)/calicut_npd,.v .spef .lef .sdc)
+VIEWS_MODELS = $(VIEWS_DIR)/calicut_npd_ss.lib $(VIEWS_DIR)/calicut_npd_ff.lib
+VIEWS = $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_DIR)/calicut_npd.gds
+
+# One laypnr session. ORFS's run target hands the script the platform's
+# variables and reads the libraries of CORNERS. Its empty folders go to
+# work/orfs and its log to logs/.
+VIEWS_SESSION = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(VIEWS_DIR)/work/orfs) \
+	LOG_DIR=$(abspath $(VIEWS_LOGS)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(VIEWS_THREADS) \
+	VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_SDC=$(abspath $(VIEWS_SDC))
+
+VIEWS_CORNER_ss = slow
+VIEWS_CORNER_ff = fast
+
+.PHONY: views views-check views-clean
+
+views: $(VIEWS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-check
+
+# netlist, parasitics, abstract and constraints, with the SS libraries loaded
+$(VIEWS_LAYOUT) $(VIEWS_DIR)/work/pins.txt &: $(VIEWS_DB) $(VIEWS_SDC) flow/views.tcl
+	mkdir -p $(VIEWS_DIR)/work $(VIEWS_LOGS)
+	$(VIEWS_SESSION) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views \
+	  run > /dev/null || { tail -n 20 $(VIEWS_LOGS)/views.log; exit 1; }
+
+# timing models, one corner a session
+$(VIEWS_DIR)/calicut_npd_%.lib $(VIEWS_DIR)/work/arcs_%.txt: $(VIEWS_DIR)/calicut_npd.spef \
+		$(VIEWS_DB) $(VIEWS_SDC) flow/timing_model.tcl
+	$(VIEWS_SESSION) CORNERS=$(VIEWS_CORNER_$*) RUN_SCRIPT=$(CURDIR)/flow/timing_model.tcl \
+	  RUN_LOG_NAME_STEM=timing_model_$* run > /dev/null \
+	  || { tail -n 20 $(VIEWS_LOGS)/timing_model_$*.log; exit 1; }
+	grep -h '^Views:' $(VIEWS_LOGS)/timing_model_$*.log
+
+$(VIEWS_DIR)/calicut_npd.gds: $(VIEWS_GDS)
+	mkdir -p $(@D)
+	cp -p $< $@
+
+# abstract against the layout's pins, models against the netlist's ports and
+# the routed design's own figures
+views-check: $(VIEWS) $(VIEWS_DIR)/work/pins.txt $(VIEWS_DIR)/work/arcs_ss.txt $(VIEWS_DIR)/work/arcs_ff.txt
+	FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_DIR) \
+	  $(VIEWS_OPENROAD) -no_splash -threads $(VIEWS_THREADS) -exit scripts/check_abstract.tcl \
+	  > $(VIEWS_LOGS)/check_abstract.log 2>&1 || { tail -n 20 $(VIEWS_LOGS)/check_abstract.log; exit 1; }
+	grep -h '^Abstract' $(VIEWS_LOGS)/check_abstract.log
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(abspath $(VIEWS_SDC)) \
+	  $(VIEWS_STA) -no_splash -exit scripts/check_timing_model.tcl \
+	  > $(VIEWS_LOGS)/check_timing_model.log 2>&1 \
+	  || { tail -n 30 $(VIEWS_LOGS)/check_timing_model.log; exit 1; }
+	grep -h '^Model' $(VIEWS_LOGS)/check_timing_model.log
+
+views-clean:
+	rm -rf $(VIEWS_DIR)
