@@ -12,7 +12,9 @@ zone. The block is hardened once, as one flat macro in ASAP7, and the SoC
 places two copies.
 
 The ports, registers and load timing are in :doc:`interface`. The bit-exact
-reference is ``model/npd_model.py``, which follows this document.
+reference is ``model/npd_model.py``, which follows this document. The RTL is
+frozen at commit 868c2bf (N = 8). A later RTL change needs a reason from a
+report, a review or a failing test, written in its commit.
 
 Data flow
 ---------

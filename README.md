@@ -1,0 +1,86 @@
+# calicut-npd
+
+calicut_npd is the neural noise-predictive Viterbi detector of a dual-actuator
+disk read channel. Each core_clk cycle it takes one 8-bit equalized sample on
+its west edge and gives one hard decision on its east edge, 39 cycles later. A
+small neural network (five samples and four tentative decisions in, eight
+hidden neurons, eight pattern-dependent noise predictions out) corrects the
+16 branch metrics of an 8-state trellis, whose 11-bit modulo add-compare-select
+keeps 24 decided survivor columns. The coefficients of 128 head and zone sets
+live in four 256x128 SRAMs that firmware writes over APB. The block is
+hardened in ASAP7 at 1.06 GHz as one flat macro of 197.1 x 98.55 um.
+
+![layout](runs/layout.png)
+
+## Status
+
+The block is signed off: `signoff run signoff/calicut_npd.toml` gave SIGNOFF
+PASS with every check passed or not applicable (`runs/signoff.rst`). The CI
+flow (`make ci`) passes from a clean checkout. Open: the routed size is 38%
+below the planned 48,000 cells (see below), the SRAMs are black boxes in the
+GDS because the kit ships no layout for them, and six mutants still survive
+within the bars.
+
+Figures come from the layout built from commit d6e60ed and signed off at
+commit 741d776 (`runs/first_route.rst`, `runs/signoff.rst`, and the main
+figures in `runs/signoff.csv`); the RTL, constraints and layout scripts have
+not changed since. RTL is frozen at commit 868c2bf: from there on an RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit.
+
+| Target | Limit | Measured | From |
+| --- | --- | --- | --- |
+| core_clk | 943 ps (1.06 GHz) at SS, 5% OCV, 28 ps uncertainty | setup slack +129.1 ps (SS), +252.9 ps (FF) | sign-off `slack` |
+| Hold | 8 ps uncertainty, SS and FF | +10.9 ps (FF), +28.9 ps (SS) | sign-off `slack` |
+| Worst ACS loop path | reported at SS | +152 ps slack | `make acs-path` |
+| apb_clk | 5 ns, 150 ps uncertainty | met in both modes | sign-off `slack` |
+| Port budgets | eq 380 ps in, ldpc 425 ps out, hz 470 ps in, APB 2.5 ns | met, port registers within 8.6 ps of the mean arrival | sign-off `sdc`, `slack`, `clocks` |
+| Scan shift mode | 100 MHz, 3 ns ports | setup +777 ps, hold +10.9 ps; 16 chains flushed | sign-off, `make scan-sim` |
+| SLVT share | at most 25% of cells | 0.15% (45 of 29,421) | `make slvt-share` |
+| Starting utilization | 53%, 2:1 outline | 52% at the floorplan, 54% routed; die 197.1 x 98.55 um | `runs/floorplan_trial.rst`, sign-off `placement` |
+| Pin edges | eq west, ldpc east, APB and hz north | as required | `scripts/check_floorplan.tcl` |
+| Layers | signals up to M7, M8 and M9 for power | nothing above M7 | sign-off `routing` |
+| Static IR drop | 3% per rail, SRAMs at 1.2 mW | 0.26% | sign-off `ir` |
+| Throughput | 1 decision per cycle | 1.0 | testbench `workload` |
+| Latency | at most 40 cycles, constant | 39 | testbench `workload` |
+| Decision-to-metric loop | at most 12 cycles | 12 | testbench `workload` |
+| Size | about 48,000 placed cells | 29,421 at N = 8, the largest network the set map holds | `runs/size.rst` |
+| DRC, LVS | no marker | 0 markers, LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` |
+
+The size is the one figure away from the plan. No hidden-neuron count from 4
+to 8 comes within 10% of 48,000 cells, so N = 8, the nearest, was taken and
+the planned size is corrected to the measured one. Nothing was padded or cut.
+
+## Repository
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | the RTL, one module per file; `npd_pkg.sv` holds sizes, stage edges and the set map |
+| `tb/` | the self-checking testbench with its own reference model |
+| `model/` | the bit-exact Python model, the channel and coefficient generator, and their tests |
+| `tests/cases/` | test cases written by the model |
+| `constraints/` | the SDC of each mode |
+| `flow/` | floorplan, grid, pins, scan, clock tree, routing and view scripts, with `config.mk` |
+| `scripts/` | the project's own checks: floorplan, placed design, scan shift, reset, SLVT share, ACS path, views |
+| `signoff/` | the sign-off configuration and its locked limits |
+| `doc/` | the specification, the interface, the design review and the integration notes |
+| `runs/` | records of the runs that decided something, and the layout picture |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
+
+## Building and testing
+
+The test command is `make ci` (CI runs it through `.ci/run`). It runs the
+model's tests, the testbench with coverage and mutants, synthesis, placement,
+the floorplan and placed-design checks, the equivalence proof of the placed
+netlist against the RTL, and the early sign-off check, and ends with a line
+`N passed, M failed`.
+
+`make signoff` rebuilds the block from the RTL to GDS, runs the whole sign-off
+and the own checks, and writes the hand-off views (GDS, abstract, Liberty at
+SS and FF, netlist, SPEF, SDC) into `build/views`. It takes about 25 minutes.
+
+Required tools: the installed `signoff` command, which is the project's
+sign-off (only SIGNOFF PASS counts), OpenROAD-flow-scripts with the ASAP7
+platform, OpenROAD, Verilator, Python 3 with numpy and pytest, and the tools
+listed in `tools/README.rst`. Make `build/` a link to a folder outside the
+checkout if the checkout is short-lived.
