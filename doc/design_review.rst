@@ -63,9 +63,11 @@ each one. Test names are the testbench runs (``+test=NAME``) and the cases of
        pin access to turned SRAMs was unproven.
      - serious
      - A floorplan trial proves pin access and the macro grid before the
-       outline is frozen. The fallback stands the SRAMs upright in pairs at
-       the west and east ends.
-     - Floorplan trial, ``runs/floorplan_trial.rst``.
+       outline is frozen. The trial left 2,726 router markers at the pins of
+       turned SRAMs, so the SRAMs stand upright in pairs at the west and east
+       ends, where every pin routed with no marker.
+     - Floorplan trial, ``runs/floorplan_trial.rst``; ``scripts/check_floorplan.tcl``
+       in CI.
    * - DR-6
      - The rounding add overflowed 16 bits (21,119 at shift 15 gave -1), and
        half an LSB was undefined at shift 0.
