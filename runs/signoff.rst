@@ -7,6 +7,14 @@ The layout of ``runs/first_route.rst`` (second pass, N = 8) was signed off by
 the commit that adds this record for the configuration. The run wrote the 16
 main figures to ``runs/signoff.csv``.
 
+``make signoff`` was then run in a fresh clone of commit 34dd9a5, with an
+empty build folder. It synthesized, laid out and signed off the block again
+in about 20 minutes and gave the same layout: every figure above came out
+equal, the record check passed its 18 items, and the verdict was SIGNOFF PASS
+with 29 checks passed. The own checks passed (16 chains flushed, no control
+output unknown after reset, SLVT 0.15%, ACS loop +0.152 ns) and the views
+were written and read back.
+
 ::
 
     PASS  slack        36 of 36 items passed, 264 s

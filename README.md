@@ -15,7 +15,9 @@ hardened in ASAP7 at 1.06 GHz as one flat macro of 197.1 x 98.55 um.
 ## Status
 
 The block is signed off: `signoff run signoff/calicut_npd.toml` gave SIGNOFF
-PASS with every check passed or not applicable (`runs/signoff.rst`). The CI
+PASS with every check passed or not applicable, and `make signoff` in a fresh
+clone of commit 34dd9a5 rebuilt the same layout and passed again, record
+included (`runs/signoff.rst`). The CI
 flow (`make ci`) passes from a clean checkout. Open: the routed size is 38%
 below the planned 48,000 cells (see below), the SRAMs are black boxes in the
 GDS because the kit ships no layout for them, and six mutants still survive
