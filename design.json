@@ -58,6 +58,8 @@
       "+test=resets",
       "+test=loads",
       "+test=extremes",
+      "+test=probes",
+      "+test=apb +core_period_ns=3.3",
       "+test=resets +seed=2",
       "+test=loads +seed=2",
       "+test=extremes +seed=2"
