@@ -54,9 +54,9 @@ were written and read back.
    * - Static drop
      - 0.26% (1.8 mV)
    * - Line and branch coverage
-     - 97.8%, 95.6%
+     - 97.8%, 95.6% (98.7%, 97.4% after the bench was extended)
    * - Mutants caught, all and control
-     - 90%, 85%
+     - 90%, 85% (100%, 95% after the bench was extended)
    * - DRC markers judged, LVS
      - 0, clean
 
@@ -67,5 +67,15 @@ and so are their power and the drop; DRC ran on 40 of the die's 200 windows;
 equivalence compared only with scan_en at 0, and 851 of 13,973 compare points
 of the RTL check (the path metrics) rest on 20,000 random cycles; the drop is
 static, fed at the 18 M9 pin shapes of each rail; glitch power is not
-counted. Six mutants survived, within the bars; the testbench is being
-extended so that each is caught or shown to change no output.
+counted. Six mutants survived, within the bars. The testbench then gained the
+``probes`` run and more APB and reset cases (commit "Testbench catches the
+surviving mutants"), after which 30 of 30 and 19 of 20 mutants were caught.
+The one left, the enable of the ideal-value registers stuck at 1, writes the
+value that the enable would have written, because the taps change only at a
+load write or a reset, so it changes no output.
+
+After the bench was extended, ``signoff run signoff/calicut_npd.toml`` ran
+once more on the same layout at commit e00f583 and gave SIGNOFF PASS with 29
+checks passed, record included, and the figures above unchanged. The CI
+command ran in a fresh clone of that commit with an empty HOME and ended
+``8 passed, 0 failed``.

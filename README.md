@@ -17,11 +17,13 @@ hardened in ASAP7 at 1.06 GHz as one flat macro of 197.1 x 98.55 um.
 The block is signed off: `signoff run signoff/calicut_npd.toml` gave SIGNOFF
 PASS with every check passed or not applicable, and `make signoff` in a fresh
 clone of commit 34dd9a5 rebuilt the same layout and passed again, record
-included (`runs/signoff.rst`). The CI
+included. The last whole run, at commit e00f583 after the testbench was
+extended, also gave SIGNOFF PASS (`runs/signoff.rst`). The CI
 flow (`make ci`) passes from a clean checkout. Open: the routed size is 38%
 below the planned 48,000 cells (see below), the SRAMs are black boxes in the
-GDS because the kit ships no layout for them, and six mutants still survive
-within the bars.
+GDS because the kit ships no layout for them, and one mutant (the enable of
+the ideal-value registers stuck at 1) survives the testbench, because it
+changes no output.
 
 Figures come from the layout built from commit d6e60ed and signed off at
 commit 741d776 (`runs/first_route.rst`, `runs/signoff.rst`, and the main
@@ -48,6 +50,7 @@ its commit.
 | Decision-to-metric loop | at most 12 cycles | 12 | testbench `workload` |
 | Size | about 48,000 placed cells | 29,421 at N = 8, the largest network the set map holds | `runs/size.rst` |
 | DRC, LVS | no marker | 0 markers, LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% and 97.4%; 100% and 95% | sign-off `coverage`, `mutants` |
 
 The size is the one figure away from the plan. No hidden-neuron count from 4
 to 8 comes within 10% of 48,000 cells, so N = 8, the nearest, was taken and
