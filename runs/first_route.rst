@@ -362,4 +362,4 @@ The picture comes from OpenROAD: ``read_lef`` of the technology, the LVT and
 SLVT cells and the SRAM, ``read_def build/flow/results/final.def``, and
 ``save_image -resolution 0.19`` from ``gui::show`` with
 ``QT_QPA_PLATFORM=offscreen``, with physical instances, M8, M9 and the
-supply nets hidden, then reduced to 800 px and 64 colours for the README.
+supply nets hidden, then reduced to 800 px and 64 colors for the README.
