@@ -353,13 +353,22 @@ Its runs are listed in ``tb/README.rst``.
 Floorplan
 ---------
 
-calicut_npd is one flat macro with a 2:1 outline, wide east-west. The core is
-sized from the synthesized netlist by ``flow/floorplan.tcl``: the cell area,
-with every flop counted as its scan twin, plus the four SRAMs, over the
-starting utilization of 53%. For the N = 8 netlist (26,390 cells) that gives a
-core of 194.94 x 96.39 um and a die of 197.1 x 98.55 um. The cell area was
-4,515 um² and the utilization 54% in the routed layout (sign-off run of
-``runs/first_route.rst``).
+calicut_npd is one flat macro with a 2:1 outline, wide east-west. The
+outline was derived once from the frozen netlist and is now fixed. The rule
+takes the cell area, with every flop counted as its scan twin, plus the four
+SRAMs, over a starting utilization of 53%, makes the core twice as wide as it
+is high, rounds it to whole rows and sites and adds a margin of 1.08 um on
+each side. For the N = 8 netlist (26,390 cells) the cells come to 4,217.5 um²
+and the SRAMs to 5,617.9 um², so the core needs 18,556 um². Whole rows and
+sites give a core of 194.94 x 96.39 um (357 rows) and a die of 197.1 x
+98.55 um, 19,424 um², at a starting utilization of 52.3%.
+
+The layout flow takes the die and the core from ``DIE_AREA`` and
+``CORE_AREA`` in ``flow/config.mk``. ``flow/floorplan.tcl`` applies the rule
+to whatever netlist it is given and stops with an error if that netlist would
+need a larger die, and the floorplan check in CI fails on any other die. A
+larger netlist therefore breaks the build instead of moving the outline that
+the hand-off carries.
 
 The SRAMs stand upright in pairs, SRAMs 0 and 1 at the west end and 2 and 3 at
 the east end, each pair with a 10 um channel between its two SRAMs and with

@@ -29,9 +29,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 # floorplan
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN = 1.08
+#
+# The outline is fixed. It was derived from the frozen netlist at a starting
+# utilization of 53% and a 2:1 aspect (doc/specification.rst, Floorplan), and
+# flow/floorplan.tcl stops if a netlist would need a larger one by that rule.
+export DIE_AREA = 0 0 197.1 98.55
+export CORE_AREA = 1.08 1.08 196.02 97.47
+export OUTLINE_UTILIZATION = 53
+export OUTLINE_ASPECT = 0.5
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl

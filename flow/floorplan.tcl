@@ -54,10 +54,14 @@ set sram_long [um [expr {max([$sram_master getWidth], [$sram_master getHeight])}
 set sram_short [um [expr {min([$sram_master getWidth], [$sram_master getHeight])}]]
 set sram_area [expr {4 * $sram_long * $sram_short}]
 
-# outline
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
-set margin $::env(CORE_MARGIN)
+# Outline by the sizing rule, for the netlist at hand. It must fit in the
+# fixed outline of DIE_AREA and CORE_AREA, which the rule gave for the frozen
+# netlist.
+lassign $::env(DIE_AREA) die_llx die_lly fixed_die_width fixed_die_height
+lassign $::env(CORE_AREA) core_llx core_lly core_urx core_ury
+set utilization [expr {$::env(OUTLINE_UTILIZATION) / 100.0}]
+set aspect $::env(OUTLINE_ASPECT)
+set margin $core_llx
 set core_area [expr {($cell_area + $sram_area) / $utilization}]
 set core_height [expr {sqrt($core_area * $aspect)}]
 set core_width [expr {$core_area / $core_height}]
@@ -93,17 +97,23 @@ set sites [expr {int(round(($die_height / $aspect - 2 * $margin) / $site_width))
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 
-set core_llx $margin
-set core_lly $margin
-set core_urx [expr {$margin + $core_width}]
-set core_ury [expr {$margin + $core_height}]
-set die_area [list 0 0 $die_width $die_height]
-set core_area_box [list $core_llx $core_lly $core_urx $core_ury]
-
 puts [format "Floorplan: cells %.1f um2 as scan flops, SRAMs %.1f um2, target %.0f%%" \
   $cell_area $sram_area [expr {100 * $utilization}]]
+puts [format "Floorplan: the rule gives a die of %.3f x %.3f um, the fixed outline is %.3f x %.3f um" \
+  $die_width $die_height $fixed_die_width $fixed_die_height]
+set tolerance 0.001
+if {$die_width > $fixed_die_width + $tolerance || $die_height > $fixed_die_height + $tolerance} {
+  error "the netlist needs a die of [format %.3f $die_width] x [format %.3f $die_height] um,\
+    larger than the fixed outline of $fixed_die_width x $fixed_die_height um"
+}
+
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+set rows [expr {int(round($core_height / $row_height))}]
+set die_area $::env(DIE_AREA)
+set core_area_box $::env(CORE_AREA)
 puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um in %d rows, utilization %.1f%%" \
-  $die_width $die_height $core_width $core_height $rows \
+  $fixed_die_width $fixed_die_height $core_width $core_height $rows \
   [expr {100 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
 
 # The flow initializes the floorplan again from DIE_AREA and CORE_AREA after
@@ -237,6 +247,3 @@ foreach {first second} [expr {$arrangement eq "turned" ? {0 1 2 3} : {0 1 3 2}}]
     [expr {max([$a xMin], [$b xMin])}] $top
 }
 
-set ::env(DIE_AREA) $die_area
-set ::env(CORE_AREA) $core_area_box
-unset ::env(CORE_UTILIZATION)

@@ -12,6 +12,7 @@ set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_D
 set target_utilization 0.53
 set utilization_tolerance 0.03
 set target_aspect 2.0
+set outline {197.1 98.55}
 set aspect_tolerance 0.02
 set edge_tolerance 0.05
 set chains 16
@@ -83,7 +84,14 @@ result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}
   [format "utilization at the floorplan %.1f%% (cells and SRAMs over the core), target %.0f%%" \
     [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 
-# outline
+# The outline is fixed: a netlist that needs a larger one is an error.
+set die_size [list [um [$die dx]] [um [$die dy]]]
+set fixed [expr {[$die xMin] == 0 && [$die yMin] == 0}]
+foreach measured $die_size wanted $outline {
+  set fixed [expr {$fixed && abs($measured - $wanted) < 0.0005}]
+}
+result $fixed [format "die %.3f x %.3f um at the origin, fixed outline %s x %s um" {*}$die_size {*}$outline]
+
 set aspect [expr {double([$die dx]) / [$die dy]}]
 result [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
   [format "outline %.3f x %.3f um, %.3f:1 east-west" [um [$die dx]] [um [$die dy]] $aspect]
