@@ -32,7 +32,13 @@ VIEWS_SESSION = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 VIEWS_CORNER_ss = slow
 VIEWS_CORNER_ff = fast
 
-.PHONY: views views-check views-clean
+# The abstract and the models are committed in views/, with this line in
+# place of laypnr's own first line. views-update copies them there from a
+# finished run.
+VIEWS_HEADER = Generated from the routed layout by make views (tools/views.mk), copied by make views-update. Do not edit.
+VIEWS_RELEASED = calicut_npd.lef calicut_npd_ss.lib calicut_npd_ff.lib
+
+.PHONY: views views-check views-update views-clean
 
 views: $(VIEWS)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-check
@@ -42,6 +48,7 @@ $(VIEWS_LAYOUT) $(VIEWS_DIR)/work/pins.txt &: $(VIEWS_DB) $(VIEWS_SDC) flow/view
 	mkdir -p $(VIEWS_DIR)/work $(VIEWS_LOGS)
 	$(VIEWS_SESSION) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views \
 	  run > /dev/null || { tail -n 20 $(VIEWS_LOGS)/views.log; exit 1; }
+	sed -i -e '1i # $(VIEWS_HEADER)' -e '1{/generated-by/d}' $(VIEWS_DIR)/calicut_npd.lef
 
 # timing models, one corner a session
 $(VIEWS_DIR)/calicut_npd_%.lib $(VIEWS_DIR)/work/arcs_%.txt: $(VIEWS_DIR)/calicut_npd.spef \
@@ -49,6 +56,7 @@ $(VIEWS_DIR)/calicut_npd_%.lib $(VIEWS_DIR)/work/arcs_%.txt: $(VIEWS_DIR)/calicu
 	$(VIEWS_SESSION) CORNERS=$(VIEWS_CORNER_$*) RUN_SCRIPT=$(CURDIR)/flow/timing_model.tcl \
 	  RUN_LOG_NAME_STEM=timing_model_$* run > /dev/null \
 	  || { tail -n 20 $(VIEWS_LOGS)/timing_model_$*.log; exit 1; }
+	sed -i -e '1i /* $(VIEWS_HEADER) */' -e '1{/generated-by/d}' $(VIEWS_DIR)/calicut_npd_$*.lib
 	grep -h '^Views:' $(VIEWS_LOGS)/timing_model_$*.log
 
 $(VIEWS_DIR)/calicut_npd.gds: $(VIEWS_GDS)
@@ -67,6 +75,10 @@ views-check: $(VIEWS) $(VIEWS_DIR)/work/pins.txt $(VIEWS_DIR)/work/arcs_ss.txt $
 	  > $(VIEWS_LOGS)/check_timing_model.log 2>&1 \
 	  || { tail -n 30 $(VIEWS_LOGS)/check_timing_model.log; exit 1; }
 	grep -h '^Model' $(VIEWS_LOGS)/check_timing_model.log
+
+views-update: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_RELEASED)) views/
 
 views-clean:
 	rm -rf $(VIEWS_DIR)

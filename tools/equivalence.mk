@@ -1,6 +1,6 @@
-# Equivalence of the placed netlist with the RTL by eqcheck, included by the top Makefile
+# Equivalence of the placed netlist with the RTL (make equivalence), by eqcheck
 
-EQ_DIR := build/eqcheck
+EQ_DIR := build/equivalence
 EQ_THREADS := 4
 EQ_TOP := calicut_npd
 
@@ -28,10 +28,10 @@ eq_space := $(eq_empty) $(eq_empty)
 eq_comma := ,
 EQ_LIBERTY = $(subst $(eq_space),$(eq_comma)$(eq_space),$(foreach lib,$(EQ_LIBS),'$(lib)'))
 
-.PHONY: eqcheck eqcheck-clean
+.PHONY: equivalence equivalence-clean
 
 # reference, without scan_out as the netlist copy is
-$(EQ_DIR)/in/ref.v: $(EQ_RTL) design.json tools/eqcheck.mk
+$(EQ_DIR)/in/ref.v: $(EQ_RTL) design.json tools/equivalence.mk
 	mkdir -p $(@D)
 	gatesyn ref --top $(EQ_TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	    --findings $(EQ_DIR)/ref_findings.txt -o $@ $(EQ_RTL) \
@@ -57,13 +57,13 @@ $(EQ_DIR)/in/placed.v: $(EQ_DB) tools/eqcheck_netlist.tcl
 	    $(LAYPNR) -threads $(EQ_THREADS) -exit tools/eqcheck_netlist.tcl \
 	    > $(EQ_DIR)/netlist.log 2>&1 || { tail -n 20 $(EQ_DIR)/netlist.log; exit 1; }
 
-$(EQ_DIR)/job.yaml: tools/eqcheck.yaml tools/eqcheck.mk
+$(EQ_DIR)/job.yaml: tools/eqcheck.yaml tools/equivalence.mk
 	mkdir -p $(@D)
 	sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@THREADS@|$(EQ_THREADS)|" $< > $@
 
 # Only exit 0 is a proof. Exit 2 means no answer, which a real difference
 # can also end in.
-eqcheck: $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/hints/hints.lec $(EQ_DIR)/in/placed.v $(EQ_DIR)/job.yaml
+equivalence: $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/hints/hints.lec $(EQ_DIR)/in/placed.v $(EQ_DIR)/job.yaml
 	cd "$$(realpath $(EQ_DIR))" || exit 1; \
 	rm -f report.json eqcheck.log; \
 	eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
@@ -74,5 +74,5 @@ eqcheck: $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/hints/hints.lec $(EQ_DIR)/in/placed.v $
 	    exit 1; \
 	fi
 
-eqcheck-clean:
+equivalence-clean:
 	rm -rf $(EQ_DIR)
