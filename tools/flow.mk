@@ -33,7 +33,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_DEF = ODB_FILE=$(FLOW_RESULTS)/$(1).odb DEF_FILE=$(FLOW_RESULTS)/$(1).def \
 	$(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
-.PHONY: flow-netlist flow-floorplan flow-place flow-cts flow-grt flow-route flow-final \
+.PHONY: flow-netlist flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-final \
 	flow-sram-trial flow-clean
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
@@ -66,8 +66,27 @@ flow-route: flow-grt
 	$(FLOW_ORFS) route
 	$(call FLOW_DEF,5_route)
 
+# Post-route ECO, a laypnr session of ORFS's run target. The file rule runs in
+# a make of its own once ORFS's route has settled 5_3_fillcell.odb, and keys
+# on it, the script and the constraints, so that a finished tree does not
+# repair its own output again. The result replaces 5_route.odb, which the
+# final stage reads.
+FLOW_ECO_INPUTS = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_SCRIPTS)/eco.tcl \
+	$(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)
+
+flow-eco: flow-route
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_RESULTS)/5_4_eco.odb
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_ECO_INPUTS)
+	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run > /dev/null \
+	  || { grep -h -e '^Eco:' -e '^Error' -e 'ERROR' $(FLOW_LOGS)/5_4_eco.log; exit 1; }
+	grep -h '^Eco:' $(FLOW_LOGS)/5_4_eco.log
+	$(call FLOW_DEF,5_4_eco)
+	cp -p $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	cp -p $(FLOW_RESULTS)/5_4_eco.def $(FLOW_RESULTS)/5_route.def
+
 # Sign-off reads the layout from results/final.def and final.gds.
-flow-final: flow-route
+flow-final: flow-eco
 	$(FLOW_ORFS) finish
 	cp -p $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/results/final.def
 	cp -p $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/results/final.gds
