@@ -44,11 +44,17 @@ if {[info exists scan_en_value]} {
 
 # drivers and loads
 #
-# Setup at the inputs is timed behind a BUFx2. Hold is timed with no driver
-# at all, an ideal edge, so the inputs meet hold however strongly the top
-# drives them, and the equalizer can abut the eq_* pins without buffers.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk apb_clk}]
-set_driving_cell -max -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# Sign-off times every input behind a BUFx2. The layout flow reads this file
+# without scan_en_value and keeps the BUFx2 for setup, but repairs hold at
+# the data inputs with no driver at all, an ideal edge. The inputs then meet
+# hold however strongly the top drives them, and the equalizer can abut the
+# eq_* pins. make input-hold checks that edge on the routed layout.
+if {[info exists scan_en_value]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+} else {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk apb_clk}]
+    set_driving_cell -max -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
 set_load 10 [get_ports ldpc_*]
