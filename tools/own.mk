@@ -16,12 +16,17 @@ OWN_DEF ?= $(OWN_RESULTS)/6_final.def
 OWN_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 OWN_SRAM_MODEL ?= $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
 
-# Parasitics: sign-off's own SS extraction where one is newer than the
-# layout, else the flow's.
+# Parasitics: those of the last whole sign-off run where they are newer than
+# the layout, else the flow's. Another run's folder may hold another layout,
+# so only the default folder is searched.
+OWN_SIGNOFF_DIR ?= build/signoff/calicut_npd
 ifndef OWN_SPEF
-OWN_SIGNOFF_SPEF := $(shell find build/signoff -path '*/parasitics/SS.spef' -newer $(OWN_DEF) \
-	-printf '%T@ %p\n' 2>/dev/null | sort -n | tail -n 1 | cut -d' ' -f2)
+OWN_SIGNOFF_SPEF := $(shell find $(OWN_SIGNOFF_DIR)/parasitics -name SS.spef -newer $(OWN_DEF) 2>/dev/null)
 OWN_SPEF := $(or $(OWN_SIGNOFF_SPEF),$(OWN_RESULTS)/6_final.spef)
+endif
+ifndef OWN_FF_SPEF
+OWN_SIGNOFF_FF_SPEF := $(shell find $(OWN_SIGNOFF_DIR)/parasitics -name FF.spef -newer $(OWN_DEF) 2>/dev/null)
+OWN_FF_SPEF := $(or $(OWN_SIGNOFF_FF_SPEF),$(OWN_RESULTS)/6_final.spef)
 endif
 
 # Four-state simulation of the netlist, zero delay. Poppy warns once for each
@@ -31,9 +36,9 @@ OWN_SIM = $(POPPY) sim -nospecify --threads $(OWN_THREADS) --build-threads $(OWN
 	-f $(OWN_WORK)/cells/cells.f $(OWN_SRAM_MODEL) $(OWN_NETLIST)
 OWN_SIM_NOISE = names an instance and a net|more like \[row 1297\]
 
-OWN_CHECKS := scan-sim reset-sim slvt-share acs-path
+OWN_CHECKS := scan-sim reset-sim slvt-share acs-path input-hold
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) port-paths
 
 own-checks:
 	@passed=0; failures=; \
@@ -80,3 +85,35 @@ acs-path:
 	  > $(OWN_WORK)/acs_path/acs_path.log 2>&1 \
 	  || { tail -n 30 $(OWN_WORK)/acs_path/acs_path.log; exit 1; }
 	@awk '/^Startpoint/ { shown = 1 } shown || /^ACS loop/' $(OWN_WORK)/acs_path/acs_path.log
+
+# hold at every data input with no driver, one corner a session
+OWN_INPUT_HOLD = FLOW_HOME=$(FLOW_HOME) HOLD_DEF=$(OWN_DEF) HOLD_WORK=$(OWN_WORK)/input_hold \
+	PROJECT_DIR=$(CURDIR) $(OWN_OPENROAD) -no_splash -threads $(OWN_THREADS) -exit scripts/input_hold.tcl
+
+input-hold:
+	mkdir -p $(OWN_WORK)/input_hold
+	@echo "layout $(OWN_DEF), parasitics $(OWN_SPEF) and $(OWN_FF_SPEF)"
+	@status=0; \
+	for corner in SS FF; do \
+	  spef=$$([ $$corner = SS ] && echo $(OWN_SPEF) || echo $(OWN_FF_SPEF)); \
+	  HOLD_CORNER=$$corner HOLD_SPEF=$$spef $(OWN_INPUT_HOLD) > $(OWN_WORK)/input_hold/$$corner.log 2>&1 \
+	    || status=1; \
+	  grep '^Input hold:' $(OWN_WORK)/input_hold/$$corner.log \
+	    || tail -n 20 $(OWN_WORK)/input_hold/$$corner.log; \
+	done; \
+	exit $$status
+
+# Report, not a check: worst port paths of eq_*, hz_* and ldpc_*. The FF run
+# goes first, because the SS run reads its hold figures from the FF log.
+OWN_PORT_PATHS = FLOW_HOME=$(FLOW_HOME) PORT_DEF=$(OWN_DEF) PROJECT_DIR=$(CURDIR) \
+	$(OWN_OPENROAD) -no_splash -threads $(OWN_THREADS) -exit scripts/port_paths.tcl
+
+port-paths:
+	mkdir -p $(OWN_WORK)/port_paths
+	@echo "layout $(OWN_DEF), parasitics $(OWN_SPEF) and $(OWN_FF_SPEF)"
+	@PORT_CORNER=FF PORT_SPEF=$(OWN_FF_SPEF) $(OWN_PORT_PATHS) > $(OWN_WORK)/port_paths/FF.log 2>&1 \
+	  || { tail -n 30 $(OWN_WORK)/port_paths/FF.log; exit 1; }
+	@PORT_CORNER=SS PORT_SPEF=$(OWN_SPEF) PORT_HOLD_LOG=$(OWN_WORK)/port_paths/FF.log \
+	  $(OWN_PORT_PATHS) > $(OWN_WORK)/port_paths/SS.log 2>&1 \
+	  || { tail -n 30 $(OWN_WORK)/port_paths/SS.log; exit 1; }
+	@grep '^Port paths:' $(OWN_WORK)/port_paths/SS.log
