@@ -11,7 +11,7 @@ all: bench
 
 include tools/synth.mk
 include tools/flow.mk
--include tools/eqcheck.mk
+-include tools/equivalence.mk
 -include tools/own.mk
 -include tools/views.mk
 
@@ -45,7 +45,7 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def
 
 # every CI step runs, and the summary line counts them
-CI_STEPS := model-test function synth flow-place floorplan-check placed-check eqcheck early
+CI_STEPS := model-test function synth flow-place floorplan-check placed-check equivalence early
 
 ci:
 	@passed=0; failed=0; failures=; \
@@ -61,13 +61,15 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# the whole block from the RTL to GDS, sign-off and the own checks
+# The whole block from the RTL to GDS, the hand-off views, sign-off and the
+# own checks. Sign-off compares the committed views with the ones built here.
 signoff:
 	$(MAKE) synth
 	$(MAKE) flow-final
+	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks
-	$(MAKE) views
+	$(MAKE) port-paths
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/eqcheck build/own build/views
+	rm -rf build/synth build/flow build/signoff build/equivalence build/own build/views
