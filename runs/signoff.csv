@@ -2,16 +2,16 @@ name,figure,value
 calicut_npd,bench_decisions_per_cycle,1
 calicut_npd,bench_latency_cycles,39
 calicut_npd,bench_loop_cycles,12
-calicut_npd,cell_area_um2,4514.99
+calicut_npd,cell_area_um2,4549.82
 calicut_npd,core_area_um2,18790.3
 calicut_npd,die_area_um2,19424.2
 calicut_npd,excepted_endpoints,1088
 calicut_npd,exceptions,11
-calicut_npd,hold_slack_ns,0.010937
+calicut_npd,hold_slack_ns,0.013309
 calicut_npd,max_delays_ns,0.943
 calicut_npd,period_ns,0.943
-calicut_npd,power_mw,28.3824
-calicut_npd,setup_slack_ns,0.12906
+calicut_npd,power_mw,28.429
+calicut_npd,setup_slack_ns,0.119229
 calicut_npd,synth_cells,26390
 calicut_npd,timed_endpoints,19070
-calicut_npd,wire_length_um,199755
+calicut_npd,wire_length_um,202252

@@ -11,6 +11,19 @@ gds = "build/flow/results/final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# hand-off views, committed by make views-update
+[[rebuilt]]
+committed = "views/calicut_npd.lef"
+built = "build/views/calicut_npd.lef"
+
+[[rebuilt]]
+committed = "views/calicut_npd_ss.lib"
+built = "build/views/calicut_npd_ss.lib"
+
+[[rebuilt]]
+committed = "views/calicut_npd_ff.lib"
+built = "build/views/calicut_npd_ff.lib"
+
 # Each mode file sets scan_en_value ahead of the constraints that the layout
 # flow reads alone, with scan_en free. func is the main mode.
 [[mode]]
