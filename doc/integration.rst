@@ -4,51 +4,93 @@ Integration notes
 calicut_npd is delivered as one hard macro of 197.1 x 98.55 um in ASAP7, with
 four fakeram_256x128 SRAMs inside. The SoC places two copies, one per
 actuator, both unmirrored, because samples enter on the west edge and
-decisions leave on the east edge. Every figure below comes from the sign-off
-run of the layout recorded in ``runs/first_route.rst`` unless another run is
-named.
+decisions leave on the east edge. This note goes with release 1.0 and its
+views in ``views/``. Every figure below comes from the layout built from the
+sources of commit 537e4b4 and its whole sign-off runs (``runs/closure.rst``,
+``runs/release.rst``), unless another run is named. Each figure says whether
+it was measured on the routed layout or on the RTL.
 
 Measured behaviour
 ------------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 18 32 28
 
    * - Figure
      - Limit
      - Measured
-     - Run
+     - Measured on
    * - Throughput
      - 1 decision per cycle
      - 1.0 decision per cycle over back-to-back sectors
-     - testbench ``workload`` on the RTL and on both netlists
+     - RTL, testbench ``workload``; the same runs pass on the routed netlist
+       in zero-delay simulation
    * - Sample in to decision out
      - at most 40 cycles, constant
      - 39 cycles, the same for every sample
-     - testbench ``workload``
+     - RTL, testbench ``workload``, and the routed netlist as above
+   * - Head/zone select to new set
+     - within 16 cycles
+     - coefficient flops written at edge c + 10 and ideal values at c + 11
+       after a strobe in cycle c
+     - RTL, testbench ``loads``, and the routed netlist as above
    * - Decision-to-metric loop
      - at most 12 cycles
      - 12 cycles (lags 10, 11, 13 and 14 all disagree with the design)
-     - testbench ``workload``
+     - RTL, testbench ``workload``
    * - SLVT share
      - at most 25% of cells
-     - 45 of 29,421 standard cells (0.15%)
-     - ``make slvt-share`` on the final netlist
+     - 272 of 29,948 standard cells (0.91%)
+     - routed netlist, ``make slvt-share``
    * - Worst ACS loop path at SS
      - slack not negative
-     - +0.152 ns, ``u_acs.path_metric[34]`` to ``u_acs.path_metric[55]``
-     - ``make acs-path`` with the sign-off parasitics
+     - +0.171 ns, ``u_acs.path_metric[77]`` to ``u_acs.path_metric[34]``
+     - routed layout with sign-off's parasitics, ``make acs-path``
+   * - core_clk setup slack, SS
+     - 943 ps, 28 ps uncertainty, 5% OCV
+     - +119.2 ps
+     - routed layout, sign-off ``slack``
+   * - Hold slack, FF and SS
+     - 8 ps uncertainty
+     - +13.3 ps at FF, +32.8 ps at SS
+     - routed layout, sign-off ``slack``
    * - Static IR drop
      - 3% per rail for the block
-     - 0.26% (1.8 mV), fed at the block's M9 pins
-     - sign-off ``ir``
+     - 0.27% (1.89 mV), fed at the block's M9 pins
+     - routed layout, sign-off ``ir``
    * - Power on the workload
      -
      - 28.4 mW at TT, of it 16.7 mW in the SRAMs
-     - sign-off ``power``
+     - routed layout with the workload's activity, sign-off ``power``
 
 The drop is measured from the block's own M9 supply pins. The SoC's grid adds
 its own drop above them, so the two together must stay within the SoC's budget.
+
+Outline, pins and supplies
+--------------------------
+
+The die is 197.1 x 98.55 um (19,424 um²) and is fixed: the flow stops on a
+netlist that would need more. Signal pins lie on M4 to M7 on these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - eq_sample, eq_valid, eq_sync
+   * - east
+     - ldpc_dec, ldpc_valid, ldpc_sync
+   * - north
+     - apb_* (with apb_clk), hz_load, hz_head, hz_zone
+   * - south
+     - core_clk, core_rst_n, scan_en, scan_in, scan_out
+
+VDD and VSS are 18 vertical M9 straps each, 1.6 um wide at a pitch of 10.8
+um, from y = 1.071 to 97.479 um. The abstract obstructs every layer from M1
+to M9 over the whole block, so the top routes nothing across it and joins the
+supplies on M9 from above or beside.
 
 Ports and timing
 ----------------
@@ -56,8 +98,9 @@ Ports and timing
 The ports and their protocols are in :doc:`interface`. The block was closed
 with these budgets at SS (0.63 V, 100 C) with 5% on-chip variation, and hold
 also at FF. Port delays count from the mean clock arrival at the block's
-registers, which the block's own tree sets (202 ps at SS, 110 ps at FF for
-core_clk).
+registers, which the block's own tree sets (192.9 ps at SS, 106.9 ps at FF
+for core_clk; 171.5 ps and 97.5 ps for apb_clk). Every register on a port path
+lies within 6.2 ps of that mean.
 
 .. list-table::
    :header-rows: 1
@@ -86,15 +129,109 @@ core_clk).
      - south
      - core_clk
      - half the period
-   * - core_clk, apb_clk, scan_*
-     - south (apb_clk north)
+   * - scan_*
+     - south
      -
-     - scan ports 3 ns in shift mode
+     - 3 ns in shift mode
 
-Every output comes straight from a flip-flop. Input hold inside the block was
-signed off with a BUFx2 driver on every input. Without a driver the flat hold
-slack at SS of ``apb_pwdata[7]`` is -8.7 ps (views run), so the top must drive
-the inputs through at least a small buffer.
+Every output comes straight from a flip-flop. Setup at the inputs was closed
+behind a BUFx2 driver. Hold at every data input was closed with no driver at
+all and the input delay at 0, so the inputs meet hold however strongly the top
+drives them, and the equalizer may abut the eq_* pins. No buffer is needed at
+the top for hold. Worst input hold with no driver, routed layout with
+sign-off's parasitics (``make input-hold``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - SS
+     - FF
+   * - eq_*
+     - +39.7 ps
+     - +14.8 ps
+   * - hz_*
+     - +30.9 ps
+     - +13.2 ps
+   * - apb_p*
+     - +22.3 ps
+     - +10.6 ps
+
+The Liberty models carry these constraints against the clock edge at the
+block's clock pin, with ideal edges on clock and data (``make views``, then
+``scripts/model_constraints.py views/calicut_npd_ss.lib
+views/calicut_npd_ff.lib``). They include the clock tree inside the block and
+the on-chip variation derate. A positive hold value means the data must stay
+put for that long after the edge at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Clock
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - eq_*
+     - core_clk
+     - 54.9 ps (eq_valid)
+     - 82.6 ps (eq_sync)
+     - 21.4 ps (eq_valid)
+     - 57.2 ps (eq_sync)
+   * - hz_*
+     - core_clk
+     - 64.0 ps (hz_load)
+     - 92.2 ps (hz_load)
+     - 31.0 ps (hz_load)
+     - 58.0 ps (hz_load)
+   * - apb_p*
+     - apb_clk
+     - 591.4 ps (apb_paddr[3])
+     - 92.8 ps (apb_pwdata[6])
+     - 299.5 ps (apb_paddr[3])
+     - 56.7 ps (apb_pwdata[6])
+
+With 20 ps transitions on both clock and data the values move by less than
+2 ps. A top that balances its tree to the block's insertion delay (above)
+launches the equalizer's data about that long after the edge at the block's
+pin, which covers the hold values.
+
+Read path across the SRAM pairs
+-------------------------------
+
+The SRAM pairs stand at the west and east ends, so the sample inputs cross the
+west pair before their first register and the decisions cross the east pair
+after their last one. Worst paths of each group on the routed layout, with
+sign-off's parasitics and a BUFx2 on the inputs (``make port-paths``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup slack SS
+     - Wire on the path
+     - Layers
+     - Hold slack FF
+   * - eq_*
+     - +279 ps (eq_valid)
+     - 127.0 um
+     - M2 to M5, M7
+     - +33 ps
+   * - hz_*
+     - +187 ps (hz_load)
+     - 61.6 um
+     - M2 to M7
+     - +24 ps
+   * - ldpc_*
+     - +279 ps (ldpc_sync)
+     - 141.3 um
+     - M2 to M7
+     - +72 ps
+
+The port net of the samples runs 32 um on M4 past the west pair, and the
+decision path 64 um on M6 across the east pair. Each group keeps over 180 ps
+of setup, so the floorplan costs the ports no timing that binds.
 
 Clocks, resets and scan
 -----------------------
@@ -118,20 +255,30 @@ Firmware and sequencer rules
 - A command that ends with apb_pslverr after a reset may or may not have been
   carried out. Write the word again.
 
-GDS and SRAMs
--------------
+Estimates and what is not in the views
+--------------------------------------
 
-The kit has no layout for fakeram_256x128, so the GDS holds the SRAMs as empty
-cells with their abstract's pins. Sign-off took them as black boxes, and its
-DRC and LVS passed on that basis. The SRAM timing views are typical only, so
-paths to and from the SRAMs carry a 10% derate and are estimates.
+- The kit has no layout for fakeram_256x128, so the GDS holds the SRAMs as
+  empty cells with their abstract's pins. Sign-off's DRC and LVS took them as
+  black boxes, and DRC ran on 40 of the die's 200 windows.
+- The SRAM timing views are typical only, so paths to and from the SRAMs carry
+  a 10% derate and are estimates. The worst setup path at SS ends at an SRAM
+  chip enable. The SRAM power and the drop come from the 1.2 mW per SRAM of the
+  specification.
+- Sign-off's proof of the netlist against the RTL holds scan_en at 0, and 851
+  of 13,973 compare points (the path metrics) rest on 20,000 random cycles.
+- Throughput, latencies and the loop depth were measured by the testbench on
+  the RTL. The routed netlist passes the same runs in zero-delay simulation.
+  Everything else above was measured on the routed layout.
 
 Views
 -----
 
-The make target ``views`` (``tools/views.mk``) writes the views of the routed
-macro into ``build/views`` and reads the abstract and the timing models back.
-All of them come from one run of the layout.
+The abstract and the two timing models are committed in ``views/``, each with
+a first line saying how it was made. ``make views`` writes them with the
+rest of the views into ``build/views``, reads the abstract and the models back
+against the layout, and every whole sign-off run compares the committed files
+with a fresh build. ``make views-update`` copies a new build into ``views/``.
 
 .. list-table::
    :header-rows: 1
@@ -140,31 +287,31 @@ All of them come from one run of the layout.
    * - File
      - View
      - Corner
-   * - ``calicut_npd.lef``
+   * - ``views/calicut_npd.lef``
      - Abstract with the pins as placed (signals on M4 to M7, VDD and VSS
-       on M9). Every layer that the block uses is obstructed over the whole
-       block, so nothing of the top can be routed across it.
+       on M9), every layer obstructed over the whole block
      -
-   * - ``calicut_npd_ss.lib``
+   * - ``views/calicut_npd_ss.lib``
      - Liberty timing model
      - SS
-   * - ``calicut_npd_ff.lib``
+   * - ``views/calicut_npd_ff.lib``
      - Liberty timing model
      - FF
-   * - ``calicut_npd.v``
+   * - ``build/views/calicut_npd.v``
      - Final netlist, without fill, tap and decap cells
      -
-   * - ``calicut_npd.spef``
+   * - ``build/views/calicut_npd.spef``
      - Parasitics of the routed design
      - SS, and FF too, because the platform has one set of extraction rules
-   * - ``calicut_npd.sdc``
+   * - ``build/views/calicut_npd.sdc``
      - Functional constraints as the layout was timed with them (scan_en
        free), with the port delays taken against the routed clock tree
      - SS, whose library the driving cells name
-   * - ``calicut_npd.gds``
+   * - ``build/views/calicut_npd.gds``
      - Final GDS
      -
 
-The setup and hold arcs of the models include the block's on-chip variation
-derate. The delay arcs do not, and match the routed design once the top
-applies the same derate to them as to its own cells.
+Each model was written in a session with only its own corner loaded, from
+constraints without driving cells. The setup and hold arcs include the
+block's on-chip variation derate. The delay arcs do not, and match the routed
+design once the top applies the same derate to them as to its own cells.

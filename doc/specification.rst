@@ -397,6 +397,6 @@ The hidden-neuron count N sets the size. Synthesis gave 18,951, 25,552 and
 32,315 cells at N = 4, 6 and 8 (``runs/size.rst``), so no N in the allowed
 range comes within 10% of the planned 48,000 placed cells, and N = 8 comes
 nearest. After the coefficient-only rows were rebuilt as carry-save trees the
-N = 8 netlist has 26,390 cells, and the routed block 29,421 standard cells and
-the four SRAMs. The planned size is corrected to that figure. Nothing was
-padded or cut.
+N = 8 netlist has 26,390 cells, and the routed block of release 1.0 has
+29,948 standard cells and the four SRAMs (``runs/closure.rst``). The planned
+size is corrected to that figure. Nothing was padded or cut.

@@ -3,12 +3,13 @@ Runs
 
 Each row is a layout run that decided something. Slack is in ps at SS for
 setup and at the worse corner for hold, with the functional constraints.
-Cell area leaves out taps, fill and the SRAMs. The records give the reports,
-the diagnosis and the fix.
+Area is the standard-cell area in um², without taps, fill and the SRAMs,
+where the run measured it. The records give the reports, the diagnosis and
+the fix.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 8 12 8 8 8 8 8 18
+   :widths: 22 5 12 8 7 8 8 8 8 18
 
    * - Run
      - N
@@ -18,6 +19,7 @@ the diagnosis and the fix.
      - Hold
      - Overflow
      - DRC markers
+     - Area
      - Outcome
    * - Floorplan trial, SRAMs turned (``floorplan_trial.rst``)
      - 6
@@ -27,6 +29,7 @@ the diagnosis and the fix.
      -
      - 0
      - 2,737
+     -
      - 2,726 markers at SRAM pins; turned SRAMs dropped
    * - Floorplan trial, SRAMs upright (``floorplan_trial.rst``)
      - 6
@@ -36,6 +39,7 @@ the diagnosis and the fix.
      -
      - 0
      - 0
+     -
      - all 1,068 SRAM pins reached, every supply stripe on the grid
    * - First placement (``floorplan_trial.rst``)
      - 6
@@ -45,7 +49,8 @@ the diagnosis and the fix.
      - +8.6
      -
      -
-     - 27,731 cells, 3,145 SLVT from repair
+     -
+     - 27,731 cells, 3,145 SLVT from repair; 9,655 um² with SRAMs and taps
    * - First route, first pass (``first_route.rst``)
      - 8
      - GDS, sign-off
@@ -54,8 +59,8 @@ the diagnosis and the fix.
      - +12.4
      - 0
      - 0
-     - sign-off failed on scan_en buffers and nets of one name, and on the
-       bench's reset test
+     -
+     - sign-off failed on scan_en buffers and nets of one name, and on the bench's reset test
    * - First route, second pass (``first_route.rst``)
      - 8
      - GDS, sign-off
@@ -64,7 +69,68 @@ the diagnosis and the fix.
      - +10.9
      - 0
      - 0
-     - every sign-off check passed but record; 4,515 um² of cells, 54% of
-       the core
+     - 4,515
+     - every sign-off check passed but record; 54% of the core
+   * - ECO stage on the second pass (``eco.rst``)
+     - 8
+     - ECO
+     - +126.8
+     - 0
+     - +12.5
+     -
+     -
+     - 4,515
+     - nothing fails, layout unchanged
+   * - ECO stage, ideal-edge input hold (``eco.rst``)
+     - 8
+     - ECO
+     - +126.8
+     - 0
+     - +12.9
+     -
+     - 0
+     -
+     - hold at FF from -6.8 ps, 51 buffers; not taken further
+   * - Layout without hold repair, then ECO (``eco.rst``)
+     - 8
+     - GDS, sign-off timing
+     - +119.7
+     - 0
+     - +8.6
+     -
+     - 0
+     -
+     - hold at FF from -12.2 ps, 1,302 buffers; sign-off's timing group passed
+   * - ECO stage, core_clk at 700 ps (``eco.rst``)
+     - 8
+     - ECO
+     - -11.8
+     - -25.0
+     -
+     -
+     -
+     -
+     - stopped with an error, as it should
+   * - Outline too small (``closure.rst``)
+     - 8
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     -
+     - stopped: the netlist needs 197.1 x 98.55 um
+   * - Closure under the fixed outline (``closure.rst``)
+     - 8
+     - GDS, sign-off
+     - +119.2
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 4,550
+     - SIGNOFF PASS, 29 checks; 29,948 cells
 
-The size sweep that set N is in ``size.rst``.
+The ECO rows give the stage's own figures after its repair, and sign-off's
+where it ran. The size sweep that set N is in ``size.rst``.
