@@ -5,7 +5,7 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 SIGNOFF_CONFIG := signoff/calicut_npd.toml
 
-.PHONY: all model-test cases bench function floorplan-check placed-check early ci signoff clean
+.PHONY: all model-test cases bench function floorplan-check placed-check early ci signoff picture clean
 
 all: bench
 
@@ -70,6 +70,12 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks
 	$(MAKE) port-paths
+
+# layout picture of the README, from the final DEF
+picture:
+	FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=runs/layout.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/layout_picture.tcl > build/picture.log 2>&1 \
+	  || { tail -n 20 build/picture.log; exit 1; }
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/equivalence build/own build/views
