@@ -79,3 +79,8 @@ once more on the same layout at commit e00f583 and gave SIGNOFF PASS with 29
 checks passed, record included, and the figures above unchanged. The CI
 command ran in a fresh clone of that commit with an empty HOME and ended
 ``8 passed, 0 failed``.
+
+The block was later rebuilt under the fixed outline, with input hold repaired
+for an ideal edge, and signed off again with ``--record``
+(``closure.rst``). ``runs/signoff.csv`` now holds the figures of that run,
+and the release runs are in ``release.rst``.

@@ -14,47 +14,64 @@ hardened in ASAP7 at 1.06 GHz as one flat macro of 197.1 x 98.55 um.
 
 ## Status
 
-The block is signed off: `signoff run signoff/calicut_npd.toml` gave SIGNOFF
-PASS with every check passed or not applicable, and `make signoff` in a fresh
-clone of commit 34dd9a5 rebuilt the same layout and passed again, record
-included. The last whole run, at commit e00f583 after the testbench was
-extended, also gave SIGNOFF PASS (`runs/signoff.rst`). The CI
-flow (`make ci`) passes from a clean checkout. Open: the routed size is 38%
-below the planned 48,000 cells (see below), the SRAMs are black boxes in the
-GDS because the kit ships no layout for them, and one mutant (the enable of
-the ideal-value registers stuck at 1) survives the testbench, because it
-changes no output.
-
-Figures come from the layout built from commit d6e60ed and signed off at
-commit 741d776 (`runs/first_route.rst`, `runs/signoff.rst`, and the main
-figures in `runs/signoff.csv`); the RTL, constraints and layout scripts have
-not changed since. RTL is frozen at commit 868c2bf: from there on an RTL
-change needs a reason from a report, a review or a failing test, written in
-its commit.
+Release 1.0 is signed off. The layout built from the sources of commit 537e4b4
+gave SIGNOFF PASS in a whole run of `signoff run signoff/calicut_npd.toml`
+(`runs/closure.rst`) and again with `--release` (`runs/release.rst`, which
+also records `make signoff` in a fresh clone of the release commit). The
+RTL, constraints and layout scripts have not changed since 537e4b4, and every
+figure below comes from that layout and its sign-off runs, with the main
+figures in `runs/signoff.csv`. The CI flow (`make ci`) passes from a clean
+checkout. RTL is frozen at commit 868c2bf: an RTL change needs a reason from a
+report, a review or a failing test, written in its commit.
 
 | Target | Limit | Measured | From |
 | --- | --- | --- | --- |
-| core_clk | 943 ps (1.06 GHz) at SS, 5% OCV, 28 ps uncertainty | setup slack +129.1 ps (SS), +252.9 ps (FF) | sign-off `slack` |
-| Hold | 8 ps uncertainty, SS and FF | +10.9 ps (FF), +28.9 ps (SS) | sign-off `slack` |
-| Worst ACS loop path | reported at SS | +152 ps slack | `make acs-path` |
+| core_clk | 943 ps (1.06 GHz) at SS, 5% OCV, 28 ps uncertainty | setup slack +119.2 ps (SS), +238.8 ps (FF) | sign-off `slack` |
+| Hold | 8 ps uncertainty, SS and FF | +13.3 ps (FF), +32.8 ps (SS) | sign-off `slack` |
+| Input hold without a driver | not in the limits; for the equalizer abutting | +10.6 ps (FF), +22.3 ps (SS) | `make input-hold` |
+| Worst ACS loop path | reported at SS | +171 ps slack | `make acs-path` |
 | apb_clk | 5 ns, 150 ps uncertainty | met in both modes | sign-off `slack` |
-| Port budgets | eq 380 ps in, ldpc 425 ps out, hz 470 ps in, APB 2.5 ns | met, port registers within 8.6 ps of the mean arrival | sign-off `sdc`, `slack`, `clocks` |
-| Scan shift mode | 100 MHz, 3 ns ports | setup +777 ps, hold +10.9 ps; 16 chains flushed | sign-off, `make scan-sim` |
-| SLVT share | at most 25% of cells | 0.15% (45 of 29,421) | `make slvt-share` |
-| Starting utilization | 53%, 2:1 outline | 52% at the floorplan, 54% routed; die 197.1 x 98.55 um | `runs/floorplan_trial.rst`, sign-off `placement` |
+| Port budgets | eq 380 ps in, ldpc 425 ps out, hz 470 ps in, APB 2.5 ns | met, port registers within 6.2 ps of the mean arrival | sign-off `sdc`, `slack`, `clocks` |
+| Scan shift mode | 100 MHz, 3 ns ports | setup +779 ps, hold +13.3 ps; 16 chains flushed | sign-off, `make scan-sim` |
+| SLVT share | at most 25% of cells | 0.91% (272 of 29,948) | `make slvt-share` |
+| Starting utilization | 53%, 2:1 outline | 52.3% at the floorplan, 54.3% routed | `runs/closure.rst`, sign-off `placement` |
+| Outline | die area at most 19,425 um² | 197.1 x 98.55 um, 19,424 um², fixed | sign-off `goals` |
 | Pin edges | eq west, ldpc east, APB and hz north | as required | `scripts/check_floorplan.tcl` |
 | Layers | signals up to M7, M8 and M9 for power | nothing above M7 | sign-off `routing` |
-| Static IR drop | 3% per rail, SRAMs at 1.2 mW | 0.26% | sign-off `ir` |
+| Static IR drop | 3% per rail, SRAMs at 1.2 mW | 0.27% | sign-off `ir` |
 | Throughput | 1 decision per cycle | 1.0 | testbench `workload` |
 | Latency | at most 40 cycles, constant | 39 | testbench `workload` |
 | Decision-to-metric loop | at most 12 cycles | 12 | testbench `workload` |
-| Size | about 48,000 placed cells | 29,421 at N = 8, the largest network the set map holds | `runs/size.rst` |
+| Size | about 48,000 placed cells | 29,948 at N = 8, the largest network the set map holds | `runs/size.rst` |
 | DRC, LVS | no marker | 0 markers, LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% and 97.4%; 100% and 95% | sign-off `coverage`, `mutants` |
 
 The size is the one figure away from the plan. No hidden-neuron count from 4
 to 8 comes within 10% of 48,000 cells, so N = 8, the nearest, was taken and
 the planned size is corrected to the measured one. Nothing was padded or cut.
+
+## Release 1.0
+
+Release 1.0 is the commit whose message begins "Release 1.0". It hands over
+the GDS (built by `make views`), the abstract and the Liberty models at SS and
+FF in `views/`, and the note `doc/integration.rst` with the measured
+latencies, the SLVT share, the port timing and the rules for firmware and the
+sequencer. Its figures come from the layout of commit 537e4b4's sources.
+
+Closed: every target in the table above, the fixed outline, input hold with
+no driver, the post-route ECO stage (it found nothing to repair,
+`runs/eco.rst`), and the views, which sign-off holds to a fresh build.
+
+Open, with reasons:
+
+- The SRAMs are black boxes in the GDS and in DRC and LVS, and their timing
+  and power are typical-only estimates, because the kit ships no layout and
+  only a typical view for fakeram_256x128.
+- One mutant survives the testbench (u_coef.ideal_write stuck at 1). It writes
+  the value that the enable would have written, since the taps change only at
+  a load write or a reset, so it changes no output and no test can catch it.
+- The block has 29,948 placed cells against the planned 48,000, because no
+  network from N = 4 to 8 comes within 10% of the plan (`runs/size.rst`).
 
 ## Repository
 
@@ -65,8 +82,9 @@ the planned size is corrected to the measured one. Nothing was padded or cut.
 | `model/` | the bit-exact Python model, the channel and coefficient generator, and their tests |
 | `tests/cases/` | test cases written by the model |
 | `constraints/` | the SDC of each mode |
-| `flow/` | floorplan, grid, pins, scan, clock tree, routing and view scripts, with `config.mk` |
-| `scripts/` | the project's own checks: floorplan, placed design, scan shift, reset, SLVT share, ACS path, views |
+| `flow/` | floorplan, grid, pins, scan, clock tree, routing, ECO and view scripts, with `config.mk` |
+| `views/` | the committed abstract and Liberty models of the release |
+| `scripts/` | the project's own checks: floorplan, placed design, scan shift, reset, SLVT share, ACS path, input hold, views; port path and model reports |
 | `signoff/` | the sign-off configuration and its locked limits |
 | `doc/` | the specification, the interface, the design review and the integration notes |
 | `runs/` | records of the runs that decided something, and the layout picture |
@@ -80,9 +98,11 @@ the floorplan and placed-design checks, the equivalence proof of the placed
 netlist against the RTL, and the early sign-off check, and ends with a line
 `N passed, M failed`.
 
-`make signoff` rebuilds the block from the RTL to GDS, runs the whole sign-off
-and the own checks, and writes the hand-off views (GDS, abstract, Liberty at
-SS and FF, netlist, SPEF, SDC) into `build/views`. It takes about 25 minutes.
+`make signoff` rebuilds the block from the RTL to GDS, with the post-route ECO
+stage, writes the hand-off views (GDS, abstract, Liberty at SS and FF,
+netlist, SPEF, SDC) into `build/views`, runs the whole sign-off, which
+compares the views with those in `views/`, and then the own checks and the
+port path report. It takes about 25 minutes.
 
 Required tools: the installed `signoff` command, which is the project's
 sign-off (only SIGNOFF PASS counts), OpenROAD-flow-scripts with the ASAP7
