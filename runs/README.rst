@@ -131,6 +131,26 @@ the fix.
      - 0
      - 4,550
      - SIGNOFF PASS, 29 checks; 29,948 cells
+   * - Release run, ``--release`` (``release.rst``)
+     - 8
+     - sign-off
+     - +119.2
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 4,550
+     - SIGNOFF PASS, 30 checks, nothing pending
+   * - Release, fresh clone, ``make signoff`` (``release.rst``)
+     - 8
+     - GDS, sign-off
+     - +119.2
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 4,550
+     - same layout and views byte for byte; SIGNOFF PASS, 30 checks
 
 The ECO rows give the stage's own figures after its repair, and sign-off's
 where it ran. The size sweep that set N is in ``size.rst``.

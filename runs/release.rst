@@ -37,3 +37,22 @@ the RTL (``Verdict: EQUIVALENT (exit 0)``, none open) in 16 s. Verilator and
 make were on the machine, so the step of ``.ci/run`` that installs them with
 apt-get did not run; ``apt-get install -s verilator`` showed the package
 available.
+
+Rebuild from a fresh clone
+--------------------------
+
+``make signoff`` ran in a fresh clone of the release commit 2694fbf with an
+empty build folder, in 18 minutes. It synthesized the same netlist, laid out the same block (the final
+DEF equals the one signed off above byte for byte, and the ECO stage found
+nothing to repair), wrote views equal to those in ``views/`` byte for byte,
+and signed off::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS calicut_npd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Of the 97 figures in its report, all equal those of the release run but the
+simulator's run time. The abstract and model checks passed (16 figures
+within 2.0 ps of the routed design), the five own checks passed with the
+figures above, and the port path report gave those of ``closure.rst``. Every
+figure in the README table agrees with this run.
