@@ -43,7 +43,10 @@ set_register_policy keep
 set_keep_registers
 
 read_rtl -top $option(top) {*}$sources
-read_sdc -read_dir /opt/signoff $option(sdc)
+# sdc may name several files, read in order
+foreach sdc_file $option(sdc) {
+    read_sdc -read_dir /opt/signoff $sdc_file
+}
 
 # Room for placement. gatesyn spends any slack it is given on area, which
 # left ripple adders with no margin in the detector loop, so synthesis sees
