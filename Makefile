@@ -14,6 +14,7 @@ include tools/flow.mk
 -include tools/equivalence.mk
 -include tools/own.mk
 -include tools/views.mk
+-include tools/eco.mk
 
 # reference model and its cases
 model-test:

@@ -242,9 +242,15 @@ core and hold apb_pready low until the command ends.
      - STATUS
      - RO, bit 1 W1C
      - Bit 0 CORE_READY, bit 1 LOAD_OVERLAP. Other bits read 0.
+   * - 0x018
+     - LOAD_STATUS
+     - RO
+     - Release 1.1. Bits 6:0 SET, bit 7 LOADED, bits 15:8 LOADS. Other bits
+       read 0. A write ends without error and changes nothing.
 
 An access to any other offset ends with apb_pslverr high, changes nothing and
-reads 0. DATA0 to DATA3 and CMD are not reset by apb_presetn, and their value
+reads 0. Release 1.0 has no LOAD_STATUS, so there an access to 0x018 also ends
+with apb_pslverr high. DATA0 to DATA3 and CMD are not reset by apb_presetn, and their value
 after power-up is undefined.
 
 Commands
@@ -280,15 +286,58 @@ LOAD_OVERLAP is set in the core by a valid sample in cycles c + 1 to c + 16 of
 a strobe in cycle c, at edge k + 2 for a sample in cycle k, and stays set until
 a clear command or a core reset. It is read through a two-stage synchronizer.
 
-Resets
-------
+Load status
+-----------
+
+LOAD_STATUS (release 1.1) tells firmware which coefficient set the detector
+runs with and how many loads have completed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Bits
+     - Field
+     - Contents
+   * - 6:0
+     - SET
+     - 16 x head + zone of the last completed load
+   * - 7
+     - LOADED
+     - At least one load has completed since the last core reset
+   * - 15:8
+     - LOADS
+     - Loads completed since the last core reset, modulo 256
+   * - 31:16
+     -
+     - Read 0
+
+A load is completed at the coefficient write, edge c + 10 of a strobe in
+cycle c. A strobe whose write a later strobe cancels is not counted. The
+register is a copy of the core's state that a free-running handshake renews
+every 3 to 5 apb_clk cycles, so:
+
+* A read returns SET, LOADED and LOADS of one state of the core, never fields
+  of two loads.
+* Two reads return states in the order the core held them. A read may skip
+  loads, since loads can complete every 9 core_clk cycles.
+* A load that completed 8 or more apb_clk cycles before the setup phase of a
+  read is always seen by that read. With other clocks the bound is
+  7 + ceil(4 T\ :sub:`core` / T\ :sub:`apb`) cycles.
+
+For example, firmware that expects the sequencer to have made three loads
+since its last read, and reads LOAD_STATUS at least 8 apb_clk cycles after the
+last of them, finds LOADS higher by exactly three and SET equal to the last
+set selected. The derivation is in :doc:`specification`, Load status.
+
 
 core_rst_n and apb_presetn are synchronous to their own clocks and each resets
 only its own domain.
 
 A core reset clears the path metrics, survivors, sample window, tentative
 decisions, the valid and sync delay lines, the coefficient flops and ideal
-values, any pending load, LOAD_OVERLAP and the ready flag. The datapath
+values, any pending load, LOAD_OVERLAP, the ready flag and, in release 1.1,
+the three fields of LOAD_STATUS. The datapath
 registers between the window and the branch metrics are not reset, because the
 cleared valid line masks them. After a core reset every coefficient is 0 until
 the next load, so the sequencer must complete an hz_load before the first valid
@@ -307,7 +356,16 @@ later are carried out when the core is ready. If the core had already accepted
 a command when the APB reset came, it completes the SRAM access but sends no
 acknowledge.
 
-The core's side of the request synchronizer is not reset by core_rst_n. A
+In release 1.1 an APB reset also clears LOAD_STATUS, which then reads 0 until
+the first new copy of the core's state arrives. A read set up in cycles R + 1
+to R + 5 returns 0 or that copy, and later reads follow the rules of Load
+status. Either value is one whole state, and the copy is newer than any state
+read before the reset. For this, core_clk must run while apb_presetn is low,
+and apb_presetn must stay low for at least ceil(4 T\ :sub:`core` / T\
+:sub:`apb`) apb_clk cycles, which is one cycle at the specified clocks.
+
+The core's side of the request synchronizer is not reset by core_rst_n, and
+in release 1.1 neither is the core's side of the LOAD_STATUS handshake. A
 command that is pending at a core reset therefore keeps the ready flag low
 until the APB side has ended it with apb_pslverr. With no command pending, the
 ready flag is set again at the end of the first core_clk cycle with core_rst_n

@@ -333,6 +333,117 @@ scan ports stand in the RTL with scan_out tied low, and the layout flow swaps
 the flops for their scan twins after the floorplan and stitches the chains by
 location after global placement.
 
+Load status
+-----------
+
+Release 1.1 adds the read-only APB register LOAD_STATUS at offset 0x018, so
+that firmware can see which coefficient set the detector runs with and count
+the loads that the servo sequencer makes. Release 1.0 has no such register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Bits
+     - Field
+     - Contents
+   * - 6:0
+     - SET
+     - 16 x head + zone of the last completed load
+   * - 7
+     - LOADED
+     - At least one load has completed since the last core reset
+   * - 15:8
+     - LOADS
+     - Loads completed since the last core reset, modulo 256
+   * - 31:16
+     -
+     - Read 0
+
+A load is completed at the edge where it writes the coefficient flops, edge
+c + 10 for a strobe in cycle c. At that edge three core_clk registers take
+the new status: SET takes the set that the write stores, LOADED is set and
+LOADS counts up by one. A write that a later strobe cancels does not happen,
+so it is not counted. A core reset clears the three registers, and nothing
+else changes them. Reads and writes of LOAD_STATUS end with no wait state and
+apb_pslverr low, and a write changes nothing.
+
+Strobes 9 cycles apart each complete a load, so the status can change every
+9 core_clk cycles, faster than any synchronizer into apb_clk can follow, and
+its three fields must stay together. It therefore crosses as a 16-bit
+snapshot under a free-running two-phase handshake:
+
+* The APB side owns a request bit. The core passes it through a two-stage
+  synchronizer, and a third core flop, the acknowledge, follows the
+  synchronized request in every cycle. In a cycle in which the two differ the
+  core copies the status into the snapshot register, so the snapshot and the
+  acknowledge change at the same edge.
+* The APB side passes the acknowledge through a two-stage synchronizer. In
+  every apb_clk cycle in which the synchronized acknowledge equals the
+  request, it toggles the request and copies the snapshot into the APB
+  register that a read returns. The first such cycle after an APB reset only
+  toggles the request.
+
+So a new snapshot is taken in every round, whether the status changed or not.
+The snapshot is held data. It changes only at an edge at which the core sees
+a new request, and the APB side takes it only after the acknowledge of that
+change has passed its synchronizer, so it has been stable for at least two
+apb_clk periods when it is taken. The next request leaves the APB side at the
+edge that takes it and needs at least two core_clk edges to pass the core's
+synchronizer, so it also stays stable for two core_clk periods after that
+edge. The constraints bound every path of the crossing (request, acknowledge
+and snapshot) to one core_clk period, 943 ps, which fits inside both windows.
+
+A read therefore returns SET, LOADED and LOADS of one state of the core. The
+core takes its snapshots at increasing edges, and each one replaces the
+previous one in the APB register, so two reads return states in the order the
+core held them. A read may skip states, because a round takes 3 to 5 apb_clk
+cycles at the specified clocks and loads can complete every 9 core_clk
+cycles.
+
+Take T\ :sub:`c` and T\ :sub:`a` as the core_clk and apb_clk periods, a load
+that completes at core_clk edge E, and a\ :sub:`1` as the first apb_clk edge
+after E, the edge that ends the apb_clk cycle in which the load completed. In
+the worst case a snapshot is taken at E itself, still with the old state. Its
+acknowledge reaches the APB side's second stage at a\ :sub:`3` at the latest
+(a\ :sub:`2` with no metastability), and the APB side takes it and toggles
+the request at a\ :sub:`4`. The core takes the next snapshot at most
+4 T\ :sub:`c` later (two stages, one more edge for metastability, and the
+snapshot edge), which is before a\ :sub:`5` because 4 T\ :sub:`c` = 3,772 ps
+is less than T\ :sub:`a` = 5,000 ps. That snapshot holds the new state, and the
+APB side takes it at a\ :sub:`8` at the latest. A read whose setup phase
+starts at a\ :sub:`8` or later returns it, since apb_prdata is loaded from
+the register at the edge that ends the setup phase. So a load that completed
+K = 8 or more apb_clk cycles before the setup phase of a read is always seen
+by that read. For other clocks K = 7 + ceil(4 T\ :sub:`c` / T\ :sub:`a`),
+which is 10 with core_clk at 3.3 ns.
+
+A core reset clears the status in the core, and the next snapshot carries the
+cleared state. No core reset reaches the handshake, so a reset cannot disturb
+a snapshot in flight, and a read set up K or more apb_clk cycles after the
+last edge of a core reset returns LOADED = 0 unless a load has completed since.
+
+An APB reset clears the request, the APB stages of the acknowledge
+synchronizer and the APB register, which then reads 0, the state that a core
+reset gives. Take R as the last apb_clk cycle with apb_presetn low. At the
+edge that ends cycle R + 1 the APB side toggles the request without taking a
+snapshot, and it takes the first snapshot at the latest at the edge that ends
+cycle R + 5. A read set up in cycles R + 1 to R + 5 returns 0 or that
+snapshot, and from cycle R + 6 on the rules above apply. Either value is a
+whole state, and the first snapshot is newer than every state read before the
+reset. This needs the core side of the handshake to have settled on the
+cleared request by the edge that ends cycle R + 1. It settles within
+4 T\ :sub:`c` of the first apb_clk edge that samples apb_presetn low, so
+core_clk must run during an APB reset, and apb_presetn must stay low for at
+least ceil(4 T\ :sub:`c` / T\ :sub:`a`) apb_clk cycles, which is one cycle at
+the specified clocks. A shorter reset can let the first snapshot after it be
+taken while the core changes it, and that one read can then mix two states.
+
+The change adds 35 core_clk flops (the three registers, the synchronizer, the
+acknowledge and the snapshot) and 20 apb_clk flops (the request, the first-round
+flag, the synchronizer and the APB register). It changes no other register,
+port or latency.
+
 Verification
 ------------
 
