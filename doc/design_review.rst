@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second time later on the same basis. Each
+requirements and the plan, and a second time later on the same basis. The
+Load status section of release 1.1 (rows R3) was reviewed before its RTL by a
+reviewer who had only the requirements and that section. Each
 finding below came with a failing case. The fixes are in :doc:`specification`
 and :doc:`interface`, and the last column names the test or run that covers
 each one. Test names are the testbench runs (``+test=NAME``) and the cases of
@@ -135,3 +137,38 @@ each one. Test names are the testbench runs (``+test=NAME``) and the cases of
      - A core reset aborts any load and clears the coefficient flops and
        ideal values. The sequencer loads a set before the first valid sample.
      - Case ``reset`` against the model.
+   * - R3-1
+     - Release 1.1, LOAD_STATUS. The minimum APB reset left out the two
+       crossing bounds: with core_clk at 1.24 ns a one-cycle APB reset, which
+       the first rule allowed, left a stale acknowledge in the synchronizer,
+       and later captures mixed SET from one load with LOADS of another.
+     - minor at the specified clocks, serious with a slower core_clk
+     - The rule is ceil((3 T\ :sub:`core` + 2 x 943 ps) / T\ :sub:`apb`)
+       cycles with core_clk running, one cycle at the specified clocks with
+       285 ps to spare, three at 3.3 ns. The two 943 ps bounds carry it and
+       are timed at sign-off.
+     - ``load_status``: APB resets of one and several cycles at many phases
+       of a round, every read checked for whole states in order;
+       ``apb +core_period_ns=3.3`` with three-cycle resets.
+   * - R3-2
+     - Release 1.1. After an APB reset a read returns 0, so a read before the
+       reset with LOADS 0x2A and one after it with 0 broke the order rule,
+       which allows only a core reset between the reads.
+     - minor
+     - The interface states that the order rule and the bound K do not reach
+       across an APB reset, and that 0 there does not mean that no load has
+       completed. The first snapshot after the reset is newer than any state
+       read before it.
+     - ``load_status``: reads in cycles R + 1 to R + 6 after APB resets,
+       each 0 or a state newer than the last read before the reset.
+   * - R3-3
+     - Release 1.1. The section did not say whether a write at the last edge
+       of a core reset is counted, nor whether a load strobed before a core
+       reset can complete after it.
+     - minor
+     - A core reset wins over a write at the same edge and aborts a pending
+       load, which is never counted. The round takes 3 or 4 apb_clk cycles
+       (the section said 3 to 5), the bound needs core_clk to run, and the
+       clocks that the general formula serves are named.
+     - ``load_status``: core resets at every phase of a load and of a round,
+       against the reference model's count.

@@ -313,17 +313,18 @@ runs with and how many loads have completed:
      - Read 0
 
 A load is completed at the coefficient write, edge c + 10 of a strobe in
-cycle c. A strobe whose write a later strobe cancels is not counted. The
+cycle c. A strobe whose write a later strobe cancels is not counted, and
+neither is a load that a core reset aborts, even at the write edge itself. The
 register is a copy of the core's state that a free-running handshake renews
-every 3 to 5 apb_clk cycles, so:
+every 3 or 4 apb_clk cycles, so:
 
 * A read returns SET, LOADED and LOADS of one state of the core, never fields
   of two loads.
 * Two reads return states in the order the core held them. A read may skip
   loads, since loads can complete every 9 core_clk cycles.
 * A load that completed 8 or more apb_clk cycles before the setup phase of a
-  read is always seen by that read. With other clocks the bound is
-  7 + ceil(4 T\ :sub:`core` / T\ :sub:`apb`) cycles.
+  read is always seen by that read, as long as core_clk runs. With a slower
+  core_clk the bound is 7 + ceil(4 T\ :sub:`core` / T\ :sub:`apb`) cycles.
 
 For example, firmware that expects the sequencer to have made three loads
 since its last read, and reads LOAD_STATUS at least 8 apb_clk cycles after the
@@ -360,9 +361,11 @@ In release 1.1 an APB reset also clears LOAD_STATUS, which then reads 0 until
 the first new copy of the core's state arrives. A read set up in cycles R + 1
 to R + 5 returns 0 or that copy, and later reads follow the rules of Load
 status. Either value is one whole state, and the copy is newer than any state
-read before the reset. For this, core_clk must run while apb_presetn is low,
-and apb_presetn must stay low for at least ceil(4 T\ :sub:`core` / T\
-:sub:`apb`) apb_clk cycles, which is one cycle at the specified clocks.
+read before the reset. The order rule and the 8-cycle bound do not reach across an APB reset,
+and a read of 0 there does not mean that no load has completed. For this,
+core_clk must run while apb_presetn is low, and apb_presetn must stay low for
+at least ceil((3 T\ :sub:`core` + 1,886 ps) / T\ :sub:`apb`) apb_clk cycles,
+which is one cycle at the specified clocks and three with core_clk at 3.3 ns.
 
 The core's side of the request synchronizer is not reset by core_rst_n, and
 in release 1.1 neither is the core's side of the LOAD_STATUS handshake. A

@@ -364,8 +364,10 @@ A load is completed at the edge where it writes the coefficient flops, edge
 c + 10 for a strobe in cycle c. At that edge three core_clk registers take
 the new status: SET takes the set that the write stores, LOADED is set and
 LOADS counts up by one. A write that a later strobe cancels does not happen,
-so it is not counted. A core reset clears the three registers, and nothing
-else changes them. Reads and writes of LOAD_STATUS end with no wait state and
+so it is not counted. A core reset clears the three registers at every edge
+at which core_rst_n is low, and it takes priority over a write at the same
+edge. It also aborts a pending load, whose write then never happens, so a
+strobe made before a core reset is never counted. Reads and writes of LOAD_STATUS end with no wait state and
 apb_pslverr low, and a write changes nothing.
 
 Strobes 9 cycles apart each complete a load, so the status can change every
@@ -392,14 +394,16 @@ apb_clk periods when it is taken. The next request leaves the APB side at the
 edge that takes it and needs at least two core_clk edges to pass the core's
 synchronizer, so it also stays stable for two core_clk periods after that
 edge. The constraints bound every path of the crossing (request, acknowledge
-and snapshot) to one core_clk period, 943 ps, which fits inside both windows.
+and snapshot) to one core_clk period, 943 ps, with ``set_max_delay``, and the
+two clocks are not declared asynchronous, so timing sign-off checks each
+bound. 943 ps fits inside both windows.
 
 A read therefore returns SET, LOADED and LOADS of one state of the core. The
 core takes its snapshots at increasing edges, and each one replaces the
 previous one in the APB register, so two reads return states in the order the
-core held them. A read may skip states, because a round takes 3 to 5 apb_clk
-cycles at the specified clocks and loads can complete every 9 core_clk
-cycles.
+core held them. A read may skip states, because a round takes 3 apb_clk
+cycles at the specified clocks (4 when a synchronizer resolves late) and
+loads can complete every 9 core_clk cycles.
 
 Take T\ :sub:`c` and T\ :sub:`a` as the core_clk and apb_clk periods, a load
 that completes at core_clk edge E, and a\ :sub:`1` as the first apb_clk edge
@@ -415,13 +419,17 @@ APB side takes it at a\ :sub:`8` at the latest. A read whose setup phase
 starts at a\ :sub:`8` or later returns it, since apb_prdata is loaded from
 the register at the edge that ends the setup phase. So a load that completed
 K = 8 or more apb_clk cycles before the setup phase of a read is always seen
-by that read. For other clocks K = 7 + ceil(4 T\ :sub:`c` / T\ :sub:`a`),
-which is 10 with core_clk at 3.3 ns.
+by that read. For a slower core_clk, as in the testbench run at 3.3 ns,
+K = 7 + ceil(4 T\ :sub:`c` / T\ :sub:`a`), which is 10 at 3.3 ns. The bound
+needs core_clk to run. While it is stopped the snapshot keeps the state of its
+last edge.
 
 A core reset clears the status in the core, and the next snapshot carries the
 cleared state. No core reset reaches the handshake, so a reset cannot disturb
 a snapshot in flight, and a read set up K or more apb_clk cycles after the
 last edge of a core reset returns LOADED = 0 unless a load has completed since.
+The order rule holds across a core reset only in the sense that the cleared
+state is the newest one.
 
 An APB reset clears the request, the APB stages of the acknowledge
 synchronizer and the APB register, which then reads 0, the state that a core
@@ -431,13 +439,22 @@ snapshot, and it takes the first snapshot at the latest at the edge that ends
 cycle R + 5. A read set up in cycles R + 1 to R + 5 returns 0 or that
 snapshot, and from cycle R + 6 on the rules above apply. Either value is a
 whole state, and the first snapshot is newer than every state read before the
-reset. This needs the core side of the handshake to have settled on the
-cleared request by the edge that ends cycle R + 1. It settles within
-4 T\ :sub:`c` of the first apb_clk edge that samples apb_presetn low, so
-core_clk must run during an APB reset, and apb_presetn must stay low for at
-least ceil(4 T\ :sub:`c` / T\ :sub:`a`) apb_clk cycles, which is one cycle at
-the specified clocks. A shorter reset can let the first snapshot after it be
-taken while the core changes it, and that one read can then mix two states.
+reset. The order rule and the bound K do not reach across an APB reset: a read
+of 0 there does not mean that no load has completed.
+
+This needs the acknowledge that answers the cleared request to have reached
+the first APB stage by the edge that ends cycle R + 1, where that stage samples
+again. After the first apb_clk edge that samples apb_presetn low, the cleared
+request takes up to D (the 943 ps bound) to reach the core, the core takes up
+to 3 T\ :sub:`c` to pass it through its synchronizer and answer, and the
+acknowledge takes up to D back. apb_presetn must therefore stay low for at
+least ceil((3 T\ :sub:`c` + 2 D) / T\ :sub:`a`) apb_clk cycles with core_clk
+running. At the specified clocks that is 4,715 ps against 5,000 ps, so one
+cycle is enough, with 285 ps to spare, and the two 943 ps bounds are what make
+it so. With core_clk at 3.3 ns it is three cycles. A shorter reset can leave a
+stale acknowledge in the synchronizer. The handshake then runs one transition
+out of step until a pair cancels, and several snapshots can be taken while
+they change, so reads can mix two states for a while.
 
 The change adds 35 core_clk flops (the three registers, the synchronizer, the
 acknowledge and the snapshot) and 20 apb_clk flops (the request, the first-round

@@ -352,10 +352,20 @@ dict for {port target} $eco_ports {
   }
 }
 
-# Clocks: each new flop on the nearest leaf of its clock's ungated tree,
-# with at most four new sinks on a leaf
+# Clocks: each new flop on the nearest leaf of its clock's ungated tree that
+# clocks flops of the layout, with at most four new sinks on a leaf. Leaves
+# that feed only clock gates arrive a gate's delay early.
 set leaves {}
-foreach net [$block getNets] {
+set seen_leaves {}
+foreach inst [dict values $flops] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $seen_leaves $net]} {
+    continue
+  }
+  dict set seen_leaves $net 1
   if {[regexp {^clknet_leaf_\d+_(\w+)$} [$net getName] -> clock]} {
     set driver [driver_of $net]
     if {$driver ne "NULL"} {
@@ -428,6 +438,8 @@ proc chain_tail {chain} {
 }
 
 set stitched {}
+set scan_buffers {}
+set scan_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 dict for {clock chains} $eco_chains {
   set members [lmap inst $new_flops {
     if {[dict get $clock_of $inst] ne $clock} continue
@@ -480,9 +492,21 @@ dict for {clock chains} $eco_chains {
   }
   set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
+  # Each new SI is fed through a buffer beside its flop. Neighbours in the
+  # chain hang on different clock leaves, and a bare QN to SI hop left only
+  # 3 ps of hold at FF.
   set previous $tail_net
   foreach inst $order {
-    join_net [$inst findITerm SI] $previous
+    set index [llength $scan_buffers]
+    set buffer [odb::dbInst_create $block $scan_buffer_master ${eco}_scan_buffer_$index]
+    set net [odb::dbNet_create $block ${eco}_scan_in_$index]
+    join_net [$buffer findITerm A] $previous
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm SI] connect $net
+    lassign [center $inst] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend scan_buffers $buffer
     set previous [$inst findITerm QN]
     if {[$previous getNet] eq "NULL"} {
       $previous connect [odb::dbNet_create $block "${eco}_scan_[llength $stitched]"]
@@ -494,6 +518,21 @@ dict for {clock chains} $eco_chains {
   join_net $sink $previous
   puts "Eco: [llength $order] $clock flops at the end of chain $best, after [$last getName]"
 }
+
+# legal sites for the scan buffers, every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $scan_buffers} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+lappend new_cells {*}$scan_buffers
 
 global_connect
 
