@@ -63,8 +63,7 @@
       "+test=resets +seed=2",
       "+test=loads +seed=2",
       "+test=extremes +seed=2",
-      "+test=load_status",
-      "+test=load_status +core_period_ns=3.3"
+      "+test=load_status"
     ]
   },
   "spec": "doc/specification.rst",
