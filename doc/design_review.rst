@@ -147,9 +147,10 @@ each one. Test names are the testbench runs (``+test=NAME``) and the cases of
        cycles with core_clk running, one cycle at the specified clocks with
        285 ps to spare, three at 3.3 ns. The two 943 ps bounds carry it and
        are timed at sign-off.
-     - ``load_status``: APB resets of one and several cycles at many phases
-       of a round, every read checked for whole states in order;
-       ``apb +core_period_ns=3.3`` with three-cycle resets.
+     - ``load_status``: APB resets of 1 to 8 cycles, never below the rule,
+       at random phases of a round, every read checked for whole states in
+       order; ``apb +core_period_ns=3.3`` with K = 10. A 1-cycle APB reset at
+       core_clk 3.3 ns, below the rule, was seen to fail the checker.
    * - R3-2
      - Release 1.1. After an APB reset a read returns 0, so a read before the
        reset with LOADS 0x2A and one after it with 0 broke the order rule,
@@ -159,8 +160,10 @@ each one. Test names are the testbench runs (``+test=NAME``) and the cases of
        across an APB reset, and that 0 there does not mean that no load has
        completed. The first snapshot after the reset is newer than any state
        read before it.
-     - ``load_status``: reads in cycles R + 1 to R + 6 after APB resets,
-       each 0 or a state newer than the last read before the reset.
+     - ``load_status``: 30 APB resets of 1 to 8 cycles with reads from
+       cycle R + 1, which must return 0 up to R + 4, 0 or a state no older
+       than the last read before the reset at R + 5, and follow the order
+       and K rules from R + 6.
    * - R3-3
      - Release 1.1. The section did not say whether a write at the last edge
        of a core reset is counted, nor whether a load strobed before a core
@@ -170,5 +173,5 @@ each one. Test names are the testbench runs (``+test=NAME``) and the cases of
        load, which is never counted. The round takes 3 or 4 apb_clk cycles
        (the section said 3 to 5), the bound needs core_clk to run, and the
        clocks that the general formula serves are named.
-     - ``load_status``: core resets at every phase of a load and of a round,
-       against the reference model's count.
+     - ``load_status``: 36 core resets 1 to 12 cycles after a strobe, at
+       random phases of a round, against the reference model's count.

@@ -241,9 +241,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +and from R + 6 on the rules above apply. These rules need apb_presetn low
 +for at least ceil((3 T\ :sub:`core` + 2 x 943 ps) / T\ :sub:`apb`) cycles
 +(one at the specified clocks, three at core_clk 3.3 ns), and the bench
-+keeps to that wherever it reads LOAD_STATUS. After a shorter reset the first
-+snapshot may mix two states, so the monitor leaves reads up to R + 2K
-+unchecked.
++keeps to that wherever it reads LOAD_STATUS. A shorter reset can leave the
++handshake out of step for a while, so after one the monitor checks no read
++of LOAD_STATUS until the next reset that is long enough.
 +
 +The load_status run prints the number of reads, of reads that saw a newer
 +state, of LOADS wraps seen and of reads that found the cleared register.
@@ -254,7 +254,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
 --- a/tb/calicut_npd_tb.sv
 +++ b/tb/calicut_npd_tb.sv
-@@ -10,6 +10,7 @@
+@@ -10,11 +10,13 @@
    localparam bit [11:0] DATA0 = 12'h000;
    localparam bit [11:0] CMD = 12'h010;
    localparam bit [11:0] STATUS = 12'h014;
@@ -262,7 +262,13 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
    localparam bit [31:0] CMD_MASK = 32'h0001_03FF;
    localparam bit [31:0] CMD_WRITE = 32'h0001_0000;
    localparam bit [31:0] OVERLAP_BIT = 32'h2;
-@@ -23,6 +24,8 @@
+   localparam real APB_PERIOD = 5.0;
+   localparam real APB_SKEW = 1.0;
++  localparam real CROSSING_NS = 0.943;
+   localparam int SECTOR = 4096;
+   localparam int CASE_LINES = 1 << 16;
+   localparam int LAGS = 5;
+@@ -23,6 +25,8 @@
    // clocks and pins
    real period_ns = 0.943;
    real core_skew = 0.2;
@@ -271,17 +277,17 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
    bit core_clk = 0;
    bit apb_clk = 0;
  
-@@ -84,6 +87,9 @@
+@@ -84,6 +88,9 @@
        period_ns = 0.943;
      high = $floor(period_ns * 500.0) / 1000.0;
      core_skew = $floor(period_ns * 250.0) / 1000.0;
-+    // LOAD_STATUS bounds: four core_clk periods in apb_clk cycles, and K
-+    status_reset_cycles = $rtoi($ceil(4.0 * period_ns / APB_PERIOD));
-+    status_bound = 7 + status_reset_cycles;
++    // LOAD_STATUS bounds in apb_clk cycles: K, and the shortest APB reset
++    status_bound = 7 + $rtoi($ceil(4.0 * period_ns / APB_PERIOD));
++    status_reset_cycles = $rtoi($ceil((3.0 * period_ns + 2.0 * CROSSING_NS) / APB_PERIOD));
      forever begin
        #(period_ns - high) core_clk = 1;
        #(high) core_clk = 0;
-@@ -95,6 +101,18 @@
+@@ -95,6 +102,18 @@
      forever #(APB_PERIOD / 2.0) apb_clk = ~apb_clk;
    end
  
@@ -300,7 +306,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
    // bench state
    string test_name = "workload";
    int seed = 1;
-@@ -232,11 +250,164 @@
+@@ -232,11 +251,164 @@
      apb_was_reset = apb_presetn !== 1'b1;
    end
  
@@ -370,9 +376,9 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
 +  // snapshot lands, at the end of cycle R + 5 at the latest. The request
 +  // toggles at the end of cycle R + 1, and its acknowledge needs the core's
 +  // synchronizer and two apb_clk stages, so reads set up in cycles R + 1 to
-+  // R + 4 must still return 0. After a reset shorter than the documented
-+  // minimum the first snapshot may mix two states, so reads up to R + 2K are
-+  // left unchecked.
++  // R + 4 must still return 0. A reset shorter than the documented minimum
++  // can leave the handshake out of step, so reads after it are not checked
++  // until the next reset that is long enough.
 +  function automatic void check_load_status(bit write, longint setup, int waits, realtime limit,
 +                                            logic [31:0] data, logic error);
 +    string what = $sformatf("LOAD_STATUS read set up in APB cycle %0d", setup);
@@ -395,7 +401,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
 +                     setup - reset_cycle));
 +      return;
 +    end
-+    if (reset_length < status_reset_cycles && setup <= reset_cycle + 2 * status_bound)
++    if (reset_length < status_reset_cycles)
 +      return;
 +    if (window && data == '0 && !status_fresh) begin
 +      status_cleared++;
@@ -466,7 +472,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      #(core_skew);
    endtask
  
-@@ -308,7 +479,7 @@
+@@ -308,7 +480,7 @@
    realtime apb_drive_time = -1.0;
  
    task automatic apb_edge();
@@ -475,7 +481,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      #(APB_SKEW);
      apb_drive_time = $realtime;
    endtask
-@@ -332,7 +503,7 @@
+@@ -332,7 +504,7 @@
      rdata = '0;
      error = 1;
      forever begin
@@ -484,7 +490,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
        if (apb_pready === 1'b1) begin
          rdata = apb_prdata;
          error = apb_pslverr;
-@@ -348,7 +519,7 @@
+@@ -348,7 +520,7 @@
          return;
        end
        waits++;
@@ -493,7 +499,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      end
      apb_edge();
      apb_psel = 1'b0;
-@@ -442,7 +613,7 @@
+@@ -442,7 +614,7 @@
      for (int attempt = 0; attempt < 12; attempt++) begin
        sram_command(sram, address, 0, error, aborted);
        if (aborted)
@@ -502,7 +508,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
        if (!error && !aborted) begin
          unstage(data);
          if (data !== new_word && !(may_be_old && data === old_word))
-@@ -453,7 +624,7 @@
+@@ -453,7 +625,7 @@
          memory.write(sram, address, data);
          return;
        end
@@ -511,7 +517,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      end
      fail($sformatf("reads of SRAM %0d word %0d keep failing", sram, address));
    endtask
-@@ -476,7 +647,7 @@
+@@ -476,7 +648,7 @@
    // STATUS against the model, once the synchronizers have settled
    task automatic check_status();
      bit [31:0] value;
@@ -520,7 +526,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      reg_read(STATUS, value);
      if (value !== {30'b0, model.load_overlap, 1'b1})
        fail($sformatf("STATUS %08h, expected %08h", value, {30'b0, model.load_overlap, 1'b1}));
-@@ -503,6 +674,18 @@
+@@ -503,6 +675,18 @@
      fail("CORE_READY stays low");
    endtask
  
@@ -539,7 +545,16 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
    // Common start: both resets, then CORE_READY
    task automatic start_up();
      fork
-@@ -523,7 +706,7 @@
+@@ -513,7 +697,7 @@
+       begin
+         apb_edge();
+         apb_presetn = 1'b0;
+-        repeat (3) apb_edge();
++        repeat (status_reset_cycles > 3 ? status_reset_cycles : 3) apb_edge();
+         apb_presetn = 1'b1;
+         repeat (2) apb_edge();
+       end
+@@ -523,7 +707,7 @@
  
    task automatic finish_run();
      core_idle(DECISION_LATENCY + 8);
@@ -548,7 +563,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      check_status();
      if (model.unwritten_reads != 0)
        fail($sformatf("%0d loads read SRAM words that the bench never wrote", model.unwritten_reads));
-@@ -575,7 +758,7 @@
+@@ -575,7 +759,7 @@
      workload_active = 1;
      foreach (group_set[g])
        group_set[g] = strong_set(set_rng, channel);
@@ -557,7 +572,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      store_set(set_index[0], group_set[0]);
      for (int g = 0; g < GROUPS; g++) begin
        fork
-@@ -588,7 +771,7 @@
+@@ -588,7 +772,7 @@
            core_idle(40);
          end
          begin
@@ -566,7 +581,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
            if (g + 1 < GROUPS)
              store_set(set_index[g + 1], group_set[g + 1]);
            check_status();
-@@ -627,7 +810,7 @@
+@@ -627,7 +811,7 @@
        if (case_stimulus[n][10] === 1'b1)
          named[16 * case_stimulus[n][13:11] + case_stimulus[n][17:14]] = 1;
  
@@ -575,7 +590,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      foreach (named[s])
        if (named[s])
          for (int j = 0; j < SRAMS; j++)
-@@ -651,8 +834,8 @@
+@@ -651,8 +835,8 @@
      core_idle(DECISION_LATENCY + 8);
      case_name = "";
  
@@ -586,7 +601,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      reg_read(STATUS, status);
      if (status[1] !== case_expected[length - 1][3])
        fail($sformatf("case %s: LOAD_OVERLAP %0d, expected.hex %0d", name, status[1],
-@@ -728,11 +911,13 @@
+@@ -728,11 +912,13 @@
      bit [31:0] staging[4];
      bit [31:0] command;
      bit [31:0] status;
@@ -601,7 +616,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
        for (int enable = 0; enable < 2; enable++) begin
          apb_edge();
          apb_psel = 1'b0;
-@@ -747,6 +932,7 @@
+@@ -747,6 +933,7 @@
        reg_expect(DATA0 + 12'(4 * r), staging[r]);
      reg_expect(CMD, command);
      reg_expect(STATUS, status);
@@ -609,7 +624,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
    endtask
  
    // Register map, unmapped offsets and SRAM commands
-@@ -754,8 +940,9 @@
+@@ -754,8 +941,9 @@
      npd_channel channel = new(channel_rng, 22, 38, 26, 10);
      int busy_set = 60;
      int addresses[11] = '{0, 1, 2, 4, 8, 16, 32, 64, 128, 254, 255};
@@ -621,7 +636,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      bit [31:0] staging[4];
      bit [31:0] command;
      word_t word;
-@@ -764,8 +951,14 @@
+@@ -764,8 +952,14 @@
      bit aborted;
      int waits;
      bit traffic_done = 0;
@@ -637,7 +652,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      store_set(busy_set, channel_set(set_rng, channel));
      fork
        begin
-@@ -791,6 +984,11 @@
+@@ -791,6 +985,11 @@
              reg_expect(DATA0 + 12'(4 * r) + 12'(round == 5 ? 3 - r : 0), staging[r]);
          end
  
@@ -649,7 +664,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
          // STATUS: only a 1 in bit 1 starts a command
          reg_expect(STATUS, 32'h1);
          reg_write(STATUS, 32'h0);
-@@ -841,9 +1039,15 @@
+@@ -841,9 +1040,15 @@
            if (!error || aborted)
              fail($sformatf("write of %03h: pslverr %0d", unmapped[u], error));
          end
@@ -665,7 +680,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
          for (int j = 0; j < SRAMS; j++)
            foreach (addresses[a])
              sram_check(j, addresses[a]);
-@@ -852,16 +1056,25 @@
+@@ -852,16 +1057,25 @@
        end
      join
  
@@ -699,7 +714,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      check_status();
      if (!model.load_overlap)
        fail("model: no LOAD_OVERLAP after a sample in the load window");
-@@ -914,11 +1127,11 @@
+@@ -914,11 +1128,11 @@
          restart_after_reset(channel, index % 3);
        end
        begin
@@ -713,7 +728,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
            if (!error && !aborted) begin
              unstage(data);
              if (data !== old_word)
-@@ -929,7 +1142,7 @@
+@@ -929,7 +1143,7 @@
            stage(new_word);
            sram_command(sram, address, 1, error, aborted);
            if (aborted)
@@ -722,7 +737,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
            settle_word(sram, address, old_word, new_word, error || aborted);
          end
        end
-@@ -948,7 +1161,7 @@
+@@ -948,7 +1162,7 @@
      bit aborted;
      int waits;
      int seen = core_releases;
@@ -731,7 +746,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      if (model.load_overlap)
        clear_overlap();
      stage(new_word);
-@@ -968,13 +1181,13 @@
+@@ -968,13 +1182,13 @@
            0: begin
              sram_command(sram, address, 1, error, aborted);
              if (aborted)
@@ -747,7 +762,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
              if (!error && !aborted) begin
                unstage(data);
                if (data !== old_word)
-@@ -999,7 +1212,7 @@
+@@ -999,7 +1213,7 @@
      int seen = core_releases;
      bit error;
      bit aborted;
@@ -756,7 +771,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      stage(data);
      fork
        begin
-@@ -1010,9 +1223,9 @@
+@@ -1010,9 +1224,9 @@
        end
        begin
          wait (core_releases != seen);
@@ -769,7 +784,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
          sram_command(3, 215, 1, error, aborted);
          if (error || aborted)
            fail("a command after a core reset and three APB cycles ends with pslverr");
-@@ -1044,7 +1257,7 @@
+@@ -1044,7 +1258,7 @@
      bit strobed = 0;
      int seen;
  
@@ -778,7 +793,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      stage(new_word);
      seen = command_starts;
      fork
-@@ -1092,7 +1305,7 @@
+@@ -1092,7 +1306,7 @@
              endcase
            end
          join
@@ -787,7 +802,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
          settle_word(sram, address, old_word, new_word, error || aborted);
          sram_check(sram, other);
          if (index == 0 && memory.word[sram][other] !== other_old)
-@@ -1121,7 +1334,7 @@
+@@ -1121,7 +1335,7 @@
      bit apb_done = 0;
      int seen;
  
@@ -796,7 +811,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      stage(new_word);
      seen = command_starts;
      fork
-@@ -1142,7 +1355,7 @@
+@@ -1142,7 +1356,7 @@
          sram_command(sram, other, 1, error, aborted);
          handoff_refused += error;
          if (aborted)
@@ -805,7 +820,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
          settle_word(sram, other, other_old, new_word, error || aborted);
          sram_check(sram, address);
          apb_done = 1;
-@@ -1168,13 +1381,13 @@
+@@ -1168,13 +1382,13 @@
      core_load(TRAFFIC_SET, 1, channel.next());
      core_channel(channel, 30);
      core_idle(5);
@@ -821,7 +836,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      check_status();
      core_load_quiet(TRAFFIC_SET);
      core_channel(channel, 40);
-@@ -1183,7 +1396,7 @@
+@@ -1183,7 +1397,7 @@
  
    task automatic run_resets();
      npd_channel channel = new(channel_rng, 22, 38, 26, 10);
@@ -830,7 +845,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      store_set(TRAFFIC_SET, strong_set(set_rng, channel));
      // the reset tests use word w of SRAM w mod 4
      for (int address = 200; address < 240; address++)
-@@ -1257,7 +1470,7 @@
+@@ -1257,7 +1471,7 @@
      core_load(from, 1, 8'(core_rng.range(low, high)));
      core_uniform(40, low, high);
      core_idle(DECISION_LATENCY);
@@ -839,7 +854,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      check_status();
      if (!model.load_overlap)
        fail("model: no LOAD_OVERLAP after a sample in the load window");
-@@ -1276,7 +1489,7 @@
+@@ -1276,7 +1490,7 @@
        core_uniform(1, -90, 90);
      end
      core_idle(30);
@@ -848,7 +863,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      check_status();
      if (model.load_overlap != expected)
        fail($sformatf("model: LOAD_OVERLAP %0d for a sample at c + %0d", model.load_overlap, offset));
-@@ -1296,7 +1509,7 @@
+@@ -1296,7 +1510,7 @@
      end
      core_uniform(50, -90, 90);
      core_idle(DECISION_LATENCY);
@@ -857,7 +872,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      check_status();
      clear_overlap();
    endtask
-@@ -1329,7 +1542,7 @@
+@@ -1329,7 +1543,7 @@
          core_idle(1);
        end
        begin
@@ -866,7 +881,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
          stage(words[3][1]);
          wait (strobe_sent);
          apb_edge();
-@@ -1350,7 +1563,7 @@
+@@ -1350,7 +1564,7 @@
      core_load_quiet(MIDDLE);
      core_uniform(60, -90, 90);
      core_idle(1);
@@ -875,7 +890,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      sram_store(3, 2 * MIDDLE + 1, original);
  
      // a command in flight when the strobe comes, on a word of another set
-@@ -1377,7 +1590,7 @@
+@@ -1377,7 +1591,7 @@
          end
        join
        core_idle(DECISION_LATENCY);
@@ -884,7 +899,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
        clear_overlap();
      end
  
-@@ -1392,19 +1605,19 @@
+@@ -1392,19 +1606,19 @@
          core_idle(1);
        end
        begin
@@ -907,7 +922,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      store_load_sets();
  
      // field by field, both ways
-@@ -1430,7 +1643,7 @@
+@@ -1430,7 +1644,7 @@
      core_idle(GUARD_CYCLES);
      core_uniform(100, -90, 90);
      core_idle(1);
@@ -916,7 +931,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      check_status();
  
      // strobes that cancel or follow each other
-@@ -1498,7 +1711,7 @@
+@@ -1498,7 +1712,7 @@
      // path metrics wrap every few samples
      extremes[11] = threshold_set(0, 511, 0);
  
@@ -925,7 +940,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      foreach (extremes[e])
        store_set(index[e], extremes[e]);
  
-@@ -1572,7 +1785,7 @@
+@@ -1572,7 +1786,7 @@
  
    task automatic run_probes();
      int rounds = HIDDEN_ROUNDS + OUTPUT_ROUNDS;
@@ -934,7 +949,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      store_set(PROBE_SET, probe_set(0));
      for (int round = 0; round < rounds; round++) begin
        int slot = round % 2;
-@@ -1592,6 +1805,272 @@
+@@ -1592,6 +1806,272 @@
      end
    endtask
  
@@ -1207,7 +1222,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
    // Run selection and watchdog
    initial begin
      realtime limit;
-@@ -1603,6 +2082,7 @@
+@@ -1603,6 +2083,7 @@
      channel_rng = new(4 * seed + 4);
      memory = new();
      model = new(memory);
@@ -1215,7 +1230,7 @@ diff -ruN a/tb/calicut_npd_tb.sv b/tb/calicut_npd_tb.sv
      if (test_name == "workload")
        foreach (lag_model[i])
          lag_model[i] = new(memory, FIRST_LAG + i);
-@@ -1626,6 +2106,7 @@
+@@ -1626,6 +2107,7 @@
        "loads": run_loads();
        "extremes": run_extremes();
        "probes": run_probes();

@@ -151,6 +151,50 @@ the fix.
      - 0
      - 4,550
      - same layout and views byte for byte; SIGNOFF PASS, 30 checks
+   * - ECO 1, first script, patch built without port delays (``eco1.rst``)
+     - 8
+     - ECO
+     - +0.7
+     - 0
+     - +11.6
+     - 0
+     - 0
+     -
+     - -37.7 ps before repair (reset into the LOADS counter); patch rebuilt
+   * - ECO 1, patch with port delays (``eco1.rst``)
+     - 8
+     - GDS, sign-off groups
+     - +112.2
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 4,588
+     - ``clocks`` failed: three flops on a leaf that feeds clock gates, 88 ps
+       of port skew
+   * - ECO 1, leaves that clock flops (``eco1.rst``)
+     - 8
+     - GDS, sign-off groups
+     - +112.2
+     - 0
+     - +2.6
+     - 0
+     -
+     - 4,583
+     - hold +2.6 ps at FF on new QN to SI hops; BUFx2 ahead of each new SI
+   * - ECO 1, SI buffers (``eco1.rst``)
+     - 8
+     - GDS, sign-off groups
+     - +111.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 4,587
+     - 257 cells added, 0 moved, 0 resized; logic, layout, timing, DRC and LVS
+       pass
 
 The ECO rows give the stage's own figures after its repair, and sign-off's
-where it ran. The size sweep that set N is in ``size.rst``.
+where it ran. The ECO 1 rows are the functional ECO of release 1.1 on the
+final layout of release 1.0, signed off by ``signoff/calicut_npd_eco1.toml``.
+The size sweep that set N is in ``size.rst``.

@@ -15,3 +15,19 @@ calicut_npd,setup_slack_ns,0.119229
 calicut_npd,synth_cells,26390
 calicut_npd,timed_endpoints,19070
 calicut_npd,wire_length_um,202252
+calicut_npd_eco1,bench_decisions_per_cycle,1
+calicut_npd_eco1,bench_latency_cycles,39
+calicut_npd_eco1,bench_loop_cycles,12
+calicut_npd_eco1,cell_area_um2,4586.68
+calicut_npd_eco1,core_area_um2,18790.3
+calicut_npd_eco1,die_area_um2,19424.2
+calicut_npd_eco1,excepted_endpoints,1160
+calicut_npd_eco1,exceptions,17
+calicut_npd_eco1,hold_slack_ns,0.010283
+calicut_npd_eco1,max_delays_ns,0.943
+calicut_npd_eco1,period_ns,0.943
+calicut_npd_eco1,power_mw,28.5044
+calicut_npd_eco1,setup_slack_ns,0.111655
+calicut_npd_eco1,synth_cells,26673
+calicut_npd_eco1,timed_endpoints,19290
+calicut_npd_eco1,wire_length_um,204631
