@@ -4,9 +4,11 @@ Integration notes
 calicut_npd is delivered as one hard macro of 197.1 x 98.55 um in ASAP7, with
 four fakeram_256x128 SRAMs inside. The SoC places two copies, one per
 actuator, both unmirrored, because samples enter on the west edge and
-decisions leave on the east edge. This note goes with release 1.0 and its
-views in ``views/``. Every figure below comes from the layout built from the
-sources of commit 537e4b4 and its whole sign-off runs (``runs/closure.rst``,
+decisions leave on the east edge. The current hand-off is release 1.1, which
+adds one register by an ECO and changes only the GDS and the Liberty models
+(Release 1.1, at the end). Every figure up to that section is of release 1.0
+and its views in ``views/``: it comes from the layout built from the sources
+of commit 537e4b4 and its whole sign-off runs (``runs/closure.rst``,
 ``runs/release.rst``), unless another run is named. Each figure says whether
 it was measured on the routed layout or on the RTL.
 
@@ -315,3 +317,83 @@ Each model was written in a session with only its own corner loaded, from
 constraints without driving cells. The setup and hold arcs include the
 block's on-chip variation derate. The delay arcs do not, and match the routed
 design once the top applies the same derate to them as to its own cells.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register LOAD_STATUS at 0x018 (:doc:`interface`,
+Load status). It was made as a functional ECO on the final layout of release
+1.0, so the outline, the pins, the supplies and every placed cell of 1.0 stay
+where they were (``runs/eco1.rst``). For the SoC this means:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.1
+   * - GDS
+     - New: ``build/flow/results/eco1/final.gds`` (``make flow-eco1``)
+   * - Liberty, SS and FF
+     - New: ``views/eco1/calicut_npd_ss.lib`` and ``_ff.lib``
+   * - Abstract
+     - Unchanged: ``views/calicut_npd.lef``, which the ECO layout rebuilds
+       byte for byte
+   * - Pins, outline, supplies, blocked layers
+     - Unchanged
+
+So the integrator swaps the GDS and the two Liberty models, keeps the
+abstract and the floorplan, and times the top again. The models move by less
+than 2 ps at every port but three groups, whose new loads come from the
+LOAD_STATUS logic. At 20 ps transitions (``scripts/model_constraints.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - Release 1.0
+     - Release 1.1
+   * - apb_p* setup, SS
+     - 591.9 ps (apb_paddr[3])
+     - 645.6 ps (apb_paddr[3])
+   * - apb_p* setup, FF
+     - 301.1 ps (apb_paddr[3])
+     - 338.1 ps (apb_paddr[2])
+   * - core_rst_n hold, SS
+     - 94.3 ps
+     - 103.4 ps
+   * - core_rst_n hold, FF
+     - 55.3 ps
+     - 62.0 ps
+
+Every other figure of this note holds for release 1.1 as well, with these
+changes, all from its whole sign-off run with ``--record``
+(``runs/signoff.csv``, name calicut_npd_eco1) and the own checks on its
+layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+   * - Setup, core_clk at SS
+     - +111.7 ps
+   * - Hold, FF and SS
+     - +10.3 ps and +29.1 ps
+   * - Input hold with no driver, FF (SS)
+     - eq_* +14.8 ps (+40.0), hz_* +12.3 ps (+27.3), apb_p* +10.4 ps (+23.3),
+       core_rst_n +9.6 ps (+20.2)
+   * - Standard cells, area
+     - 30,205, 4,586.7 um²
+   * - Power at the workload, static drop
+     - 28.5 mW, 0.27%
+   * - Scan
+     - chain 6 has 320 flops and chain 15 has 203, the other chains are
+       unchanged
+
+Firmware can read LOAD_STATUS to check each load: after the sequencer's
+strobes in a servo gap, a read at least 8 apb_clk cycles after the last
+completed load shows SET equal to the last set selected and LOADS higher by
+the number of loads. A missing or cancelled strobe shows as a short count, and
+LOADED low after a core reset says that no set has been loaded yet. An APB
+reset clears the register for up to five apb_clk cycles.
