@@ -367,9 +367,9 @@ LOAD_STATUS logic. At 20 ps transitions (``scripts/model_constraints.py``):
      - 62.0 ps
 
 Every other figure of this note holds for release 1.1 as well, with these
-changes, all from its whole sign-off run with ``--record``
-(``runs/signoff.csv``, name calicut_npd_eco1) and the own checks on its
-layout:
+changes, all from its whole sign-off runs (``runs/signoff.csv``, name
+calicut_npd_eco1, and ``runs/release11.rst``) and the own checks and port
+path report on its layout with that run's parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -381,8 +381,10 @@ layout:
    * - Hold, FF and SS
      - +10.3 ps and +29.1 ps
    * - Input hold with no driver, FF (SS)
-     - eq_* +14.8 ps (+40.0), hz_* +12.3 ps (+27.3), apb_p* +10.4 ps (+23.3),
-       core_rst_n +9.6 ps (+20.2)
+     - eq_* +14.2 ps (+40.0), hz_* +10.8 ps (+28.0), apb_p* +11.5 ps (+23.2),
+       core_rst_n +8.5 ps (+21.6)
+   * - Port paths, setup SS and hold FF
+     - eq_* +279 and +33 ps, hz_* +187 and +21 ps, ldpc_* +279 and +73 ps
    * - Standard cells, area
      - 30,205, 4,586.7 um²
    * - Power at the workload, static drop

@@ -193,6 +193,26 @@ the fix.
      - 4,587
      - 257 cells added, 0 moved, 0 resized; logic, layout, timing, DRC and LVS
        pass
+   * - ECO 1, record run, ``--record`` (``release11.rst``)
+     - 8
+     - sign-off
+     - +111.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 4,587
+     - SIGNOFF PASS, 30 checks; 16 figures recorded
+   * - ECO 1, release run, ``--release`` (``release11.rst``)
+     - 8
+     - sign-off
+     - +111.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 4,587
+     - SIGNOFF PASS, 31 checks, nothing pending, record 18 of 18
 
 The ECO rows give the stage's own figures after its repair, and sign-off's
 where it ran. The ECO 1 rows are the functional ECO of release 1.1 on the

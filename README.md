@@ -14,7 +14,9 @@ hardened in ASAP7 at 1.06 GHz as one flat macro of 197.1 x 98.55 um.
 
 ## Status
 
-Release 1.0 is signed off. The layout built from the sources of commit 537e4b4
+Release 1.1, which adds the register LOAD_STATUS by an ECO on the routed
+layout of release 1.0, is the current hand-off and is signed off under its own
+configuration (see Release 1.1 below). Release 1.0 is signed off. The layout built from the sources of commit 537e4b4
 gave SIGNOFF PASS in a whole run of `signoff run signoff/calicut_npd.toml`
 (`runs/closure.rst`) and again with `--release` (`runs/release.rst`, which
 also records `make signoff` in a fresh clone of the release commit). The
@@ -73,6 +75,77 @@ Open, with reasons:
 - The block has 29,948 placed cells against the planned 48,000, because no
   network from N = 4 to 8 comes within 10% of the plan (`runs/size.rst`).
 
+## Release 1.1
+
+Release 1.1 adds the read-only APB register LOAD_STATUS at 0x018 (the set of
+the last completed load, a loaded flag and a count of loads, crossing into
+apb_clk as a snapshot under a two-phase handshake), for firmware to see which
+coefficient set the detector runs with (`doc/interface.rst`, Load status).
+Nothing else at the ports changes: decisions stay bit-exact, 39 cycles, one a
+cycle, loop 12.
+
+It was made as a functional ECO on the routed database of release 1.0, as a
+block is changed after hand-off. The RTL and scripts of 1.0 are unchanged, and
+`make signoff` still rebuilds and signs off the 1.0 layout first.
+`eco/eco1.patch` makes the new RTL and testbench in a copy, and
+`flow/functional_eco.tcl` places the patch logic (`eco/eco1_patch.sv`) in free
+sites of the 1.0 layout with every 1.0 cell locked, routes the changed nets
+again and hands the layout to the post-route ECO stage (`runs/eco1.rst`). The
+ECO has its own sign-off configuration, `signoff/calicut_npd_eco1.toml`, with
+the same locked limits, a `[frozen]` table against the 1.0 layout and goals on
+the cells it moved.
+
+Status: signed off. `signoff run signoff/calicut_npd_eco1.toml` gave SIGNOFF
+PASS in a whole run with `--record` (30 passed) and again with `--release`
+(`runs/release11.rst`), and `make signoff` in a fresh clone rebuilt release
+1.0, signed it off, then rebuilt the ECO and signed it off too. The figures
+below come from the ECO layout of commit 0e1b592's scripts, which later
+commits did not change, and its record run (`runs/signoff.csv`, name
+calicut_npd_eco1):
+
+| Figure | Release 1.0 | Release 1.1 |
+| --- | --- | --- |
+| Setup, core_clk, SS | +119.2 ps | +111.7 ps |
+| Hold, FF (SS) | +13.3 ps (+32.8) | +10.3 ps (+29.1) |
+| Scan shift setup, SS | +779.4 ps | +755.4 ps |
+| Placed standard cells, area | 29,948, 4,549.8 um² | 30,205, 4,586.7 um² |
+| Cells added, moved, removed, resized by the ECO | | 257, 0, 0, 0 |
+| Nets routed again by the ECO | | 381 |
+| Power at the workload, static drop | 28.4 mW, 0.27% | 28.5 mW, 0.27% |
+| DRC, LVS | 0 markers, clean | 0 markers, clean |
+| Coverage, mutants | 98.7/97.4%, 100/95% | 98.8/97.6%, 100/95% |
+| Throughput, latency, loop | 1.0, 39, 12 | 1.0, 39, 12 |
+
+Closed: the register and its crossing, reviewed before the RTL (rows R3 of
+`doc/design_review.rst`); the testbench's LOAD_STATUS monitor and run; the
+ECO layout under its own configuration, with frozen ports, pins, pin order,
+outline and placement, equivalence to the patched RTL and the new crossings
+declared; the views; the own checks on the ECO layout (scan shift through
+all 16 chains with the new flops, four-state reset, SLVT share, ACS path,
+input hold).
+
+Open: the items of release 1.0 below stay open for 1.1. The minimum APB reset
+and the 8-cycle bound of LOAD_STATUS are derived for the specified clocks;
+with a slower core_clk the rules of `doc/specification.rst` apply, and only
+zero-delay simulation and the timing constraints stand behind the crossing
+(no metastability is simulated). At core_clk 3.3 ns the testbench holds the
+first reads after an APB reset to the window R + 1 to R + 5 that the
+specification derives for the specified clocks; a late synchronizer could
+stretch it to R + 7 there, which no simulation shows. The release 1.0
+testbench, which stays as it was, waits on clock edges inside tasks, and
+Verilator was seen to skip an edge when a task began to wait on one edge at
+the instant of the other (at core_clk 3.3 ns, in the release 1.1 runs). Its
+runs pass, and the release 1.1 testbench waits on events instead.
+
+The current hand-off is release 1.1: the GDS of the ECO layout (`make
+flow-eco1`, then `build/flow/results/eco1/final.gds`), the Liberty models in
+`views/eco1/`, and the abstract `views/calicut_npd.lef`, which the ECO layout
+rebuilds byte for byte. `views/calicut_npd_ss.lib` and `_ff.lib` stay the
+views of release 1.0. The integrator takes the new GDS and Liberty only
+(`doc/integration.rst`, Release 1.1).
+
+![ECO region](runs/eco1_region.png)
+
 ## Repository
 
 | Folder | Contents |
@@ -83,7 +156,8 @@ Open, with reasons:
 | `tests/cases/` | test cases written by the model |
 | `constraints/` | the SDC of each mode |
 | `flow/` | floorplan, grid, pins, scan, clock tree, routing, ECO and view scripts, with `config.mk` |
-| `views/` | the committed abstract and Liberty models of the release |
+| `views/` | the committed abstract and Liberty models of release 1.0, and in `views/eco1/` the Liberty models of release 1.1 |
+| `eco/` | ECO 1 (release 1.1): the RTL and testbench patch, the patch logic in terms of the 1.0 netlist, its map onto the layout, and the design file of the patched copy |
 | `scripts/` | the project's own checks: floorplan, placed design, scan shift, reset, SLVT share, ACS path, input hold, views; port path and model reports |
 | `signoff/` | the sign-off configuration and its locked limits |
 | `doc/` | the specification, the interface, the design review and the integration notes |
@@ -93,7 +167,8 @@ Open, with reasons:
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
-model's tests, the testbench with coverage and mutants, synthesis, placement,
+model's tests, the testbench with coverage and mutants, the release 1.1
+testbench on the patched RTL (`eco1-bench`), synthesis, placement,
 the floorplan and placed-design checks, the equivalence proof of the placed
 netlist against the RTL, and the early sign-off check, and ends with a line
 `N passed, M failed`.
@@ -102,7 +177,10 @@ netlist against the RTL, and the early sign-off check, and ends with a line
 stage, writes the hand-off views (GDS, abstract, Liberty at SS and FF,
 netlist, SPEF, SDC) into `build/views`, runs the whole sign-off, which
 compares the views with those in `views/`, and then the own checks and the
-port path report. It takes about 25 minutes.
+port path report. It then does the same for ECO 1: the patched copy, its
+synthesis, the layout ECO on the 1.0 database (`flow-eco1`), the release 1.1
+views, sign-off of `signoff/calicut_npd_eco1.toml`, and the own checks and
+port paths on the ECO layout. It takes about 45 minutes.
 
 Required tools: the installed `signoff` command, which is the project's
 sign-off (only SIGNOFF PASS counts), OpenROAD-flow-scripts with the ASAP7
