@@ -213,6 +213,17 @@ the fix.
      - 0
      - 4,587
      - SIGNOFF PASS, 31 checks, nothing pending, record 18 of 18
+   * - Release 1.1, fresh clone, ``make signoff`` (``release11.rst``)
+     - 8
+     - GDS, sign-off
+     - +111.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 4,587
+     - 1.0 and ECO 1 rebuilt byte for byte; SIGNOFF PASS for both (30 and 31
+       checks)
 
 The ECO rows give the stage's own figures after its repair, and sign-off's
 where it ran. The ECO 1 rows are the functional ECO of release 1.1 on the

@@ -127,3 +127,16 @@ The region of the new cells, with the cells highlighted, is
 ``runs/eco1_region.png`` (``make eco1-picture``). The patch sits in one
 cluster beside the APB registers of u_coef, and the SI buffers beside their
 flops.
+
+What was not exercised
+----------------------
+
+The script stops on a name that the map gives but the layout lacks (seen once,
+when the layout's escaped bus names were not yet read), on a 1.0 cell that
+detailed placement moved, on an unrouted net and on a routing marker. Only the
+first was seen to fire. The post-route stage found nothing to repair on the
+final ECO layout, so its repair path ran only on the earlier ECO layouts in
+the table above (85 hold buffers on the second). The patch logic is the RTL
+change written again by hand, and only the equivalence checks tie the two
+together: ``equiv`` proves the layout equal to the synthesized patched RTL,
+and ``rtl`` matches it to the patched RTL itself.

@@ -61,6 +61,31 @@ patched RTL.
 Rebuild from a fresh clone
 --------------------------
 
-Not run yet at the release commit: ``make signoff`` in a fresh clone of it,
-which rebuilds release 1.0 and ECO 1 and signs off both, is recorded here by
-the commit after it.
+``make signoff`` ran in a fresh clone of the release commit dad10b9 with an
+empty build folder, in 37 minutes. For release 1.0 it synthesized the same
+netlist and laid out the same block (the final DEF equals that of
+``release.rst`` byte for byte, and the post-route stage found nothing to
+repair), wrote views equal to ``views/`` and signed off::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS calicut_npd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its own checks passed 5 of 5 (SLVT 0.91%, ACS loop +0.171 ns, input hold
++10.6 ps at FF and +22.3 ps at SS) and the port paths were those of
+``closure.rst``. It then applied the patch, synthesized the patched RTL
+(equal byte for byte to the netlist signed off above), ran the layout ECO
+(257 cells added, 335 nets routed; the post-route stage found nothing to
+repair), wrote the release 1.1 views (the abstract equal to
+``views/calicut_npd.lef`` and the models equal to ``views/eco1/``, byte for
+byte) and signed off::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS calicut_npd_eco1: 31 passed; not applicable: antenna, levels, faults
+
+The final DEF equals the one signed off above byte for byte, and of the 102
+figures in its report all equal those of the release run but the simulator's
+run time. The own checks on the ECO layout passed 5 of 5 with the figures
+above (scan shift: 16 chains, 30,720 bits compared), and the port paths were
+eq_* +279 ps, hz_* +187 ps and ldpc_* +279 ps of setup at SS and +33, +21
+and +73 ps of hold at FF. Every figure in the README's release 1.1 table
+agrees with this run.
