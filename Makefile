@@ -5,7 +5,8 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 SIGNOFF_CONFIG := signoff/calicut_npd.toml
 
-.PHONY: all model-test cases bench function floorplan-check placed-check early ci signoff picture eco1-picture clean
+.PHONY: all model-test cases bench function floorplan-check placed-check early ci signoff picture \
+	release11 clean
 
 all: bench
 
@@ -46,7 +47,7 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def
 
 # every CI step runs, and the summary line counts them
-CI_STEPS := model-test function eco1-bench synth flow-place floorplan-check placed-check equivalence early
+CI_STEPS := model-test function synth flow-place floorplan-check placed-check equivalence early
 
 ci:
 	@passed=0; failed=0; failures=; \
@@ -63,11 +64,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 # The whole block from the RTL to GDS, the hand-off views, sign-off and the
-# own checks, for release 1.0 and then for ECO 1 (release 1.1) on its
-# layout. Sign-off compares the committed views with the ones built here.
-ECO1_OWN = OWN_WORK=build/own_eco1 OWN_RESULTS=$(ECO1_RESULTS) \
-	OWN_SIGNOFF_DIR=build/signoff/calicut_npd_eco1
-
+# own checks. Sign-off compares the committed views with the ones built here.
 signoff:
 	$(MAKE) synth
 	$(MAKE) flow-final
@@ -75,12 +72,29 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks
 	$(MAKE) port-paths
-	$(MAKE) eco1-src eco1-synth
-	$(MAKE) flow-eco1
-	$(MAKE) eco1-views
-	signoff run signoff/calicut_npd_eco1.toml
-	$(MAKE) own-checks $(ECO1_OWN)
-	$(MAKE) port-paths $(ECO1_OWN)
+
+# Release 1.1 (and release 1.0 on the way), rebuilt and signed off from the
+# files of its release commit: `make signoff` of that commit in a copy under
+# build/release11/calicut-npd, with its own build folder there. The sign-off
+# of that copy compares the testbench and limits that were locked at the
+# release, which are the ones that its commit holds, put beside the copy in
+# build/release11/shared/lock. Needs the git history of the release commit.
+RELEASE11_COMMIT := dad10b9
+RELEASE11_DIR := build/release11
+RELEASE11_LOCKED := tb/calicut_npd_tb.sv tb/npd_reference.sv tb/npd_stimulus.sv \
+	signoff/calicut_npd.limits.toml
+
+release11:
+	rm -rf $(RELEASE11_DIR)
+	mkdir -p $(RELEASE11_DIR)/calicut-npd
+	git archive $(RELEASE11_COMMIT) | tar -x -C $(RELEASE11_DIR)/calicut-npd
+	for file in $(RELEASE11_LOCKED); do \
+	  mkdir -p $(RELEASE11_DIR)/shared/lock/$$(dirname $$file); \
+	  git show $(RELEASE11_COMMIT):$$file > $(RELEASE11_DIR)/shared/lock/$$file; \
+	done
+	$(MAKE) -C $(RELEASE11_DIR)/calicut-npd signoff 2>&1 | tee $(RELEASE11_DIR)/signoff.log; \
+	  exit $${PIPESTATUS[0]}
+	grep -c '^SIGNOFF PASS' $(RELEASE11_DIR)/signoff.log | grep -qx 2
 
 # layout picture of the README, from the final DEF
 picture:
@@ -88,13 +102,6 @@ picture:
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/layout_picture.tcl > build/picture.log 2>&1 \
 	  || { tail -n 20 build/picture.log; exit 1; }
 
-# picture of the region that ECO 1 changed, new cells highlighted
-eco1-picture:
-	FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(ECO1_FINAL)/final.def PICTURE_BASE_DEF=$(FLOW_WORK)/results/final.def \
-	  PICTURE_PNG=runs/eco1_region.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/eco_picture.tcl \
-	  > build/eco1/picture.log 2>&1 || { tail -n 20 build/eco1/picture.log; exit 1; }
-	grep '^Picture:' build/eco1/picture.log
-
 clean:
 	rm -rf build/synth build/flow build/signoff build/equivalence build/own build/views \
-	  build/eco1 build/own_eco1 build/views_eco1
+	  build/release11

@@ -62,7 +62,8 @@
       "+test=apb +core_period_ns=3.3",
       "+test=resets +seed=2",
       "+test=loads +seed=2",
-      "+test=extremes +seed=2"
+      "+test=extremes +seed=2",
+      "+test=load_status"
     ]
   },
   "spec": "doc/specification.rst",

@@ -153,3 +153,12 @@ bound_crossing [get_cells {u_coef.g_staging*value* u_coef.cmd_*}] \
 # Read data, held by the core until the next command. The staging word
 # takes it once the synchronized acknowledge is seen.
 bound_crossing [get_cells u_coef.core_read_data*] [get_cells u_coef.g_staging*value*]
+
+# LOAD_STATUS (doc/specification.rst, Load status). The snapshot request and
+# acknowledge are toggles into synchronizers; the snapshot is held by the core
+# from the acknowledge until the APB side has taken it and toggled again.
+bound_crossing [get_cells u_coef.snapshot_request*] \
+    [get_cells u_coef.u_sync_snapshot_request.first_stage*]
+bound_crossing [get_cells u_coef.snapshot_acknowledge*] \
+    [get_cells u_coef.u_sync_snapshot_acknowledge.first_stage*]
+bound_crossing [get_cells u_coef.snapshot_data*] [get_cells u_coef.load_status*]

@@ -60,6 +60,22 @@ scheme = "qualified"
 from = ["u_coef.core_read_data*"]
 reason = "read data stays put until the next command, and the staging word takes it once the synchronized acknowledge is seen"
 
+# LOAD_STATUS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_coef.snapshot_request*"]
+reason = "LOAD_STATUS snapshot request, a toggle taken into core_clk by u_sync_snapshot_request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_coef.snapshot_acknowledge*"]
+reason = "LOAD_STATUS snapshot acknowledge, a toggle taken into apb_clk by u_sync_snapshot_acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_coef.snapshot_data*"]
+reason = "two-phase handshake: the snapshot changes only with the acknowledge, and LOAD_STATUS takes it once the synchronized acknowledge equals the request, which stays put until then"
+
 # scan chains are stitched in the layout flow
 [[inserted]]
 hold = { scan_en = 0 }
