@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second time later on the same basis. The
 Load status section of release 1.1 (rows R3) was reviewed before its RTL by a
-reviewer who had only the requirements and that section. Each
+reviewer who had only the requirements and that section. The plan of release
+2.0 (rows R4: SRAM clock gates, scan order and hold cells, spare cells) was
+reviewed before its RTL and flow changes in the same way. Each
 finding below came with a failing case. The fixes are in :doc:`specification`
 and :doc:`interface`, and the last column names the test or run that covers
 each one. Test names are the testbench runs (``+test=NAME``) and the cases of
@@ -175,3 +177,118 @@ each one. Test names are the testbench runs (``+test=NAME``) and the cases of
        clocks that the general formula serves are named.
      - ``load_status``: 36 core resets 1 to 12 cycles after a strobe, at
        random phases of a round, against the reference model's count.
+   * - R4-1
+     - Release 2.0. The plan set the SRAM clocks 20 to 30 ps ahead of the
+       registers without naming a corner. The reviewer estimated that this is
+       too little for the 50 ps SRAM hold at FF and too much for the +100 ps
+       setup target at SS, since every path into an SRAM loses the lead.
+     - serious
+     - The lead is now a setting of the tree script, aimed at both corners
+       and recorded with the lags it gives. The first layout ran with a
+       50 ps lead. It put the SRAM clocks 38 to 51 ps ahead at SS, which left
+       only +76.8 ps of setup on the clock gate's enable from core_rst_n, so
+       the lead is 20 ps (SRAM clocks 23 to 31 ps ahead at SS, 14 to 20 ps
+       at FF). The SRAM inputs took 30 hold cells at that lead, so the hold
+       side of the estimate did not bind.
+     - Stage figures of ``runs/release20.rst``; sign-off slack and the goal
+       on ``setup_slack_func_SS_ns``; ``make hold-cells`` (class sram).
+   * - R4-2
+     - Release 2.0. Cutting the chains by count can end a chain on a flop
+       with no reset, such as ``sram_address``, whose scan_out is then
+       unknown after reset. Chain 15, which holds every apb_clk flop, cannot
+       be within one flop of the others.
+     - serious
+     - The reorder keeps the rule: a chain with no reset flop that captures
+       from its own clock alone trades its last flop for the nearest such
+       flop of another core chain, and that flop then moves to the end. The
+       core chains are balanced to one flop, and chain 15 keeps all 203
+       apb_clk flops.
+     - ``make scan-sim`` (all 16 chains flushed on the final netlist);
+       ``make reset-sim`` (no unknown control output after reset, scan_out
+       included).
+   * - R4-3
+     - Release 2.0. If the gated clock nets got no activity of their own,
+       the power report would charge every SRAM clock at full rate and show
+       about 28.5 mW.
+     - serious
+     - No change. Sign-off takes the activity from the workload simulated on
+       the final netlist, clock pins included, so the gated nets carry their
+       own toggles. An own check compares each SRAM's clock edges with its
+       enable.
+     - Sign-off ``power`` (goal ``power_mw`` at most 19.0); ``make
+       sram-clock``, which fails on the free-running clocks of release 1.1.
+   * - R4-4
+     - Release 2.0. ICGx1, the weakest gate of the kit, would drive the long
+       wire from the tree to the SRAM: about 90 ps and a 176 ps transition at
+       SS for 100 um.
+     - minor
+     - The gate stands at the SRAM pin and drives only a BUFx12f there,
+       while a BUFx12f beside the chosen tree buffer drives the long wire, as
+       in release 1.0. With the gate beside the tree instead, its enable
+       wire ran across the core and left +39.8 ps of setup.
+     - Sign-off ``electrical`` and ``clocks``; stage figures of
+       ``runs/release20.rst``.
+   * - R4-5
+     - Release 2.0. Spare flops with a tied clock could count as unclocked
+       endpoints, and an exception naming them could match nothing before
+       they exist. Equivalence and the chain checks could object to them.
+     - unclear
+     - No exception is needed: the early run on the placed layout with the
+       spares in passed ``constrained``, ``exceptions`` and ``sdc``. The
+       scan stitch, the reorder, the floorplan check and the scan trace leave
+       out the instances named ``spare_*``, and the spare check fails if one
+       is in a chain.
+     - ``make early``; sign-off ``equiv``, ``rtl`` and ``constrained``;
+       ``make spare-cells``; ``make scan-sim``.
+   * - R4-6
+     - Release 2.0. Between enabled edges the SRAM read data now holds where
+       the kit's model made it unknown, so a read in the wrong cycle would
+       return plausible stale data instead of X.
+     - minor
+     - No RTL change. Every capture of the read data (hold register at
+       c + 7, coefficient flops at c + 10, command read in CAPTURE) follows
+       an enabled edge of that SRAM by one cycle, and a core reset clears
+       the load and command state before the next capture. No assertion was
+       added, because the testbench is locked.
+     - ``resets``, ``loads`` and ``load_status`` (core resets at every phase
+       of a load and of a command, decisions and APB reads against the
+       reference model); gate-level runs of sign-off ``gatesim``.
+   * - R4-7
+     - Release 2.0. Hold repair with no setup margin could spend the setup
+       that the +100 ps target needs.
+     - minor
+     - The flow repairs setup to 120 ps in hand (``SETUP_SLACK_MARGIN``),
+       and the sign-off configuration has the goal. A link that one hold
+       cell cannot cover gets a second, and the count includes it.
+     - Sign-off ``slack`` and ``goals``; ``make hold-cells``.
+   * - R4-8
+     - Release 2.0. scan_en is held constant in both sign-off modes, so its
+       own transitions at the clock gates and SE pins are never timed.
+     - unclear
+     - As in release 1.0, scan_en is a static test signal. The integration
+       note says that the tester changes it with the clocks stopped or at
+       the shift clock, with 3 ns of settling.
+     - Not covered by timing; stated in :doc:`integration`.
+   * - R4-9
+     - Release 2.0. The SRAM has a typical view only, so its 50 ps hold, its
+       218 ps access and its clock-pin energy serve every corner, and its
+       model ORs a write into the old word.
+     - unclear
+     - The SRAM figures stay estimates, as the specification says. The
+       gate-level runs of sign-off use the kit's model with the ORed write
+       corrected.
+     - Sign-off notes on the estimates; ``apb`` (commands write and read the
+       SRAMs).
+   * - R4-10
+     - Release 2.0. Smaller points: the cell count with ties and spares, rows
+       outside the band, port hold at sign-off, what holds the abstract to
+       the byte, and SRAM writes during scan capture.
+     - minor
+     - The cell figures count spares and ties and say so. The rows are the
+       band, the top strip and three short pieces beside it, all within
+       reach of a cluster. Port hold stays as in release 1.0 (repaired for
+       an ideal edge, checked by an own check). ``[[rebuilt]]`` compares the
+       whole abstract. The integration note says to load the coefficients
+       again after a scan test.
+     - ``make spare-cells``, ``make input-hold``, sign-off ``rebuilt``;
+       :doc:`integration`.
