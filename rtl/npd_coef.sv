@@ -225,8 +225,44 @@ module npd_coef
   // scan shift and core reset from writing them
   assign sram_enable = sram_select & {SRAMS{core_rst_n && !scan_en}};
 
+  // Each SRAM is clocked only at the edges where it is enabled, which are
+  // the only edges at which it does anything. The gate takes the chip enable
+  // itself, so the SRAM sees the same active edges as with a free clock.
+  // Between them the read data holds where a free clock would have made it
+  // undefined; nothing reads it there. In scan shift the test enable opens
+  // the gate and the chip enable stays low.
+  logic [SRAMS-1:0] sram_clk;
+
+  npd_clock_gate u_gate_sram0 (
+    .clk       (core_clk),
+    .enable    (sram_enable[0]),
+    .scan_en   (scan_en),
+    .gated_clk (sram_clk[0])
+  );
+
+  npd_clock_gate u_gate_sram1 (
+    .clk       (core_clk),
+    .enable    (sram_enable[1]),
+    .scan_en   (scan_en),
+    .gated_clk (sram_clk[1])
+  );
+
+  npd_clock_gate u_gate_sram2 (
+    .clk       (core_clk),
+    .enable    (sram_enable[2]),
+    .scan_en   (scan_en),
+    .gated_clk (sram_clk[2])
+  );
+
+  npd_clock_gate u_gate_sram3 (
+    .clk       (core_clk),
+    .enable    (sram_enable[3]),
+    .scan_en   (scan_en),
+    .gated_clk (sram_clk[3])
+  );
+
   npd_sram u_sram0 (
-    .clk          (core_clk),
+    .clk          (sram_clk[0]),
     .chip_enable  (sram_enable[0]),
     .write_enable (sram_write),
     .address      (sram_address),
@@ -235,7 +271,7 @@ module npd_coef
   );
 
   npd_sram u_sram1 (
-    .clk          (core_clk),
+    .clk          (sram_clk[1]),
     .chip_enable  (sram_enable[1]),
     .write_enable (sram_write),
     .address      (sram_address),
@@ -244,7 +280,7 @@ module npd_coef
   );
 
   npd_sram u_sram2 (
-    .clk          (core_clk),
+    .clk          (sram_clk[2]),
     .chip_enable  (sram_enable[2]),
     .write_enable (sram_write),
     .address      (sram_address),
@@ -253,7 +289,7 @@ module npd_coef
   );
 
   npd_sram u_sram3 (
-    .clk          (core_clk),
+    .clk          (sram_clk[3]),
     .chip_enable  (sram_enable[3]),
     .write_enable (sram_write),
     .address      (sram_address),
