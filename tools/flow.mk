@@ -36,13 +36,17 @@ FLOW_DEF = ODB_FILE=$(FLOW_RESULTS)/$(1).odb DEF_FILE=$(FLOW_RESULTS)/$(1).def \
 .PHONY: flow-netlist flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-final \
 	flow-sram-trial flow-clean
 
+# ORFS takes -o's files as old, so it would keep a 1_synth.odb read from the
+# previous netlist: a new copy removes it.
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(@D)
 	cp -p $< $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
 
 $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	mkdir -p $(@D)
 	cp -p $< $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
 
 flow-netlist: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 

@@ -15,6 +15,8 @@ OWN_NETLIST ?= $(OWN_RESULTS)/6_final.v
 OWN_DEF ?= $(OWN_RESULTS)/6_final.def
 OWN_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 OWN_SRAM_MODEL ?= $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
+OWN_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
+OWN_HOLD_MAX ?= 1165
 
 # Parasitics: those of the last whole sign-off run where they are newer than
 # the layout, else the flow's. Another run's folder may hold another layout,
@@ -29,6 +31,9 @@ OWN_SIGNOFF_FF_SPEF := $(shell find $(OWN_SIGNOFF_DIR)/parasitics -name FF.spef 
 OWN_FF_SPEF := $(or $(OWN_SIGNOFF_FF_SPEF),$(OWN_RESULTS)/6_final.spef)
 endif
 
+# Workload activity of the final netlist, from the last whole sign-off run
+OWN_ACTIVITY ?= $(OWN_SIGNOFF_DIR)/activity/activity.tcl
+
 # Four-state simulation of the netlist, zero delay. Poppy warns once for each
 # scan_en buffer, whose output net has the buffer's name; the warnings are
 # left out of what is shown.
@@ -36,7 +41,7 @@ OWN_SIM = $(POPPY) sim -nospecify --threads $(OWN_THREADS) --build-threads $(OWN
 	-f $(OWN_WORK)/cells/cells.f $(OWN_SRAM_MODEL) $(OWN_NETLIST)
 OWN_SIM_NOISE = names an instance and a net|more like \[row 1297\]
 
-OWN_CHECKS := scan-sim reset-sim slvt-share acs-path input-hold
+OWN_CHECKS := scan-sim reset-sim slvt-share acs-path input-hold hold-cells spare-cells sram-clock
 
 .PHONY: own-checks $(OWN_CHECKS) port-paths
 
@@ -102,6 +107,21 @@ input-hold:
 	    || tail -n 20 $(OWN_WORK)/input_hold/$$corner.log; \
 	done; \
 	exit $$status
+
+hold-cells:
+	mkdir -p $(OWN_WORK)/hold_cells
+	$(OWN_PYTHON) scripts/hold_cells.py $(OWN_NETLIST) --max $(OWN_HOLD_MAX) \
+	  --report $(OWN_WORK)/hold_cells/hold_cells.tsv
+
+spare-cells:
+	$(OWN_PYTHON) scripts/spare_cells.py $(OWN_DEF) $(OWN_NETLIST) --lef-dir $(OWN_LEF_DIR)
+
+# An activity file older than the layout may belong to another netlist.
+sram-clock:
+	@echo "activity $(OWN_ACTIVITY)"
+	@[ ! -e $(OWN_ACTIVITY) ] || [ $(OWN_ACTIVITY) -nt $(OWN_DEF) ] \
+	  || echo "note: the activity is older than $(OWN_DEF)"
+	$(OWN_PYTHON) scripts/sram_clock.py $(OWN_ACTIVITY)
 
 # Report, not a check: worst port paths of eq_*, hz_* and ldpc_*. The FF run
 # goes first, because the SS run reads its hold figures from the FF log.
