@@ -26,7 +26,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 
 # The platform sets its own list after this file, so ours must override it.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+# It bars the weak xp cells by their first letters, so that the kit's hold
+# cells (HB1xp67 to HB4xp67) stay free: hold repair then puts one cell sized
+# for a link in place of a chain of buffers.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* \
+  I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* \
+  SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 # floorplan
 #
@@ -83,6 +88,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PROJECT_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
+
+# Setup is repaired to 120 ps in hand at the placement's estimate, so that
+# the routed layout keeps the 100 ps that release 2.0 asks at SS.
+export SETUP_SLACK_MARGIN = 120
 
 # routing and final report
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

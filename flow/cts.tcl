@@ -58,20 +58,24 @@ proc net_driver {net} {
 # SRAM clocks
 #
 # An SRAM clock pin loads like fifty flops and lies up to 60 um from the
-# nearest leaf, so each SRAM gets a pair of buffers: one beside a buffer of
-# the tree, driving the long wire, and one at the pin. The pair is tried on
-# the net of the nearest leaf buffer and on each net above it, and stays on
-# the one that brings the SRAM closest to the mean arrival of the registers
-# at both corners. A late SRAM clock costs hold buffers on every SRAM input.
+# nearest leaf. Each SRAM gets a driver beside a buffer of the tree for the
+# long wire, and at the pin its clock gate and a buffer, so that the gate's
+# enable stays beside the SRAM logic. The driver is tried on the net of the
+# nearest leaf buffer and on each net above it, and stays on the one that
+# brings the SRAM clock closest to sram_clock_lead ahead of the registers'
+# mean arrival at both corners. The SRAM inputs need 50 ps of hold, and each
+# input that misses takes a hold cell (doc/specification.rst, Release 2.0).
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 
+set sram_clock_lead 20
 set master [$db findMaster [lindex $::env(CTS_BUF_LIST) end]]
 set mean {}
 set count 0
 foreach entry $::sram_clocks {
-  lassign $entry sram_name net_name
+  lassign $entry sram_name gate_name net_name
   set sram [$block findInst $sram_name]
+  set gate [$block findInst $gate_name]
   set pin [$sram findITerm clk]
   lassign [centre [$pin getBBox]] pin_x pin_y
   if {![dict exists $mean $net_name]} {
@@ -94,25 +98,31 @@ foreach entry $::sram_clocks {
     error "no leaf buffer under $net_name for $sram_name"
   }
 
+  set gated [[$gate findITerm GCLK] getNet]
   set driver [odb::dbInst_create $block $master "sram_clock_driver_$count"]
   set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$count"]
   set wire [odb::dbNet_create $block "sram_clock_wire_$count"]
   set net [odb::dbNet_create $block "sram_clock_$count"]
-  foreach new_net [list $wire $net] {
-    $new_net setSigType CLOCK
+  foreach clock_net [list $gated $wire $net] {
+    $clock_net setSigType CLOCK
   }
+  $pin disconnect
   [$driver findITerm Y] connect $wire
-  [$buffer findITerm A] connect $wire
+  [$gate findITerm CLK] connect $wire
+  [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
+  foreach inst [list $gate $buffer] {
+    $inst setLocation $pin_x $pin_y
+    $inst setPlacementStatus PLACED
+  }
 
+  set driver_input [$driver findITerm A]
   set tries {}
   for {set tree_buffer $nearest} {$tree_buffer ne "" && [is_tree_buffer $tree_buffer]} \
       {set tree_buffer [net_driver [[$tree_buffer findITerm A] getNet]]} {
-    [$driver findITerm A] disconnect
-    [$driver findITerm A] connect [[$tree_buffer findITerm Y] getNet]
+    $driver_input disconnect
+    $driver_input connect [[$tree_buffer findITerm Y] getNet]
     $driver setLocation {*}[$tree_buffer getLocation]
     $driver setPlacementStatus PLACED
     estimate_parasitics -placement
@@ -120,13 +130,13 @@ foreach entry $::sram_clocks {
     foreach corner {slow fast} {
       lappend lags [expr {[clock_latency [get_pins "$sram_name/clk"] $net_name $corner] - [dict get $mean $net_name $corner]}]
     }
-    lappend tries [list [tcl::mathfunc::max {*}[lmap lag $lags {expr {abs($lag)}}]] $tree_buffer $lags]
+    lappend tries [list [tcl::mathfunc::max {*}[lmap lag $lags {expr {abs($lag + $sram_clock_lead)}}]] $tree_buffer $lags]
   }
   lassign [lindex [lsort -real -index 0 $tries] 0] off tree_buffer lags
-  [$driver findITerm A] disconnect
-  [$driver findITerm A] connect [[$tree_buffer findITerm Y] getNet]
+  $driver_input disconnect
+  $driver_input connect [[$tree_buffer findITerm Y] getNet]
   $driver setLocation {*}[$tree_buffer getLocation]
-  puts [format "Clock tree: %s below %s (%d tried), %+.1f ps slow, %+.1f ps fast from the mean" \
+  puts [format "Clock tree: %s gated at its pin, driven from %s (%d tried), %+.1f ps slow, %+.1f ps fast from the mean" \
     $sram_name [$tree_buffer getName] [llength $tries] {*}$lags]
   incr count
 }
@@ -134,6 +144,8 @@ foreach entry $::sram_clocks {
 # new buffers on rows and supplies
 global_connect
 detailed_placement
+
+source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 
 # Port delays now count from the mean arrival of the built tree.

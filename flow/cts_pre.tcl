@@ -4,9 +4,10 @@
 # of the platform's clock wire estimate.
 set_wire_rc -clock -layer M5
 
-# The tree builder would give the SRAMs a tree of their own, clocked well
-# ahead of the registers. Their clock pins leave the net here and join the
-# register tree once it is built (cts.tcl).
+# Each SRAM is clocked through its own clock gate, whose output drives the
+# SRAM clock pin alone. The tree builder would give the gates a branch of
+# their own, clocked well ahead of the registers, so the gates' clock pins
+# leave the net here and join the register tree once it is built (cts.tcl).
 set ::sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -16,7 +17,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
     error "SRAM [$inst getName] has no clock pin on a net"
   }
-  lappend ::sram_clocks [list [$inst getName] [[$pin getNet] getName]]
-  $pin disconnect
+  set gate ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || [llength [[$pin getNet] getITerms]] != 2} {
+    error "SRAM [$inst getName] is not clocked by a clock gate of its own"
+  }
+  set gate_clock [$gate findITerm CLK]
+  lappend ::sram_clocks [list [$inst getName] [$gate getName] [[$gate_clock getNet] getName]]
+  $gate_clock disconnect
 }
-puts "Clock tree: [llength $::sram_clocks] SRAM clock pins off their nets until the tree is built"
+puts "Clock tree: [llength $::sram_clocks] SRAM clock gates off their nets until the tree is built"

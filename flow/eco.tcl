@@ -209,7 +209,7 @@ if {![llength $failing]} {
     }
   }
 
-  # then hold buffers
+  # then hold cells
   foreach mode $failing {
     read_mode $mode
     if {[hold_fails [mode_figures]]} {
