@@ -64,6 +64,7 @@ export MIN_CLK_ROUTING_LAYER = M5
 # placement
 export PLACE_DENSITY = 0.60
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spare_cells.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4 M6

@@ -366,8 +366,12 @@ proc reach {net} {
   return $found
 }
 
+# spare flops (spare_*) are kept out of the chains
 set flops {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
     dict set flops $inst [clock_port [$inst findITerm CLK]]
   }

@@ -15,6 +15,7 @@ INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDF[HL]\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out"}
+SPARE = "spare_"
 
 TOKEN = re.compile(r"""
     (?P<space>\s+|//[^\n]*|/\*.*?\*/)
@@ -260,6 +261,8 @@ def trace(netlist):
                 break
             if target in in_chain:
                 raise NetlistError(f"chain {chain}: reaches {target} of chain {in_chain[target]} again")
+            if target.startswith(SPARE):
+                raise NetlistError(f"chain {chain}: holds the spare flop {target} after {after}")
             in_chain[target] = chain
             flops.append(target)
             pins = netlist.pins[target]
@@ -277,7 +280,7 @@ def trace(netlist):
                        "last": flops[-1] if flops else "-"})
 
     scan_flops = [name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell)]
-    outside = [name for name in scan_flops if name not in in_chain]
+    outside = [name for name in scan_flops if name not in in_chain and not name.startswith(SPARE)]
     if outside:
         raise NetlistError(f"{len(outside)} scan flops are in no chain, such as {', '.join(outside[:3])}")
     if not scan_flops:
