@@ -1,58 +1,56 @@
-# Pin sides of calicut_npd, in the order of the data flow
+# Pins of calicut_npd, where the hand-off abstract has them
+#
+# The chip takes each release as a drop-in, so every signal pin keeps the
+# layer and the shape that views/calicut_npd.lef gives it. That abstract was
+# written from release 1.0, whose pins followed the data flow: samples on the
+# west, decisions on the east, APB and head/zone select on the north, clocks,
+# reset and scan on the south. The pins are fixed, so the pin placer keeps
+# them. The shapes are copied to the database unit, which place_pin would
+# round about the pin's centre.
 
+set abstract [file normalize [file join [file dirname [info script]] .. views calicut_npd.lef]]
 set block [ord::get_db_block]
-set core [$block getCoreArea]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
 
-proc port_names {block pattern} {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    if {[string match $pattern [$bterm getName]] && [$bterm getSigType] eq "SIGNAL"} {
-      lappend names [$bterm getName]
+set stream [open $abstract]
+set pin ""
+set placed 0
+while {[gets $stream line] >= 0} {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+    set pin $name
+    set layer ""
+  } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
+    set layer $name
+  } elseif {$pin ne "" && $layer ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+    set bterm [$block findBTerm $pin]
+    if {$bterm eq "NULL"} {
+      error "Pins: $pin of the abstract is no port of the design"
     }
+    if {[$bterm getSigType] eq "SIGNAL"} {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$tech findLayer $layer] \
+        {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+      $bpin setPlacementStatus FIRM
+      incr placed
+    }
+    set pin ""
+  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+    set pin ""
   }
-  return $names
 }
+close $stream
 
-# Longest stretch of a side edge that no SRAM stands on. The SRAMs block M4
-# and below, so a pin level with one would have to climb over it at once.
-proc free_stretch {block core side} {
-  set reach [expr {20 * [$block getDbUnitsPerMicron]}]
-  set taken {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set halo [$inst getHalo]
-    if {($side eq "left" && [$box xMin] - [$core xMin] < $reach)
-        || ($side eq "right" && [$core xMax] - [$box xMax] < $reach)} {
-      lappend taken [list [expr {[$box yMin] - [$halo yMin]}] [expr {[$box yMax] + [$halo yMax]}]]
-    }
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL"} {
+    incr ports
   }
-  set best {0 0}
-  set start [$core yMin]
-  foreach span [concat [lsort -integer -index 0 $taken] [list [list [$core yMax] [$core yMax]]]] {
-    lassign $span bottom top
-    if {$bottom - $start > [lindex $best 1] - [lindex $best 0]} {
-      set best [list $start $bottom]
-    }
-    set start [expr {max($start, $top)}]
-  }
-  return [format "%s:%.3f-%.3f" $side [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}] \
-    [expr {[lindex $best 1] / double([$block getDbUnitsPerMicron])}]]
 }
-
-# samples in on the west, decisions out on the east
-set west [free_stretch $block $core left]
-set east [free_stretch $block $core right]
-set_io_pin_constraint -pin_names [port_names $block eq_*] -region $west
-set_io_pin_constraint -pin_names [port_names $block ldpc_*] -region $east
-
-# APB and the head and zone select from the north, clock, reset and scan
-# from the south
-set_io_pin_constraint -pin_names [concat [port_names $block apb_*] [port_names $block hz_*]] \
-  -region top:*
-set_io_pin_constraint -pin_names [concat core_clk core_rst_n [port_names $block scan_*]] \
-  -region bottom:*
-
-puts "Pins: eq_* $west, ldpc_* $east, apb_* and hz_* top, core_clk, core_rst_n and scan_* bottom"
+if {$placed != $ports} {
+  error "Pins: the abstract places $placed of $ports signal ports"
+}
+puts "Pins: $placed signal pins placed from $abstract"
