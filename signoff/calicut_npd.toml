@@ -87,3 +87,19 @@ reason = "scan flops and chains are added after synthesis; the RTL ties scan_out
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "byte address of word registers, whose low bits APB ignores"
+
+# Release 2.0 targets (doc/specification.rst, Release 2.0). The abstract is
+# held byte for byte by the [[rebuilt]] entry of views/calicut_npd.lef.
+[[goal]]
+figure = "power_mw"
+max = 19.0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.100
+
+[[goal]]
+figure = "placed_cells"
+
+[[goal]]
+figure = "utilisation_pct"
