@@ -187,9 +187,9 @@ each one. Test names are the testbench runs (``+test=NAME``) and the cases of
        and recorded with the lags it gives. The first layout ran with a
        50 ps lead. It put the SRAM clocks 38 to 51 ps ahead at SS, which left
        only +76.8 ps of setup on the clock gate's enable from core_rst_n, so
-       the lead is 20 ps (SRAM clocks 23 to 31 ps ahead at SS, 14 to 20 ps
-       at FF). The SRAM inputs took 30 hold cells at that lead, so the hold
-       side of the estimate did not bind.
+       the lead is 20 ps. In the final layout the SRAM clocks are 18 to 25 ps
+       ahead at SS and 9 to 14 ps at FF, the SRAM inputs take 78 hold cells
+       (140 in release 1.0) and setup at SS is +136.2 ps.
      - Stage figures of ``runs/release20.rst``; sign-off slack and the goal
        on ``setup_slack_func_SS_ns``; ``make hold-cells`` (class sram).
    * - R4-2

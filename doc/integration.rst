@@ -4,9 +4,11 @@ Integration notes
 calicut_npd is delivered as one hard macro of 197.1 x 98.55 um in ASAP7, with
 four fakeram_256x128 SRAMs inside. The SoC places two copies, one per
 actuator, both unmirrored, because samples enter on the west edge and
-decisions leave on the east edge. The current hand-off is release 1.1, which
-adds one register by an ECO and changes only the GDS and the Liberty models
-(Release 1.1, at the end). Every figure up to that section is of release 1.0
+decisions leave on the east edge. The current hand-off is release 2.0, a new
+base layout with the function of release 1.1, clock gates on the SRAMs, fewer
+hold cells and spare cells, which changes only the GDS and the Liberty models
+(Release 2.0, at the end). Release 1.1 added one register by an ECO (Release
+1.1). Every figure up to those sections is of release 1.0
 and its views in ``views/``: it comes from the layout built from the sources
 of commit 537e4b4 and its whole sign-off runs (``runs/closure.rst``,
 ``runs/release.rst``), unless another run is named. Each figure says whether
@@ -249,7 +251,11 @@ Firmware and sequencer rules
 ----------------------------
 
 - Write the coefficient sets over APB before the first load. SRAM contents are
-  undefined after a scan test.
+  undefined after a scan test, because a capture cycle can write an SRAM, so
+  write them again after one.
+- scan_en is a static test signal: both sign-off modes hold it, so its own
+  transitions are not timed. Change it with the clocks stopped, or at the
+  shift clock with the 3 ns port budget of scan shift.
 - After a core reset every coefficient is 0. Send hz_load and wait 16 cycles
   before the first valid sample.
 - Send no valid sample in the 16 cycles after hz_load. A sample there is still
@@ -265,8 +271,11 @@ Estimates and what is not in the views
   black boxes, and DRC ran on 40 of the die's 200 windows.
 - The SRAM timing views are typical only, so paths to and from the SRAMs carry
   a 10% derate and are estimates. The worst setup path at SS ends at an SRAM
-  chip enable. The SRAM power and the drop come from the 1.2 mW per SRAM of the
-  specification.
+  chip enable. The SRAM power in sign-off's figure is the Liberty power of each
+  SRAM (internal energy at every edge of its clock pin, and leakage) plus the
+  1.2 mW per SRAM that the specification adds; in release 1.0 the clock pin's
+  energy at every core_clk edge was most of it (Release 2.0). The drop uses the
+  same power.
 - Sign-off's proof of the netlist against the RTL holds scan_en at 0, and 851
   of 13,973 compare points (the path metrics) rest on 20,000 random cycles.
 - Throughput, latencies and the loop depth were measured by the testbench on
@@ -333,9 +342,11 @@ where they were (``runs/eco1.rst``). For the SoC this means:
    * - View
      - Release 1.1
    * - GDS
-     - New: ``build/flow/results/eco1/final.gds`` (``make flow-eco1``)
+     - New: ``build/flow/results/eco1/final.gds`` of release commit dad10b9
+       (``make release11`` builds it under ``build/release11/calicut-npd``)
    * - Liberty, SS and FF
-     - New: ``views/eco1/calicut_npd_ss.lib`` and ``_ff.lib``
+     - New: ``views/eco1/calicut_npd_ss.lib`` and ``_ff.lib`` of release
+       commit dad10b9
    * - Abstract
      - Unchanged: ``views/calicut_npd.lef``, which the ECO layout rebuilds
        byte for byte
@@ -399,3 +410,89 @@ completed load shows SET equal to the last set selected and LOADS higher by
 the number of loads. A missing or cancelled strobe shows as a short count, and
 LOADED low after a core reset says that no set has been loaded yet. An APB
 reset clears the register for up to five apb_clk cycles.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base layout with the function of release 1.1. The outline,
+the pins, their order and shapes, the supplies and the blocked layers stay as
+in release 1.0, and its abstract equals ``views/calicut_npd.lef`` byte for
+byte, so the chip takes it as a drop-in. For the SoC this means:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 2.0
+   * - GDS
+     - New: ``build/views/calicut_npd.gds`` (``make signoff``, or ``make
+       synth flow-final views``)
+   * - Liberty, SS and FF
+     - New: ``views/calicut_npd_ss.lib`` and ``_ff.lib``
+   * - Abstract
+     - Unchanged: ``views/calicut_npd.lef``
+   * - Pins, outline, supplies, blocked layers
+     - Unchanged
+   * - Function, registers, latency
+     - As release 1.1 (LOAD_STATUS at 0x018), decisions bit-exact
+
+The integrator swaps the GDS and the two Liberty models and times the top
+again. Release 1.1's views stay in its release commit dad10b9, and ``make
+release11`` rebuilds and signs them off.
+
+Figures of release 2.0, from its whole sign-off run with ``--record``
+(``runs/release20.rst``, ``runs/signoff.csv``) and the own checks and port
+path report on its layout with that run's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0
+   * - Power at the workload (TT)
+     - 28.5 mW
+     - 16.9 mW
+   * - of it: SRAMs, clock network, sequential, combinational
+     - 16.7, 1.7, 4.6, 5.6 mW
+     - 5.3, 1.7, 4.5, 5.4 mW
+   * - of it: leakage
+     - 0.56 mW
+     - 0.56 mW
+   * - Setup, core_clk at SS
+     - +111.7 ps
+     - +136.2 ps
+   * - Hold, FF and SS
+     - +10.3 ps and +29.1 ps
+     - +9.2 ps and +34.3 ps
+   * - Input hold with no driver, FF (SS)
+     - +8.5 ps (+21.6)
+     - +15.0 ps (+30.1)
+   * - Port paths, setup SS and hold FF
+     - eq_* +279 and +33 ps, hz_* +187 and +21 ps, ldpc_* +279 and +73 ps
+     - eq_* +258 and +38 ps, hz_* +185 and +29 ps, ldpc_* +287 and +71 ps
+   * - Placed standard cells, area
+     - 30,205, 4,586.7 um²
+     - 29,388 with 810 spare cells, 4,529.3 um²
+   * - Static drop
+     - 0.27%
+     - 0.35%
+   * - Scan
+     - 16 chains, up to 320 flops
+     - chains 0 to 14 of 287 or 288 flops, chain 15 of 203
+
+The SRAM figure is each SRAM's Liberty power (0.13 mW, nearly all leakage,
+since each SRAM clock now runs only in the 0.047% of the workload's cycles in
+which the SRAM is enabled) and the 1.2 mW per SRAM that the specification adds
+as if each read every cycle. That allowance makes 4.8 mW of the 16.9 mW, and
+the SRAM power stays an estimate (Estimates above).
+
+Spare cells for fixes in metal: 15 clusters of 54 cells on a grid over the rows,
+every row within 28.3 um of one (``doc/specification.rst``, Spare cells). Each
+holds INVx1 and INVx2, BUFx2 and BUFx4, NAND2x1, NOR2x1, AND2x2, OR2x2, AO21x1,
+AOI21x1, OAI21x1, XOR2x2, XNOR2x2, six SDFHx1 and twelve TIELOx1 (LVT), 91.0 um²
+in all. Every input is tied low and every output is open; the instances are
+named ``spare_c<cluster>_<kind>_<n>`` and are in the GDS, the netlist and the
+power and cell figures. They are in no scan chain and need nothing from the
+SoC.

@@ -245,7 +245,7 @@ core and hold apb_pready low until the command ends.
    * - 0x018
      - LOAD_STATUS
      - RO
-     - Release 1.1. Bits 6:0 SET, bit 7 LOADED, bits 15:8 LOADS. Other bits
+     - Release 1.1 and later. Bits 6:0 SET, bit 7 LOADED, bits 15:8 LOADS. Other bits
        read 0. A write ends without error and changes nothing.
 
 An access to any other offset ends with apb_pslverr high, changes nothing and
@@ -289,7 +289,7 @@ a clear command or a core reset. It is read through a two-stage synchronizer.
 Load status
 -----------
 
-LOAD_STATUS (release 1.1) tells firmware which coefficient set the detector
+LOAD_STATUS (release 1.1 and later) tells firmware which coefficient set the detector
 runs with and how many loads have completed:
 
 .. list-table::
@@ -389,4 +389,7 @@ Scan
 The block has full scan with 16 chains of muxed scan flops. Chain 15 holds the
 apb_clk flops, chains 0 to 14 the core_clk flops, so no chain mixes clocks. In
 shift mode both clocks run at 100 MHz and scan_en is 1. Clock gates pass the
-clock while scan_en is 1.
+clock while scan_en is 1, the SRAM clock gates of release 2.0 too, while the
+SRAM chip enables stay low, so shift writes no SRAM. A capture cycle can, so
+the SRAM contents are undefined after a scan test. The spare flops of release
+2.0 are in no chain.

@@ -330,8 +330,9 @@ Scan is full scan with muxed scan flops (ASAP7 SDFH), 16 chains. Chain 15
 holds the apb_clk flops and chains 0 to 14 the core_clk flops, so no chain
 mixes clocks. Clock gates are ICG cells whose test enable is scan_en. The
 scan ports stand in the RTL with scan_out tied low, and the layout flow swaps
-the flops for their scan twins after the floorplan and stitches the chains by
-location after global placement.
+the flops for their scan twins after the floorplan, stitches the chains by
+location after global placement and stitches them again by clock leaf once
+the clock tree stands (see Scan order and hold cells).
 
 Load status
 -----------
@@ -461,6 +462,115 @@ acknowledge and the snapshot) and 20 apb_clk flops (the request, the first-round
 flag, the synchronizer and the APB register). It changes no other register,
 port or latency.
 
+Power, hold and spare cells
+---------------------------
+
+Release 2.0 keeps the function of release 1.1 and the abstract of release
+1.0, and changes three things in the base layout.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+In release 1.1 each SRAM clock pin takes every core_clk edge, and each edge
+charges about 2.7 pJ of internal energy in the pin (1.345 pJ a transition in
+the SRAM's Liberty), 2.85 mW per SRAM at 1.06 GHz. An SRAM only acts at an
+edge where its chip enable is high, which happens during set loads and
+commands. Release 2.0 therefore clocks each SRAM through its own clock gate
+(``u_coef.u_gate_sram0`` to ``u_gate_sram3``, the kit's ICG):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate pin
+     - Signal
+   * - CLK
+     - core_clk
+   * - ENA
+     - the SRAM's chip enable, sram_select & core_rst_n & !scan_en
+   * - SE
+     - scan_en
+   * - GCLK
+     - the SRAM's clk pin
+
+The gate latches ENA while core_clk is low, so the SRAM gets a rising edge
+exactly at the edges where its chip enable is high, the only edges at which it
+reads or writes. Decisions, latency and loop are unchanged. Between enabled
+edges the SRAM's read data holds its last value, where a free clock left it
+undefined in the kit's model. Nothing reads it there: the hold register, the
+coefficient flops and the command read each take it one cycle after an
+enabled edge. A core reset closes the gate with the chip enable. In scan shift
+the test enable opens the gate while the chip enable stays low, so shift never
+writes an SRAM. A scan capture can, and the SRAM contents are undefined after
+a scan test.
+
+Each gate stands at its SRAM's clock pin and drives the pin through a BUFx12f.
+A BUFx12f beside a buffer of the register tree drives the wire to the gate.
+The layout flow tries that driver on the nearest leaf and on each buffer above
+it, and keeps the one that brings the SRAM clock closest to 20 ps ahead of the
+registers' mean arrival at SS and FF. The SRAM inputs need 50 ps of hold, and
+an earlier SRAM clock saves hold cells there, but it costs the same amount of
+setup on the gate's enable, whose path starts at core_rst_n with half the
+period as its budget. A 50 ps lead left that path at +76.8 ps before routing.
+
+Scan order and hold cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are stitched by location after the first placement, and stitched
+again once the clock tree stands. The reorder groups the flops of each clock
+by clock leaf (the net at the flop's CLK pin) and takes the leaves west to
+east. The core_clk flops, leaf after leaf, are cut into 15 chains of equal
+length (287 or 288 flops), so that each cut splits at most one leaf. Within a
+chain the leaves run north along the western half and back south along the
+eastern half, and the flops of one leaf follow the shortest next step. Chain
+15 takes the 203 apb_clk flops the same way. The last flop of each chain must
+be a reset flop that captures from its own clock alone, as before, and a chain
+without one trades its last flop for the nearest such flop of another core
+chain. Neighbours on one leaf see the same clock edge, so most links need no
+hold cell. In the release 2.0 layout the flop-to-flop scan wire fell from
+10,514 um to 9,073 um, and 933 hold cells remain (2,330 in release 1.0).
+
+Where a path still misses hold, repair may use the kit's hold cells (HB1xp67
+to HB4xp67), which the flow's cell list used to bar with the other weak xp
+cells. One of them replaces a chain of two or three BUFx2.
+
+Spare cells
+~~~~~~~~~~~
+
+Fifteen clusters of spare cells stand on a grid over the rows: four columns
+by three rows in the band between the SRAM pairs and three in the strip across
+the top. No point of any row lies farther than 30 um from a cluster centre.
+Each cluster holds 54 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - INVx1, INVx2
+     - 4, 2
+   * - BUFx2, BUFx4
+     - 4, 2
+   * - NAND2x1, NOR2x1
+     - 4, 4
+   * - AND2x2, OR2x2, AO21x1
+     - 2, 2, 2
+   * - AOI21x1, OAI21x1
+     - 3, 3
+   * - XOR2x2, XNOR2x2
+     - 2, 2
+   * - SDFHx1 (scan flop)
+     - 6
+   * - TIELOx1, each tying up to 8 inputs
+     - 12
+
+Every input is tied low through the cluster's own tie cells and every output
+is open. The spare flops' clock, D, SI and SE are tied like any input, so no
+spare joins a clock tree or a chain until a fix wires it. The clusters are
+placed and fixed after the power grid and the taps, ahead of the first global
+placement, so the rest places around them. Their names follow
+``spare_c<cluster>_<kind>_<n>`` (``spare_c3_nand2_1``, ``spare_c3_tie_0``).
+They take 91.0 um², about 2% of the standard-cell area.
+
 Verification
 ------------
 
@@ -515,7 +625,7 @@ Signals route on M2 to M7. The grid has M1 and M2 rails, M5, M6 and M7 straps
 and an M8 and M9 mesh whose M9 straps are the block's supply pins, and every
 M4 supply stripe of every SRAM has a via from the grid. The straps were sized
 for the 3% limit on static drop, with each SRAM counted at 1.2 mW. The clock
-trees run on M5 and above, and the SRAM clock pins join the register tree
+trees run on M5 and above, and the SRAM clock gates join the register tree
 after it is built. Taps stand within 30 um of every cell.
 
 Size

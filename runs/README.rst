@@ -224,8 +224,64 @@ the fix.
      - 4,587
      - 1.0 and ECO 1 rebuilt byte for byte; SIGNOFF PASS for both (30 and 31
        checks)
+   * - Release 2.0, SRAM gate beside the tree (``release20.rst``)
+     - 8
+     - global route
+     - +43.7
+     - 0
+     - +15.0
+     - 0
+     -
+     -
+     - gate's enable wire across the core (+39.8 ps after the tree); 847
+       hold cells; gate moved to the SRAM pin
+   * - Release 2.0, gate at the pin, 50 ps lead (``release20.rst``)
+     - 8
+     - clock tree
+     - +76.8
+     - 0
+     - +15.0
+     -
+     -
+     -
+     - SRAM clocks 38 to 51 ps ahead; the gate's enable from core_rst_n binds;
+       lead cut to 20 ps
+   * - Release 2.0, 20 ps lead, pins by the placer (``release20.rst``)
+     - 8
+     - GDS, sign-off
+     - +117.0
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 4,531
+     - 16.97 mW, 983 hold cells; ``rebuilt`` failed: 74 pin shapes moved;
+       pins fixed from the abstract
+   * - Release 2.0, pins from the abstract, ``--record`` (``release20.rst``)
+     - 8
+     - sign-off
+     - +136.2
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,529
+     - SIGNOFF PASS, 29 checks; 16.95 mW, 933 hold cells, abstract equal
+   * - Release 1.1 rebuilt by ``make release11`` in a fresh clone
+       (``release20.rst``)
+     - 8
+     - GDS, sign-off
+     - +111.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 4,587
+     - 1.0 and 1.1 rebuilt from dad10b9; SIGNOFF PASS for both (30 and 31
+       checks)
 
-The ECO rows give the stage's own figures after its repair, and sign-off's
-where it ran. The ECO 1 rows are the functional ECO of release 1.1 on the
-final layout of release 1.0, signed off by ``signoff/calicut_npd_eco1.toml``.
+The ECO rows and the release 2.0 rows give the stage's own figures after its
+repair, and sign-off's where it ran. The ECO 1 rows are the functional ECO of release 1.1 on the
+final layout of release 1.0, signed off by ``signoff/calicut_npd_eco1.toml`` of
+release commit dad10b9.
 The size sweep that set N is in ``size.rst``.

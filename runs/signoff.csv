@@ -2,19 +2,19 @@ name,figure,value
 calicut_npd,bench_decisions_per_cycle,1
 calicut_npd,bench_latency_cycles,39
 calicut_npd,bench_loop_cycles,12
-calicut_npd,cell_area_um2,4549.82
+calicut_npd,cell_area_um2,4529.26
 calicut_npd,core_area_um2,18790.3
 calicut_npd,die_area_um2,19424.2
-calicut_npd,excepted_endpoints,1088
-calicut_npd,exceptions,11
-calicut_npd,hold_slack_ns,0.013309
+calicut_npd,excepted_endpoints,1160
+calicut_npd,exceptions,17
+calicut_npd,hold_slack_ns,0.009169
 calicut_npd,max_delays_ns,0.943
 calicut_npd,period_ns,0.943
-calicut_npd,power_mw,28.429
-calicut_npd,setup_slack_ns,0.119229
-calicut_npd,synth_cells,26390
-calicut_npd,timed_endpoints,19070
-calicut_npd,wire_length_um,202252
+calicut_npd,power_mw,16.948
+calicut_npd,setup_slack_ns,0.136241
+calicut_npd,synth_cells,26471
+calicut_npd,timed_endpoints,18234
+calicut_npd,wire_length_um,204488
 calicut_npd_eco1,bench_decisions_per_cycle,1
 calicut_npd_eco1,bench_latency_cycles,39
 calicut_npd_eco1,bench_loop_cycles,12

@@ -14,66 +14,99 @@ hardened in ASAP7 at 1.06 GHz as one flat macro of 197.1 x 98.55 um.
 
 ## Status
 
-Release 1.1, which adds the register LOAD_STATUS by an ECO on the routed
-layout of release 1.0, is the current hand-off and is signed off under its own
-configuration (see Release 1.1 below). Release 1.0 is signed off. The layout built from the sources of commit 537e4b4
-gave SIGNOFF PASS in a whole run of `signoff run signoff/calicut_npd.toml`
-(`runs/closure.rst`) and again with `--release` (`runs/release.rst`, which
-also records `make signoff` in a fresh clone of the release commit). The
-RTL, constraints and layout scripts have not changed since 537e4b4, and every
-figure below comes from that layout and its sign-off runs, with the main
-figures in `runs/signoff.csv`. The CI flow (`make ci`) passes from a clean
-checkout. RTL is frozen at commit 868c2bf: an RTL change needs a reason from a
-report, a review or a failing test, written in its commit.
+Release 2.0 is the current hand-off: a new base layout with the function of
+release 1.1, clock gates on the four SRAMs, scan chains ordered by clock leaf
+with far fewer hold cells, and spare cells, with the abstract of release 1.0
+unchanged (Release 2.0 below). The layout built from the sources of commit
+0467eb0 gave SIGNOFF PASS in a whole run of `signoff run
+signoff/calicut_npd.toml --record` (`runs/release20.rst`), and every release
+2.0 figure below comes from that layout, its sign-off run and the own checks
+on it, with the main figures in `runs/signoff.csv`. Releases 1.0 and 1.1 stay
+signed off, and `make release11` rebuilds and signs off both from the release
+commit of 1.1. The CI flow (`make ci`) passes from a clean checkout.
 
-| Target | Limit | Measured | From |
+| Target | Limit | Measured (release 2.0) | From |
 | --- | --- | --- | --- |
-| core_clk | 943 ps (1.06 GHz) at SS, 5% OCV, 28 ps uncertainty | setup slack +119.2 ps (SS), +238.8 ps (FF) | sign-off `slack` |
-| Hold | 8 ps uncertainty, SS and FF | +13.3 ps (FF), +32.8 ps (SS) | sign-off `slack` |
-| Input hold without a driver | not in the limits; for the equalizer abutting | +10.6 ps (FF), +22.3 ps (SS) | `make input-hold` |
+| core_clk | 943 ps (1.06 GHz) at SS, 5% OCV, 28 ps uncertainty | setup slack +136.2 ps (SS, goal at least +100), +253.5 ps (FF) | sign-off `slack`, `goals` |
+| Hold | 8 ps uncertainty, SS and FF | +9.2 ps (FF), +34.3 ps (SS) | sign-off `slack` |
+| Input hold without a driver | not in the limits; for the equalizer abutting | +15.0 ps (FF), +30.1 ps (SS) | `make input-hold` |
 | Worst ACS loop path | reported at SS | +171 ps slack | `make acs-path` |
 | apb_clk | 5 ns, 150 ps uncertainty | met in both modes | sign-off `slack` |
-| Port budgets | eq 380 ps in, ldpc 425 ps out, hz 470 ps in, APB 2.5 ns | met, port registers within 6.2 ps of the mean arrival | sign-off `sdc`, `slack`, `clocks` |
-| Scan shift mode | 100 MHz, 3 ns ports | setup +779 ps, hold +13.3 ps; 16 chains flushed | sign-off, `make scan-sim` |
-| SLVT share | at most 25% of cells | 0.91% (272 of 29,948) | `make slvt-share` |
-| Starting utilization | 53%, 2:1 outline | 52.3% at the floorplan, 54.3% routed | `runs/closure.rst`, sign-off `placement` |
+| Port budgets | eq 380 ps in, ldpc 425 ps out, hz 470 ps in, APB 2.5 ns | met, port registers within 7.3 ps of the mean arrival | sign-off `sdc`, `slack`, `clocks` |
+| Scan shift mode | 100 MHz, 3 ns ports | setup +763.8 ps, hold +13.8 ps; 16 chains flushed | sign-off, `make scan-sim` |
+| Power at the workload | at most 19.0 mW (release 2.0) | 16.9 mW (28.5 in release 1.1) | sign-off `power`, `goals` |
+| Hold cells | at most half of release 1.0's 2,330 | 933 | `make hold-cells` |
+| Spare cells | about 2% of the cell area, rows within about 30 um | 810 cells in 15 clusters, 2.01%, 28.3 um | `make spare-cells` |
+| Abstract | unchanged from release 1.0 | equal byte for byte | sign-off `rebuilt` |
+| SLVT share | at most 25% of cells | 3.39% (996 of 29,388) | `make slvt-share` |
+| Starting utilization | 53%, 2:1 outline | 52.4% at the floorplan, 54.2% routed | flow log, sign-off `placement` |
 | Outline | die area at most 19,425 um² | 197.1 x 98.55 um, 19,424 um², fixed | sign-off `goals` |
-| Pin edges | eq west, ldpc east, APB and hz north | as required | `scripts/check_floorplan.tcl` |
+| Pin edges | eq west, ldpc east, APB and hz north | as required, the pins of release 1.0 | `scripts/check_floorplan.tcl`, sign-off `rebuilt` |
 | Layers | signals up to M7, M8 and M9 for power | nothing above M7 | sign-off `routing` |
-| Static IR drop | 3% per rail, SRAMs at 1.2 mW | 0.27% | sign-off `ir` |
+| Static IR drop | 3% per rail, SRAMs at 1.2 mW | 0.35% | sign-off `ir` |
 | Throughput | 1 decision per cycle | 1.0 | testbench `workload` |
 | Latency | at most 40 cycles, constant | 39 | testbench `workload` |
 | Decision-to-metric loop | at most 12 cycles | 12 | testbench `workload` |
-| Size | about 48,000 placed cells | 29,948 at N = 8, the largest network the set map holds | `runs/size.rst` |
+| Size | about 48,000 placed cells | 29,388 with 810 spare cells, at N = 8, the largest network the set map holds | `runs/size.rst` |
 | DRC, LVS | no marker | 0 markers, LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% and 97.4%; 100% and 95% | sign-off `coverage`, `mutants` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.8% and 97.6%; 100% and 95% | sign-off `coverage`, `mutants` |
 
 The size is the one figure away from the plan. No hidden-neuron count from 4
 to 8 comes within 10% of 48,000 cells, so N = 8, the nearest, was taken and
 the planned size is corrected to the measured one. Nothing was padded or cut.
 
-## Release 1.0
+## Release 2.0
 
-Release 1.0 is the commit whose message begins "Release 1.0". It hands over
-the GDS (built by `make views`), the abstract and the Liberty models at SS and
-FF in `views/`, and the note `doc/integration.rst` with the measured
-latencies, the SLVT share, the port timing and the rules for firmware and the
-sequencer. Its figures come from the layout of commit 537e4b4's sources.
+Release 2.0 recovers the power and area that release 1.0 left, in a new base
+layout that the chip takes as a drop-in, and builds spare cells in for fixes in
+metal only (`runs/release20.rst`; design in `doc/specification.rst`, Power,
+hold and spare cells; review rows R4 in `doc/design_review.rst`).
 
-Closed: every target in the table above, the fixed outline, input hold with
-no driver, the post-route ECO stage (it found nothing to repair,
-`runs/eco.rst`), and the views, which sign-off holds to a fresh build.
+- The mainline RTL and testbench are those of release 1.1 (LOAD_STATUS), and
+  `tb/` equals the testbench locked for it.
+- Each SRAM is clocked through its own clock gate, whose enable is the SRAM's
+  chip enable, so it sees only the edges at which it acts. The SRAM power at
+  the workload fell from 16.7 mW to 5.3 mW, 4.8 mW of which is the allowance
+  of 1.2 mW per SRAM in the limits.
+- The scan chains are stitched again by clock leaf once the clock tree
+  stands, and hold repair may use the kit's hold cells: 933 hold cells against
+  2,330 in release 1.0 (scan links 244 against 1,528).
+- 15 clusters of spare cells (810 cells, 2.01% of the cell area) stand fixed on
+  a grid over the rows, out of the chains, with inputs tied and outputs open.
+- The pins are placed from the hand-off abstract, which the new layout
+  rebuilds byte for byte.
 
-Open, with reasons:
+| Figure | Release 1.1 | Release 2.0 |
+| --- | --- | --- |
+| Power at the workload | 28.5 mW | 16.9 mW |
+| of it SRAMs, clock, sequential, combinational (leakage) | 16.7, 1.7, 4.6, 5.6 (0.56) mW | 5.3, 1.7, 4.5, 5.4 (0.56) mW |
+| Setup, core_clk, SS | +111.7 ps | +136.2 ps |
+| Hold, FF (SS) | +10.3 ps (+29.1) | +9.2 ps (+34.3) |
+| Placed standard cells, area | 30,205, 4,586.7 um² | 29,388 with 810 spares, 4,529.3 um² |
+| Hold cells (scan, SRAM, ports, other) | 2,330 (1,528, 140, 28, 634) and 55 SI buffers | 933 (244, 78, 83, 528) |
+| Chains | up to 320 flops | 287 or 288 flops, chain 15 of 203 |
+| Static drop, DRC, LVS | 0.27%, 0, clean | 0.35%, 0, clean |
 
-- The SRAMs are black boxes in the GDS and in DRC and LVS, and their timing
-  and power are typical-only estimates, because the kit ships no layout and
-  only a typical view for fakeram_256x128.
-- One mutant survives the testbench (u_coef.ideal_write stuck at 1). It writes
-  the value that the enable would have written, since the taps change only at
-  a load write or a reset, so it changes no output and no test can catch it.
-- The block has 29,948 placed cells against the planned 48,000, because no
-  network from N = 4 to 8 comes within 10% of the plan (`runs/size.rst`).
+Status: signed off. The layout of commit 0467eb0's sources gave SIGNOFF PASS
+with `--record` (29 passed; goals power at most 19.0 mW and setup at least
++100 ps at SS met), the own checks passed 8 of 8, and `make equivalence`
+proved the placed netlist, spares included, equal to the RTL. The release
+commit records the run with `--release` and the rebuild in a fresh clone in
+`runs/release20.rst`.
+
+Closed: power, hold cells, spare cells, the unchanged abstract, the release
+1.1 rebuild command, and the rows R4-1 to R4-10 of the review.
+
+Open: the items of releases 1.0 and 1.1 below. The SRAM clock offsets are
+known only as the flow's estimates at global routing. scan_en stays a static
+test signal whose own transitions are not timed, and a scan capture can write
+the SRAMs (`doc/integration.rst`). The count of hold cells by class rests on
+cell names and connectivity.
+
+The current hand-off is release 2.0: the GDS that `make signoff` writes
+(`build/views/calicut_npd.gds`), the Liberty models `views/calicut_npd_ss.lib`
+and `_ff.lib`, and the abstract `views/calicut_npd.lef`, unchanged since
+release 1.0 (`doc/integration.rst`, Release 2.0).
 
 ## Release 1.1
 
@@ -82,69 +115,55 @@ the last completed load, a loaded flag and a count of loads, crossing into
 apb_clk as a snapshot under a two-phase handshake), for firmware to see which
 coefficient set the detector runs with (`doc/interface.rst`, Load status).
 Nothing else at the ports changes: decisions stay bit-exact, 39 cycles, one a
-cycle, loop 12.
+cycle, loop 12. Its release commit is dad10b9.
 
-It was made as a functional ECO on the routed database of release 1.0, as a
-block is changed after hand-off. The RTL and scripts of 1.0 are unchanged, and
-`make signoff` still rebuilds and signs off the 1.0 layout first.
-`eco/eco1.patch` makes the new RTL and testbench in a copy, and
-`flow/functional_eco.tcl` places the patch logic (`eco/eco1_patch.sv`) in free
-sites of the 1.0 layout with every 1.0 cell locked, routes the changed nets
-again and hands the layout to the post-route ECO stage (`runs/eco1.rst`). The
-ECO has its own sign-off configuration, `signoff/calicut_npd_eco1.toml`, with
-the same locked limits, a `[frozen]` table against the 1.0 layout and goals on
-the cells it moved.
+It was made as a functional ECO on the routed database of release 1.0: a patch
+of the RTL and testbench applied in a copy, the patch logic placed in free
+sites with every 1.0 cell locked, the changed nets routed again, and a sign-off
+configuration of its own with a `[frozen]` table against the 1.0 layout
+(`runs/eco1.rst`, `runs/release11.rst`). Those files live in its release
+commit; the mainline carries its function in `rtl/` and `tb/`. `make
+release11` rebuilds release 1.0 and then release 1.1 from the files of
+dad10b9 in `build/release11/calicut-npd` and signs off both; from a fresh
+clone it gave SIGNOFF PASS for both with the views and records of that
+commit (`runs/release20.rst`).
 
-Status: signed off. `signoff run signoff/calicut_npd_eco1.toml` gave SIGNOFF
-PASS in a whole run with `--record` (30 passed) and again with `--release`
-(`runs/release11.rst`), and `make signoff` in a fresh clone rebuilt release
-1.0, signed it off, then rebuilt the ECO and signed it off too. The figures
-below come from the ECO layout of commit 0e1b592's scripts, which later
-commits did not change, and its record run (`runs/signoff.csv`, name
-calicut_npd_eco1):
+Open in release 1.1: the minimum APB reset and the 8-cycle bound of LOAD_STATUS
+are derived for the specified clocks; with a slower core_clk the rules of
+`doc/specification.rst` apply, and only zero-delay simulation and the timing
+constraints stand behind the crossing (no metastability is simulated). At
+core_clk 3.3 ns the testbench holds the first reads after an APB reset to the
+window R + 1 to R + 5 that the specification derives for the specified
+clocks; a late synchronizer could stretch it to R + 7 there, which no
+simulation shows. The release 1.0 testbench waits on clock edges inside tasks,
+and Verilator was seen to skip an edge when a task began to wait on one edge
+at the instant of the other (at core_clk 3.3 ns); the testbench of release 1.1
+and later waits on events instead.
 
-| Figure | Release 1.0 | Release 1.1 |
-| --- | --- | --- |
-| Setup, core_clk, SS | +119.2 ps | +111.7 ps |
-| Hold, FF (SS) | +13.3 ps (+32.8) | +10.3 ps (+29.1) |
-| Scan shift setup, SS | +779.4 ps | +755.4 ps |
-| Placed standard cells, area | 29,948, 4,549.8 um² | 30,205, 4,586.7 um² |
-| Cells added, moved, removed, resized by the ECO | | 257, 0, 0, 0 |
-| Nets routed again by the ECO | | 381 |
-| Power at the workload, static drop | 28.4 mW, 0.27% | 28.5 mW, 0.27% |
-| DRC, LVS | 0 markers, clean | 0 markers, clean |
-| Coverage, mutants | 98.7/97.4%, 100/95% | 98.8/97.6%, 100/95% |
-| Throughput, latency, loop | 1.0, 39, 12 | 1.0, 39, 12 |
+## Release 1.0
 
-Closed: the register and its crossing, reviewed before the RTL (rows R3 of
-`doc/design_review.rst`); the testbench's LOAD_STATUS monitor and run; the
-ECO layout under its own configuration, with frozen ports, pins, pin order,
-outline and placement, equivalence to the patched RTL and the new crossings
-declared; the views; the own checks on the ECO layout (scan shift through
-all 16 chains with the new flops, four-state reset, SLVT share, ACS path,
-input hold).
+Release 1.0 is commit 2694fbf ("Release 1.0"). It handed over the GDS, the
+abstract and the Liberty models at SS and FF, and the note
+`doc/integration.rst` with the measured latencies, the SLVT share, the port
+timing and the rules for firmware and the sequencer. Its figures come from the
+layout of commit 537e4b4's sources (`runs/closure.rst`, `runs/release.rst`):
+setup +119.2 ps, hold +13.3 ps at FF, power 28.4 mW, 29,948 placed cells.
 
-Open: the items of release 1.0 below stay open for 1.1. The minimum APB reset
-and the 8-cycle bound of LOAD_STATUS are derived for the specified clocks;
-with a slower core_clk the rules of `doc/specification.rst` apply, and only
-zero-delay simulation and the timing constraints stand behind the crossing
-(no metastability is simulated). At core_clk 3.3 ns the testbench holds the
-first reads after an APB reset to the window R + 1 to R + 5 that the
-specification derives for the specified clocks; a late synchronizer could
-stretch it to R + 7 there, which no simulation shows. The release 1.0
-testbench, which stays as it was, waits on clock edges inside tasks, and
-Verilator was seen to skip an edge when a task began to wait on one edge at
-the instant of the other (at core_clk 3.3 ns, in the release 1.1 runs). Its
-runs pass, and the release 1.1 testbench waits on events instead.
+Closed: every target of its table, the fixed outline, input hold with
+no driver, the post-route ECO stage (it found nothing to repair,
+`runs/eco.rst`), and the views, which sign-off holds to a fresh build.
 
-The current hand-off is release 1.1: the GDS of the ECO layout (`make
-flow-eco1`, then `build/flow/results/eco1/final.gds`), the Liberty models in
-`views/eco1/`, and the abstract `views/calicut_npd.lef`, which the ECO layout
-rebuilds byte for byte. `views/calicut_npd_ss.lib` and `_ff.lib` stay the
-views of release 1.0. The integrator takes the new GDS and Liberty only
-(`doc/integration.rst`, Release 1.1).
+Open, with reasons, and still open in release 2.0:
 
-![ECO region](runs/eco1_region.png)
+- The SRAMs are black boxes in the GDS and in DRC and LVS, and their timing
+  and power are typical-only estimates, because the kit ships no layout and
+  only a typical view for fakeram_256x128.
+- One mutant survives the testbench (u_coef.ideal_write stuck at 1). It writes
+  the value that the enable would have written, since the taps change only at
+  a load write or a reset, so it changes no output and no test can catch it.
+- The block has 29,948 placed cells (29,388 in release 2.0, spares included)
+  against the planned 48,000, because no network from N = 4 to 8 comes within
+  10% of the plan (`runs/size.rst`).
 
 ## Repository
 
@@ -155,10 +174,9 @@ views of release 1.0. The integrator takes the new GDS and Liberty only
 | `model/` | the bit-exact Python model, the channel and coefficient generator, and their tests |
 | `tests/cases/` | test cases written by the model |
 | `constraints/` | the SDC of each mode |
-| `flow/` | floorplan, grid, pins, scan, clock tree, routing, ECO and view scripts, with `config.mk` |
-| `views/` | the committed abstract and Liberty models of release 1.0, and in `views/eco1/` the Liberty models of release 1.1 |
-| `eco/` | ECO 1 (release 1.1): the RTL and testbench patch, the patch logic in terms of the 1.0 netlist, its map onto the layout, and the design file of the patched copy |
-| `scripts/` | the project's own checks: floorplan, placed design, scan shift, reset, SLVT share, ACS path, input hold, views; port path and model reports |
+| `flow/` | floorplan, grid, pins, spare cells, scan, clock tree, routing, ECO and view scripts, with `config.mk` |
+| `views/` | the committed abstract (unchanged since release 1.0) and the Liberty models of release 2.0 |
+| `scripts/` | the project's own checks: floorplan, placed design, scan shift, reset, SLVT share, ACS path, input hold, hold cells, spare cells, SRAM clocks, views; port path and model reports |
 | `signoff/` | the sign-off configuration and its locked limits |
 | `doc/` | the specification, the interface, the design review and the integration notes |
 | `runs/` | records of the runs that decided something, and the layout picture |
@@ -167,20 +185,20 @@ views of release 1.0. The integrator takes the new GDS and Liberty only
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
-model's tests, the testbench with coverage and mutants, the release 1.1
-testbench on the patched RTL (`eco1-bench`), synthesis, placement,
+model's tests, the testbench with coverage and mutants, synthesis, placement,
 the floorplan and placed-design checks, the equivalence proof of the placed
 netlist against the RTL, and the early sign-off check, and ends with a line
 `N passed, M failed`.
 
-`make signoff` rebuilds the block from the RTL to GDS, with the post-route ECO
-stage, writes the hand-off views (GDS, abstract, Liberty at SS and FF,
+`make signoff` rebuilds release 2.0 from the RTL to GDS, with the post-route
+ECO stage, writes the hand-off views (GDS, abstract, Liberty at SS and FF,
 netlist, SPEF, SDC) into `build/views`, runs the whole sign-off, which
 compares the views with those in `views/`, and then the own checks and the
-port path report. It then does the same for ECO 1: the patched copy, its
-synthesis, the layout ECO on the 1.0 database (`flow-eco1`), the release 1.1
-views, sign-off of `signoff/calicut_npd_eco1.toml`, and the own checks and
-port paths on the ECO layout. It takes about 45 minutes.
+port path report. It takes about 30 minutes.
+
+`make release11` rebuilds and signs off release 1.1, and release 1.0 on the
+way, from the files of release commit dad10b9 in `build/release11/calicut-npd`
+(about 40 minutes; it needs the git history).
 
 Required tools: the installed `signoff` command, which is the project's
 sign-off (only SIGNOFF PASS counts), OpenROAD-flow-scripts with the ASAP7
