@@ -246,8 +246,9 @@ each one. Test names are the testbench runs (``+test=NAME``) and the cases of
        return plausible stale data instead of X.
      - minor
      - No RTL change. Every capture of the read data (hold register at
-       c + 7, coefficient flops at c + 10, command read in CAPTURE) follows
-       an enabled edge of that SRAM by one cycle, and a core reset clears
+       c + 9 after the even read at c + 8, coefficient flops at c + 10 after
+       the odd read at c + 9, command read in CAPTURE) follows an enabled
+       edge of that SRAM by one cycle, and a core reset clears
        the load and command state before the next capture. No assertion was
        added, because the testbench is locked.
      - ``resets``, ``loads`` and ``load_status`` (core resets at every phase

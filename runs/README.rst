@@ -267,6 +267,27 @@ the fix.
      - 0
      - 4,529
      - SIGNOFF PASS, 29 checks; 16.95 mW, 933 hold cells, abstract equal
+   * - Release 2.0, release run, ``--release`` (``release20.rst``)
+     - 8
+     - sign-off
+     - +136.2
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,529
+     - SIGNOFF PASS, 30 checks, nothing pending, record 18 of 18
+   * - Release 2.0, fresh clone, ``make signoff`` (``release20.rst``)
+     - 8
+     - GDS, sign-off
+     - +136.2
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,529
+     - layout and views rebuilt byte for byte; SIGNOFF PASS, 30 checks; 8 of 8
+       own checks
    * - Release 1.1 rebuilt by ``make release11`` in a fresh clone
        (``release20.rst``)
      - 8

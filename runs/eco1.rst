@@ -1,6 +1,11 @@
 ECO 1: LOAD_STATUS on the routed layout of release 1.0
 =======================================================
 
+The ECO's files (``eco/``, ``signoff/calicut_npd_eco1.toml``,
+``flow/functional_eco.tcl``, ``tools/eco.mk``) are in release commit dad10b9.
+Release 2.0 took the function into ``rtl/`` and ``tb/`` and removed them from
+the mainline; ``make release11`` rebuilds release 1.1 from that commit.
+
 Release 1.1 adds the read-only register LOAD_STATUS and its crossing
 (``doc/specification.rst``, Load status) as a functional ECO on the final
 database of release 1.0, so that the abstract and the pins stay as they were

@@ -1,9 +1,14 @@
 Release 1.1
 ===========
 
+The ECO's files (``eco/``, ``signoff/calicut_npd_eco1.toml``,
+``flow/functional_eco.tcl``, ``tools/eco.mk``) are in release commit dad10b9.
+Release 2.0 took the function into ``rtl/`` and ``tb/`` and removed them from
+the mainline; ``make release11`` rebuilds release 1.1 from that commit.
+
 Release 1.1 hands over the ECO layout of ``eco1.rst``: release 1.0's final
 database with LOAD_STATUS added by ``flow/functional_eco.tcl``, the Liberty
-models in ``views/eco1/`` and the unchanged abstract ``views/calicut_npd.lef``.
+models in ``views/eco1/`` (of that commit) and the unchanged abstract ``views/calicut_npd.lef``.
 The scripts that build the ECO layout have not changed since commit 0e1b592,
 and the RTL and testbench patch not since 3043e8f.
 

@@ -12,6 +12,13 @@ sign-off run with ``--record``::
     figures: ... cell_area_um2=4529.3 wire_length_um=2.0449e+05 power_mw=16.948
              period_ns=0.943 setup_slack_ns=0.13624 hold_slack_ns=0.009169 ...
 
+The same layout, at release commit 49ac337, then gave SIGNOFF PASS with
+``--release`` (nothing pending, the record and the goals within bounds)::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS calicut_npd: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Release 1.1's figures come from its release run (``runs/release11.rst``),
 which the rebuild of release 1.1 below repeated. Release 1.0's hold cell
 classes come from ``make hold-cells`` on its routed netlist.
@@ -147,6 +154,14 @@ Timing (sign-off ``slack``, ps):
      - +171
      - +171
      - +171
+   * - SRAM clock gates, func: ENA setup SS, hold FF
+     - no gates
+     - no gates
+     - +138.4 (from core_rst_n), +94.9 (from sram_select)
+
+The SRAM gates' checks come from sign-off's timing tables
+(``timing/func/SS/sta.tsv`` and ``FF``). In shift their enables and test
+enables are constants under case analysis, so no gating check applies there.
 
 Layout:
 
@@ -244,6 +259,25 @@ release 1.0); the SRAM clock offsets at sign-off (only the flow's
 estimates above); power with cell delays (sign-off's activity has none).
 The count of hold cells by class rests on names and connectivity, so a run
 of repair buffers ahead of a hold cell puts it under other.
+
+Fresh clone of the release commit
+---------------------------------
+
+``make signoff`` in a fresh clone of release commit 49ac337, with an empty
+build folder, took 23 minutes and exited 0:
+
+.. code-block:: text
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS calicut_npd: 30 passed; not applicable: frozen, antenna, levels, faults
+    Hold cells: 933 (scan 244, sram 78, port 83, other 528); ...
+    8 of 8 own checks passed
+
+It rebuilt the final DEF, the abstract and both Liberty models byte for byte,
+and the GDS too but for its date stamps (894 bytes in the date fields of the
+library and its structures, the same size). Every sign-off figure and own
+check equals the record run's.
 
 Release 1.1 rebuilt from its release commit
 -------------------------------------------

@@ -19,7 +19,8 @@ release 1.1, clock gates on the four SRAMs, scan chains ordered by clock leaf
 with far fewer hold cells, and spare cells, with the abstract of release 1.0
 unchanged (Release 2.0 below). The layout built from the sources of commit
 0467eb0 gave SIGNOFF PASS in a whole run of `signoff run
-signoff/calicut_npd.toml --record` (`runs/release20.rst`), and every release
+signoff/calicut_npd.toml --record` and again with `--release` at release
+commit 49ac337 (`runs/release20.rst`), and every release
 2.0 figure below comes from that layout, its sign-off run and the own checks
 on it, with the main figures in `runs/signoff.csv`. Releases 1.0 and 1.1 stay
 signed off, and `make release11` rebuilds and signs off both from the release
@@ -89,10 +90,11 @@ hold and spare cells; review rows R4 in `doc/design_review.rst`).
 
 Status: signed off. The layout of commit 0467eb0's sources gave SIGNOFF PASS
 with `--record` (29 passed; goals power at most 19.0 mW and setup at least
-+100 ps at SS met), the own checks passed 8 of 8, and `make equivalence`
-proved the placed netlist, spares included, equal to the RTL. The release
-commit records the run with `--release` and the rebuild in a fresh clone in
-`runs/release20.rst`.
++100 ps at SS met), and again at release commit 49ac337 with `--release`
+(30 passed, nothing pending, record 18 of 18). The own checks passed 8 of 8,
+and `make equivalence` proved the placed netlist, spares included, equal to
+the RTL. `make signoff` in a fresh clone of the release commit rebuilt the
+layout and the views byte for byte and passed again (`runs/release20.rst`).
 
 Closed: power, hold cells, spare cells, the unchanged abstract, the release
 1.1 rebuild command, and the rows R4-1 to R4-10 of the review.
@@ -194,7 +196,7 @@ netlist against the RTL, and the early sign-off check, and ends with a line
 ECO stage, writes the hand-off views (GDS, abstract, Liberty at SS and FF,
 netlist, SPEF, SDC) into `build/views`, runs the whole sign-off, which
 compares the views with those in `views/`, and then the own checks and the
-port path report. It takes about 30 minutes.
+port path report. It took 23 minutes in a fresh clone.
 
 `make release11` rebuilds and signs off release 1.1, and release 1.0 on the
 way, from the files of release commit dad10b9 in `build/release11/calicut-npd`
