@@ -97,7 +97,8 @@ the RTL. `make signoff` in a fresh clone of the release commit rebuilt the
 layout and the views byte for byte and passed again (`runs/release20.rst`).
 
 Closed: power, hold cells, spare cells, the unchanged abstract, the release
-1.1 rebuild command, and the rows R4-1 to R4-10 of the review.
+1.1 rebuild command, and the review rows R4 but R4-8 (scan_en timing), which
+stays open as stated below.
 
 Open: the items of releases 1.0 and 1.1 below. The SRAM clock offsets are
 known only as the flow's estimates at global routing. scan_en stays a static
