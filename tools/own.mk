@@ -41,7 +41,8 @@ OWN_SIM = $(POPPY) sim -nospecify --threads $(OWN_THREADS) --build-threads $(OWN
 	-f $(OWN_WORK)/cells/cells.f $(OWN_SRAM_MODEL) $(OWN_NETLIST)
 OWN_SIM_NOISE = names an instance and a net|more like \[row 1297\]
 
-OWN_CHECKS := scan-sim reset-sim slvt-share acs-path input-hold hold-cells spare-cells sram-clock
+OWN_CHECKS := scan-sim reset-sim slvt-share acs-path input-hold hold-cells spare-cells sram-clock \
+	clock-arrival
 
 .PHONY: own-checks $(OWN_CHECKS) port-paths
 
@@ -113,8 +114,10 @@ hold-cells:
 	$(OWN_PYTHON) scripts/hold_cells.py $(OWN_NETLIST) --max $(OWN_HOLD_MAX) \
 	  --report $(OWN_WORK)/hold_cells/hold_cells.tsv
 
+# OWN_SPARE_USED names a file that lists the spares an ECO has used
 spare-cells:
-	$(OWN_PYTHON) scripts/spare_cells.py $(OWN_DEF) $(OWN_NETLIST) --lef-dir $(OWN_LEF_DIR)
+	$(OWN_PYTHON) scripts/spare_cells.py $(OWN_DEF) $(OWN_NETLIST) --lef-dir $(OWN_LEF_DIR) \
+	  $(if $(OWN_SPARE_USED),--used $(OWN_SPARE_USED))
 
 # An activity file older than the layout may belong to another netlist.
 sram-clock:
@@ -122,6 +125,24 @@ sram-clock:
 	@[ ! -e $(OWN_ACTIVITY) ] || [ $(OWN_ACTIVITY) -nt $(OWN_DEF) ] \
 	  || echo "note: the activity is older than $(OWN_DEF)"
 	$(OWN_PYTHON) scripts/sram_clock.py $(OWN_ACTIVITY)
+
+# clock arrivals at the SRAM clock pins and the port registers, one corner a
+# session
+OWN_CLOCK_ARRIVAL = FLOW_HOME=$(FLOW_HOME) CLOCK_DEF=$(OWN_DEF) CLOCK_WORK=$(OWN_WORK)/clock_arrival \
+	PROJECT_DIR=$(CURDIR) $(OWN_OPENROAD) -no_splash -threads $(OWN_THREADS) -exit scripts/clock_arrival.tcl
+
+clock-arrival:
+	mkdir -p $(OWN_WORK)/clock_arrival
+	@echo "layout $(OWN_DEF), parasitics $(OWN_SPEF) and $(OWN_FF_SPEF)"
+	@status=0; \
+	for corner in SS FF; do \
+	  spef=$$([ $$corner = SS ] && echo $(OWN_SPEF) || echo $(OWN_FF_SPEF)); \
+	  CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef $(OWN_CLOCK_ARRIVAL) > $(OWN_WORK)/clock_arrival/$$corner.log 2>&1 \
+	    || status=1; \
+	  grep -E '^(SS|FF) (sram|core_clk|apb_clk)|^Clock arrival:' $(OWN_WORK)/clock_arrival/$$corner.log \
+	    || tail -n 20 $(OWN_WORK)/clock_arrival/$$corner.log; \
+	done; \
+	exit $$status
 
 # Report, not a check: worst port paths of eq_*, hz_* and ldpc_*. The FF run
 # goes first, because the SS run reads its hold figures from the FF log.
