@@ -183,9 +183,27 @@ def check(arguments):
         problems.append(f"{len(loose)} of {len(spares)} spare cells not FIXED, such as "
                         + ", ".join(f"{name} ({components[name]['status']})" for name in loose[:3]))
 
+    # Spares that an ECO has used are wired like any other cell: no input on
+    # a tie and every output loaded. The others keep their ties.
+    used = set(arguments.used_cells)
+    for name in sorted(used - set(spares)):
+        problems.append(f"{name} is listed as used and is no spare cell of the layout")
+    for name in sorted(used & set(spares)):
+        master = netlist.cells[name]
+        pins = netlist.pins[name]
+        for pin, direction in sorted(macros[master]["pins"].items()):
+            net = pins.get(pin)
+            if net is None:
+                problems.append(f"used spare {name}/{pin} is open")
+            elif direction == "INPUT" and any(TIE.match(netlist.cells.get(driver.split("/")[0], ""))
+                                              for driver in net_drivers(netlist, net)):
+                problems.append(f"used spare {name}/{pin} is still on tie net {net}")
+            elif direction == "OUTPUT" and not netlist.loads.get(net):
+                problems.append(f"used spare {name}/{pin} drives no load")
+
     # ties and open outputs
     ties = {name for name in spares if TIE.match(netlist.cells[name])}
-    for name in sorted(set(spares) - ties):
+    for name in sorted(set(spares) - ties - used):
         master = netlist.cells[name]
         pins = netlist.pins[name]
         links = []
@@ -262,6 +280,18 @@ def check(arguments):
         problems.append(f"spare area {share:.2f}% of the standard-cell area, "
                         f"outside {arguments.min_share:g}% to {arguments.max_share:g}%")
 
+    if used:
+        kinds = sorted({SPARE_NAME.match(name).group(2) for name in spares})
+        print("Spare cells used/left by cluster and kind:")
+        print("  cluster " + " ".join(f"{kind:>7}" for kind in kinds))
+        for cluster in sorted(clusters, key=lambda text: int(re.sub(r"\D", "", text) or 0)):
+            counts = []
+            for kind in kinds:
+                names = [name for name in clusters[cluster] if SPARE_NAME.match(name).group(2) == kind]
+                counts.append(f"{sum(name in used for name in names)}/{len(names) - sum(name in used for name in names)}")
+            print(f"  {cluster:7} " + " ".join(f"{count:>7}" for count in counts))
+        print(f"Spare cells: {len(used & set(spares))} used, {len(spares) - len(used & set(spares))} left")
+
     types = Counter(netlist.cells[name] for name in spares)
     listed = ", ".join(f"{master} {count}" for master, count in sorted(types.items())) or "none"
     reach = f"{worst[0]:.2f} um ({worst[1]})" if worst else "-"
@@ -279,7 +309,15 @@ def main():
     parser.add_argument("--reach", type=float, default=30.0, help="farthest row point from a cluster, um")
     parser.add_argument("--min-share", type=float, default=1.5, help="percent of the standard-cell area")
     parser.add_argument("--max-share", type=float, default=3.0, help="percent of the standard-cell area")
+    parser.add_argument("--used", help="file naming the spare cells that an ECO uses (spare_* words)")
     arguments = parser.parse_args()
+    arguments.used_cells = []
+    if arguments.used:
+        arguments.used_cells = sorted(set(re.findall(r"\bspare_c\d+_\w+?_\d+\b",
+                                                     Path(arguments.used).read_text())))
+        if not arguments.used_cells:
+            print(f"Spare cells: FAIL: {arguments.used} names no spare cell", file=sys.stderr)
+            sys.exit(1)
 
     try:
         problems = check(arguments)
