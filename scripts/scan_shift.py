@@ -233,7 +233,7 @@ def clock_source(netlist, net, memo):
     return memo[net]
 
 
-def trace(netlist):
+def trace(netlist, used=frozenset()):
     chains = []
     in_chain = {}
     clock_memo = {}
@@ -261,7 +261,7 @@ def trace(netlist):
                 break
             if target in in_chain:
                 raise NetlistError(f"chain {chain}: reaches {target} of chain {in_chain[target]} again")
-            if target.startswith(SPARE):
+            if target.startswith(SPARE) and target not in used:
                 raise NetlistError(f"chain {chain}: holds the spare flop {target} after {after}")
             in_chain[target] = chain
             flops.append(target)
@@ -280,7 +280,8 @@ def trace(netlist):
                        "last": flops[-1] if flops else "-"})
 
     scan_flops = [name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell)]
-    outside = [name for name in scan_flops if name not in in_chain and not name.startswith(SPARE)]
+    outside = [name for name in scan_flops
+               if name not in in_chain and (not name.startswith(SPARE) or name in used)]
     if outside:
         raise NetlistError(f"{len(outside)} scan flops are in no chain, such as {', '.join(outside[:3])}")
     if not scan_flops:
@@ -290,7 +291,12 @@ def trace(netlist):
 
 def command_trace(arguments):
     netlist = Netlist(arguments.netlist)
-    chains = trace(netlist)
+    used = set()
+    if arguments.used:
+        used = set(re.findall(r"\bspare_c\d+_sdfh_\d+\b", Path(arguments.used).read_text()))
+        if not used:
+            raise NetlistError(f"{arguments.used} names no spare flop")
+    chains = trace(netlist, used)
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     with open(out / "chains.txt", "w") as table:
@@ -361,6 +367,7 @@ def main():
     step = commands.add_parser("trace", help="trace the chains of a netlist")
     step.add_argument("netlist")
     step.add_argument("--out", required=True)
+    step.add_argument("--used", help="file naming the spare flops that an ECO put into chains")
     step.set_defaults(run=command_trace)
     step = commands.add_parser("models", help="write the cell models")
     step.add_argument("--kit", required=True)
