@@ -65,7 +65,8 @@ $(OWN_WORK)/cells/cells.f: scripts/scan_shift.py
 
 scan-sim: $(OWN_WORK)/cells/cells.f
 	mkdir -p $(OWN_WORK)/scan_shift
-	$(OWN_PYTHON) scripts/scan_shift.py trace $(OWN_NETLIST) --out $(OWN_WORK)/scan_shift
+	$(OWN_PYTHON) scripts/scan_shift.py trace $(OWN_NETLIST) --out $(OWN_WORK)/scan_shift \
+	  $(if $(OWN_SPARE_USED),--used $(OWN_SPARE_USED))
 	$(OWN_SIM) --top scan_shift scripts/scan_shift.sv +chains=$(OWN_WORK)/scan_shift/chains.txt \
 	  > $(OWN_WORK)/scan_shift/sim.log 2>&1 \
 	  || { grep -Ev '$(OWN_SIM_NOISE)' $(OWN_WORK)/scan_shift/sim.log | tail -n 30; exit 1; }
