@@ -52,9 +52,9 @@ $(ECO2_RESULTS)/5_eco.odb: $(ECO2_BASE)/6_final.odb eco/eco2_map.tcl $(FLOW_SCRI
 	  || { grep -h -e '^Eco:' -e '^Error' -e 'ERROR' $(ECO2_LOGS)/5_eco.log; exit 1; }
 	grep -h -e '^Eco:' -e 'DRT-9905' $(ECO2_LOGS)/5_eco.log
 
-$(ECO2_FINAL)/final.def: $(ECO2_RESULTS)/5_eco.odb
+$(ECO2_FINAL)/final.def: $(ECO2_RESULTS)/5_eco.odb constraints/calicut_npd_eco2.sdc
 	cp -p $< $(ECO2_RESULTS)/5_route.odb
-	cp -p $(ECO2_BASE)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc
+	cat $(ECO2_BASE)/5_route.sdc constraints/calicut_npd_eco2.sdc > $(ECO2_RESULTS)/5_route.sdc
 	$(ECO2_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(@D)
 	cp -p $(ECO2_RESULTS)/6_final.gds $(@D)/final.gds
@@ -104,7 +104,9 @@ ECO2_HELD := M1,V4,M5,V5,M6,V6,M7,V7,M8,V8,M9,V9
 eco2-masks: $(ECO2_FINAL)/final.def
 	mkdir -p $(ECO2_DIR)/masks
 	$(ECO2_PYTHON) scripts/mask_diff.py $(FLOW_WORK)/results/final.gds $(ECO2_FINAL)/final.gds \
-	  --held $(ECO2_HELD) --csv $(ECO2_DIR)/masks/masks.csv
+	  --held $(ECO2_HELD) --csv $(ECO2_DIR)/masks/masks.csv \
+	  --defs $(FLOW_WORK)/results/final.def $(ECO2_FINAL)/final.def | tee $(ECO2_DIR)/masks/masks.txt; \
+	  exit $${PIPESTATUS[0]}
 
 eco2-clean:
 	rm -rf $(ECO2_DIR) $(ECO2_RESULTS) $(ECO2_LOGS) $(ECO2_FINAL) build/views_eco2 \
