@@ -131,8 +131,9 @@ foreach entry $eco_pins {
 }
 
 # A net that lost a pin is routed again from its pins, since its old wire
-# reaches the pin that left. A net that only gained one keeps its wire and
-# gets a branch.
+# reaches the pin that left. A net that only gained one keeps its wire but
+# for the stretches near the new branch that the incremental global route
+# takes off, which the router draws again.
 set rerouted {}
 foreach net_name [dict keys $lost] {
   set net [$block findNet $net_name]
