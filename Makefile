@@ -15,7 +15,7 @@ include tools/flow.mk
 -include tools/equivalence.mk
 -include tools/own.mk
 -include tools/views.mk
--include tools/eco.mk
+-include tools/eco2.mk
 
 # reference model and its cases
 model-test:
@@ -47,7 +47,7 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def
 
 # every CI step runs, and the summary line counts them
-CI_STEPS := model-test function synth flow-place floorplan-check placed-check equivalence early
+CI_STEPS := model-test function eco2-bench synth flow-place floorplan-check placed-check equivalence early
 
 ci:
 	@passed=0; failed=0; failures=; \
@@ -64,7 +64,9 @@ ci:
 	[ $$failed -eq 0 ]
 
 # The whole block from the RTL to GDS, the hand-off views, sign-off and the
-# own checks. Sign-off compares the committed views with the ones built here.
+# own checks, first for release 2.0 and then for release 2.1, the metal-only
+# ECO on the routed 2.0 database. Sign-off compares the committed views with
+# the ones built here.
 signoff:
 	$(MAKE) synth
 	$(MAKE) flow-final
@@ -72,13 +74,21 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks
 	$(MAKE) port-paths
+	$(MAKE) eco2-synth
+	$(MAKE) flow-eco2
+	$(MAKE) eco2-views
+	$(MAKE) eco2-masks
+	signoff run signoff/calicut_npd_eco2.toml
+	$(MAKE) eco2-own-checks
 
 # Release 1.1 (and release 1.0 on the way), rebuilt and signed off from the
 # files of its release commit: `make signoff` of that commit in a copy under
-# build/release11/calicut-npd, with its own build folder there. The sign-off
-# of that copy compares the testbench and limits that were locked at the
-# release, which are the ones that its commit holds, put beside the copy in
-# build/release11/shared/lock. Needs the git history of the release commit.
+# build/release11/calicut-npd, with its own build folder there. The copy's
+# sign-off needs a lock beside it, so build/release11/shared/lock gets the
+# testbench and limits that the release commit itself holds. Its lock item
+# therefore compares that commit with itself and cannot fail: it shows that
+# the copy is whole, not that it matches any lock held elsewhere. Needs the
+# git history of the release commit.
 RELEASE11_COMMIT := dad10b9
 RELEASE11_DIR := build/release11
 RELEASE11_LOCKED := tb/calicut_npd_tb.sv tb/npd_reference.sv tb/npd_stimulus.sv \
