@@ -15,7 +15,7 @@ ECO2_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/
 ECO2_LAYERS := M2-M4
 
 .PHONY: eco2-src eco2-synth flow-eco2 eco2-bench eco2-function eco2-views eco2-views-update \
-	eco2-masks eco2-own-checks eco2-picture eco2-clean
+	eco2-masks eco2-own-checks eco2-picture eco2-report eco2-compare eco2-clean
 
 # copy of the sources with eco/eco2.patch applied
 eco2-src: $(ECO2_SRC)/.patched
@@ -97,6 +97,19 @@ eco2-picture: $(ECO2_FINAL)/final.def
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/eco_picture.tcl > $(ECO2_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(ECO2_DIR)/picture.log; exit 1; }
 	grep '^Picture:' $(ECO2_DIR)/picture.log
+
+# Tables of the run record: spares used, nets routed, clock arrival at the
+# new flops, and release 2.0 against 2.1, from the whole sign-off runs of
+# both configurations and the chains of both own checks
+eco2-report:
+	python3 scripts/eco_report.py --map eco/eco2_map.tcl --def $(ECO2_FINAL)/final.def \
+	  --netlist $(ECO2_RESULTS)/6_final.v --nets $(ECO2_RESULTS)/5_eco_nets.txt \
+	  --before build/signoff/calicut_npd/timing --after build/signoff/calicut_npd_eco2/timing
+
+eco2-compare:
+	python3 scripts/release_compare.py build/signoff/calicut_npd build/signoff/calicut_npd_eco2 \
+	  --chains build/own/scan_shift/chains.txt build/own_eco2/scan_shift/chains.txt \
+	  --names "Release 2.0" "Release 2.1"
 
 ECO2_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ECO2_HELD := M1,V4,M5,V5,M6,V6,M7,V7,M8,V8,M9,V9
