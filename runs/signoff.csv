@@ -31,3 +31,19 @@ calicut_npd_eco1,setup_slack_ns,0.111655
 calicut_npd_eco1,synth_cells,26673
 calicut_npd_eco1,timed_endpoints,19290
 calicut_npd_eco1,wire_length_um,204631
+calicut_npd_eco2,bench_decisions_per_cycle,1
+calicut_npd_eco2,bench_latency_cycles,39
+calicut_npd_eco2,bench_loop_cycles,12
+calicut_npd_eco2,cell_area_um2,4529.26
+calicut_npd_eco2,core_area_um2,18790.3
+calicut_npd_eco2,die_area_um2,19424.2
+calicut_npd_eco2,excepted_endpoints,1164
+calicut_npd_eco2,exceptions,19
+calicut_npd_eco2,hold_slack_ns,0.009168
+calicut_npd_eco2,max_delays_ns,0.943
+calicut_npd_eco2,period_ns,0.943
+calicut_npd_eco2,power_mw,16.9525
+calicut_npd_eco2,setup_slack_ns,0.136005
+calicut_npd_eco2,synth_cells,26588
+calicut_npd_eco2,timed_endpoints,18246
+calicut_npd_eco2,wire_length_um,204668

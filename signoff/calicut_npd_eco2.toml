@@ -40,7 +40,7 @@ sdc = ["constraints/shift.sdc", "constraints/calicut_npd.sdc", "constraints/cali
 [frozen]
 start = "build/flow/results/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 except = ["eco2_*", "spare_c5_tie_*", "_03353_", "_03354_", "_03357_", "_05236_", "_05362_",
   "_05443_", "_05653_", "net1149", "net1609", "clknet_leaf_3_apb_clk",
   "clknet_leaf_43_core_clk", "scan_en_leaf_85_out"]
