@@ -114,4 +114,4 @@ picture:
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/equivalence build/own build/views \
-	  build/release11
+	  build/release11 build/eco2 build/views_eco2 build/own_eco2

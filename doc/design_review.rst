@@ -6,7 +6,10 @@ requirements and the plan, and a second time later on the same basis. The
 Load status section of release 1.1 (rows R3) was reviewed before its RTL by a
 reviewer who had only the requirements and that section. The plan of release
 2.0 (rows R4: SRAM clock gates, scan order and hold cells, spare cells) was
-reviewed before its RTL and flow changes in the same way. Each
+reviewed before its RTL and flow changes in the same way. The plan of release
+2.1 (rows R5: the CANCELLED flag and its metal-only ECO on the spare cells)
+was reviewed after a first ECO layout, by a reviewer with only the
+requirements and the plan of the function and the ECO. Each
 finding below came with a failing case. The fixes are in :doc:`specification`
 and :doc:`interface`, and the last column names the test or run that covers
 each one. Test names are the testbench runs (``+test=NAME``) and the cases of
@@ -293,3 +296,96 @@ each one. Test names are the testbench runs (``+test=NAME``) and the cases of
        again after a scan test.
      - ``make spare-cells``, ``make input-hold``, sign-off ``rebuilt``;
        :doc:`integration`.
+   * - R5-1
+     - Release 2.1. The new flops change the chains at the scan ports:
+       chain 5 grows from 287 to 289 flops and chain 15 from 203 to 204,
+       whose scan_out then no longer inverts. Release 2.0 patterns applied to
+       a 2.1 part compare scan_out[5] two shifts late and scan_out[15]
+       inverted and one shift late.
+     - serious
+     - Joining the chains is what the release asks for, so the lengths
+       change in any case and the test patterns must be generated again from
+       the 2.1 netlist. No inverter is added to keep chain 15's polarity. The
+       interface and integration documents give the 2.1 chain lengths and
+       polarities.
+     - ``make scan-sim`` on the 2.1 netlist (16 chains flushed, lengths and
+       polarities from the traced chains); :doc:`interface`, Scan.
+   * - R5-2
+     - Release 2.1. The flow's final stage of the ECO read the 2.0
+       constraints alone, which lack the bound of the new snapshot crossing,
+       so its report timed spare_c5_sdfh_1 to spare_c5_sdfh_2 as a path
+       within one clock and showed WNS -349 ps.
+     - serious
+     - The ECO's flow constraints are 2.0's written constraints with
+       ``constraints/calicut_npd_eco2.sdc`` appended, whose commands are
+       written out for that purpose. The final report shows WNS 0.
+     - ``6_finish.rpt`` of the ECO; sign-off ``sdc``, ``exceptions`` and
+       ``slack`` in both modes.
+   * - R5-3
+     - Release 2.1. Two early sign-off runs of the ECO failed ``frozen``
+       (layer/M1 counted 34 via landings, then three names of the except
+       list matched no change), and no whole run had yet covered DRC, LVS,
+       gate-level simulation, the mutants or the rebuilt views.
+     - serious
+     - The except list names exactly the nets whose V1 vias change, with
+       the reason, and the release rests on whole sign-off runs of both
+       configurations.
+     - Whole sign-off runs of ``signoff/calicut_npd_eco2.toml`` (with
+       ``--release``) and ``signoff/calicut_npd.toml``
+       (``runs/release21.rst``).
+   * - R5-4
+     - Release 2.1. The plan said that a net which only gains a pin keeps
+       its wire. The router log shows that the incremental global route took
+       stretches off nine such nets near their new branches
+       (``clknet_leaf_43_core_clk``, ``scan_en_leaf_85_out``, ``_05653_``
+       and others), which were drawn again.
+     - minor
+     - The plan and the script's comment now say so. Every net that the ECO
+       touches is held to M2 to M4 unless its old wire reached above M4, and
+       none did, so the redrawn stretches stay within the masks that change.
+       DRC and LVS of the ECO layout are part of its sign-off.
+     - Sign-off ``drc``, ``lvs`` and ``routing``; ``make eco2-masks``
+       (merged GDS layers M1, V4 to V9 and M5 to M9 equal).
+   * - R5-5
+     - Release 2.1. The ``[frozen]`` table does not hold the power grid on
+       M2 to M4, nor V9, and its except list names whole nets, clock and
+       scan enable leaves among them, so an M1 change on those nets would
+       pass it. The start layout is the rebuilt 2.0, not the one handed off.
+     - minor
+     - V9 joins the held layers. The grid and the cells are compared in the
+       DEF (SPECIALNETS and COMPONENTS equal), and M1 is compared as merged
+       mask geometry for every net, by the own mask script. The rebuilt 2.0
+       DEF and GDS equal the handed-off ones, which ``make signoff`` checks
+       for the abstract and the models through ``[[rebuilt]]``.
+     - ``make eco2-masks``; sign-off ``frozen`` and ``rebuilt``.
+   * - R5-6
+     - Release 2.1. By the nearest sink, clknet_leaf_42_core_clk (1.7 um)
+       is nearer to the two core flops than the chosen
+       clknet_leaf_43_core_clk (1.9 um), and clknet_leaf_4_apb_clk (6.3 um)
+       nearer to the APB flop than clknet_leaf_3_apb_clk (8.6 um). No skew
+       figure was on record.
+     - minor
+     - The chosen leaves are those of the scan neighbours (load_step[3] and
+       apb_state[0]), so each new scan link stays within one leaf, and
+       clknet_leaf_4_apb_clk is routed on M5 and above, where a branch would
+       touch a held mask. The record gives each new flop's arrival and the
+       shift of every sink on its leaf at SS and FF.
+     - ``scripts/eco_report.py`` tables in ``runs/release21.rst``;
+       sign-off ``clocks`` and hold slack of the new scan links.
+   * - R5-7
+     - Release 2.1. The ECO routes with the antenna cure left out, and a
+       metal-only change could not add a diode.
+     - minor
+     - The kit's LEF has no antenna rules, so there is nothing to cure or
+       check, and sign-off reports ``antenna`` as not applicable. The record
+       says so.
+     - Sign-off ``antenna`` (N/A); ``runs/release21.rst``.
+   * - R5-8
+     - Release 2.1. Unclear points: whether the flag is set at the capture
+       edge c' + 1 or the next one, and what "nearest leaf" is measured by.
+     - unclear
+     - The flag is set at edge c' + 2, the edge at which the restarted load
+       step is taken (:doc:`interface`, Cancelled loads). The leaf choice is
+       as in R5-6.
+     - ``load_status`` (single-edge samples of the flag at every spacing
+       from 1 to 11 cycles); R5-6.

@@ -4,11 +4,12 @@ Integration notes
 calicut_npd is delivered as one hard macro of 197.1 x 98.55 um in ASAP7, with
 four fakeram_256x128 SRAMs inside. The SoC places two copies, one per
 actuator, both unmirrored, because samples enter on the west edge and
-decisions leave on the east edge. The current hand-off is release 2.0, a new
-base layout with the function of release 1.1, clock gates on the SRAMs, fewer
-hold cells and spare cells, which changes only the GDS and the Liberty models
-(Release 2.0, at the end). Release 1.1 added one register by an ECO (Release
-1.1). Every figure up to those sections is of release 1.0
+decisions leave on the east edge. The current hand-off is release 2.1, which
+adds the flag CANCELLED to LOAD_STATUS by rewiring spare cells of release 2.0
+in metal (Release 2.1, at the end). Release 2.0 is a new base layout with the
+function of release 1.1, clock gates on the SRAMs, fewer hold cells and spare
+cells, which changes only the GDS and the Liberty models (Release 2.0).
+Release 1.1 added one register by an ECO (Release 1.1). Every figure up to those sections is of release 1.0
 and its views in ``views/``: it comes from the layout built from the sources
 of commit 537e4b4 and its whole sign-off runs (``runs/closure.rst``,
 ``runs/release.rst``), unless another run is named. Each figure says whether
@@ -496,3 +497,82 @@ in all. Every input is tied low and every output is open; the instances are
 named ``spare_c<cluster>_<kind>_<n>`` and are in the GDS, the netlist and the
 power and cell figures. They are in no scan chain and need nothing from the
 SoC.
+
+Release 2.1
+-----------
+
+Release 2.1 adds bit 16 of LOAD_STATUS, CANCELLED, which tells firmware that
+a strobe on hz_load cancelled an earlier one (:doc:`interface`, Cancelled
+loads). It was made on the routed layout of release 2.0 by rewiring 14 of its
+spare cells, as after the base layers had gone to the mask shop. No cell was
+added, removed, resized or moved, so the base layers, M1, V4 to V9, M5 to M9
+and the power grid are those of release 2.0 (``runs/release21.rst``, Masks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 2.1
+   * - Masks
+     - New V1, M2, V2, M3, V3 and M4; every other mask as in release 2.0
+   * - GDS
+     - New: ``build/views_eco2/calicut_npd.gds`` (``make signoff``, or
+       ``make synth flow-final eco2-synth flow-eco2 eco2-views``)
+   * - Liberty, SS and FF
+     - New: ``views/eco2/calicut_npd_ss.lib`` and ``_ff.lib``
+   * - Abstract
+     - Unchanged: ``views/calicut_npd.lef``
+   * - Pins, outline, supplies, blocked layers
+     - Unchanged
+   * - Function
+     - LOAD_STATUS bit 16 CANCELLED, set by a strobe 1 to 8 cycles after an
+       earlier one, cleared only by a core reset; bits 31:17 read 0.
+       Decisions bit-exact, latency 39, loop 12
+   * - Scan
+     - Chain 5 has 289 flops and chain 15 has 204, whose scan_out no longer
+       inverts; test patterns must be generated again
+
+The integrator swaps the GDS and the two Liberty models and times the top
+again. Firmware that sees LOADS lower than it expected reads CANCELLED: newly
+set means a strobe came too soon after another, still clear means a strobe
+went missing. Release 2.0's views stay in ``views/``, and ``make signoff``
+rebuilds and signs off both releases.
+
+Figures of release 2.1, from its whole sign-off run with ``--record`` and the
+own checks on its layout with that run's parasitics, against release 2.0's
+run of the same session (``runs/release21.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Setup, core_clk at SS, func and shift
+     - +136.2 ps, +763.8 ps
+     - +136.0 ps, +763.8 ps
+   * - Hold, FF and SS
+     - +9.2 ps and +34.3 ps
+     - +9.2 ps and +34.3 ps
+   * - Input hold with no driver, FF (SS)
+     - +15.0 ps (+30.1)
+     - +15.1 ps (+30.2)
+   * - Power at the workload (TT)
+     - 16.948 mW
+     - 16.952 mW
+   * - Static drop
+     - 0.35%
+     - 0.35%
+   * - Mean clock arrival core_clk, SS and FF
+     - 204.5 ps, 115.6 ps
+     - 204.5 ps, 115.6 ps
+   * - Port registers from their clock's mean, SS
+     - within 7.3 ps
+     - within 7.3 ps
+   * - SRAM clock leads over the core_clk registers, SS (FF)
+     - +14.4 to +20.0 ps (+6.4 to +10.7)
+     - +14.4 to +20.0 ps (+6.4 to +10.7)
+   * - Placed standard cells, area
+     - 29,388, 4,529.3 um²
+     - 29,388, 4,529.3 um², 14 spares in use, 796 left

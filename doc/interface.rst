@@ -191,7 +191,8 @@ A strobe in cycle c' cancels the write of an earlier strobe in cycle c when the
 write is still ahead, that is when c' is at most c + 8. The load then
 restarts, and the old set stays in the flops until edge c' + 10. A strobe in
 cycle c + 9 lets the first write happen at edge c + 10 and writes again at
-edge c + 19.
+edge c + 19. In release 2.1 and later a strobe that cancels a write also sets
+the flag CANCELLED in LOAD_STATUS (see Cancelled loads).
 
 A load has priority over SRAM commands from APB. A command that reaches the
 core while a load is pending (from edge c + 1 to edge c + 10) waits until the
@@ -245,8 +246,9 @@ core and hold apb_pready low until the command ends.
    * - 0x018
      - LOAD_STATUS
      - RO
-     - Release 1.1 and later. Bits 6:0 SET, bit 7 LOADED, bits 15:8 LOADS. Other bits
-       read 0. A write ends without error and changes nothing.
+     - Release 1.1 and later. Bits 6:0 SET, bit 7 LOADED, bits 15:8 LOADS, and in
+       release 2.1 and later bit 16 CANCELLED. Other bits read 0. A write ends
+       without error and changes nothing.
 
 An access to any other offset ends with apb_pslverr high, changes nothing and
 reads 0. Release 1.0 has no LOAD_STATUS, so there an access to 0x018 also ends
@@ -290,7 +292,8 @@ Load status
 -----------
 
 LOAD_STATUS (release 1.1 and later) tells firmware which coefficient set the detector
-runs with and how many loads have completed:
+runs with and how many loads have completed, and from release 2.1 on whether a
+strobe has cancelled a load:
 
 .. list-table::
    :header-rows: 1
@@ -308,9 +311,13 @@ runs with and how many loads have completed:
    * - 15:8
      - LOADS
      - Loads completed since the last core reset, modulo 256
-   * - 31:16
+   * - 16
+     - CANCELLED
+     - Release 2.1 and later. A strobe has cancelled the write of an earlier
+       strobe since the last core reset
+   * - 31:17
      -
-     - Read 0
+     - Read 0 (bits 31:16 in releases 1.1 to 2.0)
 
 A load is completed at the coefficient write, edge c + 10 of a strobe in
 cycle c. A strobe whose write a later strobe cancels is not counted, and
@@ -318,8 +325,8 @@ neither is a load that a core reset aborts, even at the write edge itself. The
 register is a copy of the core's state that a free-running handshake renews
 every 3 or 4 apb_clk cycles, so:
 
-* A read returns SET, LOADED and LOADS of one state of the core, never fields
-  of two loads.
+* A read returns SET, LOADED, LOADS and CANCELLED of one state of the core,
+  never fields of two loads.
 * Two reads return states in the order the core held them. A read may skip
   loads, since loads can complete every 9 core_clk cycles.
 * A load that completed 8 or more apb_clk cycles before the setup phase of a
@@ -331,14 +338,73 @@ since its last read, and reads LOAD_STATUS at least 8 apb_clk cycles after the
 last of them, finds LOADS higher by exactly three and SET equal to the last
 set selected. The derivation is in :doc:`specification`, Load status.
 
+Cancelled loads
+~~~~~~~~~~~~~~~
+
+LOADS counts completed loads only, so a strobe that cancels an earlier one
+shows up as a count lower than firmware expected, the same as a strobe that
+never came. From release 2.1 on, CANCELLED tells the two apart: the first is a
+strobe sent too soon after another, the second a missing one.
+
+CANCELLED is set by a strobe in cycle c' that cancels the write of an earlier
+strobe in cycle c, which is the case when c' - c is 1 to 8 cycles. The strobe
+is captured at edge c' + 1, and the flag is set at the next edge, c' + 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - c' - c
+     - Write of the strobe in cycle c
+     - CANCELLED
+   * - 1 to 8
+     - cancelled
+     - set at edge c' + 2, which is edge c + 3 to c + 10
+   * - 9 or more
+     - at edge c + 10
+     - unchanged
+
+For example, strobes in cycles 100 and 108 set the flag at edge 110, the edge
+at which the first write would have happened. Strobes in cycles 100 and 109
+leave it as it was, because the first load completes at edge 110 and the
+second at edge 119. In a chain of close strobes each one that cancels the one
+before sets the flag, which does not count them. A strobe in a cycle with
+core_rst_n low is not taken, and a core reset aborts every pending load, so
+no strobe cancels one made before a core reset.
+
+The flag stays set until a core reset, whatever loads follow. A core reset
+clears it at every edge at which core_rst_n is low, and takes priority over a
+strobe at the same edge, so a strobe in cycle c' followed by core_rst_n low in
+cycle c' + 1 leaves the flag clear. A read set up 8 or more apb_clk cycles
+after the last edge of a core reset (the bound above for a slower core_clk)
+returns 0x00000000, with SET, LOADED, LOADS and CANCELLED all 0, until the
+next load or cancelling strobe.
+
+CANCELLED crosses in the same snapshot as the other three fields, so the
+rules above hold for it too. A read never returns it with fields of another
+state, and a flag set 8 or more apb_clk cycles before the setup phase of a
+read is always seen by that read. An APB reset does not clear the flag, which
+is held in the core. The register reads 0 after an APB reset until the first
+new snapshot arrives, as for the other fields, and that snapshot shows the
+flag again.
+
+Firmware that finds LOADS lower than it expected reads CANCELLED. If the flag
+was clear at the previous read and is set now, the sequencer sent a strobe
+too soon after another. If it is still clear, a strobe went missing. A flag
+that was already set at the previous read says nothing about the new
+interval, because only a core reset clears it. For example, firmware that
+expects three loads, finds LOADS higher by two and sees CANCELLED newly set
+knows that at least one strobe came 8 or fewer cycles after the one before
+it.
+
 
 core_rst_n and apb_presetn are synchronous to their own clocks and each resets
 only its own domain.
 
 A core reset clears the path metrics, survivors, sample window, tentative
 decisions, the valid and sync delay lines, the coefficient flops and ideal
-values, any pending load, LOAD_OVERLAP, the ready flag and, in release 1.1,
-the three fields of LOAD_STATUS. The datapath
+values, any pending load, LOAD_OVERLAP, the ready flag and, in release 1.1
+and later, the three fields of LOAD_STATUS, with CANCELLED in release 2.1 and
+later. The datapath
 registers between the window and the branch metrics are not reset, because the
 cleared valid line masks them. After a core reset every coefficient is 0 until
 the next load, so the sequencer must complete an hz_load before the first valid
@@ -358,7 +424,9 @@ a command when the APB reset came, it completes the SRAM access but sends no
 acknowledge.
 
 In release 1.1 an APB reset also clears LOAD_STATUS, which then reads 0 until
-the first new copy of the core's state arrives. A read set up in cycles R + 1
+the first new copy of the core's state arrives. In release 2.1 and later that
+copy carries CANCELLED as the core holds it, since an APB reset does not reach
+the flag. A read set up in cycles R + 1
 to R + 5 returns 0 or that copy, and later reads follow the rules of Load
 status. Either value is one whole state, and the copy is newer than any state
 read before the reset. The order rule and the 8-cycle bound do not reach across an APB reset,
@@ -392,4 +460,7 @@ shift mode both clocks run at 100 MHz and scan_en is 1. Clock gates pass the
 clock while scan_en is 1, the SRAM clock gates of release 2.0 too, while the
 SRAM chip enables stay low, so shift writes no SRAM. A capture cycle can, so
 the SRAM contents are undefined after a scan test. The spare flops of release
-2.0 are in no chain.
+2.0 are in no chain. In release 2.1 the three spare flops that hold CANCELLED
+are in chains: chain 5 has 289 flops and chain 15 has 204, and scan_out[15]
+no longer inverts the bits it shifts. Test patterns of release 2.0 do not fit
+release 2.1.

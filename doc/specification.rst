@@ -165,7 +165,7 @@ load, so the 16 values are registered after each load (edge c + 11).
 
 Branch b selects the prediction of its three newest bits,
 m = 4 a[k] + 2 a[k-1] + a[k-2] = b >> 1, which is the number of the next
-state. Its error and metric are
+state. Its error and metric are::
 
     e[b] = x[k] - ideal[b] - p[m]
     bm[b] = 255 if |e| >= 256, else (e * e) >> 8
@@ -357,9 +357,13 @@ the loads that the servo sequencer makes. Release 1.0 has no such register.
    * - 15:8
      - LOADS
      - Loads completed since the last core reset, modulo 256
-   * - 31:16
+   * - 16
+     - CANCELLED
+     - Release 2.1 and later. A strobe has cancelled the write of an earlier
+       strobe since the last core reset (see Cancelled loads)
+   * - 31:17
      -
-     - Read 0
+     - Read 0 (bits 31:16 in releases 1.1 to 2.0)
 
 A load is completed at the edge where it writes the coefficient flops, edge
 c + 10 for a strobe in cycle c. At that edge three core_clk registers take
@@ -374,7 +378,8 @@ apb_pslverr low, and a write changes nothing.
 Strobes 9 cycles apart each complete a load, so the status can change every
 9 core_clk cycles, faster than any synchronizer into apb_clk can follow, and
 its three fields must stay together. It therefore crosses as a 16-bit
-snapshot under a free-running two-phase handshake:
+snapshot (17 bits in release 2.1 and later) under a free-running two-phase
+handshake:
 
 * The APB side owns a request bit. The core passes it through a two-stage
   synchronizer, and a third core flop, the acknowledge, follows the
@@ -399,7 +404,8 @@ and snapshot) to one core_clk period, 943 ps, with ``set_max_delay``, and the
 two clocks are not declared asynchronous, so timing sign-off checks each
 bound. 943 ps fits inside both windows.
 
-A read therefore returns SET, LOADED and LOADS of one state of the core. The
+A read therefore returns SET, LOADED and LOADS (and CANCELLED in release 2.1
+and later) of one state of the core. The
 core takes its snapshots at increasing edges, and each one replaces the
 previous one in the APB register, so two reads return states in the order the
 core held them. A read may skip states, because a round takes 3 apb_clk
@@ -461,6 +467,40 @@ The change adds 35 core_clk flops (the three registers, the synchronizer, the
 acknowledge and the snapshot) and 20 apb_clk flops (the request, the first-round
 flag, the synchronizer and the APB register). It changes no other register,
 port or latency.
+
+Cancelled loads
+~~~~~~~~~~~~~~~
+
+Release 2.1 adds the flag CANCELLED in bit 16 of LOAD_STATUS. LOADS does not
+count a load that a later strobe cancels, so without the flag firmware sees a
+strobe sent too soon after another only as a missing load (:doc:`interface`,
+Cancelled loads). Nothing else changes at the ports. The decisions stay bit
+for bit those of release 2.0, 39 cycles after their samples, one a cycle, with
+the 12-stage loop.
+
+The core follows a load with a step count. A strobe in cycle c is captured at
+edge c + 1, and the count then runs from 2 in cycle c + 2 to 10 in cycle
+c + 10, so that it equals j in cycle c + j. Each action of the load is decoded
+in the cycle that ends at its edge, the coefficient write in cycle c + 9 for
+edge c + 10. A later strobe in cycle c' is seen in cycle c' + 1, and the write
+is still pending there when the count is 2 to 9, that is when c' - c is 1 to
+8. Such a strobe suppresses the write and restarts the count, and the flag
+register takes the same condition at the end of that cycle, edge c' + 2. At
+the largest spacing, 8, that is edge c + 10, the edge of the write that did not
+happen. A strobe in cycle c + 9 is seen in cycle c + 10, when the count is 10
+and the write is done, so it sets nothing and starts a load of its own.
+
+A core reset clears the flag at every edge at which core_rst_n is low and
+takes priority over a cancelling strobe at the same edge. No load ever clears
+it. The flag joins the snapshot as bit 16 and the APB register takes it with
+the other fields, so the handshake, the bound K and the reset rules above hold
+as they stand, with the edge that sets the flag in place of the edge of a
+completed load. An APB reset clears only the APB register, and the first
+snapshot after it carries the flag again. After a core reset every field,
+the flag included, reads 0 once the cleared state has crossed.
+
+The change adds 2 core_clk flops (the flag and its bit of the snapshot) and
+1 apb_clk flop (its bit of the APB register).
 
 Power, hold and spare cells
 ---------------------------
@@ -570,6 +610,39 @@ placed and fixed after the power grid and the taps, ahead of the first global
 placement, so the rest places around them. Their names follow
 ``spare_c<cluster>_<kind>_<n>`` (``spare_c3_nand2_1``, ``spare_c3_tie_0``).
 They take 91.0 um², about 2% of the standard-cell area.
+
+Release 2.1 builds its flag on 14 spares of cluster c5, which stands 2 to
+10 um from the load step logic and 10 to 25 um from the LOAD_STATUS flops.
+The RTL of the flag was mapped by hand onto the gates at hand, with the nets
+of release 2.0 that already carry the terms it needs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Spare
+     - Function
+   * - ``spare_c5_sdfh_0``
+     - CANCELLED (core_clk, clknet_leaf_43_core_clk). D =
+       AOI21(QN, OR2(not load_strobe, NAND2(step <= 9, step != 0)),
+       not core_rst_n)
+   * - ``spare_c5_sdfh_1``
+     - Snapshot bit 16 (core_clk, same leaf). D = OAI21(hold, QN of the
+       flag, OR2(take, QN)), with hold and take from XNOR2 and XOR2 of the
+       request synchronizer and the acknowledge
+   * - ``spare_c5_sdfh_2``
+     - LOAD_STATUS bit 16 (apb_clk, clknet_leaf_3_apb_clk). D = AOI21(hold,
+       QN, AO21(INV(hold), QN of the snapshot bit, not apb_presetn))
+   * - ``spare_c5_oai21_1``
+     - apb_prdata[16] D = OAI21(word 6 not read, QN of bit 16, old term), in
+       place of the old inverter's output
+
+The new flops join the chain of their own clock: the two core flops between
+load_step[2] and load_step[3] in chain 5, the APB flop ahead of apb_state[0]
+in chain 15, with scan enable from a scan_en leaf that runs on M2 to M4 only.
+Only V1, M2, V2, M3, V3 and M4 change. ``eco/eco2_map.tcl`` lists every pin
+that changes, ``flow/metal_eco.tcl`` makes the change on the routed 2.0
+database and ``runs/release21.rst`` records it.
 
 Verification
 ------------

@@ -301,8 +301,34 @@ the fix.
      - 1.0 and 1.1 rebuilt from dad10b9; SIGNOFF PASS for both (30 and 31
        checks)
 
+   * - Release 2.1 ECO, first try, scan enable from the neighbours' leaves
+       (``release21.rst``)
+     - 8
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 0
+     - 4,529
+     - router drew scan_en_leaf_72_out anew on M2 to M4 and branched
+       scan_en_leaf_180_out on M5 to M7; scan enable moved to a leaf on M2 to
+       M4 only
+   * - Release 2.1 ECO, metal only (``release21.rst``)
+     - 8
+     - GDS, sign-off
+     - +136.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,529
+     - 14 spares used, 38 nets on M2 to M4, no cell changed; only V1 to M4
+       differ; SIGNOFF PASS, 30 checks, with ``--record``
+
 The ECO rows and the release 2.0 rows give the stage's own figures after its
 repair, and sign-off's where it ran. The ECO 1 rows are the functional ECO of release 1.1 on the
 final layout of release 1.0, signed off by ``signoff/calicut_npd_eco1.toml`` of
-release commit dad10b9.
+release commit dad10b9. The release 2.1 rows are the metal-only ECO on the
+final layout of release 2.0, signed off by ``signoff/calicut_npd_eco2.toml``.
 The size sweep that set N is in ``size.rst``.

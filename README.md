@@ -14,7 +14,12 @@ hardened in ASAP7 at 1.06 GHz as one flat macro of 197.1 x 98.55 um.
 
 ## Status
 
-Release 2.0 is the current hand-off: a new base layout with the function of
+Release 2.1 is the current hand-off: release 2.0 with the flag CANCELLED in
+LOAD_STATUS, made by rewiring 14 spare cells in metal, so that only V1, M2,
+V2, M3, V3 and M4 change (Release 2.1 below). Its figures match release
+2.0's in the table, with the differences given there.
+
+Release 2.0 is a new base layout with the function of
 release 1.1, clock gates on the four SRAMs, scan chains ordered by clock leaf
 with far fewer hold cells, and spare cells, with the abstract of release 1.0
 unchanged (Release 2.0 below). The layout built from the sources of commit
@@ -55,6 +60,67 @@ commit of 1.1. The CI flow (`make ci`) passes from a clean checkout.
 The size is the one figure away from the plan. No hidden-neuron count from 4
 to 8 comes within 10% of 48,000 cells, so N = 8, the nearest, was taken and
 the planned size is corrected to the measured one. Nothing was padded or cut.
+
+## Release 2.1
+
+Release 2.1 adds LOAD_STATUS bit 16, CANCELLED, as a change in metal only on
+the routed release 2.0 layout (`runs/release21.rst`; function in
+`doc/interface.rst`, Cancelled loads; spares in `doc/specification.rst`,
+Spare cells; review rows R5 in `doc/design_review.rst`).
+
+- CANCELLED is set when a strobe on hz_load comes 1 to 8 cycles after an
+  earlier one and so cancels its coefficient write, and is cleared only by a
+  core reset. It crosses in the same snapshot as SET, LOADED and LOADS. Bits
+  31:17 read 0, and nothing else changes at the data ports.
+- The RTL and testbench of release 2.0 stay as they are. `eco/eco2.patch`
+  makes the 2.1 copy (`make eco2-src`); the patched bench checks every
+  LOAD_STATUS read as 17 bits, strobe pairs 1 to 11 cycles apart and the
+  resets around the setting edge.
+- The logic sits on 14 spare cells of cluster c5 (three SDFHx1 and eleven
+  gates), wired as `eco/eco2_map.tcl` lists, by `flow/metal_eco.tcl` on the
+  final 2.0 database. 38 nets were routed on M2 to M4; no cell was added,
+  removed, resized or moved.
+- The new flops are on the leaves of their scan neighbours and in the chains:
+  chain 5 has 289 flops and chain 15 has 204, so the test patterns change.
+- `make clock-arrival` measures the SRAM clock leads and the port registers'
+  offsets from sign-off's parasitics; `make eco2-masks` compares the masks.
+
+| Figure | Release 2.0 | Release 2.1 |
+| --- | --- | --- |
+| Setup, core_clk, SS | +136.2 ps | +136.0 ps |
+| Hold, FF (SS) | +9.2 ps (+34.3) | +9.2 ps (+34.3) |
+| Power at the workload | 16.948 mW | 16.952 mW |
+| SRAM clock leads at SS (FF), routed | +14.4 to +20.0 ps (+6.4 to +10.7) | the same |
+| Cells | 29,388, 810 spares | 29,388, 14 spares used, 796 left |
+| Masks that differ from release 2.0 | | V1, M2, V2, M3, V3, M4 |
+| Chains | 287 or 288 flops, chain 15 of 203 | chain 5 of 289, chain 15 of 204 (not inverting) |
+| Static drop, DRC, LVS | 0.35%, 0, clean | 0.35%, 0, clean |
+
+Status: signed off. The layout that `make flow-eco2` builds from the sources
+of commit 5c507c9 gave SIGNOFF PASS with `--record` under
+`signoff/calicut_npd_eco2.toml` (30 passed; `frozen` with ports, pins, pin
+order, outline, placement, base layers and the held layers M1, V4 to V9 and M5
+to M9; goals of no cell added, removed, resized or moved, power at most
+19.0 mW and setup at least +100 ps at SS; `equiv` and `rtl` against the
+patched RTL), and again with `--release` (31 passed, nothing pending, record
+18 of 18). Release 2.0 passed its own configuration in the same session (30
+passed). The own checks passed 9 of 9 on each layout.
+
+Closed: the function, the metal-only ECO with the masks held, the review rows
+R5, and the measured SRAM clock offsets (release 2.0's open item).
+
+Open: the items of releases 1.0, 1.1 and 2.0 below, but the SRAM clock
+offsets. sign-off's `frozen` item layer/M1 counts each V1 via landing as an M1
+change, so its except list names the 17 nets whose V1 vias changed, and the
+M1 mask itself is held by the own mask comparison. Test patterns for the new
+chains are not generated here. The strobe-pair checks ride in the run
+`load_status`, because sign-off takes 12 runs.
+
+The current hand-off is release 2.1: the GDS that `make signoff` writes
+(`build/views_eco2/calicut_npd.gds`), the Liberty models
+`views/eco2/calicut_npd_ss.lib` and `_ff.lib`, and the abstract
+`views/calicut_npd.lef`, unchanged since release 1.0 (`doc/integration.rst`,
+Release 2.1).
 
 ## Release 2.0
 
@@ -100,13 +166,14 @@ Closed: power, hold cells, spare cells, the unchanged abstract, the release
 1.1 rebuild command, and the review rows R4 but R4-8 (scan_en timing), which
 stays open as stated below.
 
-Open: the items of releases 1.0 and 1.1 below. The SRAM clock offsets are
-known only as the flow's estimates at global routing. scan_en stays a static
+Open: the items of releases 1.0 and 1.1 below. The SRAM clock offsets were
+known only as the flow's estimates at global routing until release 2.1's
+`make clock-arrival` measured them on the routed layout. scan_en stays a static
 test signal whose own transitions are not timed, and a scan capture can write
 the SRAMs (`doc/integration.rst`). The count of hold cells by class rests on
 cell names and connectivity.
 
-The current hand-off is release 2.0: the GDS that `make signoff` writes
+Release 2.0's views: the GDS that `make signoff` writes
 (`build/views/calicut_npd.gds`), the Liberty models `views/calicut_npd_ss.lib`
 and `_ff.lib`, and the abstract `views/calicut_npd.lef`, unchanged since
 release 1.0 (`doc/integration.rst`, Release 2.0).
@@ -178,9 +245,10 @@ Open, with reasons, and still open in release 2.0:
 | `tests/cases/` | test cases written by the model |
 | `constraints/` | the SDC of each mode |
 | `flow/` | floorplan, grid, pins, spare cells, scan, clock tree, routing, ECO and view scripts, with `config.mk` |
-| `views/` | the committed abstract (unchanged since release 1.0) and the Liberty models of release 2.0 |
-| `scripts/` | the project's own checks: floorplan, placed design, scan shift, reset, SLVT share, ACS path, input hold, hold cells, spare cells, SRAM clocks, views; port path and model reports |
-| `signoff/` | the sign-off configuration and its locked limits |
+| `views/` | the committed abstract (unchanged since release 1.0), the Liberty models of release 2.0, and those of release 2.1 in `views/eco2/` |
+| `eco/` | release 2.1: the patch of the RTL and testbench, the map of the spare cells it rewires, and its design file |
+| `scripts/` | the project's own checks: floorplan, placed design, scan shift, reset, SLVT share, ACS path, input hold, hold cells, spare cells, SRAM clocks, clock arrival, masks, views; port path, model, ECO and release comparison reports |
+| `signoff/` | the sign-off configurations of release 2.0 and 2.1 and the locked limits |
 | `doc/` | the specification, the interface, the design review and the integration notes |
 | `runs/` | records of the runs that decided something, and the layout picture |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -188,7 +256,8 @@ Open, with reasons, and still open in release 2.0:
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
-model's tests, the testbench with coverage and mutants, synthesis, placement,
+model's tests, the testbench with coverage and mutants, the patched testbench
+of release 2.1 on the patched RTL, synthesis, placement,
 the floorplan and placed-design checks, the equivalence proof of the placed
 netlist against the RTL, and the early sign-off check, and ends with a line
 `N passed, M failed`.
@@ -197,7 +266,10 @@ netlist against the RTL, and the early sign-off check, and ends with a line
 ECO stage, writes the hand-off views (GDS, abstract, Liberty at SS and FF,
 netlist, SPEF, SDC) into `build/views`, runs the whole sign-off, which
 compares the views with those in `views/`, and then the own checks and the
-port path report. It took 23 minutes in a fresh clone.
+port path report. It then builds release 2.1: the patched copy and its
+synthesis, the metal-only ECO on the final 2.0 database, the views into
+`build/views_eco2`, the mask comparison, the whole sign-off of
+`signoff/calicut_npd_eco2.toml` and the own checks of that layout.
 
 `make release11` rebuilds and signs off release 1.1, and release 1.0 on the
 way, from the files of release commit dad10b9 in `build/release11/calicut-npd`
