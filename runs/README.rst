@@ -324,7 +324,19 @@ the fix.
      - 0
      - 4,529
      - 14 spares used, 38 nets on M2 to M4, no cell changed; only V1 to M4
-       differ; SIGNOFF PASS, 30 checks, with ``--record``
+       differ; SIGNOFF PASS, 30 checks, with ``--record``; 31 with
+       ``--release``
+   * - Release 2.1, fresh clone, ``make signoff`` (``release21.rst``)
+     - 8
+     - GDS, sign-off
+     - +136.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,529
+     - both layouts rebuilt byte for byte; SIGNOFF PASS for 2.0 (30 checks)
+       and 2.1 (31 checks); 9 of 9 own checks on each
 
 The ECO rows and the release 2.0 rows give the stage's own figures after its
 repair, and sign-off's where it ran. The ECO 1 rows are the functional ECO of release 1.1 on the

@@ -104,7 +104,10 @@ to M9; goals of no cell added, removed, resized or moved, power at most
 19.0 mW and setup at least +100 ps at SS; `equiv` and `rtl` against the
 patched RTL), and again with `--release` (31 passed, nothing pending, record
 18 of 18). Release 2.0 passed its own configuration in the same session (30
-passed). The own checks passed 9 of 9 on each layout.
+passed). The own checks passed 9 of 9 on each layout. `make signoff` in a
+fresh clone of release commit f5ce740 rebuilt both layouts and the 2.1 views
+byte for byte and passed both in 49 minutes, and CI passed there (9 steps,
+11.7 minutes; `runs/release21.rst`).
 
 Closed: the function, the metal-only ECO with the masks held, the review rows
 R5, and the measured SRAM clock offsets (release 2.0's open item).
@@ -269,7 +272,8 @@ compares the views with those in `views/`, and then the own checks and the
 port path report. It then builds release 2.1: the patched copy and its
 synthesis, the metal-only ECO on the final 2.0 database, the views into
 `build/views_eco2`, the mask comparison, the whole sign-off of
-`signoff/calicut_npd_eco2.toml` and the own checks of that layout.
+`signoff/calicut_npd_eco2.toml` and the own checks of that layout. It took 49
+minutes in a fresh clone.
 
 `make release11` rebuilds and signs off release 1.1, and release 1.0 on the
 way, from the files of release commit dad10b9 in `build/release11/calicut-npd`
