@@ -277,7 +277,9 @@ minutes in a fresh clone.
 
 `make release11` rebuilds and signs off release 1.1, and release 1.0 on the
 way, from the files of release commit dad10b9 in `build/release11/calicut-npd`
-(about 40 minutes; it needs the git history).
+(about 40 minutes; it needs the git history). That copy's lock is taken from
+dad10b9 itself, so its `lock` item compares the commit with itself and cannot
+fail.
 
 Required tools: the installed `signoff` command, which is the project's
 sign-off (only SIGNOFF PASS counts), OpenROAD-flow-scripts with the ASAP7
