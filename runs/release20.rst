@@ -288,7 +288,8 @@ limits that were locked at that release, as that commit holds them, into
 ``build/release11/shared/lock``, and runs that copy's ``make signoff``: release
 1.0 from the RTL to GDS with its sign-off and own checks, then ECO 1 with its
 sign-off and own checks. It passes only if both sign-offs say SIGNOFF PASS.
-It ran once in a fresh clone of commit 5cf4bbb with an empty build folder, in
+Because that lock comes from the commit under test, the copy's ``lock`` item
+compares the commit with itself and cannot fail. It ran once in a fresh clone of commit 5cf4bbb with an empty build folder, in
 38 minutes, beside other runs:
 
 .. code-block:: text
