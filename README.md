@@ -114,7 +114,7 @@ R5, and the measured SRAM clock offsets (release 2.0's open item).
 
 Open: the items of releases 1.0, 1.1 and 2.0 below, but the SRAM clock
 offsets. sign-off's `frozen` item layer/M1 counts each V1 via landing as an M1
-change, so its except list names the 17 nets whose V1 vias changed, and the
+change, so its except list names the 34 nets whose V1 vias changed (two name patterns and 12 names), and the
 M1 mask itself is held by the own mask comparison. Test patterns for the new
 chains are not generated here. The strobe-pair checks ride in the run
 `load_status`, because sign-off takes 12 runs.
