@@ -4,9 +4,10 @@ SHELL := /bin/bash
 PYTHON ?= python3
 OPENROAD ?= openroad
 SIGNOFF_CONFIG := signoff/calicut_npd.toml
+SIGNOFF_STANDARD := signoff/calicut_npd_standard.toml
 
-.PHONY: all model-test cases bench function floorplan-check placed-check early ci signoff picture \
-	release11 clean
+.PHONY: all model-test cases bench bench-standard function floorplan-check placed-check early ci \
+	signoff picture release11 release21 clean
 
 all: bench
 
@@ -15,7 +16,6 @@ include tools/flow.mk
 -include tools/equivalence.mk
 -include tools/own.mk
 -include tools/views.mk
--include tools/eco2.mk
 
 # reference model and its cases
 model-test:
@@ -24,9 +24,12 @@ model-test:
 cases:
 	$(PYTHON) model/npd_channel.py --cases tests/cases
 
-# testbench on the RTL
+# testbench on the RTL, at 714 ps and at 943 ps
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+bench-standard:
+	signoff run $(SIGNOFF_STANDARD) --only lock,design,bench
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
@@ -47,7 +50,7 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def
 
 # every CI step runs, and the summary line counts them
-CI_STEPS := model-test function eco2-bench synth flow-place floorplan-check placed-check equivalence early
+CI_STEPS := model-test function bench-standard synth flow-place floorplan-check placed-check equivalence early
 
 ci:
 	@passed=0; failed=0; failures=; \
@@ -63,10 +66,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The whole block from the RTL to GDS, the hand-off views, sign-off and the
-# own checks, first for release 2.0 and then for release 2.1, the metal-only
-# ECO on the routed 2.0 database. Sign-off compares the committed views with
-# the ones built here.
+# The whole block from the RTL to GDS, the hand-off views, and sign-off and
+# the own checks at both grades on the one layout. Sign-off compares the
+# committed views with the ones built here.
 signoff:
 	$(MAKE) synth
 	$(MAKE) flow-final
@@ -74,37 +76,39 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks
 	$(MAKE) port-paths
-	$(MAKE) eco2-synth
-	$(MAKE) flow-eco2
-	$(MAKE) eco2-views
-	$(MAKE) eco2-masks
-	signoff run signoff/calicut_npd_eco2.toml
-	$(MAKE) eco2-own-checks
+	signoff run $(SIGNOFF_STANDARD)
+	$(MAKE) own-checks-standard
 
-# Release 1.1 (and release 1.0 on the way), rebuilt and signed off from the
-# files of its release commit: `make signoff` of that commit in a copy under
-# build/release11/calicut-npd, with its own build folder there. The copy's
-# sign-off needs a lock beside it, so build/release11/shared/lock gets the
-# testbench and limits that the release commit itself holds. Its lock item
-# therefore compares that commit with itself and cannot fail: it shows that
-# the copy is whole, not that it matches any lock held elsewhere. Needs the
-# git history of the release commit.
-RELEASE11_COMMIT := dad10b9
-RELEASE11_DIR := build/release11
-RELEASE11_LOCKED := tb/calicut_npd_tb.sv tb/npd_reference.sv tb/npd_stimulus.sv \
+# Earlier releases, rebuilt and signed off from the files of their release
+# commit: `make signoff` of that commit in a copy under build/NAME/calicut-npd,
+# with its own build folder there. The copy's sign-off needs a lock beside
+# it, so build/NAME/shared/lock gets the testbench and limits that the release
+# commit itself holds. Its lock item therefore compares that commit with
+# itself and cannot fail: it shows that the copy is whole, not that it
+# matches any lock held elsewhere. Needs the git history of the release
+# commit. release11 builds releases 1.0 and 1.1, release21 releases 2.0 and
+# 2.1, and each must end with two SIGNOFF PASS lines.
+RELEASE_LOCKED := tb/calicut_npd_tb.sv tb/npd_reference.sv tb/npd_stimulus.sv \
 	signoff/calicut_npd.limits.toml
 
+define release_build
+rm -rf build/$(1)
+mkdir -p build/$(1)/calicut-npd
+git archive $(2) | tar -x -C build/$(1)/calicut-npd
+for file in $(RELEASE_LOCKED); do \
+  mkdir -p build/$(1)/shared/lock/$$(dirname $$file); \
+  git show $(2):$$file > build/$(1)/shared/lock/$$file; \
+done
+$(MAKE) -C build/$(1)/calicut-npd signoff 2>&1 | tee build/$(1)/signoff.log; \
+  exit $${PIPESTATUS[0]}
+grep -c '^SIGNOFF PASS' build/$(1)/signoff.log | grep -qx 2
+endef
+
 release11:
-	rm -rf $(RELEASE11_DIR)
-	mkdir -p $(RELEASE11_DIR)/calicut-npd
-	git archive $(RELEASE11_COMMIT) | tar -x -C $(RELEASE11_DIR)/calicut-npd
-	for file in $(RELEASE11_LOCKED); do \
-	  mkdir -p $(RELEASE11_DIR)/shared/lock/$$(dirname $$file); \
-	  git show $(RELEASE11_COMMIT):$$file > $(RELEASE11_DIR)/shared/lock/$$file; \
-	done
-	$(MAKE) -C $(RELEASE11_DIR)/calicut-npd signoff 2>&1 | tee $(RELEASE11_DIR)/signoff.log; \
-	  exit $${PIPESTATUS[0]}
-	grep -c '^SIGNOFF PASS' $(RELEASE11_DIR)/signoff.log | grep -qx 2
+	$(call release_build,release11,dad10b9)
+
+release21:
+	$(call release_build,release21,f5ce740)
 
 # layout picture of the README, from the final DEF
 picture:
@@ -113,5 +117,5 @@ picture:
 	  || { tail -n 20 build/picture.log; exit 1; }
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/equivalence build/own build/views \
-	  build/release11 build/eco2 build/views_eco2 build/own_eco2
+	rm -rf build/synth build/flow build/signoff build/equivalence build/own build/own_standard \
+	  build/views build/release11 build/release21

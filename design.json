@@ -18,8 +18,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.714,
+      "target_ns": 0.714
     },
     {
       "port": "apb_clk",

@@ -1,8 +1,9 @@
 # calicut_npd constraints, in ps and fF
 #
-# The layout flow reads this file alone, as the functional constraints with
-# scan_en free. The sign-off modes read func.sdc or shift.sdc ahead of it,
-# which set scan_en_value.
+# The layout flow reads this file alone, as the functional constraints of the
+# 1.40 GHz grade with scan_en free. The sign-off modes read func.sdc or
+# shift.sdc ahead of it, which set scan_en_value, and the 1.06 GHz grade
+# reads standard.sdc first, which sets core_period_value.
 
 set_cmd_units -time ps -capacitance fF
 
@@ -19,7 +20,10 @@ if {$scan_shift} {
     set core_budget 3000
     set apb_other_budget 3000
 } else {
-    set core_period 943
+    set core_period 714
+    if {[info exists core_period_value]} {
+        set core_period $core_period_value
+    }
     set apb_period 5000
     set sample_budget 380
     set select_budget 470

@@ -3,8 +3,9 @@
 // core carries out between set loads. A strobe on hz_load reads the two words
 // of one set from every SRAM into the coefficient flops at fixed edges, and the
 // 16 ideal branch values are registered one edge later from the new taps.
-// LOAD_STATUS counts the completed loads in the core and crosses to apb_clk
-// as a snapshot that a free-running toggle handshake carries.
+// LOAD_STATUS counts the completed loads in the core, flags a cancelled load
+// and crosses to apb_clk as a snapshot that a free-running toggle handshake
+// carries.
 
 module npd_coef
   import npd_pkg::*;
@@ -45,7 +46,7 @@ module npd_coef
   localparam logic [9:0] WORD_CMD = 10'd4;
   localparam logic [9:0] WORD_STATUS = 10'd5;
   localparam logic [9:0] WORD_LOAD_STATUS = 10'd6;
-  localparam int LOAD_STATUS_BITS = 16;
+  localparam int LOAD_STATUS_BITS = 17;
 
   localparam logic [3:0] STEP_READ_EVEN = 4'(LOAD_READ_EVEN_EDGE - 2);
   localparam logic [3:0] STEP_READ_ODD = 4'(LOAD_READ_ODD_EDGE - 2);
@@ -336,10 +337,24 @@ module npd_coef
   end
 
   // load status (core_clk): the set, the loaded flag and the count of the
-  // last completed load, taken at the coefficient write (edge c + 10)
+  // last completed load, taken at the coefficient write (edge c + 10), and
+  // the cancelled flag, set at the edge that ends the cycle in which a strobe
+  // is seen while an earlier strobe's coefficient write is still pending
+  // (strobes 1 to 8 cycles apart), kept until a core reset
   logic [SET_BITS-1:0] status_set;
   logic                status_loaded;
   logic [7:0]          status_loads;
+  logic                status_cancelled;
+  logic                load_cancel;
+
+  assign load_cancel = load_strobe && load_step != '0 && load_step <= STEP_WRITE;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      status_cancelled <= 1'b0;
+    else if (load_cancel)
+      status_cancelled <= 1'b1;
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -374,7 +389,7 @@ module npd_coef
   always_ff @(posedge core_clk) begin
     snapshot_acknowledge <= snapshot_request_seen;
     if (snapshot_request_seen != snapshot_acknowledge)
-      snapshot_data <= {status_loads, status_loaded, status_set};
+      snapshot_data <= {status_cancelled, status_loads, status_loaded, status_set};
   end
 
   // hold register

@@ -100,6 +100,10 @@ if {[catch {read_spef $spef} message]} {
 # functional constraints, read as sign-off reads them after the tree
 set ::clock_tree_built 1
 source $project/constraints/func.sdc
+# grade: standard.sdc for 1.06 GHz, else the 1.40 GHz default
+if {[info exists ::env(GRADE_SDC)] && $::env(GRADE_SDC) ne ""} {
+  source $::env(GRADE_SDC)
+}
 source $project/constraints/calicut_npd.sdc
 set_propagated_clock [all_clocks]
 

@@ -55,6 +55,10 @@ read_spef $::env(HOLD_SPEF)
 # for hold, the input delays at their minimum of 0, and scan_en free, so that
 # the paths of both modes are timed.
 set ::clock_tree_built 1
+# grade: standard.sdc for 1.06 GHz, else the 1.40 GHz default
+if {[info exists ::env(GRADE_SDC)] && $::env(GRADE_SDC) ne ""} {
+  source $::env(GRADE_SDC)
+}
 source $project/constraints/calicut_npd.sdc
 set_propagated_clock [all_clocks]
 

@@ -1,4 +1,4 @@
-# calicut_npd: sign-off configuration of the implementation
+# calicut_npd: sign-off of the 1.40 GHz grade (core_clk 714 ps)
 
 include = "signoff/calicut_npd.limits.toml"
 design = "design.json"
@@ -88,15 +88,15 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "byte address of word registers, whose low bits APB ignores"
 
-# Release 2.0 targets (doc/specification.rst, Release 2.0). The abstract is
-# held byte for byte by the [[rebuilt]] entry of views/calicut_npd.lef.
+# Release 3.0 targets of the 1.40 GHz grade (doc/specification.rst, Speed
+# grades). The abstract is held byte for byte by the [[rebuilt]] entry of
+# views/calicut_npd.lef.
 [[goal]]
 figure = "power_mw"
-max = 19.0
+max = 23.5
 
 [[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.100
+figure = "leakage_power_mw"
 
 [[goal]]
 figure = "placed_cells"
