@@ -41,10 +41,14 @@ OWN_SIM = $(POPPY) sim -nospecify --threads $(OWN_THREADS) --build-threads $(OWN
 	-f $(OWN_WORK)/cells/cells.f $(OWN_SRAM_MODEL) $(OWN_NETLIST)
 OWN_SIM_NOISE = names an instance and a net|more like \[row 1297\]
 
+# GRADE_SDC, when set, is read ahead of the constraints by the timing checks:
+# constraints/standard.sdc for the 1.06 GHz grade.
+export GRADE_SDC
+
 OWN_CHECKS := scan-sim reset-sim slvt-share acs-path input-hold hold-cells spare-cells sram-clock \
 	clock-arrival
 
-.PHONY: own-checks $(OWN_CHECKS) port-paths
+.PHONY: own-checks own-checks-standard $(OWN_CHECKS) port-paths
 
 own-checks:
 	@passed=0; failures=; \
@@ -59,6 +63,12 @@ own-checks:
 	[ -z "$$failures" ] || echo "failed checks:$$failures"; \
 	echo "$$passed of $(words $(OWN_CHECKS)) own checks passed"; \
 	[ -z "$$failures" ]
+
+# the same checks at the 1.06 GHz grade, with that grade's sign-off run
+own-checks-standard:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks \
+	  OWN_WORK=build/own_standard OWN_SIGNOFF_DIR=build/signoff/calicut_npd_standard \
+	  GRADE_SDC=$(CURDIR)/constraints/standard.sdc
 
 $(OWN_WORK)/cells/cells.f: scripts/scan_shift.py
 	$(OWN_PYTHON) scripts/scan_shift.py models --kit $(OWN_CELL_MODELS) --out $(@D)
