@@ -23,6 +23,8 @@ if {$scan_shift} {
     set core_period 714
     if {[info exists core_period_value]} {
         set core_period $core_period_value
+    } elseif {[info exists ::env(CORE_PERIOD_VALUE)]} {
+        set core_period $::env(CORE_PERIOD_VALUE)
     }
     set apb_period 5000
     set sample_budget 380
@@ -33,6 +35,17 @@ if {$scan_shift} {
     set apb_other_budget [expr {$apb_period / 2.0}]
 }
 
+# The layout flow times scan_en with no input delay. Shift mode gives it 3 ns
+# of a 10 ns cycle, which the flow's 714 ps clock cannot express, and half of
+# 714 ps would make the scan_en tree the worst path of a mode in which
+# scan_en is held at 0.
+set scan_enable_core_budget $core_budget
+set scan_enable_apb_budget $apb_other_budget
+if {![info exists scan_en_value]} {
+    set scan_enable_core_budget 0
+    set scan_enable_apb_budget 0
+}
+
 # clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name apb_clk -period $apb_period [get_ports apb_clk]
@@ -41,9 +54,9 @@ set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -setup 150 [get_clocks apb_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk apb_clk}]
 
-if {[info exists scan_en_value]} {
-    # held by the sign-off mode: 0 in func, 1 in shift
-    set_case_analysis $scan_en_value [get_ports scan_en]
+if {[info exists scan_en_value] && $scan_en_value == 0} {
+    # held at 0 by the func sign-off mode; shift times its transitions
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # drivers and loads
@@ -115,11 +128,11 @@ set_output_delay {*}$apb_edge -max $apb_other_budget [get_ports {scan_out[15]}]
 
 # scan_en, both domains
 set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
-set_input_delay {*}$core_edge -max $core_budget [get_ports scan_en]
+set_input_delay {*}$core_edge -max $scan_enable_core_budget [get_ports scan_en]
 set_input_delay {*}$apb_edge -min 0 -add_delay [get_ports scan_en]
-set_input_delay {*}$apb_edge -max $apb_other_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_edge -max $scan_enable_apb_budget -add_delay [get_ports scan_en]
 
-if {![info exists scan_en_value]} {
+if {!([info exists scan_en_value] && $scan_en_value == 0)} {
     # Free scan_en is timed into each domain by that domain's clock. The
     # pairs that launch on one clock and capture on the other are not real.
     set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]

@@ -37,7 +37,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_A
 #
 # The outline is fixed. It was derived from the frozen netlist at a starting
 # utilization of 53% and a 2:1 aspect (doc/specification.rst, Floorplan), and
-# flow/floorplan.tcl stops if a netlist would need a larger one by that rule.
+# flow/floorplan.tcl stops if a netlist fills more than 53% of its core.
 export DIE_AREA = 0 0 197.1 98.55
 export CORE_AREA = 1.08 1.08 196.02 97.47
 export OUTLINE_UTILIZATION = 53
@@ -90,9 +90,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PROJECT_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
 
-# Setup is repaired to 120 ps in hand at the placement's estimate, so that
-# the routed layout keeps the 100 ps that release 2.0 asks at SS.
-export SETUP_SLACK_MARGIN = 120
+# Setup is repaired to 25 ps in hand at the placement's estimate. At 714 ps
+# the 1.06 GHz grade then has 229 ps more than that.
+export SETUP_SLACK_MARGIN = 25
 
 # routing and final report
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

@@ -101,20 +101,22 @@ puts [format "Floorplan: cells %.1f um2 as scan flops, SRAMs %.1f um2, target %.
   $cell_area $sram_area [expr {100 * $utilization}]]
 puts [format "Floorplan: the rule gives a die of %.3f x %.3f um, the fixed outline is %.3f x %.3f um" \
   $die_width $die_height $fixed_die_width $fixed_die_height]
-set tolerance 0.001
-if {$die_width > $fixed_die_width + $tolerance || $die_height > $fixed_die_height + $tolerance} {
-  error "the netlist needs a die of [format %.3f $die_width] x [format %.3f $die_height] um,\
-    larger than the fixed outline of $fixed_die_width x $fixed_die_height um"
-}
 
+# The outline is fixed for every release, so the netlist must meet the
+# starting utilization in it. The rule's die above rounds to whole rows and
+# sites at the aspect ratio, and is only shown.
 set core_width [expr {$core_urx - $core_llx}]
 set core_height [expr {$core_ury - $core_lly}]
 set rows [expr {int(round($core_height / $row_height))}]
 set die_area $::env(DIE_AREA)
 set core_area_box $::env(CORE_AREA)
+set start_utilization [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]
 puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um in %d rows, utilization %.1f%%" \
-  $fixed_die_width $fixed_die_height $core_width $core_height $rows \
-  [expr {100 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
+  $fixed_die_width $fixed_die_height $core_width $core_height $rows [expr {100 * $start_utilization}]]
+if {$start_utilization > $utilization} {
+  error [format "the netlist fills %.1f%% of the fixed core, more than the starting utilization of %.0f%%" \
+    [expr {100 * $start_utilization}] [expr {100 * $utilization}]]
+}
 
 # The flow initializes the floorplan again from DIE_AREA and CORE_AREA after
 # this hook, which gives the same rows and tracks. We do it here first only
