@@ -7,6 +7,7 @@ FLOW_CONFIG ?= $(FLOW_SCRIPTS)/config.mk
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_VARIANT ?= base
 FLOW_THREADS ?= 6
+FLOW_AREA_PER_PERIOD ?= 20
 FLOW_NETLIST ?= $(CURDIR)/build/synth/calicut_npd.v
 FLOW_SDC ?= $(CURDIR)/constraints/calicut_npd.sdc
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/calicut_npd/$(FLOW_VARIANT)
@@ -24,7 +25,7 @@ FLOW_CTS_ARGS = -buf_list {$$(CTS_BUF_LIST)} -sink_clustering_size $$(CTS_CLUSTE
 # plain copies, and -o keeps ORFS from rebuilding them at every call.
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
-	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) PNR_AREA_PER_PERIOD=$(FLOW_AREA_PER_PERIOD) \
 	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) 'CTS_ARGS=$(FLOW_CTS_ARGS)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
