@@ -134,18 +134,25 @@ set_input_delay {*}$apb_edge -max $scan_enable_apb_budget -add_delay [get_ports 
 
 if {!([info exists scan_en_value] && $scan_en_value == 0)} {
     # Free scan_en is timed into each domain by that domain's clock. The
-    # pairs that launch on one clock and capture on the other are not real.
-    set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+    # pairs that launch on one clock and capture on the other are not real,
+    # but sign-off wants a bound on every path between the clocks, so they
+    # get one cycle of the capturing clock and no hold check.
+    set_max_delay $core_period -ignore_clock_latency \
+        -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+    set_max_delay $apb_period -ignore_clock_latency \
+        -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+    set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
 }
 
 # clock-domain crossings
 #
-# Every crossing is bounded to one core_clk period, in shift too, because the
-# bound is on wires and gates rather than on either clock. Data launched with
-# or before a handshake edge has then settled at least a cycle before the
-# synchronizer lets the other side take it. Hold is not checked across the
-# clocks.
+# Every crossing is bounded to 943 ps, one core_clk period of the 1.06 GHz
+# grade, at both grades and in shift too, because the bound is on wires and
+# gates rather than on either clock. Data launched with or before a handshake
+# edge has then settled at least 485 ps (two 714 ps periods less the bound)
+# before the synchronizer lets the other side take it. Hold is not checked
+# across the clocks.
 proc bound_crossing {from to} {
     set_max_delay 943 -ignore_clock_latency -from $from -to $to
     set_false_path -hold -from $from -to $to

@@ -293,7 +293,7 @@ Clocks, resets and modes
      - Setup uncertainty
      - Hold uncertainty
    * - core_clk
-     - 943 ps
+     - 714 ps (1.40 GHz grade), 943 ps (1.06 GHz grade)
      - 10 ns
      - 28 ps
      - 8 ps
@@ -303,7 +303,9 @@ Clocks, resets and modes
      - 150 ps
      - 8 ps
 
-943 ps is 1.06 GHz rounded down to a whole picosecond. The two clocks are
+943 ps is 1.06 GHz and 714 ps is 1.40 GHz, each rounded down to a whole
+picosecond. From release 3.0 one layout is signed off at both periods (see
+Speed grades), and releases up to 2.1 have the 943 ps grade only. The two clocks are
 asynchronous in both modes. Timing is signed off at SS (0.63 V, 100 C) with
 5% on-chip variation, and hold also at FF. The SRAM has only a typical view,
 so its arcs carry a 10% derate.
@@ -315,16 +317,23 @@ fields are held by the APB side while the request is up and are taken by core
 flops that the synchronized request enables. The read data is held by the core
 until the next read and is taken by APB flops that the synchronized acknowledge
 enables. The ready flag and LOAD_OVERLAP reach the APB side through
-synchronizers. Every crossing path is bounded to one core_clk period in the
-constraints, with the hold check removed, so the bound stays visible to timing
-sign-off.
+synchronizers. Every crossing path is bounded to 943 ps in the constraints,
+one core_clk period of the 1.06 GHz grade, with the hold check removed, so
+the bound stays visible to timing sign-off. The bound stays 943 ps at the
+1.40 GHz grade, because it limits wires and gates and the handshakes below
+leave it at least two core_clk periods (1,428 ps at 714 ps).
 
 Resets are synchronous and active low, and each resets only its own domain
 (see :doc:`interface`). There are two modes, ``func`` and ``shift``. In sign-off
-``func`` holds scan_en at 0 and ``shift`` at 1 by case analysis. The layout
-flow's own constraints leave scan_en free, because a clock gate whose test
-enable is held at 1 passes no clock edge in the timer and its registers would
-go unrepaired.
+``func`` holds scan_en at 0 by case analysis. From release 3.0 ``shift`` times
+scan_en as an input like any other, with 0 to 3 ns of the 10 ns cycle as its
+budget in both domains, so its rising and falling edges are checked for setup
+and hold at SS and FF, and the capture paths are timed at the shift clocks
+with it. Up to release 2.1 ``shift`` held scan_en at 1. The layout flow's own
+constraints leave scan_en free with no input delay, because a clock gate whose
+test enable is held at 1 passes no clock edge in the timer and its registers
+would go unrepaired, and because half of 714 ps as its budget made the scan_en
+tree the worst path at placement.
 
 Scan is full scan with muxed scan flops (ASAP7 SDFH), 16 chains. Chain 15
 holds the apb_clk flops and chains 0 to 14 the core_clk flops, so no chain
@@ -400,9 +409,10 @@ apb_clk periods when it is taken. The next request leaves the APB side at the
 edge that takes it and needs at least two core_clk edges to pass the core's
 synchronizer, so it also stays stable for two core_clk periods after that
 edge. The constraints bound every path of the crossing (request, acknowledge
-and snapshot) to one core_clk period, 943 ps, with ``set_max_delay``, and the
+and snapshot) to 943 ps with ``set_max_delay`` at both grades, and the
 two clocks are not declared asynchronous, so timing sign-off checks each
-bound. 943 ps fits inside both windows.
+bound. 943 ps fits inside both windows, which are at least 1,428 ps long at
+the 1.40 GHz grade and 1,886 ps at the 1.06 GHz grade.
 
 A read therefore returns SET, LOADED and LOADS (and CANCELLED in release 2.1
 and later) of one state of the core. The
@@ -421,12 +431,12 @@ acknowledge reaches the APB side's second stage at a\ :sub:`3` at the latest
 the request at a\ :sub:`4`. The core takes the next snapshot at most
 4 T\ :sub:`c` later (two stages, one more edge for metastability, and the
 snapshot edge), which is before a\ :sub:`5` because 4 T\ :sub:`c` = 3,772 ps
-is less than T\ :sub:`a` = 5,000 ps. That snapshot holds the new state, and the
+(2,856 ps at the 1.40 GHz grade) is less than T\ :sub:`a` = 5,000 ps. That snapshot holds the new state, and the
 APB side takes it at a\ :sub:`8` at the latest. A read whose setup phase
 starts at a\ :sub:`8` or later returns it, since apb_prdata is loaded from
 the register at the edge that ends the setup phase. So a load that completed
 K = 8 or more apb_clk cycles before the setup phase of a read is always seen
-by that read. For a slower core_clk, as in the testbench run at 3.3 ns,
+by that read, at either grade. For a slower core_clk, as in the testbench run at 3.3 ns,
 K = 7 + ceil(4 T\ :sub:`c` / T\ :sub:`a`), which is 10 at 3.3 ns. The bound
 needs core_clk to run. While it is stopped the snapshot keeps the state of its
 last edge.
@@ -456,9 +466,9 @@ request takes up to D (the 943 ps bound) to reach the core, the core takes up
 to 3 T\ :sub:`c` to pass it through its synchronizer and answer, and the
 acknowledge takes up to D back. apb_presetn must therefore stay low for at
 least ceil((3 T\ :sub:`c` + 2 D) / T\ :sub:`a`) apb_clk cycles with core_clk
-running. At the specified clocks that is 4,715 ps against 5,000 ps, so one
+running. At the 1.06 GHz grade that is 4,715 ps against 5,000 ps, so one
 cycle is enough, with 285 ps to spare, and the two 943 ps bounds are what make
-it so. With core_clk at 3.3 ns it is three cycles. A shorter reset can leave a
+it so. At the 1.40 GHz grade it is 4,028 ps, one cycle with 972 ps to spare. With core_clk at 3.3 ns it is three cycles. A shorter reset can leave a
 stale acknowledge in the synchronizer. The handshake then runs one transition
 out of step until a pair cancels, and several snapshots can be taken while
 they change, so reads can mix two states for a while.
@@ -675,11 +685,16 @@ sites give a core of 194.94 x 96.39 um (357 rows) and a die of 197.1 x
 98.55 um, 19,424 um², at a starting utilization of 52.3%.
 
 The layout flow takes the die and the core from ``DIE_AREA`` and
-``CORE_AREA`` in ``flow/config.mk``. ``flow/floorplan.tcl`` applies the rule
-to whatever netlist it is given and stops with an error if that netlist would
-need a larger die, and the floorplan check in CI fails on any other die. A
-larger netlist therefore breaks the build instead of moving the outline that
-the hand-off carries.
+``CORE_AREA`` in ``flow/config.mk``. ``flow/floorplan.tcl`` stops with an
+error if the netlist it is given fills more than 53% of that core, and the
+floorplan check in CI fails on any other die. A larger netlist therefore
+breaks the build instead of moving the outline that the hand-off carries. Up
+to release 2.1 the script stopped when the rule's die for the netlist came out
+larger than the fixed one. The release 2.1 function adds three flops and a few
+gates, the cells then come to 4,258.5 um², and the rule's die rounds up by
+one row and a few sites to 197.64 x 98.82 um although the netlist fills only
+52.6% of the fixed core. From release 3.0 the script therefore tests the
+starting utilization itself and prints the rule's die for information.
 
 The SRAMs stand upright in pairs, SRAMs 0 and 1 at the west end and 2 and 3 at
 the east end, each pair with a 10 um channel between its two SRAMs and with

@@ -90,8 +90,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PROJECT_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
 
-# Setup is repaired to 25 ps in hand at the placement's estimate. At 714 ps
-# the 1.06 GHz grade then has 229 ps more than that.
+# Setup is repaired to 25 ps in hand at the placement's estimate. At 943 ps
+# register paths and the fixed port budgets gain 229 ps, paths from and to
+# half-period ports 114.5 ps, and the 943 ps crossing bounds nothing.
 export SETUP_SLACK_MARGIN = 25
 
 # routing and final report

@@ -154,6 +154,17 @@ set_propagated_clock [all_clocks]
 stage_report cts_built
 
 # setup and hold
+# Port nets stay as they are. The repair can rebuild the logic behind an
+# input buffer and take the buffer into a gate (hz_head[0] and hz_head[2] at
+# the first 714 ps run), and sign-off wants a buffer at every port that
+# switches.
+foreach bterm [$block getBTerms] {
+  set port_net [$bterm getNet]
+  if {$port_net ne "NULL" && [$port_net getSigType] ni {CLOCK POWER GROUND}} {
+    $port_net setDoNotTouch 1
+  }
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
