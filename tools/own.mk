@@ -92,7 +92,7 @@ reset-sim: $(OWN_WORK)/cells/cells.f
 	[ $$status -eq 0 ] && grep -q '^Reset: pass' $(OWN_WORK)/reset_x/sim.log
 
 slvt-share:
-	$(OWN_PYTHON) scripts/slvt_share.py $(OWN_NETLIST) --limit 25
+	$(OWN_PYTHON) scripts/slvt_share.py $(OWN_NETLIST) --limit 25 --by-unit
 
 acs-path:
 	mkdir -p $(OWN_WORK)/acs_path
