@@ -4,9 +4,11 @@ read_db $::env(EQ_DB)
 set block [ord::get_db_block]
 
 # The RTL ties scan_out to 0 and only the stitched chains drive it, so the
-# port goes from this copy as it goes from the reference.
+# port goes from this copy as it goes from the reference. The port nets are
+# held against repair from the clock tree on, so the hold is taken off first.
 foreach bterm [$block getBTerms] {
   if {[string match scan_out* [$bterm getName]]} {
+    [$bterm getNet] setDoNotTouch 0
     odb::dbBTerm_destroy $bterm
   }
 }

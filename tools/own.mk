@@ -48,7 +48,7 @@ export GRADE_SDC
 OWN_CHECKS := scan-sim reset-sim slvt-share acs-path input-hold hold-cells spare-cells sram-clock \
 	clock-arrival
 
-.PHONY: own-checks own-checks-standard $(OWN_CHECKS) port-paths
+.PHONY: own-checks own-checks-standard $(OWN_CHECKS) port-paths port-paths-standard
 
 own-checks:
 	@passed=0; failures=; \
@@ -67,6 +67,11 @@ own-checks:
 # the same checks at the 1.06 GHz grade, with that grade's sign-off run
 own-checks-standard:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks \
+	  OWN_WORK=build/own_standard OWN_SIGNOFF_DIR=build/signoff/calicut_npd_standard \
+	  GRADE_SDC=$(CURDIR)/constraints/standard.sdc
+
+port-paths-standard:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-paths \
 	  OWN_WORK=build/own_standard OWN_SIGNOFF_DIR=build/signoff/calicut_npd_standard \
 	  GRADE_SDC=$(CURDIR)/constraints/standard.sdc
 
