@@ -78,6 +78,7 @@ signoff:
 	$(MAKE) port-paths
 	signoff run $(SIGNOFF_STANDARD)
 	$(MAKE) own-checks-standard
+	$(MAKE) port-paths-standard
 
 # Earlier releases, rebuilt and signed off from the files of their release
 # commit: `make signoff` of that commit in a copy under build/NAME/calicut-npd,

@@ -108,9 +108,18 @@ foreach group {eq_* hz_* apb_p* core_rst_n scan_*} {
     [expr {$ok ? "" : "  VIOLATED"}]]
 }
 
-# every data input
+# every data input, worst over the path groups of both clocks
 set paths [find_timing_paths -from $inputs -path_delay min -group_path_count 1]
-set slack_ps [expr {[sta::time_ui_sta [get_property [lindex $paths 0] slack]] * 1e12}]
+if {[llength $paths] == 0} {
+  fail "no hold path from the data inputs"
+}
+set slack_ps {}
+foreach path $paths {
+  set value [expr {[sta::time_ui_sta [get_property $path slack]] * 1e12}]
+  if {$slack_ps eq "" || $value < $slack_ps} {
+    set slack_ps $value
+  }
+}
 puts [format "Input hold: %s all %d data inputs, worst %+.1f ps" $corner [llength $inputs] $slack_ps]
 if {$slack_ps < 0} {
   incr failures
