@@ -9,7 +9,10 @@ reviewer who had only the requirements and that section. The plan of release
 reviewed before its RTL and flow changes in the same way. The plan of release
 2.1 (rows R5: the CANCELLED flag and its metal-only ECO on the spare cells)
 was reviewed after a first ECO layout, by a reviewer with only the
-requirements and the plan of the function and the ECO. Each
+requirements and the plan of the function and the ECO. The plan of release
+3.0 (rows R6: the 1.40 GHz grade, the timing of scan_en in shift mode and
+sign-off at both grades on one layout) was reviewed before its RTL and flow
+changes, by a reviewer with only the requirements and that plan. Each
 finding below came with a failing case. The fixes are in :doc:`specification`
 and :doc:`interface`, and the last column names the test or run that covers
 each one. Test names are the testbench runs (``+test=NAME``) and the cases of
@@ -272,7 +275,10 @@ each one. Test names are the testbench runs (``+test=NAME``) and the cases of
      - As in release 1.0, scan_en is a static test signal. The integration
        note says that the tester changes it with the clocks stopped or at
        the shift clock, with 3 ns of settling.
-     - Not covered by timing; stated in :doc:`integration`.
+     - Not covered by timing in release 2.0; stated in :doc:`integration`.
+       From release 3.0 the shift mode times scan_en as an input under the
+       3 ns budget, at SS and FF, setup and hold: sign-off ``slack`` and
+       ``constrained`` in mode shift.
    * - R4-9
      - Release 2.0. The SRAM has a typical view only, so its 50 ps hold, its
        218 ps access and its clock-pin energy serve every corner, and its
@@ -389,3 +395,99 @@ each one. Test names are the testbench runs (``+test=NAME``) and the cases of
        as in R5-6.
      - ``load_status`` (single-edge samples of the flag at every spacing
        from 1 to 11 cycles); R5-6.
+   * - R6-1
+     - Release 3.0. Synthesis at 714 ps gives a netlist whose cells, as scan
+       flops, take 4,747 um², 55.2% of the fixed core, against the 53%
+       starting utilization of the requirements. The outline of release 1.0
+       cannot grow, so the floorplan would start over the limit.
+     - serious
+     - Synthesis maps at 943 ps (4,258.5 um² as scan flops, 52.6%), and the
+       layout closes 714 ps by placement-driven repair, sizing and SLVT. The
+       floorplan script stops with an error when the netlist fills more than
+       53% of the core, and prints the die that the utilization rule would
+       give.
+     - Floorplan log of the base layout; ``make floorplan-check``.
+   * - R6-2
+     - Release 3.0. The plan named the hz inputs, the reset, the ACS and the
+       neuron sums as the classes to close, and missed two. At placement at
+       714 ps, 44 endpoints in u_branch from the window registers missed by
+       up to 62.7 ps, and 14 from the coefficient target to the ideal values
+       by up to 59.3 ps. The second cannot be a multicycle path, because the
+       ideal values change on every load step.
+     - serious
+     - Every class of core_clk endpoint, branch errors and ideal values
+       included, is listed with its worst path by ``scripts/path_classes.tcl``
+       at placement, after routing and at sign-off. Both classes close by
+       repair in the base layout, and no multicycle path was added.
+     - ``scripts/path_classes.tcl`` tables in ``runs/release30.rst``;
+       sign-off ``slack``.
+   * - R6-3
+     - Release 3.0. Moving a register across the loop to rebalance its 12
+       cycles can move the edge at which the coefficients are read relative
+       to a load step. A trial that did so failed the run ``loads``.
+     - serious
+     - No loop register was moved. The loop stays as in release 2.1, and the
+       specification states that any rebalancing must keep the coefficient
+       read edge.
+     - ``loads`` and ``workload`` (FIGURE loop_cycles 12) at both grades;
+       equivalence of the final netlist to the RTL.
+   * - R6-4
+     - Release 3.0. Registering core_rst_n once inside the block, to take
+       the reset's fan-out off the input budget, delays every reset by one
+       cycle. A trial failed the run ``resets`` with 717 mismatches, since
+       the first cycle after the reset no longer matches the interface.
+     - serious
+     - The reset is not registered. Its fan-out is buffered by repair, and
+       the reset paths meet half the period at both grades.
+     - ``resets`` at both grades; reset class in ``runs/release30.rst``;
+       sign-off ``slack``.
+   * - R6-5
+     - Release 3.0. The new base stitches its chains afresh, so the chain
+       lengths of release 2.1 (chain 5 of 289 flops, chain 15 of 204) do
+       not hold, and 2.1 test patterns do not apply.
+     - serious
+     - :doc:`interface` gives the 3.0 chain lengths and polarities, which
+       the scan simulation traces from the netlist. Test patterns must be
+       generated again from the 3.0 netlist.
+     - ``make scan-sim`` on the 3.0 netlist; :doc:`interface`, Scan.
+   * - R6-6
+     - Release 3.0. The plan said that the 943 ps crossing bound is one
+       period, which is no longer so at 714 ps, and the derivation of the
+       LOAD_STATUS bound K counted 4 T\ :sub:`c` after the toggle, leaving
+       out the crossing delay D of the toggled request.
+     - minor
+     - The specification and the constraints give the bound as 943 ps at
+       both grades, with the handshake windows of at least 1,428 ps, and K
+       is derived from D + 4 T\ :sub:`c` (3,799 ps at 714 ps, 4,715 ps at
+       943 ps), which gives K = 8 at both grades.
+     - ``load_status`` at both grades; sign-off ``exceptions``.
+   * - R6-7
+     - Release 3.0. The static drop check counts each SRAM at 1.2 mW. At
+       1.40 GHz an SRAM read on every cycle takes 1.585 mW, so the check
+       understates the SRAM current at the fast grade.
+     - minor
+     - The drop is also analysed with each SRAM at 1.585 mW, in a run of
+       its own, and recorded beside the sign-off figure.
+     - Sign-off ``ir`` and the drop run with 1.585 mW (``runs/release30.rst``).
+   * - R6-8
+     - Release 3.0. Figures derived from 943 ps stood in the layout settings
+       and the clock-arrival check: the comment on the port budgets, and the
+       SRAM clock lead window.
+     - minor
+     - The settings give the 714 ps budgets (229 ps less period, 114.5 ps
+       less on the half-period ports, nothing less on the fixed ones), and
+       the clock-arrival check judges the SRAM leads against the 0 to 35 ps
+       window at both grades.
+     - ``make clock-arrival`` at both grades.
+   * - R6-9
+     - Release 3.0. Unclear points: how the scan_en tree is built if the
+       layout's constraints leave scan_en free, whether one pair of Liberty
+       models serves both grades, and whether the power goal of 23.5 mW
+       includes leakage.
+     - unclear
+     - The layout's constraints give scan_en no input delay, so repair
+       builds its tree for the shift budget that sign-off times. One pair
+       of models serves both grades, because the arcs do not depend on the
+       period. The goal is the total at the workload, leakage included.
+     - Sign-off ``slack`` in shift mode; :doc:`integration`, Release 3.0;
+       sign-off ``power``.

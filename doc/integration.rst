@@ -4,9 +4,12 @@ Integration notes
 calicut_npd is delivered as one hard macro of 197.1 x 98.55 um in ASAP7, with
 four fakeram_256x128 SRAMs inside. The SoC places two copies, one per
 actuator, both unmirrored, because samples enter on the west edge and
-decisions leave on the east edge. The current hand-off is release 2.1, which
-adds the flag CANCELLED to LOAD_STATUS by rewiring spare cells of release 2.0
-in metal (Release 2.1, at the end). Release 2.0 is a new base layout with the
+decisions leave on the east edge. The current hand-off is release 3.0, a new
+base layout with the function of release 2.1 that is signed off at two speed
+grades, core_clk at 1.40 GHz (714 ps) and at 1.06 GHz (943 ps), on one GDS
+with one pair of Liberty models (Release 3.0, at the end). Release 2.1
+added the flag CANCELLED to LOAD_STATUS by rewiring spare cells of release 2.0
+in metal (Release 2.1). Release 2.0 is a new base layout with the
 function of release 1.1, clock gates on the SRAMs, fewer hold cells and spare
 cells, which changes only the GDS and the Liberty models (Release 2.0).
 Release 1.1 added one register by an ECO (Release 1.1). Every figure up to those sections is of release 1.0
@@ -576,3 +579,102 @@ run of the same session (``runs/release21.rst``):
    * - Placed standard cells, area
      - 29,388, 4,529.3 um²
      - 29,388, 4,529.3 um², 14 spares in use, 796 left
+
+Release 3.0
+-----------
+
+Release 3.0 is a new base layout with the function of release 2.1, closed at
+core_clk 714 ps (1.40 GHz) and signed off at 714 ps and at 943 ps (1.06 GHz)
+on the same GDS. The outline, the pins, their order and shapes, the supplies
+and the blocked layers stay as in release 1.0, and its abstract equals
+``views/calicut_npd.lef`` byte for byte, so the chip takes it as a drop-in at
+either grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 3.0
+   * - GDS
+     - New: ``build/views/calicut_npd.gds`` (``make signoff``, or ``make
+       synth flow-final views``)
+   * - Liberty, SS and FF
+     - New: ``views/calicut_npd_ss.lib`` and ``_ff.lib``, one pair for both
+       grades
+   * - Abstract
+     - Unchanged: ``views/calicut_npd.lef``
+   * - Pins, outline, supplies, blocked layers
+     - Unchanged
+   * - Function, registers, latency
+     - As release 2.1 (LOAD_STATUS with CANCELLED), decisions bit-exact,
+       latency 39, loop 12
+   * - Scan
+     - New chains: 0 to 14 of 287 or 288 flops, 15 of 204; test patterns
+       must be generated again
+
+The chip picks the grade by its core_clk. The models' arcs do not depend on
+the period, so the same two Liberty files serve both grades, and the top is
+timed with its own core_clk. The block's constraints take the period from the
+Tcl variable ``core_period_value`` or the environment variable
+``CORE_PERIOD_VALUE`` (in ps, 714 by default); ``constraints/standard.sdc``
+sets 943 ahead of ``constraints/calicut_npd.sdc``. The port budgets are the
+same absolute times at both grades (eq_* 380 ps in, ldpc_* 425 ps out, hz_*
+470 ps in, APB 2.5 ns), so the neighbours see no change. core_rst_n and the
+scan ports in functional mode keep half the period, 357 ps at 714 ps.
+
+scan_en is now timed in shift mode as an input with the 3 ns budget of scan
+shift, at SS and FF, setup and hold, so the tester may change it at the shift
+clock within that budget, and the capture paths are timed at the shift
+clocks. Functional mode still holds scan_en at 0. A scan capture can still
+write an SRAM, as in release 2.0.
+
+The LOAD_STATUS bound stays 8 apb_clk cycles and the minimum APB reset one
+apb_clk cycle at both grades (:doc:`specification`, Load status).
+
+Figures of release 3.0, from the whole sign-off runs of both configurations
+on the one layout (``signoff/calicut_npd.toml`` at 714 ps,
+``signoff/calicut_npd_standard.toml`` at 943 ps) and the own checks with
+each run's parasitics (``runs/release30.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.40 GHz (714 ps)
+     - 1.06 GHz (943 ps)
+   * - Setup, core_clk at SS (FF)
+     - +19.1 ps (+110.6)
+     - +141.2 ps (+251.2)
+   * - Hold, FF and SS
+     - +9.1 ps and +34.3 ps
+     - +9.1 ps and +34.3 ps
+   * - Shift setup SS, hold FF
+     - +709.2 ps, +9.1 ps
+     - +709.2 ps, +9.1 ps
+   * - Power at the workload (TT), goal
+     - 20.72 mW, at most 23.5
+     - 17.06 mW, at most 19.0
+   * - of it: SRAMs, clock network, sequential, combinational
+     - 5.32, 2.20, 5.95, 7.25 mW
+     - 5.32, 1.67, 4.52, 5.54 mW
+   * - of it: leakage
+     - 0.58 mW
+     - 0.58 mW
+   * - Port paths, setup SS and hold FF
+     - eq_* +82 and +29 ps, hz_* +19 and +20 ps, ldpc_* +93 and +69 ps
+     - see ``runs/release30.rst``
+   * - Static drop
+     - 0.39%
+     - 0.30%
+   * - Placed standard cells, area
+     - 29,946 with 810 spare cells, 4,579.4 um²
+     - the same layout
+   * - SLVT share
+     - 13.95% (4,178 of 29,946)
+     - the same layout
+
+The worst setup path at 714 ps runs from hz_zone into the coefficient store,
+whose 470 ps budget leaves 244 ps inside the block. Release 2.1's views stay
+in its release commit f5ce740, and ``make release21`` rebuilds and signs off
+releases 2.0 and 2.1 from it.

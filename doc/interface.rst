@@ -26,7 +26,8 @@ Ports
    * - core_clk
      - in
      -
-     - Core clock, 1.06 GHz (943 ps) in functional mode, 100 MHz in scan shift.
+     - Core clock in functional mode, 1.40 GHz (714 ps) or 1.06 GHz (943 ps)
+       by speed grade, and 100 MHz in scan shift.
    * - core_rst_n
      - in
      - core_clk
@@ -331,7 +332,8 @@ every 3 or 4 apb_clk cycles, so:
   loads, since loads can complete every 9 core_clk cycles.
 * A load that completed 8 or more apb_clk cycles before the setup phase of a
   read is always seen by that read, as long as core_clk runs. With a slower
-  core_clk the bound is 7 + ceil(4 T\ :sub:`core` / T\ :sub:`apb`) cycles.
+  core_clk the bound is 7 + ceil((943 ps + 4 T\ :sub:`core`) / T\ :sub:`apb`)
+  cycles, 943 ps being the bound of the crossing paths.
 
 For example, firmware that expects the sequencer to have made three loads
 since its last read, and reads LOAD_STATUS at least 8 apb_clk cycles after the
@@ -464,3 +466,30 @@ the SRAM contents are undefined after a scan test. The spare flops of release
 are in chains: chain 5 has 289 flops and chain 15 has 204, and scan_out[15]
 no longer inverts the bits it shifts. Test patterns of release 2.0 do not fit
 release 2.1.
+
+Release 3.0 stitches its chains afresh, with the CANCELLED flops as ordinary
+flops of the RTL. scan_en may change in shift mode up to 3 ns after a shift
+clock edge, and the block is timed for it at SS and FF. The chains of release
+3.0, traced from its netlist by ``make scan-sim``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - scan_out inverts
+   * - 0, 2, 5, 7, 10, 12
+     - core_clk
+     - 287
+     - yes
+   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+     - core_clk
+     - 288
+     - no
+   * - 15
+     - apb_clk
+     - 204
+     - no
+
+Test patterns of release 2.1 do not fit release 3.0.

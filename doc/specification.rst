@@ -428,16 +428,20 @@ after E, the edge that ends the apb_clk cycle in which the load completed. In
 the worst case a snapshot is taken at E itself, still with the old state. Its
 acknowledge reaches the APB side's second stage at a\ :sub:`3` at the latest
 (a\ :sub:`2` with no metastability), and the APB side takes it and toggles
-the request at a\ :sub:`4`. The core takes the next snapshot at most
-4 T\ :sub:`c` later (two stages, one more edge for metastability, and the
-snapshot edge), which is before a\ :sub:`5` because 4 T\ :sub:`c` = 3,772 ps
-(2,856 ps at the 1.40 GHz grade) is less than T\ :sub:`a` = 5,000 ps. That snapshot holds the new state, and the
+the request at a\ :sub:`4`. The toggled request reaches the core's first
+synchronizer stage within D, the 943 ps bound of the crossing, and the core
+takes the next snapshot at most 4 T\ :sub:`c` after that (two stages, one
+more edge for metastability, and the snapshot edge). That is before
+a\ :sub:`5`, because D + 4 T\ :sub:`c` is 4,715 ps at the 1.06 GHz grade and
+3,799 ps at the 1.40 GHz grade, less than T\ :sub:`a` = 5,000 ps. That snapshot holds the new state, and the
 APB side takes it at a\ :sub:`8` at the latest. A read whose setup phase
 starts at a\ :sub:`8` or later returns it, since apb_prdata is loaded from
 the register at the edge that ends the setup phase. So a load that completed
 K = 8 or more apb_clk cycles before the setup phase of a read is always seen
 by that read, at either grade. For a slower core_clk, as in the testbench run at 3.3 ns,
-K = 7 + ceil(4 T\ :sub:`c` / T\ :sub:`a`), which is 10 at 3.3 ns. The bound
+K = 7 + ceil((D + 4 T\ :sub:`c`) / T\ :sub:`a`), which is 10 at 3.3 ns. The
+testbench leaves D out of this sum, which gives the same K at 714 ps, 943 ps
+and 3.3 ns. The bound
 needs core_clk to run. While it is stopped the snapshot keeps the state of its
 last edge.
 
@@ -653,6 +657,48 @@ in chain 15, with scan enable from a scan_en leaf that runs on M2 to M4 only.
 Only V1, M2, V2, M3, V3 and M4 change. ``eco/eco2_map.tcl`` lists every pin
 that changes, ``flow/metal_eco.tcl`` makes the change on the routed 2.0
 database and ``runs/release21.rst`` records it.
+
+Speed grades
+------------
+
+From release 3.0 one layout serves two speed grades. The 1.40 GHz grade runs
+core_clk at 714 ps and the 1.06 GHz grade at 943 ps, the longest period that
+the limits accept. Both are signed off on the same GDS, with the same
+abstract and the same pair of Liberty models, because the models' arcs do
+not depend on the period. Only the constraints differ: ``core_period_value``
+in the constraints, or the environment variable ``CORE_PERIOD_VALUE``,
+picks the period, and the default is 714 ps. Everything else is as the
+requirements state for 943 ps, at SS with 5% OCV and 28 ps uncertainty for
+setup, at SS and FF with 8 ps for hold. The function, the latency of 39
+cycles, one decision a cycle and the loop of 12 cycles are those of release
+2.1 at both grades.
+
+The neighbours' budgets do not shrink with this block's clock, so the ports
+keep them in absolute time: eq_* 380 ps in, ldpc_* 425 ps out, hz_* 470 ps
+in, APB 2.5 ns. The other functional ports keep half the period, which at
+714 ps leaves 357 ps of the core_rst_n input delay for the reset's fan-out.
+At 714 ps every register path and the fixed port budgets lose 229 ps against
+the 943 ps grade, and paths from and to half-period ports lose 114.5 ps.
+
+Synthesis maps the logic at 943 ps. At 714 ps its netlist, with the flops
+counted as their scan twins, takes 4,747 um², 55.2% of the fixed core, and
+the outline of release 1.0 allows a start at 53% at most. The 943 ps netlist
+takes 4,258.5 um², 52.6%. The layout closes 714 ps from placement on: repair
+sizes the cells and uses SLVT where a path needs it, with 25 ps of setup in
+hand at the placement's estimate. No RTL register was moved. The loop's 12
+cycles could in principle be rebalanced, but a register moved across the
+loop can change the edge at which the coefficients are read relative to a
+load step, and any such change must keep that edge.
+
+The power goals are 23.5 mW at 714 ps and 19.0 mW at 943 ps, both at the
+workload and leakage included. Release 2.0 took 16.95 mW at 943 ps, 16.0 pJ a
+decision. At 1.40 GHz the same energy is 22.4 mW, and 23.5 mW allows 16.8 pJ,
+5% more, for the sizing and SLVT that the fast grade needs. SLVT stays at
+most 25% of the cells at both grades, since it is one layout.
+
+The static drop check counts each SRAM at the 1.2 mW of the limits, a figure
+for 1.06 GHz. Scaled with the clock it is 1.585 mW at 1.40 GHz, so the drop is
+analysed a second time with that figure (``runs/release30.rst``).
 
 Verification
 ------------

@@ -337,6 +337,53 @@ the fix.
      - 4,529
      - both layouts rebuilt byte for byte; SIGNOFF PASS for 2.0 (30 checks)
        and 2.1 (31 checks); 9 of 9 own checks on each
+   * - Release 3.0, first run at 714 ps, the repair's default area
+       allowance (``release30.rst``)
+     - 8
+     - clock tree
+     - -31
+     -
+     -
+     -
+     -
+     -
+     - repair stopped with 86 endpoints failing; more area per ps of slack
+       and 25 ps in hand at placement
+   * - Release 3.0, first base layout (``release30.rst``)
+     - 8
+     - GDS, sign-off
+     - +25.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,567
+     - sign-off failed ``electrical`` (hz_head port buffers folded by repair)
+       and ``constrained`` (scan_en pairs between the clocks in shift); port
+       nets held, pairs bounded
+   * - Release 3.0 base layout (``release30.rst``)
+     - 8
+     - GDS, sign-off
+     - +19.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 4,579
+     - SIGNOFF PASS at 714 ps (29 checks) and at 943 ps (setup +141.2 ps),
+       each with ``--record``; 9 of 9 own checks at each grade
+   * - Release 2.1 rebuilt by ``make release21`` in a fresh clone
+       (``release30.rst``)
+     - 8
+     - GDS, sign-off
+     - +136.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,529
+     - 2.0 and 2.1 rebuilt from f5ce740; SIGNOFF PASS for both (30 and 31
+       checks); 9 of 9 own checks on each
 
 The ECO rows and the release 2.0 rows give the stage's own figures after its
 repair, and sign-off's where it ran. The ECO 1 rows are the functional ECO of release 1.1 on the

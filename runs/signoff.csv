@@ -2,19 +2,19 @@ name,figure,value
 calicut_npd,bench_decisions_per_cycle,1
 calicut_npd,bench_latency_cycles,39
 calicut_npd,bench_loop_cycles,12
-calicut_npd,cell_area_um2,4529.26
+calicut_npd,cell_area_um2,4579.37
 calicut_npd,core_area_um2,18790.3
 calicut_npd,die_area_um2,19424.2
-calicut_npd,excepted_endpoints,1160
-calicut_npd,exceptions,17
-calicut_npd,hold_slack_ns,0.009169
-calicut_npd,max_delays_ns,0.943
-calicut_npd,period_ns,0.943
-calicut_npd,power_mw,16.948
-calicut_npd,setup_slack_ns,0.136241
-calicut_npd,synth_cells,26471
-calicut_npd,timed_endpoints,18234
-calicut_npd,wire_length_um,204488
+calicut_npd,excepted_endpoints,10248
+calicut_npd,exceptions,21
+calicut_npd,hold_slack_ns,0.00905
+calicut_npd,max_delays_ns,10.943
+calicut_npd,period_ns,0.714
+calicut_npd,power_mw,20.7236
+calicut_npd,setup_slack_ns,0.019107
+calicut_npd,synth_cells,26639
+calicut_npd,timed_endpoints,23848
+calicut_npd,wire_length_um,210733
 calicut_npd_eco1,bench_decisions_per_cycle,1
 calicut_npd_eco1,bench_latency_cycles,39
 calicut_npd_eco1,bench_loop_cycles,12
@@ -47,3 +47,19 @@ calicut_npd_eco2,setup_slack_ns,0.136005
 calicut_npd_eco2,synth_cells,26588
 calicut_npd_eco2,timed_endpoints,18246
 calicut_npd_eco2,wire_length_um,204668
+calicut_npd_standard,bench_decisions_per_cycle,1
+calicut_npd_standard,bench_latency_cycles,39
+calicut_npd_standard,bench_loop_cycles,12
+calicut_npd_standard,cell_area_um2,4579.37
+calicut_npd_standard,core_area_um2,18790.3
+calicut_npd_standard,die_area_um2,19424.2
+calicut_npd_standard,excepted_endpoints,10248
+calicut_npd_standard,exceptions,21
+calicut_npd_standard,hold_slack_ns,0.00905
+calicut_npd_standard,max_delays_ns,10.943
+calicut_npd_standard,period_ns,0.943
+calicut_npd_standard,power_mw,17.0634
+calicut_npd_standard,setup_slack_ns,0.141208
+calicut_npd_standard,synth_cells,26639
+calicut_npd_standard,timed_endpoints,23848
+calicut_npd_standard,wire_length_um,210733

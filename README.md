@@ -8,58 +8,107 @@ hidden neurons, eight pattern-dependent noise predictions out) corrects the
 16 branch metrics of an 8-state trellis, whose 11-bit modulo add-compare-select
 keeps 24 decided survivor columns. The coefficients of 128 head and zone sets
 live in four 256x128 SRAMs that firmware writes over APB. The block is
-hardened in ASAP7 at 1.06 GHz as one flat macro of 197.1 x 98.55 um.
+hardened in ASAP7 as one flat macro of 197.1 x 98.55 um, and one layout is
+signed off at two speed grades, 1.40 GHz (core_clk 714 ps) and 1.06 GHz
+(943 ps).
 
 ![layout](runs/layout.png)
 
 ## Status
 
-Release 2.1 is the current hand-off: release 2.0 with the flag CANCELLED in
-LOAD_STATUS, made by rewiring 14 spare cells in metal, so that only V1, M2,
-V2, M3, V3 and M4 change (Release 2.1 below). Its figures match release
-2.0's in the table, with the differences given there.
+Release 3.0 is the current hand-off: a new base layout with the function of
+release 2.1, closed at 714 ps and signed off at 714 ps and at 943 ps on the
+same GDS, abstract and Liberty models, with scan_en timed in shift mode
+(Release 3.0 below). Every release 3.0 figure comes from the layout that
+`make synth flow-final` builds from the sources of commit 7967d91 (no later commit changes an input of synthesis or the flow) at the
+default six threads, from its whole sign-off runs with `--record` under both
+configurations (`signoff/calicut_npd.toml` at 714 ps,
+`signoff/calicut_npd_standard.toml` at 943 ps) and from the own checks with
+each run's parasitics (`runs/release30.rst`, `runs/signoff.csv`). Releases
+2.0 and 2.1 stay signed off, and `make release21` rebuilds and signs off
+both from the release commit of 2.1; `make release11` does the same for 1.0
+and 1.1. The CI flow (`make ci`) passes from a clean checkout.
 
-Release 2.0 is a new base layout with the function of
-release 1.1, clock gates on the four SRAMs, scan chains ordered by clock leaf
-with far fewer hold cells, and spare cells, with the abstract of release 1.0
-unchanged (Release 2.0 below). The layout built from the sources of commit
-0467eb0 gave SIGNOFF PASS in a whole run of `signoff run
-signoff/calicut_npd.toml --record` and again with `--release` at release
-commit 49ac337 (`runs/release20.rst`), and every release
-2.0 figure below comes from that layout, its sign-off run and the own checks
-on it, with the main figures in `runs/signoff.csv`. Releases 1.0 and 1.1 stay
-signed off, and `make release11` rebuilds and signs off both from the release
-commit of 1.1. The CI flow (`make ci`) passes from a clean checkout.
-
-| Target | Limit | Measured (release 2.0) | From |
-| --- | --- | --- | --- |
-| core_clk | 943 ps (1.06 GHz) at SS, 5% OCV, 28 ps uncertainty | setup slack +136.2 ps (SS, goal at least +100), +253.5 ps (FF) | sign-off `slack`, `goals` |
-| Hold | 8 ps uncertainty, SS and FF | +9.2 ps (FF), +34.3 ps (SS) | sign-off `slack` |
-| Input hold without a driver | not in the limits; for the equalizer abutting | +15.0 ps (FF), +30.1 ps (SS) | `make input-hold` |
-| Worst ACS loop path | reported at SS | +171 ps slack | `make acs-path` |
-| apb_clk | 5 ns, 150 ps uncertainty | met in both modes | sign-off `slack` |
-| Port budgets | eq 380 ps in, ldpc 425 ps out, hz 470 ps in, APB 2.5 ns | met, port registers within 7.3 ps of the mean arrival | sign-off `sdc`, `slack`, `clocks` |
-| Scan shift mode | 100 MHz, 3 ns ports | setup +763.8 ps, hold +13.8 ps; 16 chains flushed | sign-off, `make scan-sim` |
-| Power at the workload | at most 19.0 mW (release 2.0) | 16.9 mW (28.5 in release 1.1) | sign-off `power`, `goals` |
-| Hold cells | at most half of release 1.0's 2,330 | 933 | `make hold-cells` |
-| Spare cells | about 2% of the cell area, rows within about 30 um | 810 cells in 15 clusters, 2.01%, 28.3 um | `make spare-cells` |
-| Abstract | unchanged from release 1.0 | equal byte for byte | sign-off `rebuilt` |
-| SLVT share | at most 25% of cells | 3.39% (996 of 29,388) | `make slvt-share` |
-| Starting utilization | 53%, 2:1 outline | 52.4% at the floorplan, 54.2% routed | flow log, sign-off `placement` |
-| Outline | die area at most 19,425 um² | 197.1 x 98.55 um, 19,424 um², fixed | sign-off `goals` |
-| Pin edges | eq west, ldpc east, APB and hz north | as required, the pins of release 1.0 | `scripts/check_floorplan.tcl`, sign-off `rebuilt` |
-| Layers | signals up to M7, M8 and M9 for power | nothing above M7 | sign-off `routing` |
-| Static IR drop | 3% per rail, SRAMs at 1.2 mW | 0.35% | sign-off `ir` |
-| Throughput | 1 decision per cycle | 1.0 | testbench `workload` |
-| Latency | at most 40 cycles, constant | 39 | testbench `workload` |
-| Decision-to-metric loop | at most 12 cycles | 12 | testbench `workload` |
-| Size | about 48,000 placed cells | 29,388 with 810 spare cells, at N = 8, the largest network the set map holds | `runs/size.rst` |
-| DRC, LVS | no marker | 0 markers, LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.8% and 97.6%; 100% and 95% | sign-off `coverage`, `mutants` |
+| Target | Limit or goal | 1.40 GHz (714 ps) | 1.06 GHz (943 ps) | From |
+| --- | --- | --- | --- | --- |
+| core_clk setup | SS, 5% OCV, 28 ps uncertainty; goal at least +100 ps at 943 ps | +19.1 ps (FF +110.6) | +141.2 ps (FF +251.2) | sign-off `slack`, `goals` |
+| Hold | 8 ps uncertainty, SS and FF | +9.1 ps (FF), +34.3 ps (SS) | the same | sign-off `slack` |
+| Input hold without a driver | not in the limits; for the equalizer abutting | +1.2 ps (FF, hz_head[0]), +7.7 ps (SS) | the same | `make input-hold` |
+| Worst ACS loop path | reported at SS | +51 ps | +280 ps | `make acs-path` |
+| apb_clk | 5 ns, 150 ps uncertainty | met in both modes | met in both modes | sign-off `slack` |
+| Port budgets | eq 380 ps in, ldpc 425 ps out, hz 470 ps in, APB 2.5 ns, at both grades | met, port registers within 5.4 ps of the mean arrival | met | sign-off `sdc`, `slack`, `clocks` |
+| Scan shift mode | 100 MHz, 3 ns ports, scan_en timed | setup +709.2 ps, hold +9.1 ps; 16 chains flushed | the same | sign-off, `make scan-sim` |
+| Power at the workload | at most 23.5 mW at 714 ps, 19.0 mW at 943 ps | 20.72 mW (16.8 pJ a decision allowed, 14.8 used) | 17.06 mW | sign-off `power`, `goals` |
+| Leakage | recorded | 0.58 mW | 0.58 mW | sign-off `power` |
+| Hold cells | at most half of release 1.0's 2,330 | 1,024 | the same layout | `make hold-cells` |
+| Spare cells | about 2% of the cell area, rows within about 30 um | 810 cells in 15 clusters, 1.99%, 28.3 um | the same layout | `make spare-cells` |
+| Abstract | unchanged from release 1.0 | equal byte for byte | the same | sign-off `rebuilt` |
+| SLVT share | at most 25% of cells | 13.95% (4,178 of 29,946) | the same layout | `make slvt-share` |
+| Starting utilization | 53%, 2:1 outline | 52.6% at the floorplan, 54.5% routed | the same layout | flow log, sign-off `placement` |
+| Outline | die area at most 19,425 um² | 197.1 x 98.55 um, 19,424 um², fixed | the same | sign-off `goals` |
+| Pin edges | eq west, ldpc east, APB and hz north | as required, the pins of release 1.0 | the same | `scripts/check_floorplan.tcl`, sign-off `rebuilt` |
+| Layers | signals up to M7, M8 and M9 for power | nothing above M7 | the same | sign-off `routing` |
+| Static IR drop | 3% per rail, SRAMs at 1.2 mW | 0.39%; 0.39% with SRAMs at 1.585 mW | 0.30% | sign-off `ir` |
+| Throughput | 1 decision per cycle | 1.0 | 1.0 | testbench `workload` |
+| Latency | at most 40 cycles, constant | 39 | 39 | testbench `workload` |
+| Decision-to-metric loop | at most 12 cycles | 12 | 12 | testbench `workload` |
+| Size | about 48,000 placed cells | 29,946 with 810 spare cells, at N = 8, the largest network the set map holds | the same layout | `runs/size.rst` |
+| DRC, LVS | no marker | 0 markers, LVS clean (SRAMs as black boxes) | the same | sign-off `drc`, `lvs` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.8% and 97.7%; 100% and 95% | the same | sign-off `coverage`, `mutants` |
 
 The size is the one figure away from the plan. No hidden-neuron count from 4
 to 8 comes within 10% of 48,000 cells, so N = 8, the nearest, was taken and
 the planned size is corrected to the measured one. Nothing was padded or cut.
+
+## Release 3.0
+
+Release 3.0 adds a 1.40 GHz speed grade, closed in a new base layout that the
+chip takes as a drop-in, and signs off the same layout at the standard
+1.06 GHz (`runs/release30.rst`; design in `doc/specification.rst`, Speed
+grades; integration in `doc/integration.rst`, Release 3.0; review rows R6 in
+`doc/design_review.rst`).
+
+- The mainline RTL and testbench are those of release 2.1, whose CANCELLED
+  flag was a metal change on release 2.0 and is now part of the RTL, and
+  `tb/` equals the testbench locked for it. Decisions, the registers, the 39
+  cycles and the loop of 12 are unchanged.
+- core_clk is 714 ps in the functional constraints and the design file of
+  the fast grade, and 943 ps under `constraints/standard.sdc` and
+  `design_standard.json`. The neighbours' port budgets stay the same absolute
+  times.
+- Synthesis maps at 943 ps, because its 714 ps netlist would start at 55.2%
+  of the fixed core, and the layout closes 714 ps by repair with 25 ps in hand
+  at placement, sizing and SLVT (13.95% of the cells). No RTL register moved.
+- scan_en is timed in shift mode as an input under the 3 ns budget, at SS and
+  FF, setup and hold (row R4-8 of release 2.0), and its tree is built for it.
+- The port buffers are held through repair. The scan_en paths that launch
+  on one clock and end on the other get one cycle of the capturing clock as
+  their bound, with no hold check.
+
+Status: signed off at both grades. The layout gave SIGNOFF PASS in a whole
+run of each configuration with `--record` (29 passed each; goals power at
+most 23.5 mW at 714 ps, and power at most 19.0 mW and setup at least +100 ps
+at SS at 943 ps, met), and again with `--release` at the release commit
+(`runs/release30.rst`). The own checks passed 9 of 9 at each grade, and
+`make equivalence` proved the final netlist, spares included, equal to the
+RTL. `make release21` in a fresh clone rebuilt releases 2.0 and 2.1 and
+passed both.
+
+Closed: the 1.40 GHz grade with its power goal, the standard grade on the same
+layout with its setup and power goals, the review rows R6, scan_en's timing in
+shift mode (R4-8), and the SLVT split by unit.
+
+Open: the items of releases 1.0 to 2.1 below but R4-8. The static drop check
+of sign-off counts each SRAM at the 1.2 mW of the limits, a 1.06 GHz figure;
+the drop with 1.585 mW per SRAM comes from a run of sign-off's `ir` check
+under `signoff/calicut_npd_ir.toml`, which cannot include the locked limits.
+Test patterns for the 3.0 chains are not generated here. The hold-cell count
+by class rests on cell names and connectivity.
+
+The current hand-off is release 3.0: the GDS that `make signoff` writes
+(`build/views/calicut_npd.gds`), the Liberty models `views/calicut_npd_ss.lib`
+and `_ff.lib` for both grades, and the abstract `views/calicut_npd.lef`,
+unchanged since release 1.0 (`doc/integration.rst`, Release 3.0).
 
 ## Release 2.1
 
@@ -72,8 +121,8 @@ Spare cells; review rows R5 in `doc/design_review.rst`).
   earlier one and so cancels its coefficient write, and is cleared only by a
   core reset. It crosses in the same snapshot as SET, LOADED and LOADS. Bits
   31:17 read 0, and nothing else changes at the data ports.
-- The RTL and testbench of release 2.0 stay as they are. `eco/eco2.patch`
-  makes the 2.1 copy (`make eco2-src`); the patched bench checks every
+- At release 2.1 the RTL and testbench of release 2.0 stayed as they were,
+  and `eco/eco2.patch` of f5ce740 made the 2.1 copy (`make eco2-src`); the patched bench checks every
   LOAD_STATUS read as 17 bits, strobe pairs 1 to 11 cycles apart and the
   resets around the setting edge.
 - The logic sits on 14 spare cells of cluster c5 (three SDFHx1 and eleven
@@ -119,11 +168,11 @@ M1 mask itself is held by the own mask comparison. Test patterns for the new
 chains are not generated here. The strobe-pair checks ride in the run
 `load_status`, because sign-off takes 12 runs.
 
-The current hand-off is release 2.1: the GDS that `make signoff` writes
-(`build/views_eco2/calicut_npd.gds`), the Liberty models
+Release 2.1's views: at its release commit f5ce740, the GDS that `make
+signoff` writes (`build/views_eco2/calicut_npd.gds`), the Liberty models
 `views/eco2/calicut_npd_ss.lib` and `_ff.lib`, and the abstract
 `views/calicut_npd.lef`, unchanged since release 1.0 (`doc/integration.rst`,
-Release 2.1).
+Release 2.1). `make release21` rebuilds them.
 
 ## Release 2.0
 
@@ -176,9 +225,9 @@ test signal whose own transitions are not timed, and a scan capture can write
 the SRAMs (`doc/integration.rst`). The count of hold cells by class rests on
 cell names and connectivity.
 
-Release 2.0's views: the GDS that `make signoff` writes
-(`build/views/calicut_npd.gds`), the Liberty models `views/calicut_npd_ss.lib`
-and `_ff.lib`, and the abstract `views/calicut_npd.lef`, unchanged since
+Release 2.0's views: at its release commit 49ac337, the GDS that `make
+signoff` writes (`build/views/calicut_npd.gds`), the Liberty models
+`views/calicut_npd_ss.lib` and `_ff.lib`, and the abstract `views/calicut_npd.lef`, unchanged since
 release 1.0 (`doc/integration.rst`, Release 2.0).
 
 ## Release 1.1
@@ -248,10 +297,9 @@ Open, with reasons, and still open in release 2.0:
 | `tests/cases/` | test cases written by the model |
 | `constraints/` | the SDC of each mode |
 | `flow/` | floorplan, grid, pins, spare cells, scan, clock tree, routing, ECO and view scripts, with `config.mk` |
-| `views/` | the committed abstract (unchanged since release 1.0), the Liberty models of release 2.0, and those of release 2.1 in `views/eco2/` |
-| `eco/` | release 2.1: the patch of the RTL and testbench, the map of the spare cells it rewires, and its design file |
-| `scripts/` | the project's own checks: floorplan, placed design, scan shift, reset, SLVT share, ACS path, input hold, hold cells, spare cells, SRAM clocks, clock arrival, masks, views; port path, model, ECO and release comparison reports |
-| `signoff/` | the sign-off configurations of release 2.0 and 2.1 and the locked limits |
+| `views/` | the committed abstract (unchanged since release 1.0) and the Liberty models of release 3.0, which serve both grades |
+| `scripts/` | the project's own checks: floorplan, placed design, scan shift, reset, SLVT share, ACS path, input hold, hold cells, spare cells, SRAM clocks, clock arrival, views; port path, path class and model reports; the mask, ECO and release comparison scripts of release 2.1 |
+| `signoff/` | the sign-off configurations of the two grades, the drop run with the SRAMs at 1.585 mW, and the locked limits |
 | `doc/` | the specification, the interface, the design review and the integration notes |
 | `runs/` | records of the runs that decided something, and the layout picture |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -259,27 +307,27 @@ Open, with reasons, and still open in release 2.0:
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
-model's tests, the testbench with coverage and mutants, the patched testbench
-of release 2.1 on the patched RTL, synthesis, placement,
-the floorplan and placed-design checks, the equivalence proof of the placed
-netlist against the RTL, and the early sign-off check, and ends with a line
-`N passed, M failed`.
+model's tests, the testbench with coverage and mutants at 714 ps, the
+testbench at 943 ps, synthesis, placement, the floorplan and placed-design
+checks, the equivalence proof of the placed netlist against the RTL, and the
+early sign-off check, and ends with a line `N passed, M failed`.
 
-`make signoff` rebuilds release 2.0 from the RTL to GDS, with the post-route
+`make signoff` builds release 3.0 from the RTL to GDS, with the post-route
 ECO stage, writes the hand-off views (GDS, abstract, Liberty at SS and FF,
-netlist, SPEF, SDC) into `build/views`, runs the whole sign-off, which
-compares the views with those in `views/`, and then the own checks and the
-port path report. It then builds release 2.1: the patched copy and its
-synthesis, the metal-only ECO on the final 2.0 database, the views into
-`build/views_eco2`, the mask comparison, the whole sign-off of
-`signoff/calicut_npd_eco2.toml` and the own checks of that layout. It took 49
-minutes in a fresh clone.
+netlist, SPEF, SDC) into `build/views`, and runs the whole sign-off at 714 ps
+(`signoff/calicut_npd.toml`), which compares the views with those in
+`views/`, the own checks and the port path report, then the whole sign-off at
+943 ps (`signoff/calicut_npd_standard.toml`) with its own checks and port
+paths.
 
-`make release11` rebuilds and signs off release 1.1, and release 1.0 on the
-way, from the files of release commit dad10b9 in `build/release11/calicut-npd`
-(about 40 minutes; it needs the git history). That copy's lock is taken from
-dad10b9 itself, so its `lock` item compares the commit with itself and cannot
-fail.
+`make release21` rebuilds and signs off releases 2.0 and 2.1 from the files
+of release commit f5ce740 in `build/release21/calicut-npd`, and `make
+release11` releases 1.0 and 1.1 from dad10b9 in `build/release11/calicut-npd`.
+Each needs the git history and passes only with two SIGNOFF PASS lines.
+The copy's lock is the testbench and limits that the release commit itself
+holds, so its `lock` item compares that commit with itself and cannot fail:
+it shows that the copy is whole, not that it matches the current lock.
+`make release21` took 54 minutes in a fresh clone, beside other runs.
 
 Required tools: the installed `signoff` command, which is the project's
 sign-off (only SIGNOFF PASS counts), OpenROAD-flow-scripts with the ASAP7
