@@ -663,7 +663,10 @@ each run's parasitics (``runs/release30.rst``):
      - 0.58 mW
    * - Port paths, setup SS and hold FF
      - eq_* +82 and +29 ps, hz_* +19 and +20 ps, ldpc_* +93 and +69 ps
-     - see ``runs/release30.rst``
+     - eq_* +311 and +29 ps, hz_* +248 and +20 ps, ldpc_* +322 and +69 ps
+   * - Input hold with no driver, FF (SS)
+     - +1.2 ps at hz_head[0] (+7.7)
+     - the same
    * - Static drop
      - 0.39%
      - 0.30%

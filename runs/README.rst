@@ -372,6 +372,17 @@ the fix.
      - 4,579
      - SIGNOFF PASS at 714 ps (29 checks) and at 943 ps (setup +141.2 ps),
        each with ``--record``; 9 of 9 own checks at each grade
+   * - Release 3.0, fresh clone, ``make signoff`` (``release30.rst``)
+     - 8
+     - GDS, sign-off
+     - +19.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 4,579
+     - layout and views rebuilt byte for byte; SIGNOFF PASS at both grades
+       (30 checks each); 9 of 9 own checks at each
    * - Release 2.1 rebuilt by ``make release21`` in a fresh clone
        (``release30.rst``)
      - 8

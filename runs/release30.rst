@@ -476,6 +476,50 @@ records that line equals the worst group's.
 Not checked: power with cell delays (sign-off's activity has none); the SRAM
 figures beyond their typical view; test patterns for the 3.0 chains.
 
+Release runs
+------------
+
+At release commit 55d61f9 the same layout gave SIGNOFF PASS with
+``--release`` under both configurations, nothing pending, the record and the
+goals within bounds::
+
+    signoff run signoff/calicut_npd.toml --release
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS calicut_npd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    signoff run signoff/calicut_npd_standard.toml --release
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS calicut_npd_standard: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Fresh clone of the release commit
+---------------------------------
+
+``make signoff`` in a fresh clone of release commit 55d61f9, with an empty
+build folder, took 45 minutes and exited 0:
+
+.. code-block:: text
+
+    SIGNOFF PASS calicut_npd: 30 passed; not applicable: frozen, antenna, levels, faults
+    9 of 9 own checks passed
+    Port paths: hz_*    setup SS  0.019 ns, ... hold FF  0.020 ns
+    SIGNOFF PASS calicut_npd_standard: 30 passed; not applicable: frozen, antenna, levels, faults
+    9 of 9 own checks passed
+    Port paths: hz_*    setup SS  0.248 ns, ... hold FF  0.020 ns
+
+It rebuilt the synthesized netlist, the final DEF, the abstract, both Liberty
+models, the netlist and the SPEF of ``build/views`` byte for byte (compared
+with this record's build), and the
+GDS too but for its date stamps (1,020 bytes in the date fields of the
+library and of 169 structures, the same size). Every sign-off figure and
+own check equals the record runs'.
+
+CI (``bash .ci/run`` with an empty HOME in a fresh clone of 55d61f9, with an
+empty build folder) ended ``9 passed, 0 failed`` in 10.5 minutes. Its
+sign-off items found no lock beside the clone and said so (``lock`` N/A),
+as CI names no folder outside the checkout.
+
 Release 2.1 rebuilt from its release commit
 -------------------------------------------
 

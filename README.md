@@ -88,22 +88,28 @@ grades; integration in `doc/integration.rst`, Release 3.0; review rows R6 in
 Status: signed off at both grades. The layout gave SIGNOFF PASS in a whole
 run of each configuration with `--record` (29 passed each; goals power at
 most 23.5 mW at 714 ps, and power at most 19.0 mW and setup at least +100 ps
-at SS at 943 ps, met), and again with `--release` at the release commit
-(`runs/release30.rst`). The own checks passed 9 of 9 at each grade, and
+at SS at 943 ps, met), and again with `--release` at release commit 55d61f9
+(30 passed each, nothing pending, record 18 of 18; `runs/release30.rst`). The own checks passed 9 of 9 at each grade, and
 `make equivalence` proved the final netlist, spares included, equal to the
-RTL. `make release21` in a fresh clone rebuilt releases 2.0 and 2.1 and
+RTL. `make signoff` in a fresh clone of release commit 55d61f9 rebuilt the
+layout and the views byte for byte (the GDS but for its date stamps) and
+passed both grades again in 45 minutes, and CI passed there (9 steps, 10.5
+minutes). `make release21` in a fresh clone rebuilt releases 2.0 and 2.1 and
 passed both.
 
 Closed: the 1.40 GHz grade with its power goal, the standard grade on the same
 layout with its setup and power goals, the review rows R6, scan_en's timing in
 shift mode (R4-8), and the SLVT split by unit.
 
-Open: the items of releases 1.0 to 2.1 below but R4-8. The static drop check
-of sign-off counts each SRAM at the 1.2 mW of the limits, a 1.06 GHz figure;
-the drop with 1.585 mW per SRAM comes from a run of sign-off's `ir` check
-under `signoff/calicut_npd_ir.toml`, which cannot include the locked limits.
-Test patterns for the 3.0 chains are not generated here. The hold-cell count
-by class rests on cell names and connectivity.
+Open: the items of releases 1.0 to 2.1 below but R4-8. Sign-off's drop check
+counts each SRAM at the 1.2 mW of the limits, a figure for 1.06 GHz. The drop
+with 1.585 mW per SRAM comes from a run of sign-off's `ir` check alone under
+`signoff/calicut_npd_ir.toml`, which cannot include the locked limits because
+they set that figure. It gave the same 0.39%, since the lowest point lies in
+the logic. At 714 ps the block has +19.1 ps of setup at SS and, with no
+driver at its inputs, +1.2 ps of hold at hz_head[0] at FF. Test patterns for
+the 3.0 chains are not generated here. The hold-cell count by class rests on
+cell names and connectivity.
 
 The current hand-off is release 3.0: the GDS that `make signoff` writes
 (`build/views/calicut_npd.gds`), the Liberty models `views/calicut_npd_ss.lib`
@@ -318,7 +324,7 @@ netlist, SPEF, SDC) into `build/views`, and runs the whole sign-off at 714 ps
 (`signoff/calicut_npd.toml`), which compares the views with those in
 `views/`, the own checks and the port path report, then the whole sign-off at
 943 ps (`signoff/calicut_npd_standard.toml`) with its own checks and port
-paths.
+paths. It took 45 minutes in a fresh clone.
 
 `make release21` rebuilds and signs off releases 2.0 and 2.1 from the files
 of release commit f5ce740 in `build/release21/calicut-npd`, and `make
