@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/calicut_npd.toml
 SIGNOFF_STANDARD := signoff/calicut_npd_standard.toml
 
 .PHONY: all model-test cases bench bench-standard function floorplan-check placed-check early ci \
-	signoff picture release11 release21 clean
+	signoff picture release11 release21 release30 clean
 
 all: bench
 
@@ -88,7 +88,8 @@ signoff:
 # itself and cannot fail: it shows that the copy is whole, not that it
 # matches any lock held elsewhere. Needs the git history of the release
 # commit. release11 builds releases 1.0 and 1.1, release21 releases 2.0 and
-# 2.1, and each must end with two SIGNOFF PASS lines.
+# 2.1, release30 the one layout of release 3.0 at its two grades, and each
+# must end with two SIGNOFF PASS lines.
 RELEASE_LOCKED := tb/calicut_npd_tb.sv tb/npd_reference.sv tb/npd_stimulus.sv \
 	signoff/calicut_npd.limits.toml
 
@@ -111,6 +112,9 @@ release11:
 release21:
 	$(call release_build,release21,f5ce740)
 
+release30:
+	$(call release_build,release30,55d61f9)
+
 # layout picture of the README, from the final DEF
 picture:
 	FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=runs/layout.png \
@@ -119,4 +123,4 @@ picture:
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/equivalence build/own build/own_standard \
-	  build/views build/release11 build/release21
+	  build/views build/release11 build/release21 build/release30
