@@ -83,8 +83,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The SRAM has a typical view only, so its own delays get twice the margin.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # Port delays count from the mean clock arrival at the registers. Before the
 # tree the helper gives the bare clock. The flow sets ::clock_tree_built and

@@ -5,7 +5,9 @@
 // 16 ideal branch values are registered one edge later from the new taps.
 // LOAD_STATUS counts the completed loads in the core, flags a cancelled load
 // and crosses to apb_clk as a snapshot that a free-running toggle handshake
-// carries.
+// carries. The wide derivative (NPD_WIDE_SRAM) keeps SRAMs 0 and 1, and 2 and
+// 3, as the two halves of the words of two 256-bit SRAMs, and writes a half by
+// reading the word into the hold register and writing it back merged.
 
 module npd_coef
   import npd_pkg::*;
@@ -116,12 +118,25 @@ module npd_coef
     CORE_ISSUE,
     CORE_ACCESS,
     CORE_CAPTURE,
+`ifdef NPD_WIDE_SRAM
+    CORE_ACK,
+    CORE_MERGE,
+    CORE_WRITE
+`else
     CORE_ACK
+`endif
   } core_state_t;
 
   core_state_t core_state;
   logic        request_seen;
   logic        accept;
+
+  logic                      command_clk;
+  logic                      core_write;
+  logic                      core_clear;
+  logic [1:0]                core_sram;
+  logic [SRAM_ADDR_BITS-1:0] core_address;
+  logic [SRAM_BITS-1:0]      core_data;
 
   // The request synchronizer is kept out of core reset, so that after a core
   // reset the ready flag stays low for as long as a command is really pending.
@@ -133,6 +148,21 @@ module npd_coef
   );
 
   assign accept = core_ready && core_state == CORE_IDLE && request_seen && !load_pending;
+
+`ifdef NPD_WIDE_SRAM
+  // A write runs five cycles to CAPTURE, long enough at a slow core_clk for an
+  // APB reset to drop the request and a new command to raise it again before
+  // then. A request seen low at any time after accept therefore withholds
+  // the acknowledge, which then waits for the new command of its own.
+  logic request_lost;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || accept)
+      request_lost <= 1'b0;
+    else if (!request_seen)
+      request_lost <= 1'b1;
+  end
+`endif
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -149,12 +179,26 @@ module npd_coef
             core_state <= CORE_ISSUE;
         CORE_ISSUE:
           core_state <= CORE_ACCESS;
+`ifdef NPD_WIDE_SRAM
+        // a write reads the whole word first and writes it back merged
+        CORE_ACCESS:
+          core_state <= core_write && !core_clear ? CORE_MERGE : CORE_CAPTURE;
+        CORE_MERGE:
+          core_state <= CORE_WRITE;
+        CORE_WRITE:
+          core_state <= CORE_CAPTURE;
+`else
         CORE_ACCESS:
           core_state <= CORE_CAPTURE;
+`endif
         // A request dropped by an APB reset gets no acknowledge, so that a late
         // one cannot end the next command.
         CORE_CAPTURE:
+`ifdef NPD_WIDE_SRAM
+          if (request_seen && !request_lost) begin
+`else
           if (request_seen) begin
+`endif
             acknowledge <= 1'b1;
             core_state <= CORE_ACK;
           end else begin
@@ -172,13 +216,6 @@ module npd_coef
   end
 
   // command capture
-  logic                      command_clk;
-  logic                      core_write;
-  logic                      core_clear;
-  logic [1:0]                core_sram;
-  logic [SRAM_ADDR_BITS-1:0] core_address;
-  logic [SRAM_BITS-1:0]      core_data;
-
   npd_clock_gate u_gate_command (
     .clk       (core_clk),
     .enable    (accept),
@@ -194,6 +231,86 @@ module npd_coef
     core_data <= staging;
   end
 
+`ifdef NPD_WIDE_SRAM
+  // SRAMs: two 256-bit words, each word a of SRAM n being half n mod 2 of
+  // word a of macro n div 2
+  localparam int MACROS = SRAMS / 2;
+
+  logic [MACROS-1:0]                  sram_select;
+  logic [MACROS-1:0]                  sram_enable;
+  logic                               sram_write;
+  logic [SRAM_ADDR_BITS-1:0]          sram_address;
+  logic [MACROS-1:0][2*SRAM_BITS-1:0] sram_write_data;
+  logic [MACROS-1:0][2*SRAM_BITS-1:0] macro_read_data;
+  logic [SRAMS-1:0][SRAM_BITS-1:0]    sram_read_data;
+  logic [1:0][SRAM_BITS-1:0]          hold_north;
+  logic [1:0][SRAM_BITS-1:0]          hold_south;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      sram_select <= '0;
+    else if (read_even || read_odd)
+      sram_select <= '1;
+    else if ((core_state == CORE_ISSUE || core_state == CORE_MERGE) && !core_clear)
+      sram_select <= MACROS'(1) << core_sram[1];
+    else
+      sram_select <= '0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_even || read_odd) begin
+      sram_write <= 1'b0;
+      sram_address <= {load_set, read_odd};
+    end else begin
+      sram_write <= core_state == CORE_MERGE;
+      sram_address <= core_address;
+    end
+  end
+
+  // The merged word takes the other half from the hold register, which the
+  // read of the same command filled at the end of CORE_MERGE.
+  assign sram_write_data[0] = core_sram[0] ? {core_data, hold_north[0]} : {hold_north[1], core_data};
+  assign sram_write_data[1] = core_sram[0] ? {core_data, hold_south[0]} : {hold_south[1], core_data};
+
+  assign sram_enable = sram_select & {MACROS{core_rst_n && !scan_en}};
+
+  logic [MACROS-1:0] sram_clk;
+
+  npd_clock_gate u_gate_sram01 (
+    .clk       (core_clk),
+    .enable    (sram_enable[0]),
+    .scan_en   (scan_en),
+    .gated_clk (sram_clk[0])
+  );
+
+  npd_clock_gate u_gate_sram23 (
+    .clk       (core_clk),
+    .enable    (sram_enable[1]),
+    .scan_en   (scan_en),
+    .gated_clk (sram_clk[1])
+  );
+
+  npd_sram u_sram01 (
+    .clk          (sram_clk[0]),
+    .chip_enable  (sram_enable[0]),
+    .write_enable (sram_write),
+    .address      (sram_address),
+    .write_data   (sram_write_data[0]),
+    .read_data    (macro_read_data[0])
+  );
+
+  npd_sram u_sram23 (
+    .clk          (sram_clk[1]),
+    .chip_enable  (sram_enable[1]),
+    .write_enable (sram_write),
+    .address      (sram_address),
+    .write_data   (sram_write_data[1]),
+    .read_data    (macro_read_data[1])
+  );
+
+  assign sram_read_data = macro_read_data;
+
+`else
   // SRAMs
   logic [SRAMS-1:0]                sram_select;
   logic [SRAMS-1:0]                sram_enable;
@@ -297,6 +414,7 @@ module npd_coef
     .write_data   (core_data),
     .read_data    (sram_read_data[3])
   );
+`endif
 
   // read data, kept through core reset
   logic read_done;
@@ -393,6 +511,24 @@ module npd_coef
   end
 
   // hold register
+`ifdef NPD_WIDE_SRAM
+  logic hold_north_clk;
+  logic hold_south_clk;
+
+  npd_clock_gate u_gate_hold_north (
+    .clk       (core_clk),
+    .enable    (hold_capture || (core_state == CORE_MERGE && !core_sram[1])),
+    .scan_en   (scan_en),
+    .gated_clk (hold_north_clk)
+  );
+
+  npd_clock_gate u_gate_hold_south (
+    .clk       (core_clk),
+    .enable    (hold_capture || (core_state == CORE_MERGE && core_sram[1])),
+    .scan_en   (scan_en),
+    .gated_clk (hold_south_clk)
+  );
+`else
   logic [1:0][SRAM_BITS-1:0] hold_north;
   logic [1:0][SRAM_BITS-1:0] hold_south;
   logic                      hold_north_clk;
@@ -411,6 +547,7 @@ module npd_coef
     .scan_en   (scan_en),
     .gated_clk (hold_south_clk)
   );
+`endif
 
   always_ff @(posedge hold_north_clk) begin
     hold_north <= sram_read_data[1:0];
