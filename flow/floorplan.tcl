@@ -40,11 +40,13 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-if {[llength $srams] != 4} {
-  error "expected 4 SRAMs, found [llength $srams]"
+set arrangement $::env(SRAM_ARRANGEMENT)
+set sram_count [expr {$arrangement eq "wide" ? 2 : 4}]
+if {[llength $srams] != $sram_count} {
+  error "expected $sram_count SRAMs, found [llength $srams]"
 }
 foreach inst $srams {
-  if {![regexp {u_sram(\d)} [$inst getName] -> number]} {
+  if {![regexp {u_sram(\d+)} [$inst getName] -> number]} {
     error "cannot tell the SRAM number of [$inst getName]"
   }
   set sram($number) $inst
@@ -52,7 +54,7 @@ foreach inst $srams {
 set sram_master [[lindex $srams 0] getMaster]
 set sram_long [um [expr {max([$sram_master getWidth], [$sram_master getHeight])}]]
 set sram_short [um [expr {min([$sram_master getWidth], [$sram_master getHeight])}]]
-set sram_area [expr {4 * $sram_long * $sram_short}]
+set sram_area [expr {$sram_count * $sram_long * $sram_short}]
 
 # Outline by the sizing rule, for the netlist at hand. It must fit in the
 # fixed outline of DIE_AREA and CORE_AREA, which the rule gave for the frozen
@@ -68,7 +70,6 @@ set core_width [expr {$core_area / $core_height}]
 
 # The SRAMs must fit beside a band for the datapath, and a row that ends at
 # an SRAM must stay long enough to carry taps.
-set arrangement $::env(SRAM_ARRANGEMENT)
 set row_halo_x $::env(MACRO_ROWS_HALO_X)
 set row_halo_y $::env(MACRO_ROWS_HALO_Y)
 set pin_channel $::env(SRAM_PIN_CHANNEL)
@@ -82,6 +83,9 @@ set pair_gap 3.0
 if {$arrangement eq "turned"} {
   set min_width [expr {2 * $sram_long + $pair_gap + $min_row_piece + $row_halo_x}]
   set min_height [expr {2 * ($sram_short + $pin_channel) + 20.0}]
+} elseif {$arrangement eq "wide"} {
+  set min_width [expr {2 * ($sram_short + $pin_channel) + 40.0}]
+  set min_height [expr {$sram_long + 2 * $row_halo_y}]
 } else {
   set min_width [expr {4 * $sram_short + 2 * ($pair_channel + $pin_channel) + 40.0}]
   set min_height [expr {$sram_long + 2 * $row_halo_y}]
@@ -129,8 +133,14 @@ source $::env(MAKE_TRACKS)
 # Each entry: SRAM, orientation, lower left corner of the placed outline, and
 # the edge that carries the pins. Turned, SRAMs 0 and 1 lie along the north
 # edge and 2 and 3 along the south edge. Upright, 0 and 1 stand at the west
-# end and 2 and 3 at the east end, outer one first.
-if {$arrangement eq "turned"} {
+# end and 2 and 3 at the east end, outer one first. Wide, the SRAM that holds
+# 0 and 1 stands at the west end and the one that holds 2 and 3 at the east
+# end, pins facing the logic.
+if {$arrangement eq "wide"} {
+  set placements [list \
+    01 MY $core_llx $core_lly right \
+    23 R0 [expr {$core_urx - $sram_short}] $core_lly left]
+} elseif {$arrangement eq "turned"} {
   set north_y [expr {$core_ury - $sram_short}]
   set east_x [expr {$core_llx + $sram_long + $pair_gap}]
   set placements [list \
@@ -188,7 +198,7 @@ foreach {number orient x y pin_edge} $placements {
     right {set keepout [list [$box xMax] [$box yMin] [expr {[$box xMax] + $channel}] [$box yMax]]}
   }
   odb::dbBlockage_create $block {*}$keepout
-  puts [format "Floorplan: SRAM %d %s at (%.3f, %.3f) %s, pins %s" $number [$inst getName] \
+  puts [format "Floorplan: SRAM %s %s at (%.3f, %.3f) %s, pins %s" $number [$inst getName] \
     [um [$box xMin]] [um [$box yMin]] $orient $pin_edge]
 }
 
@@ -235,7 +245,8 @@ foreach {number orient x y pin_edge} $placements {
 # leave rows too short for taps. The blockage runs on over the pin channel,
 # or the rows there keep a sliver in the gap.
 set channel [expr {round($pin_channel * $dbu)}]
-foreach {first second} [expr {$arrangement eq "turned" ? {0 1 2 3} : {0 1 3 2}}] {
+set pairs [dict get {turned {0 1 2 3} upright {0 1 3 2} wide {}} $arrangement]
+foreach {first second} $pairs {
   set a [$sram($first) getBBox]
   set b [$sram($second) getBBox]
   set bottom [$a yMin]

@@ -29,6 +29,17 @@ set centres {
   {23.0 92.3} {98.5 92.3} {174.0 92.3}
 }
 
+# With two wide SRAMs the band runs from x 37.3 to 159.8, and its four
+# columns spread over that width.
+if {$::env(SRAM_ARRANGEMENT) eq "wide"} {
+  set centres {
+    {52.6 15.1} {83.2 15.1} {113.9 15.1} {144.5 15.1}
+    {52.6 43.1} {83.2 43.1} {113.9 43.1} {144.5 43.1}
+    {52.6 71.1} {83.2 71.1} {113.9 71.1} {144.5 71.1}
+    {23.0 92.3} {98.5 92.3} {174.0 92.3}
+  }
+}
+
 # contents of one cluster: kind, cell, count
 set contents {
   {inv1 INVx1 4} {inv2 INVx2 2} {buf2 BUFx2 4} {buf4 BUFx4 2}

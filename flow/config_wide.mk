@@ -1,0 +1,10 @@
+# ORFS settings of the wide derivative: those of the base, with two 256x256
+# SRAMs in place of the four 256x128
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+
+# One SRAM stands upright at each end of the core, pins facing the logic.
+export SRAM_ARRANGEMENT = wide
