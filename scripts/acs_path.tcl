@@ -1,7 +1,8 @@
 # Worst ACS loop path of the routed calicut_npd at SS
 
-# Inputs come from the environment: FLOW_HOME, ACS_DEF and ACS_SPEF, and
-# PROJECT_DIR for the constraints (the current folder by default).
+# Inputs come from the environment: FLOW_HOME, ACS_DEF and ACS_SPEF,
+# SRAM_MASTER (fakeram_256x128 by default), and PROJECT_DIR for the
+# constraints (the current folder by default).
 proc fail {message} {
   puts "ACS loop: FAIL: $message"
   exit 1
@@ -16,7 +17,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set layout_def $::env(ACS_DEF)
 set spef $::env(ACS_SPEF)
 set project [expr {[info exists ::env(PROJECT_DIR)] ? $::env(PROJECT_DIR) : [pwd]}]
-foreach file [list $layout_def $spef $project/constraints/func.sdc $project/constraints/calicut_npd.sdc] {
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] && $::env(SRAM_MASTER) ne "" ? $::env(SRAM_MASTER) : "fakeram_256x128"}]
+foreach file [list $layout_def $spef $project/constraints/func.sdc $project/constraints/calicut_npd.sdc \
+                $platform/lib/NLDM/$sram_master.lib $platform/lef/$sram_master.lef] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
@@ -37,15 +40,20 @@ foreach vt {LVT RVT SLVT} {
     read_liberty [lindex $found 0]
   }
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/$sram_master.lib
 
 # layout and parasitics
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
-read_def $layout_def
+read_lef $platform/lef/$sram_master.lef
+if {[catch {read_def $layout_def} message]} {
+  fail "cannot read the layout $layout_def with the SRAM $sram_master: $message"
+}
+if {[llength [get_cells -quiet -filter "ref_name == $sram_master" *]] == 0} {
+  fail "no $sram_master in $layout_def"
+}
 read_spef $spef
 
 # functional constraints, read as sign-off reads them after the tree

@@ -2,9 +2,11 @@
 
 # Inputs come from the environment: PLACED_DEF, and optionally FLOORPLAN_DEF
 # (the layout right after the floorplan, for the utilization it starts from),
-# FLOW_CONFIG and SRAM_ARRANGEMENT, which overrides the one in FLOW_CONFIG.
+# FLOW_CONFIG, SRAM_ARRANGEMENT, which overrides the one in FLOW_CONFIG, and
+# SRAM_MASTER (fakeram_256x128 by default).
 set platform $::env(FLOW_HOME)/platforms/asap7
 set config [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk"}]
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] && $::env(SRAM_MASTER) ne "" ? $::env(SRAM_MASTER) : "fakeram_256x128"}]
 set placed_def $::env(PLACED_DEF)
 set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : $placed_def}]
 
@@ -30,17 +32,29 @@ proc result {ok what} {
   }
 }
 
-# settings
+# Settings, with an included file read where it is included. An include
+# path built from make variables is taken as a file beside the config.
+proc read_settings {file} {
+  global max_layer channel arrangement
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  foreach line $lines {
+    if {[regexp {^\s*-?include\s+(.*\S)} $line -> included]} {
+      if {[regsub {^.*\)/?} $included {} name]} {
+        set included [file join [file dirname $file] $name]
+      }
+      read_settings $included
+    }
+    regexp {^\s*export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $line -> max_layer
+    regexp {^\s*export\s+SRAM_PIN_CHANNEL\s*\??=\s*(\S+)} $line -> channel
+    regexp {^\s*export\s+SRAM_ARRANGEMENT\s*\??=\s*(\S+)} $line -> arrangement
+  }
+}
 set max_layer ""
 set channel ""
 set arrangement turned
-set stream [open $config]
-foreach line [split [read $stream] \n] {
-  regexp {^\s*export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $line -> max_layer
-  regexp {^\s*export\s+SRAM_PIN_CHANNEL\s*\??=\s*(\S+)} $line -> channel
-  regexp {^\s*export\s+SRAM_ARRANGEMENT\s*\??=\s*(\S+)} $line -> arrangement
-}
-close $stream
+read_settings $config
 if {[info exists ::env(SRAM_ARRANGEMENT)]} {
   set arrangement $::env(SRAM_ARRANGEMENT)
 }
@@ -51,7 +65,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/$sram_master.lef
 
 proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -61,7 +75,10 @@ proc area_of {master} {
   return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-read_def $placed_def
+if {[catch {read_def $placed_def} message]} {
+  puts "FAIL cannot read $placed_def with the SRAM $sram_master: $message"
+  exit 1
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set die [$block getDieArea]
@@ -96,11 +113,25 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 result [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
   [format "outline %.3f x %.3f um, %.3f:1 east-west" [um [$die dx]] [um [$die dy]] $aspect]
 
-# SRAMs: the core edge each one sits on and the edge of its pins
-if {$arrangement eq "turned"} {
-  set plan {0 {top bottom} 1 {top bottom} 2 {bottom top} 3 {bottom top}}
-} else {
-  set plan {0 {left right} 1 {left right} 2 {right left} 3 {right left}}
+# SRAMs: the core edge each one sits on, the edge of its pins and, where it
+# is fixed, its orientation
+switch $arrangement {
+  turned {
+    set plan {0 {top bottom} 1 {top bottom} 2 {bottom top} 3 {bottom top}}
+    set expected "four SRAMs u_sram0 to u_sram3"
+  }
+  upright {
+    set plan {0 {left right} 1 {left right} 2 {right left} 3 {right left}}
+    set expected "four SRAMs u_sram0 to u_sram3"
+  }
+  wide {
+    set plan {01 {left right MY} 23 {right left R0}}
+    set expected "two SRAMs u_sram01 and u_sram23"
+  }
+  default {
+    puts "FAIL SRAM_ARRANGEMENT is turned, upright or wide (found '$arrangement')"
+    exit 1
+  }
 }
 
 proc edge_of {box side} {
@@ -114,11 +145,11 @@ proc edge_of {box side} {
 
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [regexp {u_sram(\d)} [$inst getName] -> number]} {
+  if {[[$inst getMaster] getName] eq $sram_master && [regexp {u_sram(\d+)} [$inst getName] -> number]} {
     dict set srams $number $inst
   }
 }
-result [expr {[lsort [dict keys $srams]] eq {0 1 2 3}}] "four SRAMs u_sram0 to u_sram3 ([dict size $srams] found)"
+result [expr {[lsort [dict keys $srams]] eq [dict keys $plan]}] "$expected ([dict size $srams] found)"
 
 proc cells_in {block zone} {
   lassign $zone x0 y0 x1 y1
@@ -138,19 +169,25 @@ proc cells_in {block zone} {
 set tolerance [expr {round($edge_tolerance * [$block getDbUnitsPerMicron])}]
 set channel_dbu [expr {round($channel * [$block getDbUnitsPerMicron])}]
 dict for {number inst} $srams {
-  lassign [dict get $plan $number] outer pin_side
+  if {![dict exists $plan $number]} {
+    continue
+  }
+  lassign [dict get $plan $number] outer pin_side orient
   set box [$inst getBBox]
   set name [$inst getName]
 
   # flush with the core edges
   set flush [expr {abs([edge_of $box $outer] - [edge_of $core $outer]) <= $tolerance}]
-  if {$arrangement ne "turned" && $number in {1 2}} {
+  if {$arrangement eq "upright" && $number in {1 2}} {
     set flush [expr {[edge_of $box bottom] - [edge_of $core bottom] <= $tolerance}]
-  } elseif {$arrangement ne "turned"} {
+  } elseif {$arrangement eq "upright"} {
     set flush [expr {$flush && [edge_of $box bottom] - [edge_of $core bottom] <= $tolerance}]
   }
-  set edges [expr {$arrangement eq "turned" ? $outer : ($number in {1 2} ? "bottom" : "$outer and bottom")}]
+  set edges [expr {$arrangement ne "upright" ? $outer : ($number in {1 2} ? "bottom" : "$outer and bottom")}]
   result $flush "SRAM $number ($name) flush with the core's $edges edge, orientation [$inst getOrient]"
+  if {$orient ne ""} {
+    result [expr {[$inst getOrient] eq $orient}] "SRAM $number is placed $orient (found [$inst getOrient])"
+  }
 
   # every signal pin on the edge that faces the band
   set off 0
@@ -179,8 +216,11 @@ dict for {number inst} $srams {
 }
 
 # Upright, the channel between the two SRAMs of a pair carries wire only.
-if {$arrangement ne "turned"} {
+if {$arrangement eq "upright"} {
   foreach {outer inner} {0 1 3 2} {
+    if {![dict exists $srams $outer] || ![dict exists $srams $inner]} {
+      continue
+    }
     set a [[dict get $srams $outer] getBBox]
     set b [[dict get $srams $inner] getBBox]
     set zone [list [expr {min([$a xMax], [$b xMax])}] [$a yMin] [expr {max([$a xMin], [$b xMin])}] [$a yMax]]

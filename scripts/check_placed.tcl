@@ -1,10 +1,12 @@
 # Timing setup, macro and supply checks of a placed calicut_npd
 
 # Inputs come from the environment: PLACED_DEF, and optionally SDC_FILE
-# (the functional constraints by default).
+# (the functional constraints by default) and SRAM_MASTER (fakeram_256x128 by
+# default).
 set platform $::env(FLOW_HOME)/platforms/asap7
 set placed_def $::env(PLACED_DEF)
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/calicut_npd.sdc"}]
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] && $::env(SRAM_MASTER) ne "" ? $::env(SRAM_MASTER) : "fakeram_256x128"}]
 set power_net VDD
 set ground_net VSS
 set shown 4
@@ -34,7 +36,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/$sram_master.lef
 
 # Slow corner as the flow reads it. The RVT buffers are only there for the
 # driving cell that the constraints name.
@@ -46,10 +48,13 @@ foreach vt {LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_$name
   }
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/$sram_master.lib
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
-read_def $placed_def
+if {[catch {read_def $placed_def} message]} {
+  puts "FAIL cannot read $placed_def with the SRAM $sram_master: $message"
+  exit 1
+}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 

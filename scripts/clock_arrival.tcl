@@ -1,8 +1,9 @@
 # Clock arrivals of the routed calicut_npd at the SRAM clock pins and the port registers, one corner a run
 
 # Inputs come from the environment: FLOW_HOME, CLOCK_DEF, CLOCK_SPEF and
-# CLOCK_CORNER (SS or FF), CLOCK_WORK for the table of port registers, and
-# PROJECT_DIR for the constraints (the current folder by default).
+# CLOCK_CORNER (SS or FF), CLOCK_WORK for the table of port registers,
+# SRAM_MASTER (fakeram_256x128 by default), and PROJECT_DIR for the
+# constraints (the current folder by default).
 # CLOCK_LEAD_MIN, CLOCK_LEAD_MAX and CLOCK_PORT_BOUND, in ps, replace the
 # bounds below.
 proc fail {message} {
@@ -24,7 +25,9 @@ set layout_def $::env(CLOCK_DEF)
 set spef $::env(CLOCK_SPEF)
 set project [expr {[info exists ::env(PROJECT_DIR)] ? $::env(PROJECT_DIR) : [pwd]}]
 set work [expr {[info exists ::env(CLOCK_WORK)] && $::env(CLOCK_WORK) ne "" ? $::env(CLOCK_WORK) : "."}]
-foreach file [list $layout_def $spef $project/constraints/func.sdc $project/constraints/calicut_npd.sdc] {
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] && $::env(SRAM_MASTER) ne "" ? $::env(SRAM_MASTER) : "fakeram_256x128"}]
+foreach file [list $layout_def $spef $project/constraints/func.sdc $project/constraints/calicut_npd.sdc \
+                $platform/lib/NLDM/$sram_master.lib $platform/lef/$sram_master.lef] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
@@ -82,16 +85,19 @@ foreach vt {LVT RVT SLVT} {
 }
 
 # The SRAM has a typical view only, read at both corners.
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/$sram_master.lib
 
 # layout and parasitics
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/$sram_master.lef
 if {[catch {read_def $layout_def} message]} {
-  fail "cannot read the layout $layout_def: $message"
+  fail "cannot read the layout $layout_def with the SRAM $sram_master: $message"
+}
+if {[llength [get_cells -quiet -filter "ref_name == $sram_master" *]] == 0} {
+  fail "no $sram_master in $layout_def"
 }
 if {[catch {read_spef $spef} message]} {
   fail "cannot read the parasitics $spef: $message"
@@ -209,8 +215,15 @@ set core_clock [get_clocks core_clk]
 set core_mean [dict get $means core_clk]
 set leads {}
 set failures {}
-foreach index {0 1 2 3} {
-  set name "u_coef.u_sram$index.u_macro/clk"
+set suffixes {}
+foreach inst [get_cells -quiet -filter "ref_name == $sram_master" *] {
+  if {![regexp {^u_coef\.u_sram(\w+)\.u_macro$} [get_full_name $inst] -> suffix]} {
+    fail "$sram_master instance [get_full_name $inst] is not named u_coef.u_sram<n>.u_macro"
+  }
+  lappend suffixes $suffix
+}
+foreach suffix [lsort $suffixes] {
+  set name "u_coef.u_sram$suffix.u_macro/clk"
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} {
     fail "no SRAM clock pin $name"
@@ -221,7 +234,7 @@ foreach index {0 1 2 3} {
       fail "[get_full_name $step] on the clock of $name has no parasitics"
     }
   }
-  set gate_name "u_coef.u_gate_sram$index.u_cell/CLK"
+  set gate_name "u_coef.u_gate_sram$suffix.u_cell/CLK"
   set gate_pin [get_pins -quiet $gate_name]
   if {[llength $gate_pin] != 1} {
     fail "no clock gate pin $gate_name"
@@ -232,10 +245,10 @@ foreach index {0 1 2 3} {
   lappend leads $lead
   set ok [expr {$lead >= $lead_min && $lead <= $lead_max}]
   if {!$ok} {
-    lappend failures [format "sram%d lead %.1f ps" $index $lead]
+    lappend failures [format "sram%s lead %.1f ps" $suffix $lead]
   }
-  puts [format "%s sram%d: clk %.1f ps, lead %+.1f ps; gate CLK %.1f ps, lead %+.1f ps%s" \
-    $corner $index $arrival $lead $gate_arrival [expr {$core_mean - $gate_arrival}] \
+  puts [format "%s sram%s: clk %.1f ps, lead %+.1f ps; gate CLK %.1f ps, lead %+.1f ps%s" \
+    $corner $suffix $arrival $lead $gate_arrival [expr {$core_mean - $gate_arrival}] \
     [expr {$ok ? "" : "  OUT OF $lead_min TO $lead_max"}]]
 }
 

@@ -2,12 +2,16 @@
 # it uses and the nets that it routed are highlighted
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] && $::env(SRAM_MASTER) ne "" ? $::env(SRAM_MASTER) : "fakeram_256x128"}]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/$sram_master.lef
 read_def $::env(PICTURE_DEF)
+if {$sram_master ni [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]} {
+  error "no $sram_master in $::env(PICTURE_DEF)"
+}
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]

@@ -14,7 +14,6 @@ HOLD_NAME = re.compile(r"^hold\d+$")
 HOLD_MASTER = re.compile(r"^HB[1-4]xp67_ASAP7_75t_\w+$")
 INPUT_BUFFER = re.compile(r"^input\d+$")
 OUTPUT_BUFFER = re.compile(r"^output\d+$")
-SRAM = "fakeram_256x128"
 CLASSES = ("scan", "sram", "port", "other")
 
 
@@ -64,10 +63,10 @@ def source(netlist, name, hold):
     raise NetlistError(f"hold cell {name} sits on a loop of hold cells")
 
 
-def classify(netlist, loads, ports, start, start_pin):
+def classify(netlist, loads, ports, start, start_pin, sram):
     if any(pin == "SI" and SCAN_FLOP.match(netlist.cells[load]) for load, pin in loads):
         return "scan"
-    if any(netlist.cells[load] == SRAM for load, _ in loads):
+    if any(netlist.cells[load] == sram for load, _ in loads):
         return "sram"
     from_port = start is not None and (start_pin is None or INPUT_BUFFER.match(start))
     if ports or any(OUTPUT_BUFFER.match(load) for load, _ in loads) or from_port:
@@ -80,10 +79,13 @@ def main():
     parser.add_argument("netlist", help="flat Verilog netlist of the routed layout")
     parser.add_argument("--max", type=int, help="most hold cells allowed")
     parser.add_argument("--report", help="table of every hold cell with its class, source and loads")
+    parser.add_argument("--sram", default="fakeram_256x128", help="master of the SRAMs")
     arguments = parser.parse_args()
 
     try:
         netlist = Netlist(arguments.netlist)
+        if arguments.sram not in netlist.cells.values():
+            raise NetlistError(f"no instance of {arguments.sram}")
         hold = hold_cells(netlist)
         rows = []
         unloaded = []
@@ -93,7 +95,7 @@ def main():
                 unloaded.append(name)
                 continue
             start, start_pin = source(netlist, name, hold)
-            kind = classify(netlist, loads, ports, start, start_pin)
+            kind = classify(netlist, loads, ports, start, start_pin, arguments.sram)
             origin = "-" if start is None else start if start_pin is None else f"{start}/{start_pin}"
             ends = ports + [f"{load}/{pin}" for load, pin in loads]
             rows.append((name, netlist.cells[name], kind, origin, ends))

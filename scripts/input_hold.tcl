@@ -1,8 +1,8 @@
 # Hold at every data input of the routed calicut_npd with no driver, at one corner
 
 # Inputs come from the environment: FLOW_HOME, HOLD_DEF, HOLD_SPEF, HOLD_CORNER
-# (SS or FF), and PROJECT_DIR for the constraints (the current folder by
-# default).
+# (SS or FF), SRAM_MASTER (fakeram_256x128 by default), and PROJECT_DIR for
+# the constraints (the current folder by default).
 proc fail {message} {
   puts "Input hold: FAIL: $message"
   exit 1
@@ -19,7 +19,9 @@ if {$corner ni {SS FF}} {
   fail "corner '$corner' is neither SS nor FF"
 }
 set project [expr {[info exists ::env(PROJECT_DIR)] ? $::env(PROJECT_DIR) : [pwd]}]
-foreach file [list $::env(HOLD_DEF) $::env(HOLD_SPEF) $project/constraints/calicut_npd.sdc] {
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] && $::env(SRAM_MASTER) ne "" ? $::env(SRAM_MASTER) : "fakeram_256x128"}]
+foreach file [list $::env(HOLD_DEF) $::env(HOLD_SPEF) $project/constraints/calicut_npd.sdc \
+                $platform/lib/NLDM/$sram_master.lib $platform/lef/$sram_master.lef] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
@@ -40,15 +42,20 @@ foreach vt {LVT RVT SLVT} {
     read_liberty [lindex $found 0]
   }
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/$sram_master.lib
 
 # layout and parasitics
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
-read_def $::env(HOLD_DEF)
+read_lef $platform/lef/$sram_master.lef
+if {[catch {read_def $::env(HOLD_DEF)} message]} {
+  fail "cannot read the layout $::env(HOLD_DEF) with the SRAM $sram_master: $message"
+}
+if {[llength [get_cells -quiet -filter "ref_name == $sram_master" *]] == 0} {
+  fail "no $sram_master in $::env(HOLD_DEF)"
+}
 read_spef $::env(HOLD_SPEF)
 
 # The constraints as the layout flow reads them: no driver at the data inputs

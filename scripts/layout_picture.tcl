@@ -2,12 +2,16 @@
 # spare cells and SRAM clock gates marked
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] && $::env(SRAM_MASTER) ne "" ? $::env(SRAM_MASTER) : "fakeram_256x128"}]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/$sram_master.lef
 read_def $::env(PICTURE_DEF)
+if {$sram_master ni [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]} {
+  error "no $sram_master in $::env(PICTURE_DEF)"
+}
 
 # About 800 pixels across the die
 set block [ord::get_db_block]
@@ -21,7 +25,7 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   if {[regexp {^spare_(c\d+)_} $name -> cluster]} {
     dict lappend clusters $cluster [list $x $y]
-  } elseif {[regexp {^u_coef\.u_gate_sram(\d)\.} $name -> number]} {
+  } elseif {[regexp {^u_coef\.u_gate_sram(\d+)\.} $name -> number]} {
     lappend marks [list $x $y] "gate $number"
   }
 }

@@ -2,7 +2,8 @@
 
 # Inputs come from the environment: FLOW_HOME, CLASS_DEF, CLASS_SPEF (a SPEF,
 # or "placement" for the placement estimate), GRADE_SDC for the 1.06 GHz
-# grade, and PROJECT_DIR for the constraints (the current folder by default).
+# grade, SRAM_MASTER (fakeram_256x128 by default), and PROJECT_DIR for the
+# constraints (the current folder by default).
 proc fail {message} {
   puts "Path classes: FAIL: $message"
   exit 1
@@ -17,13 +18,15 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set layout_def $::env(CLASS_DEF)
 set spef $::env(CLASS_SPEF)
 set project [expr {[info exists ::env(PROJECT_DIR)] ? $::env(PROJECT_DIR) : [pwd]}]
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] && $::env(SRAM_MASTER) ne "" ? $::env(SRAM_MASTER) : "fakeram_256x128"}]
 
 set sdc_files [list $project/constraints/func.sdc]
 if {[info exists ::env(GRADE_SDC)] && $::env(GRADE_SDC) ne ""} {
   lappend sdc_files $::env(GRADE_SDC)
 }
 lappend sdc_files $project/constraints/calicut_npd.sdc
-foreach file [list $layout_def {*}$sdc_files {*}[expr {$spef eq "placement" ? "" : [list $spef]}]] {
+foreach file [list $layout_def {*}$sdc_files {*}[expr {$spef eq "placement" ? "" : [list $spef]}] \
+                $platform/lib/NLDM/$sram_master.lib $platform/lef/$sram_master.lef] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
@@ -45,16 +48,19 @@ foreach vt {LVT RVT SLVT} {
     read_liberty [lindex $found 0]
   }
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/$sram_master.lib
 
 # layout
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/$sram_master.lef
 if {[catch {read_def $layout_def} message]} {
-  fail "cannot read the layout $layout_def: $message"
+  fail "cannot read the layout $layout_def with the SRAM $sram_master: $message"
+}
+if {[llength [get_cells -quiet -filter "ref_name == $sram_master" *]] == 0} {
+  fail "no $sram_master in $layout_def"
 }
 
 # Before the tree the core_clk port drives the registers directly. Such a

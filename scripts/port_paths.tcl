@@ -1,9 +1,10 @@
 # Port paths of the routed calicut_npd across the SRAM pairs, one corner a run
 
 # Inputs come from the environment: FLOW_HOME, PORT_DEF, PORT_SPEF and
-# PORT_CORNER (SS or FF), PORT_GROUPS for other port patterns, and PROJECT_DIR
-# for the constraints (the current folder by default). The SS run takes the
-# FF run's log as PORT_HOLD_LOG and prints the summary lines.
+# PORT_CORNER (SS or FF), PORT_GROUPS for other port patterns, SRAM_MASTER
+# (fakeram_256x128 by default), and PROJECT_DIR for the constraints (the
+# current folder by default). The SS run takes the FF run's log as
+# PORT_HOLD_LOG and prints the summary lines.
 proc fail {message} {
   puts "Port paths: FAIL: $message"
   exit 1
@@ -23,8 +24,10 @@ set layout_def $::env(PORT_DEF)
 set spef $::env(PORT_SPEF)
 set project [expr {[info exists ::env(PROJECT_DIR)] ? $::env(PROJECT_DIR) : [pwd]}]
 set groups [expr {[info exists ::env(PORT_GROUPS)] ? $::env(PORT_GROUPS) : {eq_* hz_* ldpc_*}}]
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] && $::env(SRAM_MASTER) ne "" ? $::env(SRAM_MASTER) : "fakeram_256x128"}]
 
-set inputs [list $layout_def $spef $project/constraints/func.sdc $project/constraints/calicut_npd.sdc]
+set inputs [list $layout_def $spef $project/constraints/func.sdc $project/constraints/calicut_npd.sdc \
+              $platform/lib/NLDM/$sram_master.lib $platform/lef/$sram_master.lef]
 if {$corner eq "SS"} {
   if {![info exists ::env(PORT_HOLD_LOG)] || $::env(PORT_HOLD_LOG) eq ""} {
     fail "PORT_HOLD_LOG is not set (the log of the FF run)"
@@ -73,16 +76,19 @@ foreach vt {LVT RVT SLVT} {
 }
 
 # The SRAM has a typical view only, read at both corners.
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/$sram_master.lib
 
 # layout and parasitics
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/$sram_master.lef
 if {[catch {read_def $layout_def} message]} {
-  fail "cannot read the layout $layout_def: $message"
+  fail "cannot read the layout $layout_def with the SRAM $sram_master: $message"
+}
+if {[llength [get_cells -quiet -filter "ref_name == $sram_master" *]] == 0} {
+  fail "no $sram_master in $layout_def"
 }
 if {[catch {read_spef $spef} message]} {
   fail "cannot read the parasitics $spef: $message"

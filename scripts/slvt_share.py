@@ -237,8 +237,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("layout", help="flat Verilog netlist (.v) or DEF (.def)")
     parser.add_argument("--limit", type=float, default=25.0, help="SLVT ceiling, percent")
-    parser.add_argument("--macro", action="append", default=["fakeram_256x128"],
-                        help="macro master, left out of the count")
+    parser.add_argument("--sram", default="fakeram_256x128", help="master of the SRAMs, left out of the count")
+    parser.add_argument("--macro", action="append", default=[],
+                        help="another macro master, left out of the count")
     parser.add_argument("--by-unit", action="store_true",
                         help="also split the counted cells by unit, following the netlist's connections")
     parser.add_argument("--liberty-dir", type=Path,
@@ -252,12 +253,15 @@ def main():
         path = Path(arguments.layout)
         text = path.read_text()
         instances = def_instances(text) if path.suffix == ".def" else verilog_instances(text)
+        macros = [arguments.sram] + arguments.macro
+        if arguments.sram not in (master for _, master in instances):
+            raise CountError(f"no instance of {arguments.sram}")
         by_flavour = Counter()
         counted = []
         left_out = Counter()
         for index, (name, master) in enumerate(instances):
             flavour = FLAVOUR.search(master)
-            if master in arguments.macro:
+            if master in macros:
                 left_out["macros"] += 1
             elif not flavour:
                 raise CountError(f"{master} is neither a standard cell nor a listed macro")
@@ -273,7 +277,7 @@ def main():
         by_unit = defaultdict(Counter)
         if arguments.by_unit:
             unit = units_by_connectivity(instances, verilog_connections(text),
-                                         liberty_pins(arguments.liberty_dir), arguments.macro)
+                                         liberty_pins(arguments.liberty_dir), macros)
             for index, flavour in counted:
                 by_unit[unit[index]][flavour] += 1
             by_unit["total"] = sum(by_unit.values(), Counter())

@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-SRAMS = [f"u_coef.u_sram{index}.u_macro" for index in range(4)]
+SRAM_CLOCK = re.compile(r"^(u_coef\.u_sram(\w+)\.u_macro)\.clk$")
 CLOCK = "core_clk"
 RELATIVE = 0.02
 FLOOR = 0.00001
@@ -53,11 +53,22 @@ def read_activity(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("activity", help="workload activity of the final netlist (Tcl)")
+    parser.add_argument("--netlist", help="flat netlist of the same layout, whose SRAMs must all be in the activity")
+    parser.add_argument("--sram", default="fakeram_256x128", help="master of the SRAMs in --netlist")
     arguments = parser.parse_args()
 
     try:
         activity = read_activity(arguments.activity)
-        needed = [CLOCK] + [f"{sram}.{pin}" for sram in SRAMS for pin in ("clk", "ce_in")]
+        if arguments.netlist:
+            instance = re.compile(rf"^\s*{re.escape(arguments.sram)}\s+\\?(u_coef\.u_sram(\w+)\.u_macro)\s", re.M)
+            found = instance.finditer(Path(arguments.netlist).read_text())
+        else:
+            found = filter(None, map(SRAM_CLOCK.match, activity))
+        srams = sorted((match.group(2), match.group(1)) for match in found)
+        if not srams:
+            raise ActivityError(f"no instance of {arguments.sram} in {arguments.netlist}" if arguments.netlist
+                                else "no SRAM clock pin u_coef.u_sram<n>.u_macro.clk")
+        needed = [CLOCK] + [f"{sram}.{pin}" for _, sram in srams for pin in ("clk", "ce_in")]
         missing = [name for name in needed if name not in activity]
         if missing:
             raise ActivityError(f"no activity for {', '.join(missing)}")
@@ -72,14 +83,14 @@ def main():
     print(f"{'SRAM':<24} {'clk edges/s':>12} {'share':>9} {'ce duty':>9} {'expected/s':>12}")
     shown = []
     problems = []
-    for index, sram in enumerate(SRAMS):
+    for suffix, sram in srams:
         edges = activity[f"{sram}.clk"][0] / 2
         duty = activity[f"{sram}.ce_in"][1]
         expected = clock_edges * duty
         tolerance = max(RELATIVE * expected, FLOOR * clock_edges)
         print(f"{sram:<24} {edges:12.4g} {100 * edges / clock_edges:8.3f}% "
               f"{100 * duty:8.3f}% {expected:12.4g}")
-        shown.append(f"sram{index} {100 * edges / clock_edges:.3f}% of edges, ce {100 * duty:.3f}%")
+        shown.append(f"sram{suffix} {100 * edges / clock_edges:.3f}% of edges, ce {100 * duty:.3f}%")
         if abs(edges - expected) > tolerance:
             problems.append(f"{sram}.clk has {edges:.4g} rising edges/s, {expected:.4g} expected "
                             f"from ce_in (within {tolerance:.3g})")
