@@ -86,6 +86,16 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
+# write data of the wide derivative
+set write_data_pins [get_pins -quiet {u_coef.u_sram01.u_macro/wd_in* u_coef.u_sram23.u_macro/wd_in*}]
+if {[llength $write_data_pins]} {
+    # The hold register and the command flops behind the merge change only at
+    # edges at which neither macro writes (an assertion in npd_coef checks
+    # this), so their paths into the write data keep no hold check.
+    set_false_path -hold -to $write_data_pins \
+        -from [get_cells {u_coef.hold_north* u_coef.hold_south* u_coef.core_data* u_coef.core_sram*}]
+}
+
 # Port delays count from the mean clock arrival at the registers. Before the
 # tree the helper gives the bare clock. The flow sets ::clock_tree_built and
 # sources this file again after the tree, so the delays then take a

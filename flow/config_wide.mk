@@ -8,3 +8,6 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 
 # One SRAM stands upright at each end of the core, pins facing the logic.
 export SRAM_ARRANGEMENT = wide
+
+# The floorplan's timing repair keeps to the flow's cell list.
+export FLOORPLAN_DONT_USE = 1

@@ -1,5 +1,14 @@
 # Outline, SRAM places and SRAM channels of calicut_npd
 
+# The floorplan's setup repair reads no cell list of its own, and at 714 ps
+# it sized thousands of cells down to the weak xp cells that the later stages
+# bar, whose light loads speed up clock-to-Q and cost hold cells on scan
+# links. FLOORPLAN_DONT_USE applies the list here too. The base keeps the
+# layout of its release without it.
+if {[info exists ::env(FLOORPLAN_DONT_USE)] && $::env(FLOORPLAN_DONT_USE)} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set tech [ord::get_db_tech]

@@ -512,22 +512,33 @@ module npd_coef
 
   // hold register
 `ifdef NPD_WIDE_SRAM
+  logic hold_north_enable;
+  logic hold_south_enable;
   logic hold_north_clk;
   logic hold_south_clk;
 
+  assign hold_north_enable = hold_capture || (core_state == CORE_MERGE && !core_sram[1]);
+  assign hold_south_enable = hold_capture || (core_state == CORE_MERGE && core_sram[1]);
+
   npd_clock_gate u_gate_hold_north (
     .clk       (core_clk),
-    .enable    (hold_capture || (core_state == CORE_MERGE && !core_sram[1])),
+    .enable    (hold_north_enable),
     .scan_en   (scan_en),
     .gated_clk (hold_north_clk)
   );
 
   npd_clock_gate u_gate_hold_south (
     .clk       (core_clk),
-    .enable    (hold_capture || (core_state == CORE_MERGE && core_sram[1])),
+    .enable    (hold_south_enable),
     .scan_en   (scan_en),
     .gated_clk (hold_south_clk)
   );
+
+  // The constraints take the hold checks off the write data pins, because
+  // the registers behind the merge never change at an edge at which a macro
+  // writes.
+  assert property (@(posedge core_clk)
+    sram_write && sram_enable != '0 |-> !hold_north_enable && !hold_south_enable && !accept);
 `else
   logic [1:0][SRAM_BITS-1:0] hold_north;
   logic [1:0][SRAM_BITS-1:0] hold_south;
