@@ -1,6 +1,8 @@
 # Equivalence of the placed netlist with the RTL (make equivalence), by eqcheck
 
-EQ_DIR := build/equivalence
+EQ_DIR ?= build/equivalence
+EQ_DESIGN ?= design.json
+EQ_SRAM ?= fakeram_256x128
 EQ_THREADS := 4
 EQ_TOP := calicut_npd
 
@@ -9,7 +11,8 @@ EQ_DB ?= $(FLOW_RESULTS)/3_place.odb
 EQ_FLOW_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 LAYPNR ?= laypnr
 
-EQ_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+EQ_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(EQ_DESIGN)"))["files"]))' 2>/dev/null)
+EQ_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(EQ_DESIGN)")).get("defines") or []))' 2>/dev/null)
 ifeq ($(strip $(EQ_RTL)),)
 EQ_RTL := rtl/npd_pkg.sv $(filter-out rtl/npd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
@@ -21,7 +24,7 @@ EQ_LIBS = $(foreach vt,LVT SLVT,$(addprefix $(EQ_LIB_DIR)/asap7sc7p5t_,\
 	    SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	    SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
 	    OA_$(vt)_SS_nldm_211120.lib.gz)) \
-	  $(EQ_LIB_DIR)/fakeram_256x128.lib
+	  $(EQ_LIB_DIR)/$(EQ_SRAM).lib
 
 eq_empty :=
 eq_space := $(eq_empty) $(eq_empty)
@@ -31,21 +34,21 @@ EQ_LIBERTY = $(subst $(eq_space),$(eq_comma)$(eq_space),$(foreach lib,$(EQ_LIBS)
 .PHONY: equivalence equivalence-clean
 
 # reference, without scan_out as the netlist copy is
-$(EQ_DIR)/in/ref.v: $(EQ_RTL) design.json tools/equivalence.mk
+$(EQ_DIR)/in/ref.v: $(EQ_RTL) $(EQ_DESIGN) tools/equivalence.mk
 	mkdir -p $(@D)
 	gatesyn ref --top $(EQ_TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
-	    --findings $(EQ_DIR)/ref_findings.txt -o $@ $(EQ_RTL) \
+	    --findings $(EQ_DIR)/ref_findings.txt -o $@ $(addprefix +define+,$(EQ_DEFINES)) $(EQ_RTL) \
 	    > $(EQ_DIR)/ref.log 2>&1 || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
 
 # Hints come from a second synthesis run with its stages kept. They guide
 # the search only, so a run that differs from the placed netlist costs time,
 # not soundness.
-$(EQ_DIR)/in/hints/hints.lec: $(EQ_RTL) design.json constraints/calicut_npd.sdc \
+$(EQ_DIR)/in/hints/hints.lec: $(EQ_RTL) $(EQ_DESIGN) constraints/calicut_npd.sdc \
 		tools/synth.tcl tools/eqcheck_stages.tcl
 	rm -rf $(EQ_DIR)/in/hints $(EQ_DIR)/synth
 	mkdir -p $(EQ_DIR)/in/hints $(EQ_DIR)/synth
 	gatesyn tools/eqcheck_stages.tcl $(abspath $(EQ_DIR)/in/hints) out=$(abspath $(EQ_DIR)/synth) \
-	    threads=$(EQ_THREADS) $(EQ_RTL) \
+	    threads=$(EQ_THREADS) sram=$(EQ_SRAM) $(if $(EQ_DEFINES),'defines=$(EQ_DEFINES)') $(EQ_RTL) \
 	    > $(EQ_DIR)/synth/stages.log 2>&1 || { tail -n 20 $(EQ_DIR)/synth/stages.log; exit 1; }
 	cmp -s $(EQ_DIR)/synth/$(EQ_TOP).v $(EQ_FLOW_NETLIST) || \
 	    echo "eqcheck: the hints come from a netlist other than $(EQ_FLOW_NETLIST), so the proof may be slow"

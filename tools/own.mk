@@ -14,7 +14,8 @@ OWN_RESULTS ?= build/flow/results/asap7/calicut_npd/base
 OWN_NETLIST ?= $(OWN_RESULTS)/6_final.v
 OWN_DEF ?= $(OWN_RESULTS)/6_final.def
 OWN_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-OWN_SRAM_MODEL ?= $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
+OWN_SRAM ?= fakeram_256x128
+OWN_SRAM_MODEL ?= $(FLOW_HOME)/platforms/asap7/verilog/$(OWN_SRAM).v
 OWN_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
 OWN_HOLD_MAX ?= 1165
 
@@ -22,6 +23,8 @@ OWN_HOLD_MAX ?= 1165
 # the layout, else the flow's. Another run's folder may hold another layout,
 # so only the default folder is searched.
 OWN_SIGNOFF_DIR ?= build/signoff/calicut_npd
+OWN_STANDARD_WORK ?= build/own_standard
+OWN_SIGNOFF_STANDARD_DIR ?= build/signoff/calicut_npd_standard
 ifndef OWN_SPEF
 OWN_SIGNOFF_SPEF := $(shell find $(OWN_SIGNOFF_DIR)/parasitics -name SS.spef -newer $(OWN_DEF) 2>/dev/null)
 OWN_SPEF := $(or $(OWN_SIGNOFF_SPEF),$(OWN_RESULTS)/6_final.spef)
@@ -67,12 +70,12 @@ own-checks:
 # the same checks at the 1.06 GHz grade, with that grade's sign-off run
 own-checks-standard:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks \
-	  OWN_WORK=build/own_standard OWN_SIGNOFF_DIR=build/signoff/calicut_npd_standard \
+	  OWN_WORK=$(OWN_STANDARD_WORK) OWN_SIGNOFF_DIR=$(OWN_SIGNOFF_STANDARD_DIR) \
 	  GRADE_SDC=$(CURDIR)/constraints/standard.sdc
 
 port-paths-standard:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-paths \
-	  OWN_WORK=build/own_standard OWN_SIGNOFF_DIR=build/signoff/calicut_npd_standard \
+	  OWN_WORK=$(OWN_STANDARD_WORK) OWN_SIGNOFF_DIR=$(OWN_SIGNOFF_STANDARD_DIR) \
 	  GRADE_SDC=$(CURDIR)/constraints/standard.sdc
 
 $(OWN_WORK)/cells/cells.f: scripts/scan_shift.py
@@ -97,12 +100,12 @@ reset-sim: $(OWN_WORK)/cells/cells.f
 	[ $$status -eq 0 ] && grep -q '^Reset: pass' $(OWN_WORK)/reset_x/sim.log
 
 slvt-share:
-	$(OWN_PYTHON) scripts/slvt_share.py $(OWN_NETLIST) --limit 25 --by-unit
+	$(OWN_PYTHON) scripts/slvt_share.py $(OWN_NETLIST) --sram $(OWN_SRAM) --limit 25 --by-unit
 
 acs-path:
 	mkdir -p $(OWN_WORK)/acs_path
 	@echo "layout $(OWN_DEF), parasitics $(OWN_SPEF)"
-	@FLOW_HOME=$(FLOW_HOME) ACS_DEF=$(OWN_DEF) ACS_SPEF=$(OWN_SPEF) PROJECT_DIR=$(CURDIR) \
+	@FLOW_HOME=$(FLOW_HOME) ACS_DEF=$(OWN_DEF) ACS_SPEF=$(OWN_SPEF) SRAM_MASTER=$(OWN_SRAM) PROJECT_DIR=$(CURDIR) \
 	  $(OWN_OPENROAD) -no_splash -threads $(OWN_THREADS) -exit scripts/acs_path.tcl \
 	  > $(OWN_WORK)/acs_path/acs_path.log 2>&1 \
 	  || { tail -n 30 $(OWN_WORK)/acs_path/acs_path.log; exit 1; }
@@ -110,7 +113,8 @@ acs-path:
 
 # hold at every data input with no driver, one corner a session
 OWN_INPUT_HOLD = FLOW_HOME=$(FLOW_HOME) HOLD_DEF=$(OWN_DEF) HOLD_WORK=$(OWN_WORK)/input_hold \
-	PROJECT_DIR=$(CURDIR) $(OWN_OPENROAD) -no_splash -threads $(OWN_THREADS) -exit scripts/input_hold.tcl
+	SRAM_MASTER=$(OWN_SRAM) PROJECT_DIR=$(CURDIR) \
+	$(OWN_OPENROAD) -no_splash -threads $(OWN_THREADS) -exit scripts/input_hold.tcl
 
 input-hold:
 	mkdir -p $(OWN_WORK)/input_hold
@@ -127,7 +131,7 @@ input-hold:
 
 hold-cells:
 	mkdir -p $(OWN_WORK)/hold_cells
-	$(OWN_PYTHON) scripts/hold_cells.py $(OWN_NETLIST) --max $(OWN_HOLD_MAX) \
+	$(OWN_PYTHON) scripts/hold_cells.py $(OWN_NETLIST) --sram $(OWN_SRAM) --max $(OWN_HOLD_MAX) \
 	  --report $(OWN_WORK)/hold_cells/hold_cells.tsv
 
 # OWN_SPARE_USED names a file that lists the spares an ECO has used
@@ -140,12 +144,13 @@ sram-clock:
 	@echo "activity $(OWN_ACTIVITY)"
 	@[ ! -e $(OWN_ACTIVITY) ] || [ $(OWN_ACTIVITY) -nt $(OWN_DEF) ] \
 	  || echo "note: the activity is older than $(OWN_DEF)"
-	$(OWN_PYTHON) scripts/sram_clock.py $(OWN_ACTIVITY)
+	$(OWN_PYTHON) scripts/sram_clock.py $(OWN_ACTIVITY) --netlist $(OWN_NETLIST) --sram $(OWN_SRAM)
 
 # clock arrivals at the SRAM clock pins and the port registers, one corner a
 # session
 OWN_CLOCK_ARRIVAL = FLOW_HOME=$(FLOW_HOME) CLOCK_DEF=$(OWN_DEF) CLOCK_WORK=$(OWN_WORK)/clock_arrival \
-	PROJECT_DIR=$(CURDIR) $(OWN_OPENROAD) -no_splash -threads $(OWN_THREADS) -exit scripts/clock_arrival.tcl
+	SRAM_MASTER=$(OWN_SRAM) PROJECT_DIR=$(CURDIR) \
+	$(OWN_OPENROAD) -no_splash -threads $(OWN_THREADS) -exit scripts/clock_arrival.tcl
 
 clock-arrival:
 	mkdir -p $(OWN_WORK)/clock_arrival
@@ -162,7 +167,7 @@ clock-arrival:
 
 # Report, not a check: worst port paths of eq_*, hz_* and ldpc_*. The FF run
 # goes first, because the SS run reads its hold figures from the FF log.
-OWN_PORT_PATHS = FLOW_HOME=$(FLOW_HOME) PORT_DEF=$(OWN_DEF) PROJECT_DIR=$(CURDIR) \
+OWN_PORT_PATHS = FLOW_HOME=$(FLOW_HOME) PORT_DEF=$(OWN_DEF) SRAM_MASTER=$(OWN_SRAM) PROJECT_DIR=$(CURDIR) \
 	$(OWN_OPENROAD) -no_splash -threads $(OWN_THREADS) -exit scripts/port_paths.tcl
 
 port-paths:

@@ -7,7 +7,9 @@ array set option [list \
     top calicut_npd \
     out $root/build/synth \
     threads 8 \
-    sdc $root/constraints/calicut_npd.sdc]
+    sdc $root/constraints/calicut_npd.sdc \
+    sram fakeram_256x128 \
+    defines {}]
 set sources {}
 foreach word $argv {
     if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
@@ -31,7 +33,7 @@ foreach name {SEQ_LVT_SS_nldm_220123 INVBUF_LVT_SS_nldm_220122 SIMPLE_LVT_SS_nld
               AO_LVT_SS_nldm_211120 OA_LVT_SS_nldm_211120} {
     read_liberty [lindex [glob $lib_dir/asap7sc7p5t_$name.lib*] 0]
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/$option(sram).lib
 
 # Flops are limited to DFFHQNx1-3 because the layout swaps each for its SDFH twin,
 # and DFFHQx4 has none. The half-size cells follow the platform's own list.
@@ -42,7 +44,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $option(top) {*}$sources
+set define_options {}
+foreach name $option(defines) {
+    lappend define_options -define $name
+}
+read_rtl -top $option(top) {*}$define_options {*}$sources
 # sdc may name several files, read in order
 foreach sdc_file $option(sdc) {
     read_sdc -read_dir /opt/signoff $sdc_file

@@ -15,6 +15,8 @@ VIEWS_RESULTS ?= build/flow/results/asap7/calicut_npd/base
 VIEWS_DB ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final.gds
 VIEWS_SDC ?= constraints/calicut_npd.sdc
+VIEWS_CONFIG ?= $(CURDIR)/flow/config.mk
+VIEWS_COMMITTED ?= views
 VIEWS_LOGS = $(VIEWS_DIR)/logs
 
 VIEWS_LAYOUT = $(addprefix $(VIEWS_DIR)/calicut_npd,.v .spef .lef .sdc)
@@ -25,7 +27,7 @@ VIEWS = $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_DIR)/calicut_npd.gds
 # variables and reads the libraries of CORNERS. Its empty folders go to
 # work/orfs and its log to logs/.
 VIEWS_SESSION = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(VIEWS_DIR)/work/orfs) \
+	DESIGN_CONFIG=$(VIEWS_CONFIG) WORK_HOME=$(abspath $(VIEWS_DIR)/work/orfs) \
 	LOG_DIR=$(abspath $(VIEWS_LOGS)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(VIEWS_THREADS) \
 	VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_SDC=$(abspath $(VIEWS_SDC))
 
@@ -77,8 +79,8 @@ views-check: $(VIEWS) $(VIEWS_DIR)/work/pins.txt $(VIEWS_DIR)/work/arcs_ss.txt $
 	grep -h '^Model' $(VIEWS_LOGS)/check_timing_model.log
 
 views-update: views
-	mkdir -p views
-	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_RELEASED)) views/
+	mkdir -p $(VIEWS_COMMITTED)
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_RELEASED)) $(VIEWS_COMMITTED)/
 
 views-clean:
 	rm -rf $(VIEWS_DIR)
