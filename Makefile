@@ -3,11 +3,51 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 OPENROAD ?= openroad
-SIGNOFF_CONFIG := signoff/calicut_npd.toml
-SIGNOFF_STANDARD := signoff/calicut_npd_standard.toml
+
+# Products: the base, with four 256x128 SRAMs, and the wide derivative, with
+# two 256x256 (PRODUCT=wide). Each has its design file, flow settings,
+# sign-off configurations, committed views and build folder.
+PRODUCT ?= base
+ifeq ($(PRODUCT),base)
+PRODUCT_NAME := calicut_npd
+PRODUCT_BUILD := build
+PRODUCT_VIEWS := views
+SYNTH_DESIGN := design.json
+PRODUCT_CONFIG := flow/config.mk
+FLOW_SRAM := fakeram_256x128
+else ifeq ($(PRODUCT),wide)
+PRODUCT_NAME := calicut_npd_wide
+PRODUCT_BUILD := build/wide
+PRODUCT_VIEWS := views/wide
+SYNTH_DESIGN := design_wide.json
+PRODUCT_CONFIG := flow/config_wide.mk
+FLOW_SRAM := fakeram7_256x256
+else
+$(error PRODUCT is base or wide, not $(PRODUCT))
+endif
+
+FLOW_CONFIG := $(CURDIR)/$(PRODUCT_CONFIG)
+SIGNOFF_CONFIG := signoff/$(PRODUCT_NAME).toml
+SIGNOFF_STANDARD := signoff/$(PRODUCT_NAME)_standard.toml
+SYNTH_DIR := $(PRODUCT_BUILD)/synth
+FLOW_WORK := $(CURDIR)/$(PRODUCT_BUILD)/flow
+FLOW_NETLIST := $(CURDIR)/$(SYNTH_DIR)/calicut_npd.v
+EQ_DIR := $(PRODUCT_BUILD)/equivalence
+EQ_DESIGN := $(SYNTH_DESIGN)
+EQ_SRAM := $(FLOW_SRAM)
+VIEWS_DIR := $(PRODUCT_BUILD)/views
+VIEWS_RESULTS := $(PRODUCT_BUILD)/flow/results/asap7/calicut_npd/base
+VIEWS_CONFIG := $(FLOW_CONFIG)
+VIEWS_COMMITTED := $(PRODUCT_VIEWS)
+OWN_WORK := $(PRODUCT_BUILD)/own
+OWN_STANDARD_WORK := $(PRODUCT_BUILD)/own_standard
+OWN_RESULTS := $(VIEWS_RESULTS)
+OWN_SIGNOFF_DIR := build/signoff/$(PRODUCT_NAME)
+OWN_SIGNOFF_STANDARD_DIR := build/signoff/$(PRODUCT_NAME)_standard
+OWN_SRAM := $(FLOW_SRAM)
 
 .PHONY: all model-test cases bench bench-standard function floorplan-check placed-check early ci \
-	signoff picture release11 release21 release30 clean
+	signoff layout-base layout-wide checks function-wide picture release11 release21 release30 clean
 
 all: bench
 
@@ -16,6 +56,7 @@ include tools/flow.mk
 -include tools/equivalence.mk
 -include tools/own.mk
 -include tools/views.mk
+-include tools/bench.mk
 
 # reference model and its cases
 model-test:
@@ -31,18 +72,22 @@ bench:
 bench-standard:
 	signoff run $(SIGNOFF_STANDARD) --only lock,design,bench
 
+# the locked testbench, coverage and mutants on the derivative's RTL
+function-wide:
+	$(MAKE) --no-print-directory function PRODUCT=wide
+
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # placed design against the floorplan and scan targets
 floorplan-check:
 	FLOW_HOME=$(FLOW_HOME) PLACED_DEF=$(FLOW_RESULTS)/3_place.def \
-	  FLOORPLAN_DEF=$(FLOW_RESULTS)/2_floorplan.def \
+	  FLOORPLAN_DEF=$(FLOW_RESULTS)/2_floorplan.def SRAM_MASTER=$(FLOW_SRAM) FLOW_CONFIG=$(PRODUCT_CONFIG) \
 	  $(OPENROAD) -exit scripts/check_floorplan.tcl
 
 # placed design: constraints matched, endpoints constrained, macros legal, supplies joined
 placed-check:
-	FLOW_HOME=$(FLOW_HOME) PLACED_DEF=$(FLOW_RESULTS)/3_place.def \
+	FLOW_HOME=$(FLOW_HOME) PLACED_DEF=$(FLOW_RESULTS)/3_place.def SRAM_MASTER=$(FLOW_SRAM) \
 	  $(OPENROAD) -exit scripts/check_placed.tcl
 
 # constraints and taps of the placed design
@@ -50,7 +95,7 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def
 
 # every CI step runs, and the summary line counts them
-CI_STEPS := model-test function bench-standard synth flow-place floorplan-check placed-check equivalence early
+CI_STEPS := model-test function bench-standard function-wide write-bench synth flow-place floorplan-check placed-check equivalence early
 
 ci:
 	@passed=0; failed=0; failures=; \
@@ -66,13 +111,21 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The whole block from the RTL to GDS, the hand-off views, and sign-off and
-# the own checks at both grades on the one layout. Sign-off compares the
-# committed views with the ones built here.
+# Both products from the RTL to GDS with their hand-off views, the two
+# layouts side by side, then sign-off and the own checks at both grades on
+# each layout, one sign-off at a time. Sign-off compares the committed views
+# with the ones built here.
 signoff:
-	$(MAKE) synth
-	$(MAKE) flow-final
-	$(MAKE) views
+	$(MAKE) --no-print-directory -j2 layout-base layout-wide
+	$(MAKE) --no-print-directory checks PRODUCT=base
+	$(MAKE) --no-print-directory checks PRODUCT=wide
+
+layout-base layout-wide: layout-%:
+	$(MAKE) --no-print-directory PRODUCT=$* synth
+	$(MAKE) --no-print-directory PRODUCT=$* flow-final
+	$(MAKE) --no-print-directory PRODUCT=$* views
+
+checks:
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks
 	$(MAKE) port-paths
@@ -116,11 +169,14 @@ release30:
 	$(call release_build,release30,55d61f9)
 
 # layout picture of the README, from the final DEF
+PICTURE_PNG_base := runs/layout.png
+PICTURE_PNG_wide := runs/layout_wide.png
+
 picture:
-	FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=runs/layout.png \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/layout_picture.tcl > build/picture.log 2>&1 \
-	  || { tail -n 20 build/picture.log; exit 1; }
+	FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(PICTURE_PNG_$(PRODUCT)) \
+	  SRAM_MASTER=$(FLOW_SRAM) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/layout_picture.tcl \
+	  > $(PRODUCT_BUILD)/picture.log 2>&1 || { tail -n 20 $(PRODUCT_BUILD)/picture.log; exit 1; }
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/equivalence build/own build/own_standard \
-	  build/views build/release11 build/release21 build/release30
+	  build/views build/release11 build/release21 build/release30 build/wide
