@@ -1,7 +1,10 @@
 # calicut_npd wide derivative (two 256x256 SRAMs): sign-off of the 1.40 GHz
 # grade (core_clk 714 ps)
 
-include = "signoff/calicut_npd.limits.toml"
+# The locked limits of the base, without the base's SRAM power, which
+# sign-off refuses for a layout without that SRAM (scripts/wide_limits.py,
+# make wide-limits)
+include = "signoff/calicut_npd_wide.limits.toml"
 design = "design_wide.json"
 
 [files]
