@@ -47,7 +47,7 @@ OWN_SIGNOFF_STANDARD_DIR := build/signoff/$(PRODUCT_NAME)_standard
 OWN_SRAM := $(FLOW_SRAM)
 
 .PHONY: all model-test cases bench bench-standard function floorplan-check placed-check early ci \
-	signoff layout-base layout-wide checks function-wide picture release11 release21 release30 clean
+	signoff layout-base layout-wide checks wide-limits function-wide picture release11 release21 release30 clean
 
 all: bench
 
@@ -72,6 +72,11 @@ bench:
 bench-standard:
 	signoff run $(SIGNOFF_STANDARD) --only lock,design,bench
 
+# The derivative's limits are the locked limits without the base's SRAM
+# power (scripts/wide_limits.py).
+wide-limits:
+	$(PYTHON) scripts/wide_limits.py check
+
 # the locked testbench, coverage and mutants on the derivative's RTL
 function-wide:
 	$(MAKE) --no-print-directory function PRODUCT=wide
@@ -95,7 +100,7 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def
 
 # every CI step runs, and the summary line counts them
-CI_STEPS := model-test function bench-standard function-wide write-bench synth flow-place floorplan-check placed-check equivalence early
+CI_STEPS := model-test wide-limits function bench-standard function-wide write-bench synth flow-place floorplan-check placed-check equivalence early
 
 ci:
 	@passed=0; failed=0; failures=; \
@@ -125,7 +130,7 @@ layout-base layout-wide: layout-%:
 	$(MAKE) --no-print-directory PRODUCT=$* flow-final
 	$(MAKE) --no-print-directory PRODUCT=$* views
 
-checks:
+checks: wide-limits
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks
 	$(MAKE) port-paths

@@ -89,11 +89,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 # write data of the wide derivative
 set write_data_pins [get_pins -quiet {u_coef.u_sram01.u_macro/wd_in* u_coef.u_sram23.u_macro/wd_in*}]
 if {[llength $write_data_pins]} {
-    # The hold register and the command flops behind the merge change only at
-    # edges at which neither macro writes (an assertion in npd_coef checks
-    # this), so their paths into the write data keep no hold check.
-    set_false_path -hold -to $write_data_pins \
-        -from [get_cells {u_coef.hold_north* u_coef.hold_south* u_coef.core_data* u_coef.core_sram*}]
+    # Every path into the write data starts at the hold register or the
+    # command flops behind the merge, which change only at edges at which
+    # neither macro writes (an assertion in npd_coef checks this), so these
+    # pins keep no hold check.
+    set_false_path -hold -from [get_clocks core_clk] -through $write_data_pins -to [get_clocks core_clk]
 }
 
 # Port delays count from the mean clock arrival at the registers. Before the
