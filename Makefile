@@ -119,7 +119,7 @@ ci:
 # Both products from the RTL to GDS with their hand-off views, the two
 # layouts side by side, then sign-off and the own checks at both grades on
 # each layout, one sign-off at a time. Sign-off compares the committed views
-# with the ones built here.
+# with the ones built here. SIGNOFF_FLAGS=--release applies the release bars.
 signoff:
 	$(MAKE) --no-print-directory -j2 layout-base layout-wide
 	$(MAKE) --no-print-directory checks PRODUCT=base
@@ -131,10 +131,10 @@ layout-base layout-wide: layout-%:
 	$(MAKE) --no-print-directory PRODUCT=$* views
 
 checks: wide-limits
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 	$(MAKE) port-paths
-	signoff run $(SIGNOFF_STANDARD)
+	signoff run $(SIGNOFF_STANDARD) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks-standard
 	$(MAKE) port-paths-standard
 
