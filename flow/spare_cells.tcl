@@ -30,12 +30,13 @@ set centres {
 }
 
 # With two wide SRAMs the band runs from x 37.3 to 159.8, and its four
-# columns spread over that width.
+# columns spread over that width. Their top row stands 3 um higher, so that
+# the strip's top row midway between two strip clusters stays within 30 um.
 if {$::env(SRAM_ARRANGEMENT) eq "wide"} {
   set centres {
     {52.6 15.1} {83.2 15.1} {113.9 15.1} {144.5 15.1}
     {52.6 43.1} {83.2 43.1} {113.9 43.1} {144.5 43.1}
-    {52.6 71.1} {83.2 71.1} {113.9 71.1} {144.5 71.1}
+    {52.6 74.1} {83.2 74.1} {113.9 74.1} {144.5 74.1}
     {23.0 92.3} {98.5 92.3} {174.0 92.3}
   }
 }
