@@ -63,3 +63,35 @@ calicut_npd_standard,setup_slack_ns,0.141208
 calicut_npd_standard,synth_cells,26639
 calicut_npd_standard,timed_endpoints,23848
 calicut_npd_standard,wire_length_um,210733
+calicut_npd_wide,bench_decisions_per_cycle,1
+calicut_npd_wide,bench_latency_cycles,39
+calicut_npd_wide,bench_loop_cycles,12
+calicut_npd_wide,cell_area_um2,4592.67
+calicut_npd_wide,core_area_um2,18790.3
+calicut_npd_wide,die_area_um2,19424.2
+calicut_npd_wide,excepted_endpoints,11258
+calicut_npd_wide,exceptions,22
+calicut_npd_wide,hold_slack_ns,0.013684
+calicut_npd_wide,max_delays_ns,10.943
+calicut_npd_wide,period_ns,0.714
+calicut_npd_wide,power_mw,22.1798
+calicut_npd_wide,setup_slack_ns,0.023472
+calicut_npd_wide,synth_cells,26910
+calicut_npd_wide,timed_endpoints,23797
+calicut_npd_wide,wire_length_um,213384
+calicut_npd_wide_standard,bench_decisions_per_cycle,1
+calicut_npd_wide_standard,bench_latency_cycles,39
+calicut_npd_wide_standard,bench_loop_cycles,12
+calicut_npd_wide_standard,cell_area_um2,4592.67
+calicut_npd_wide_standard,core_area_um2,18790.3
+calicut_npd_wide_standard,die_area_um2,19424.2
+calicut_npd_wide_standard,excepted_endpoints,11258
+calicut_npd_wide_standard,exceptions,22
+calicut_npd_wide_standard,hold_slack_ns,0.013684
+calicut_npd_wide_standard,max_delays_ns,10.943
+calicut_npd_wide_standard,period_ns,0.943
+calicut_npd_wide_standard,power_mw,16.9465
+calicut_npd_wide_standard,setup_slack_ns,0.137972
+calicut_npd_wide_standard,synth_cells,26910
+calicut_npd_wide_standard,timed_endpoints,23797
+calicut_npd_wide_standard,wire_length_um,213384
