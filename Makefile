@@ -125,10 +125,12 @@ signoff:
 	$(MAKE) --no-print-directory checks PRODUCT=base
 	$(MAKE) --no-print-directory checks PRODUCT=wide
 
+# ORFS's makefile is not safe to run in parallel, so each layout runs its
+# steps one at a time.
 layout-base layout-wide: layout-%:
-	$(MAKE) --no-print-directory PRODUCT=$* synth
-	$(MAKE) --no-print-directory PRODUCT=$* flow-final
-	$(MAKE) --no-print-directory PRODUCT=$* views
+	$(MAKE) --no-print-directory -j1 PRODUCT=$* synth
+	$(MAKE) --no-print-directory -j1 PRODUCT=$* flow-final
+	$(MAKE) --no-print-directory -j1 PRODUCT=$* views
 
 checks: wide-limits
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
