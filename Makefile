@@ -47,7 +47,7 @@ OWN_SIGNOFF_STANDARD_DIR := build/signoff/$(PRODUCT_NAME)_standard
 OWN_SRAM := $(FLOW_SRAM)
 
 .PHONY: all model-test cases bench bench-standard function floorplan-check placed-check early ci \
-	signoff layout-base layout-wide checks wide-limits function-wide picture release11 release21 release30 clean
+	signoff layout-base layout-wide checks wide-limits function-wide congestion picture release11 release21 release30 clean
 
 all: bench
 
@@ -176,6 +176,13 @@ release30:
 	$(call release_build,release30,55d61f9)
 
 # layout picture of the README, from the final DEF
+# demand map at global routing, from the router's guides
+CONGESTION_PNG_base := runs/congestion.png
+CONGESTION_PNG_wide := runs/congestion_wide.png
+
+congestion:
+	$(PYTHON) scripts/congestion_map.py $(FLOW_RESULTS)/route.guide --png $(CONGESTION_PNG_$(PRODUCT))
+
 PICTURE_PNG_base := runs/layout.png
 PICTURE_PNG_wide := runs/layout_wide.png
 
