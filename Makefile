@@ -122,8 +122,10 @@ ci:
 # with the ones built here. SIGNOFF_FLAGS=--release applies the release bars.
 signoff:
 	$(MAKE) --no-print-directory -j2 layout-base layout-wide
-	$(MAKE) --no-print-directory checks PRODUCT=base
-	$(MAKE) --no-print-directory checks PRODUCT=wide
+	@failures=; \
+	$(MAKE) --no-print-directory checks PRODUCT=base || failures="$$failures base"; \
+	$(MAKE) --no-print-directory checks PRODUCT=wide || failures="$$failures wide"; \
+	[ -z "$$failures" ] || { echo "checks failed for:$$failures"; exit 1; }
 
 # ORFS's makefile is not safe to run in parallel, so each layout runs its
 # steps one at a time.
@@ -132,13 +134,16 @@ layout-base layout-wide: layout-%:
 	$(MAKE) --no-print-directory -j1 PRODUCT=$* flow-final
 	$(MAKE) --no-print-directory -j1 PRODUCT=$* views
 
+# Every step runs, and a failed one fails the target at the end.
 checks: wide-limits
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks
-	$(MAKE) port-paths
-	signoff run $(SIGNOFF_STANDARD) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks-standard
-	$(MAKE) port-paths-standard
+	@failures=; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failures="$$failures sign-off"; \
+	$(MAKE) --no-print-directory own-checks || failures="$$failures own-checks"; \
+	$(MAKE) --no-print-directory port-paths || failures="$$failures port-paths"; \
+	signoff run $(SIGNOFF_STANDARD) $(SIGNOFF_FLAGS) || failures="$$failures sign-off-standard"; \
+	$(MAKE) --no-print-directory own-checks-standard || failures="$$failures own-checks-standard"; \
+	$(MAKE) --no-print-directory port-paths-standard || failures="$$failures port-paths-standard"; \
+	[ -z "$$failures" ] || { echo "failed steps of $(PRODUCT):$$failures"; exit 1; }
 
 # Earlier releases, rebuilt and signed off from the files of their release
 # commit: `make signoff` of that commit in a copy under build/NAME/calicut-npd,
