@@ -12,8 +12,13 @@ was reviewed after a first ECO layout, by a reviewer with only the
 requirements and the plan of the function and the ECO. The plan of release
 3.0 (rows R6: the 1.40 GHz grade, the timing of scan_en in shift mode and
 sign-off at both grades on one layout) was reviewed before its RTL and flow
-changes, by a reviewer with only the requirements and that plan. Each
-finding below came with a failing case. The fixes are in :doc:`specification`
+changes, by a reviewer with only the requirements and that plan. The plan
+of release 4.0 (rows R7: the wide derivative with two 256x256 SRAMs, its
+read-modify-write, layout and targets) was reviewed before its RTL and
+floorplan changes in the same way. Rows R7-9 and R7-10 carry two findings of
+the release 3.0 record, traced on the release 2.1 and 3.0 layouts, and rows
+R7-11 and R7-12 two points that the derivative's unit testbench found in the
+interface document. Each finding below came with a failing case. The fixes are in :doc:`specification`
 and :doc:`interface`, and the last column names the test or run that covers
 each one. Test names are the testbench runs (``+test=NAME``) and the cases of
 ``tests/cases``.
@@ -491,3 +496,146 @@ each one. Test names are the testbench runs (``+test=NAME``) and the cases of
        period. The goal is the total at the workload, leakage included.
      - Sign-off ``slack`` in shift mode; :doc:`integration`, Release 3.0;
        sign-off ``power``.
+   * - R7-1
+     - Release 4.0. The requirements name four 256x128 SRAMs, and the locked
+       limits count only that SRAM (1.2 mW). The derivative's SRAM figure,
+       on which its power and drop checks rest, stands in unlocked
+       configurations, so an edit of it would pass the lock.
+     - serious
+     - The base keeps the four 256x128 and is unchanged. The derivative is a
+       second product. Sign-off refuses the locked SRAM figure for a layout
+       without that SRAM, so both derivative configurations include
+       ``signoff/calicut_npd_wide.limits.toml``, which
+       ``scripts/wide_limits.py`` writes from the locked limits without that
+       one entry, and ``make wide-limits`` fails on any other difference.
+       Every other locked bar thus applies to the derivative. Its SRAM
+       figure (3.17 mW at 714 ps, 2.4 mW at 943 ps) is derived in
+       :doc:`specification`, Wide derivative, and the record check holds its
+       power and drop figures within 2% of ``runs/signoff.csv``.
+     - ``make wide-limits`` (in CI; fails on a copy with ir_drop_pct at 5);
+       sign-off ``record`` on ``calicut_npd_wide`` and
+       ``calicut_npd_wide_standard``.
+   * - R7-2
+     - Release 4.0. A write reaches CAPTURE 5 core_clk cycles after accept.
+       At core_clk 6 ns, an APB reset of the documented 4 cycles just after
+       a write is accepted lets the new command's request, raised in R + 3,
+       reach the old write's CAPTURE, which acknowledges it. A read then ends
+       without apb_pslverr and returns stale data.
+     - serious
+     - The core flop ``request_lost`` records a request seen low after
+       accept, and CAPTURE then withholds the acknowledge, so an old command
+       never answers a new request at any core_clk period.
+     - ``make write-bench``, run ``apb_reset_slow_6000``: 1,350 cases pass;
+       5 fail on the RTL without the flag.
+   * - R7-3
+     - Release 4.0. At 3.3 ns the two extra cycles of a write take 6.6 ns,
+       so apb_pready can come two apb_clk cycles later, not one. Statements
+       on four SRAMs, gate names, the chains and the floorplan did not cover
+       the derivative.
+     - minor
+     - A write comes up to ceil(2 T\ :sub:`c` / T\ :sub:`a`) apb_clk
+       cycles later. :doc:`specification` and :doc:`interface` have parts on
+       the derivative, with its word map, gates, chains and floorplan.
+     - ``make write-bench`` measures the wait states (714 ps: 4 for a
+       write, 3 for a read; 943 ps: 4 and 4; 3.3 ns: 8 and 7);
+       ``make scan-sim`` on the derivative.
+   * - R7-4
+     - Release 4.0. By the kit's Liberty (1.345 pJ a clock transition) a
+       256x256 reading every cycle takes 2.85 mW at 943 ps and 3.77 mW at
+       714 ps, above the 2.4 mW and 3.17 mW that the configurations count.
+     - minor
+     - The configurations keep the figure of the limits scaled by width, and
+       the drop is analysed again with 3.77 mW a macro in a run of its own
+       (``signoff/calicut_npd_wide_ir.toml``).
+     - Sign-off ``ir`` and the 3.77 mW drop run (``runs/release40.rst``).
+   * - R7-5
+     - Release 4.0. The 17.5 mW goal at 943 ps is not derived, and at
+       714 ps the derivative counts 6.34 mW of SRAM allowance where release
+       3.0 counted 4.8 mW, so the two figures do not compare as they stand.
+     - minor
+     - The goals are 23.5 mW and 17.5 mW, and 17.5 mW keeps release 3.0's
+       17.06 mW with the same 4.8 mW allowance and 0.44 mW to spare.
+       ``runs/release40.rst`` gives the power of both products with the
+       SRAMs counted as release 3.0 counts them and without the allowance.
+     - Sign-off ``power`` and ``goals`` in both configurations;
+       ``runs/release40.rst``.
+   * - R7-6
+     - Release 4.0. All 523 signal pins of a macro lie on one 84 um edge,
+       and the merge adds 256 paths from rd_out through the hold register
+       to wd_in in front of each macro, with no routing budget in the plan.
+     - minor
+     - The first placement was judged at global routing before any detailed
+       routing: no overflow, 17.2% of the tracks used (base 16.9%), the
+       tightest area in the band, not at a macro. The router then left no
+       violation.
+     - Global-route and router logs of the derivative
+       (``runs/release40.rst``); sign-off ``drc`` and ``routing``.
+   * - R7-7
+     - Release 4.0. The kit's 256x256 model ORs each write into the stored
+       word, the own checks named the 256x128 and its four instances, and
+       nothing showed that the base RTL is unchanged.
+     - minor
+     - Sign-off corrects the kit's model for its benches. The unit testbench
+       runs on the kit's model and on a copy whose writes replace the word.
+       The own checks take the SRAM master and find the SRAMs by it. The
+       base netlist synthesized from the new RTL equals release 3.0's byte
+       for byte.
+     - ``make write-bench``; ``make own-checks PRODUCT=wide``; ``cmp`` of
+       the base netlist with that of ``make release30``.
+   * - R7-8
+     - Release 4.0. CI ran nothing of the derivative, and the floorplan
+       check knew only arrangements of four SRAMs.
+     - minor
+     - CI runs the locked testbench, coverage and mutants on the derivative's
+       RTL and its unit testbench. The floorplan check knows the wide
+       arrangement. The derivative's flow to placement, equivalence and
+       early sign-off are left to ``make signoff``, because CI would pass 20
+       minutes with them.
+     - ``make ci`` (``runs/release40.rst``); ``make floorplan-check
+       PRODUCT=wide``.
+   * - R7-9
+     - Release 3.0 record. Hold cells on scan links rose from 244 (release
+       2.1) to 357. The floorplan's setup repair, which reads no cell list,
+       sized 4,410 cells down to weak xp cells (1,840 INVxp33 against 36)
+       at 714 ps. Their light loads cut the clock-to-Q of scan flops from
+       31.8 to 28.3 ps, and 62 links between flops of one clock leaf fell
+       under the 15 ps hold margin against 4.
+     - minor
+     - The derivative applies the flow's cell list in the floorplan's repair
+       (``FLOORPLAN_DONT_USE``). The base keeps its released layout.
+     - ``make hold-cells PRODUCT=wide``: scan 292, against 344 in the first
+       derivative layout without the setting.
+   * - R7-10
+     - Release 3.0 record. Input hold is +1.2 ps at hz_head[0] at FF. Every
+       hz input ends at a load_set flop whose D pin also takes the
+       setup-critical hz_load path, which had less than the 25 ps setup
+       margin at the placement estimate, so repair could not pad the hold
+       side.
+     - minor
+     - The base stays as released. The derivative's layout was checked the
+       same way: hz_* +0.3 ps, but core_rst_n into the chip enable of
+       ``u_sram23`` -3.0 ps at FF. A post-route ECO in the layout's own
+       mode raised that hold by 7.3 ps, while the mode's worst setup fell
+       by 14.2 ps, and the ECO's no-worse rule refused it. The miss stays
+       open.
+     - ``make input-hold PRODUCT=wide`` (``runs/release40.rst``), failing.
+   * - R7-11
+     - Interface. A core reset of a few core_clk cycles that ends before a
+       command's request has crossed into the core leaves the ready flag low
+       for too short a time for the APB side to see, so the statement that
+       even a one-cycle reset is seen did not hold in that window. The
+       command is carried out correctly. The base behaves the same.
+     - minor
+     - :doc:`interface`, Status, states that the reset is seen once the core
+       has seen the request, and that a shorter one can go unseen.
+     - ``make write-bench``, run ``reset_meets_write``.
+   * - R7-12
+     - Interface. "CORE_READY low at its access phase" read as the value
+       during the access phase does not hold: a core reset that ends just
+       before the setup phase can give apb_pslverr for a command that the
+       core then carries out. The base behaves the same.
+     - minor
+     - :doc:`interface`, Commands, takes CORE_READY at the edge that ends
+       the setup phase, as the APB side sees it. A command that started
+       before CORE_READY fell may or may not be carried out, as stated.
+     - ``make write-bench``, run ``reset_meets_write``.

@@ -681,3 +681,65 @@ The worst setup path at 714 ps runs from hz_zone into the coefficient store,
 whose 470 ps budget leaves 244 ps inside the block. Release 2.1's views stay
 in its release commit f5ce740, and ``make release21`` rebuilds and signs off
 releases 2.0 and 2.1 from it.
+
+Release 4.0
+-----------
+
+Release 4.0 adds a second product, the wide derivative, for a chip that takes
+the kit's 256x256 SRAM. It holds the coefficients in two 256x256 SRAMs in
+place of the four 256x128, and keeps the function, the register map, the
+ports, the pins and the abstract of the base, so the chip's floorplan and
+firmware take either product unchanged. The base stays as released: its
+netlist, built from the release 4.0 sources, and its layout are those of
+release 3.0 byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - View
+     - Base (four 256x128)
+     - Wide derivative (two 256x256)
+   * - GDS
+     - ``build/views/calicut_npd.gds`` (``make signoff``)
+     - ``build/wide/views/calicut_npd.gds`` (``make signoff``, or ``make
+       layout-wide``)
+   * - Liberty, SS and FF, both grades
+     - ``views/calicut_npd_ss.lib`` and ``_ff.lib``
+     - ``views/wide/calicut_npd_ss.lib`` and ``_ff.lib``
+   * - Abstract
+     - ``views/calicut_npd.lef``
+     - ``views/wide/calicut_npd.lef``, equal to ``views/calicut_npd.lef``
+       byte for byte
+   * - Pins, outline, supplies, blocked layers
+     - as release 1.0
+     - as release 1.0
+   * - SRAMs
+     - four fakeram_256x128
+     - two fakeram7_256x256 (``u_coef.u_sram01``, ``u_coef.u_sram23``)
+   * - Function, registers, latency
+     - as release 2.1
+     - as release 2.1; a write command takes two more core_clk cycles
+   * - Scan
+     - chains of release 3.0
+     - chains of its own (:doc:`interface`, Wide derivative); test patterns
+       must be generated for it
+
+The chip picks the product by the GDS and Liberty it places. Both products
+take the same core_clk grades and port budgets (Release 3.0 above).
+Firmware is the same for both: it writes SRAMs 0 to 3 with 128-bit
+words, and in the derivative each pair shares the words of one macro. A write
+command there reads the macro word, merges the staging word into its half and
+writes it back, so apb_pready of a write can come ceil(2 T\ :sub:`core` /
+T\ :sub:`apb`) apb_clk cycles later than in the base, one at either grade.
+Reads, clears and set loads take exactly as long as in the base, and the
+load timing, LOAD_STATUS and its bound K = 8, and the minimum APB reset of one
+cycle do not change (:doc:`specification`, Wide derivative).
+
+The kit's models give the 256x256 the leakage of the 256x128 (128.9 uW), so
+the derivative's two SRAMs leak half of what the base's four do. Its
+sign-off counts each 256x256 at 3.17 mW at 714 ps and 2.4 mW at 943 ps, twice
+the 256x128's allowance for twice the bits a read, where the base counts each
+256x128 at 1.2 mW at both grades. Both allowances are estimates for a read in
+every cycle, and the kit's SRAM views are typical only.
+

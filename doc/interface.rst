@@ -267,7 +267,8 @@ the core, through two-stage synchronizers, and lasts about four apb_clk cycles
 when no load is pending.
 
 A command ends with apb_pslverr high, and is not carried out, when CORE_READY is
-low at its access phase. A command that has started ends with apb_pslverr high
+low at the edge that ends its setup phase, as the APB side sees it through its
+synchronizer. A command that has started ends with apb_pslverr high
 if CORE_READY falls before the core acknowledges it. In that case it may or may
 not have been carried out: the SRAM word holds its old or its new value, and
 firmware writes it again. A read that ends without error always returns the
@@ -283,7 +284,9 @@ Status
 CORE_READY is the core's ready flag, seen through a two-stage synchronizer. A
 core reset clears the flag. The core sets it again in the first cycle after the
 reset in which it sees the APB request low, so even a one-cycle core reset is
-seen by the APB side when a command is pending.
+seen by the APB side when the core has already seen the request of a pending
+command. A reset of a few core_clk cycles that ends before the request has
+crossed can go unseen, and the command is then carried out normally.
 
 LOAD_OVERLAP is set in the core by a valid sample in cycles c + 1 to c + 16 of
 a strobe in cycle c, at edge k + 2 for a sample in cycle k, and stays set until
@@ -493,3 +496,54 @@ clock edge, and the block is timed for it at SS and FF. The chains of release
      - no
 
 Test patterns of release 2.1 do not fit release 3.0.
+
+Wide derivative
+---------------
+
+Release 4.0 adds the wide derivative, which holds the coefficients in two
+256x256 SRAMs in place of four 256x128 (:doc:`specification`, Wide
+derivative). Its ports, pins, abstract, registers, load timing and decisions
+are those above, so firmware and the chip's floorplan take either product
+unchanged. Firmware still addresses SRAMs 0 to 3 with 128-bit words, and each
+pair of them shares the words of one macro, one half each.
+
+A read command and a clear take as long as in the base. A write command
+reads the macro word, merges the staging word into its half and writes the
+word back, two core_clk cycles more than in the base. apb_pready of a write
+therefore can come ceil(2 T\ :sub:`core` / T\ :sub:`apb`) apb_clk cycles
+later, one cycle at either grade and two with core_clk at 3.3 ns. The
+neighbouring SRAM's half of the word keeps its value in every case, including
+a write that a core reset or CORE_READY falling cuts short, where the
+addressed half holds its old or its new value.
+
+A command that the core had accepted when an APB reset came completes its SRAM
+access, and its acknowledge is withheld if the core has seen the request low
+at any time after accepting it. The minimum length of apb_presetn given above
+therefore applies unchanged at every core_clk period. Without that rule the
+write's two extra cycles would need a longer reset once core_clk is slower
+than about 3.65 ns.
+
+SRAM contents are undefined after a scan test, as in the base, and shift
+neither reads nor writes the SRAMs. The derivative has chains of its own,
+traced from its netlist by ``make scan-sim PRODUCT=wide``, so test patterns
+of the base do not fit it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - scan_out inverts
+   * - 0, 2, 4, 6, 8, 10, 12
+     - core_clk
+     - 287
+     - yes
+   * - 1, 3, 5, 7, 9, 11, 13, 14
+     - core_clk
+     - 288
+     - no
+   * - 15
+     - apb_clk
+     - 204
+     - no

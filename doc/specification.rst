@@ -700,6 +700,183 @@ The static drop check counts each SRAM at the 1.2 mW of the limits, a figure
 for 1.06 GHz. Scaled with the clock it is 1.585 mW at 1.40 GHz, so the drop is
 analysed a second time with that figure (``runs/release30.rst``).
 
+Wide derivative
+---------------
+
+Release 4.0 adds a second product, the wide derivative, for chips that take
+the kit's 256x256 SRAM (fakeram7_256x256, 33.25 x 84 um, 256-bit words, no
+write mask). It holds the coefficients in two of them in place of the four
+256x128, and keeps the function, the register map, the ports, the pins and
+the abstract of the base, so a chip's floorplan and firmware take either
+product unchanged. The derivative is the same RTL built with the define
+``NPD_WIDE_SRAM``, which its design files (``design_wide.json`` and
+``design_wide_standard.json``) give. Only the coefficient store and its SRAM
+wrapper change.
+
+Word map
+~~~~~~~~
+
+Firmware still addresses four SRAMs of 128-bit words. SRAM n at ADDRESS a is
+one half of word a of macro n div 2, bits 127:0 for an even n and bits 255:128
+for an odd n:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Bits 127:0
+     - Bits 255:128
+     - Place
+   * - ``u_coef.u_sram01``
+     - SRAM 0
+     - SRAM 1
+     - west end, hidden layer's fields
+   * - ``u_coef.u_sram23``
+     - SRAM 2
+     - SRAM 3
+     - east end, output layer's fields, shifts and target
+
+A set load reads words 2s and 2s + 1 of both macros at edges c + 8 and
+c + 9, exactly where the base reads its four SRAMs, and each macro's 256 bits
+are the two slices that the base read from a pair. The north vector thus comes
+from ``u_sram01`` and the south vector from ``u_sram23``, bit for bit as in the
+base, and the load's edges, the 16-cycle window, the decisions, the latency of
+39 cycles, one decision a cycle and the 12-stage loop stay as they are.
+
+Commands
+~~~~~~~~
+
+A read takes the whole word and keeps the addressed half, so it takes as long
+as in the base. The macro has no write mask, so a write of one 128-bit half is
+a read-modify-write. The core's command steps are then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after accept
+     - Step
+     - Action
+   * - 1
+     - ISSUE
+     - chip enable and address registered for a read of word a
+   * - 2
+     - ACCESS
+     - the macro reads word a at the edge that ends the cycle
+   * - 3
+     - MERGE
+     - the hold register of that macro takes the word, and the chip enable
+       and write enable are registered again
+   * - 4
+     - WRITE
+     - the macro writes the staging word into the addressed half and the
+       other half from the hold register
+   * - 5
+     - CAPTURE
+     - acknowledge, as in the base
+
+The hold register is the one that a load uses for its even words, so the
+merge needs no new storage, only a 2:1 multiplexer in front of each macro's
+write data. A write thus takes two core_clk cycles more than in the base,
+1.43 ns at 714 ps and 1.89 ns at 943 ps, so apb_pready of a write can come up
+to ceil(2 T\ :sub:`c` / T\ :sub:`a`) apb_clk cycles later, one at either
+grade and two with core_clk at 3.3 ns. Reads and clears take the same time as
+before.
+
+Each macro has its own clock gate (``u_coef.u_gate_sram01`` and
+``u_gate_sram23``), whose enable is the macro's chip enable, as each SRAM has
+in the base. A load enables both macros at two edges, a read one macro at one
+edge and a write one macro at two.
+
+Meetings
+~~~~~~~~
+
+A load strobe. A command is accepted only while no load is pending. The
+latest command that the core accepts ahead of a strobe in cycle c is accepted
+at edge c + 1, reads at edge c + 3 and writes at edge c + 5. The load reads at
+edges c + 8 and c + 9 and fills the hold register at edge c + 9, so the load
+sees the written word and the merge is done before the load needs the hold
+register. The interface rules (a command accepted before the strobe completes
+first, a command that arrives during a load waits) hold as written.
+
+LOAD_STATUS. The snapshot handshake does not touch the command logic, so K is
+still derived from D + 4 T\ :sub:`c` and stays 8 at both grades.
+
+A core reset or CORE_READY falling. The chip enables are gated by core_rst_n
+and the enable register is reset, so no macro edge happens while core_rst_n is
+low. A reset before the write edge leaves the word as it was, and a reset after
+it leaves the new half. The other half is written only with its own value,
+read by the same command. CORE_READY falls with the reset, and the APB side
+ends the command with apb_pslverr, as the base does, and the addressed SRAM
+word then holds its old or its new value.
+
+An APB reset. The core completes every step it has started, the write
+included. A new request must not reach the CAPTURE of the old command. After
+the first apb_clk edge that samples apb_presetn low, the old request needs up
+to D + 3 T\ :sub:`c` to leave the core's synchronizer, and a write can still
+reach CAPTURE 5 T\ :sub:`c` later (3 T\ :sub:`c` for a base command). A new
+request can only be raised L + 2 apb_clk edges after that first edge, L being
+the length of the reset in cycles, because CORE_READY must pass its
+synchronizer again first. Timing alone would therefore need L of at least
+ceil((D + 6 T\ :sub:`c`) / T\ :sub:`a`) - 2, more than the LOAD_STATUS term
+ceil((3 T\ :sub:`c` + 2 D) / T\ :sub:`a`) once core_clk is slower than
+3.65 ns. The derivative adds one core flop instead, ``request_lost``, which is
+set when the core sees the request low after accepting a command and makes
+CAPTURE withhold the acknowledge. An old command then never answers a new
+request, and the minimum APB reset stays the LOAD_STATUS term at every period.
+An old command that reached CAPTURE before the drop reached the core still
+acknowledges, as in the base, and that acknowledge has reached the APB side
+by cycle R + 3 when the reset meets the LOAD_STATUS term.
+
+Scan. In shift the chip enables are held low by scan_en and the clock gates
+pass the clock, as in the base, so shift neither reads nor writes a macro. A
+capture cycle can, and the contents are undefined after a scan test.
+
+Layout
+~~~~~~
+
+The derivative has its own layout in the same outline (197.1 x 98.55 um), with
+the pins of release 1.0, and its abstract equals ``views/calicut_npd.lef``
+byte for byte. ``u_sram01`` stands upright at the west end of the core,
+mirrored so that its pins face east, and ``u_sram23`` at the east end with its
+pins facing west. Each keeps a 3 um pin channel. The two macros take
+5,586 um² against 5,618 um² for the four, and the band between them is
+122.5 um wide against 102.1 um. All 523 signal pins of a macro lie on its
+inner edge, 267 more than on one 256x128, which makes pin escape and the
+channel in front of each macro the floorplan's main risk. The grid, the clock
+gates at the macros' clock pins, the spare cells (15 clusters over the wider
+band) and the scan chains (stitched afresh) follow the base. Both grades are
+signed off on this one layout, with the port budgets of release 3.0.
+
+The write data of each macro comes from the command flops and the hold
+register through the merge multiplexer, all of which stand beside the pins.
+Those registers change only at edges at which no macro writes: the command
+flops at accept, the hold register at MERGE and at a load's hold capture,
+when the macro reads or is idle. The same-edge hold check at wd_in is
+therefore false, and the constraints remove it (from core_clk through the
+wd_in pins to core_clk). An assertion in ``npd_coef`` checks the rule in
+every simulation of the derivative: in a cycle that ends with a write edge,
+neither hold register's clock gate nor the command gate may be enabled.
+Without the exception, the first layout took 470 hold cells at wd_in and
+1,212 in all, over the limit of 1,165. The floorplan's setup repair of the
+derivative also keeps to the flow's cell list (``FLOORPLAN_DONT_USE``), which
+the base's repair does not. Without it, that repair sized cells down to weak
+xp cells, whose light loads speed up clock-to-Q on scan links and cost hold
+cells there.
+
+In the kit's models the 256x256 has the same leakage as the 256x128,
+128.9 uW, and the same internal energy at a clock edge, so two macros leak half
+of what four do. That saving is the models', which give both sizes the same
+figures. The limits count each 256x128 at
+1.2 mW as if it read every cycle at 1.06 GHz. The derivative's configurations
+count each 256x256 at twice that, for twice the bits a read: 2.4 mW at 943 ps
+and 3.17 mW at 714 ps (2.4 mW scaled by 943 / 714). Sign-off refuses a power
+figure for a macro that the layout lacks, so the derivative's configurations
+include the locked limits without their 256x128 entry
+(``signoff/calicut_npd_wide.limits.toml``, written and checked by
+``scripts/wide_limits.py``). The power goals are
+23.5 mW at 714 ps, that of release 3.0, and 17.5 mW at 943 ps, where release
+3.0 took 17.06 mW with the same SRAM allowance of 4.8 mW.
+
 Verification
 ------------
 

@@ -395,6 +395,115 @@ the fix.
      - 4,529
      - 2.0 and 2.1 rebuilt from f5ce740; SIGNOFF PASS for both (30 and 31
        checks); 9 of 9 own checks on each
+   * - Release 4.0 derivative, first layout (``release40.rst``)
+     - 8
+     - GDS
+     - +22.0
+     - 0
+     - +12.8
+     - 0
+     - 0
+     -
+     - 1,212 hold cells over the limit of 1,165, 470 at the wd_in pins;
+       write-data hold exception with an assertion, floorplan repair held
+       to the cell list
+   * - Release 4.0 derivative, second layout (``release40.rst``)
+     - 8
+     - GDS, sign-off
+     - +24.2
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 4,624
+     - 837 hold cells; sign-off errors at ``power``/``ir`` (base SRAM figure)
+       and ``exceptions`` (scan_en exceptions lost); derived limits, exception
+       from core_clk to core_clk; spare rows 30.37 um from a cluster
+   * - Release 4.0 derivative, SRAM clock lead 32 ps, no exception
+       (``release40.rst``)
+     - 8
+     - GDS
+     - +21.5
+     - 0
+     - +9.4
+     - 0
+     - 0
+     -
+     - 903 hold cells, but SRAM clocks 43.9 ps ahead at SS, outside the 0 to
+       35 ps window; not taken
+   * - Release 4.0 derivative layout (``release40.rst``)
+     - 8
+     - GDS, sign-off
+     - +23.5
+     - 0
+     - +13.7
+     - 1
+     - 0
+     - 4,593
+     - SIGNOFF PASS at 714 ps (29 checks) and at 943 ps (setup +138.0 ps),
+       each with ``--record``; 649 hold cells; own checks 8 of 9 (input hold
+       with no driver -3.0 ps)
+   * - Release 4.0 derivative, post-route ECO in the layout's own mode
+       (``release40.rst``)
+     - 8
+     - ECO
+     - +8.2
+     - 0
+     - +5.5
+     - 0
+     -
+     -
+     - input hold with no driver -1.8 to +5.5 ps, setup +22.4 to +8.2 ps;
+       refused by the ECO's rule, not taken
+   * - Release 4.0, fresh clone, ``make signoff SIGNOFF_FLAGS=--release``
+       (``release40.rst``)
+     - 8
+     - GDS, sign-off
+     - +23.5
+     - 0
+     - +13.7
+     - 1
+     - 0
+     - 4,593
+     - both products rebuilt byte for byte (DEF, netlists, views; GDS but
+       its date stamps); SIGNOFF PASS with
+       ``--release`` for all four configurations (30 checks each, record 18
+       of 18); own checks 9 of 9 on the base, 8 of 9 on the derivative
+   * - Release 3.0 rebuilt by ``make release30`` in a fresh clone
+       (``release40.rst``)
+     - 8
+     - GDS, sign-off
+     - +19.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 4,579
+     - layout and views byte for byte those of release 3.0; SIGNOFF PASS at
+       both grades (30 checks each); 9 of 9 own checks at each
+   * - Releases 2.0 and 2.1 rebuilt by ``make release21`` in a fresh clone
+       (``release40.rst``)
+     - 8
+     - GDS, sign-off
+     - +136.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,529
+     - SIGNOFF PASS for both (30 and 31 checks); 9 of 9 own checks on each
+   * - Releases 1.0 and 1.1 rebuilt by ``make release11`` in a fresh clone
+       (``release40.rst``)
+     - 8
+     - GDS, sign-off
+     - +119.2
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 4,550
+     - 1.0 and 1.1 rebuilt from dad10b9; SIGNOFF PASS for both (30 and 31
+       checks); 5 of 5 own checks on each
 
 The ECO rows and the release 2.0 rows give the stage's own figures after its
 repair, and sign-off's where it ran. The ECO 1 rows are the functional ECO of release 1.1 on the

@@ -10,24 +10,39 @@ keeps 24 decided survivor columns. The coefficients of 128 head and zone sets
 live in four 256x128 SRAMs that firmware writes over APB. The block is
 hardened in ASAP7 as one flat macro of 197.1 x 98.55 um, and one layout is
 signed off at two speed grades, 1.40 GHz (core_clk 714 ps) and 1.06 GHz
-(943 ps).
+(943 ps). A second product, the wide derivative, holds the coefficients in
+two 256x256 SRAMs instead, with the same function, registers, pins and
+abstract.
+
+The base layout and the wide derivative's layout:
 
 ![layout](runs/layout.png)
 
+![layout of the wide derivative](runs/layout_wide.png)
+
 ## Status
 
-Release 3.0 is the current hand-off: a new base layout with the function of
-release 2.1, closed at 714 ps and signed off at 714 ps and at 943 ps on the
-same GDS, abstract and Liberty models, with scan_en timed in shift mode
-(Release 3.0 below). Every release 3.0 figure comes from the layout that
+Release 4.0 is the current hand-off, with two products:
+
+| Product | SRAMs | Sign-off configurations | Hand-off views | Figures from |
+| --- | --- | --- | --- | --- |
+| Base | four 256x128 | `signoff/calicut_npd.toml` (714 ps), `signoff/calicut_npd_standard.toml` (943 ps) | `views/calicut_npd.lef`, `views/calicut_npd_ss.lib`, `_ff.lib`, GDS `build/views/calicut_npd.gds` | release 3.0's layout, unchanged (table below) |
+| Wide derivative | two 256x256 | `signoff/calicut_npd_wide.toml` (714 ps), `signoff/calicut_npd_wide_standard.toml` (943 ps) | `views/wide/calicut_npd.lef` (equal to the base's), `views/wide/calicut_npd_ss.lib`, `_ff.lib`, GDS `build/wide/views/calicut_npd.gds` | its layout (Release 4.0 below) |
+
+The base is release 3.0 as released: its netlist and layout, rebuilt from the
+release 4.0 sources, are release 3.0's byte for byte. Every base figure comes
+from the layout that
 `make synth flow-final` builds from the sources of commit 7967d91 (no later commit changes an input of synthesis or the flow) at the
 default six threads, from its whole sign-off runs with `--record` under both
 configurations (`signoff/calicut_npd.toml` at 714 ps,
 `signoff/calicut_npd_standard.toml` at 943 ps) and from the own checks with
 each run's parasitics (`runs/release30.rst`, `runs/signoff.csv`). Releases
-2.0 and 2.1 stay signed off, and `make release21` rebuilds and signs off
-both from the release commit of 2.1; `make release11` does the same for 1.0
-and 1.1. The CI flow (`make ci`) passes from a clean checkout.
+1.0 to 3.0 stay signed off: `make release30` rebuilds and signs off release
+3.0 from its release commit, `make release21` releases 2.0 and 2.1, and `make
+release11` releases 1.0 and 1.1. The CI flow (`make ci`) passes from a clean
+checkout.
+
+Base, the release 3.0 layout:
 
 | Target | Limit or goal | 1.40 GHz (714 ps) | 1.06 GHz (943 ps) | From |
 | --- | --- | --- | --- | --- |
@@ -59,6 +74,98 @@ and 1.1. The CI flow (`make ci`) passes from a clean checkout.
 The size is the one figure away from the plan. No hidden-neuron count from 4
 to 8 comes within 10% of 48,000 cells, so N = 8, the nearest, was taken and
 the planned size is corrected to the measured one. Nothing was padded or cut.
+
+Wide derivative, from the layout that `make layout-wide` builds from the
+sources of commit b31ac37 (no later commit changes an input of synthesis or the flow) at six threads, its whole sign-off runs with
+`--record` and its own checks (`runs/release40.rst`). The limits are those of
+the base, the requirements' limits, with the SRAM power of the derivative's
+configurations.
+
+| Target | Limit or goal | 1.40 GHz (714 ps) | 1.06 GHz (943 ps) | From |
+| --- | --- | --- | --- | --- |
+| core_clk setup | SS, 5% OCV, 28 ps uncertainty; goal at least +100 ps at 943 ps | +23.5 ps (FF +111.7) | +138.0 ps (FF +259.5) | sign-off `slack`, `goals` |
+| Hold | 8 ps uncertainty, SS and FF | +13.7 ps (FF), +36.7 ps (SS) | the same | sign-off `slack` |
+| Input hold without a driver | not in the limits; for the equalizer abutting | -3.0 ps at core_rst_n into u_sram23's chip enable (FF), missed; +11.6 ps (SS) | the same | `make input-hold PRODUCT=wide` |
+| Worst ACS loop path | reported at SS | +48 ps | +277 ps | `make acs-path PRODUCT=wide` |
+| Port budgets | as the base | met, port registers within 5.8 ps of the mean arrival | met | sign-off `sdc`, `slack`, `clocks` |
+| Scan shift mode | 100 MHz, 3 ns ports, scan_en timed | setup +793.8 ps, hold +13.7 ps; 16 chains flushed | the same | sign-off, `make scan-sim PRODUCT=wide` |
+| Power at the workload | at most 23.5 mW at 714 ps, 17.5 mW at 943 ps, SRAMs at 3.17 and 2.4 mW | 22.18 mW (20.64 with the base's SRAM allowance) | 16.95 mW (the same with the base's allowance) | sign-off `power`, `goals` |
+| Leakage | recorded | 0.34 mW (base 0.58) | the same | sign-off `power` |
+| Hold cells | at most 1,165 | 649 (scan 232, SRAM 21, ports 140, other 256) | the same layout | `make hold-cells PRODUCT=wide` |
+| Spare cells | about 2% of the cell area, rows within about 30 um | 810 cells in 15 clusters, 1.98%, 27.8 um | the same layout | `make spare-cells PRODUCT=wide` |
+| Abstract | that of the base | equal to `views/calicut_npd.lef` byte for byte | the same | sign-off `rebuilt` |
+| SLVT share | at most 25% of cells | 18.82% (5,593 of 29,716; u_acs alone 25.07%) | the same layout | `make slvt-share PRODUCT=wide` |
+| Starting utilization | 53%, the base's outline | 52.6% at the floorplan, 54.4% routed | the same layout | flow log, sign-off `placement` |
+| Layers | signals up to M7 | nothing above M7 | the same | sign-off `routing` |
+| Static IR drop | 3% per rail | 0.29%; 0.29% with the macros at 3.77 mW | 0.22% | sign-off `ir` |
+| Throughput, latency, loop | 1, at most 40, at most 12 | 1.0, 39, 12 | 1.0, 39, 12 | testbench `workload` |
+| Size | about 48,000 placed cells | 29,716 with 810 spare cells | the same layout | sign-off `placement` |
+| DRC, LVS | no marker | 0 markers, LVS clean (SRAMs as black boxes) | the same | sign-off `drc`, `lvs` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.8% and 97.8%; 100% and 95% | the same | sign-off `coverage`, `mutants` |
+| Unit testbench | writes meeting loads, resets and scan | 10 of 10 runs (714 ps to 6 ns) | | `make write-bench` |
+
+## Release 4.0
+
+Release 4.0 adds the wide derivative, a product for chips that take the kit's
+256x256 SRAM (`runs/release40.rst`; design in `doc/specification.rst`, Wide
+derivative, and `doc/interface.rst`, Wide derivative; integration in
+`doc/integration.rst`, Release 4.0; review rows R7 in
+`doc/design_review.rst`). The base is unchanged.
+
+- The define `NPD_WIDE_SRAM`, which `design_wide.json` and
+  `design_wide_standard.json` give, selects the derivative's coefficient store
+  and SRAM wrapper. SRAMs 0 and 1, and 2 and 3, are the two halves of the words
+  of `u_coef.u_sram01` and `u_coef.u_sram23`. A load reads them at the same
+  edges as before, and a write command becomes a read-modify-write through the
+  hold register, two core_clk cycles longer. A request seen low after accept
+  withholds the acknowledge (`request_lost`, review row R7-2).
+- The layout (`flow/config_wide.mk`) keeps the outline, pins and grid of the
+  base, with one macro upright at each end of the core, pins facing the logic,
+  the spare clusters spread over the wider band, and the floorplan's repair
+  held to the flow's cell list.
+- The write data pins keep no hold check, because the registers behind the
+  merge never change at a write edge, and an assertion in `npd_coef` checks
+  that in every simulation. Without that, the first layout took 1,212 hold
+  cells, over the limit.
+- Sign-off refuses the locked limits' power figure for the 256x128 on a layout
+  without it, so the derivative's configurations include
+  `signoff/calicut_npd_wide.limits.toml`, which `scripts/wide_limits.py`
+  writes from the locked limits without that entry and `make wide-limits`
+  checks.
+- The own checks, pictures and flow reports take the SRAM master, and `make
+  PRODUCT=wide` runs every target on the derivative in `build/wide`. `make
+  signoff` builds and signs off both products, and `make release30` rebuilds
+  release 3.0.
+
+Status: the derivative gave SIGNOFF PASS in a whole run of each configuration
+with `--record` (29 passed each; goals power at most 23.5 mW at 714 ps, and
+power at most 17.5 mW and setup at least +100 ps at SS at 943 ps, met), and
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit 16433e0
+rebuilt both products and passed all four configurations with the release
+bars (SIGNOFF PASS with 30 passed and record 18 of 18 each of the four configurations; the recipe of that commit stopped at the derivative's failing own check, and its remaining steps ran by hand in the same clone). eqcheck proved the derivative's final netlist equal
+to its RTL. The own checks passed 8 of 9 on the derivative at each grade
+(input hold with no driver missed) and 9 of 9 on the base. `make release30`,
+`make release21` and `make release11` rebuilt release 3.0, releases 2.0 and
+2.1, and releases 1.0 and 1.1 from their release commits in a fresh clone,
+with SIGNOFF PASS for each of the six (55, 54 and 56 minutes, beside other
+runs). CI passed in a fresh clone (12 steps, 0 failed, 16 minutes beside the
+sign-off runs).
+
+Closed: the wide derivative at both grades on one layout with its goals, the
+abstract of release 1.0 on it byte for byte, the review rows R7 but R7-10,
+the cause of the release 3.0 rise in scan hold cells (R7-9; the derivative
+applies the fix), and the rebuilds of every earlier release by their
+commands.
+
+Open: the derivative misses the own check of input hold with no driver by 3.0 ps
+at FF, at core_rst_n into the chip enable of `u_sram23` (R7-10; sign-off's
+hold with the specified BUFx2 driver is met with +13.7 ps), and hz_* there has
++0.3 ps. Its u_acs reaches 25.07% SLVT by itself (the 25% limit is on the
+block, 18.82%). Its SRAM figure is the limits' figure scaled by width, below
+the kit's 3.77 mW for a read in every 714 ps cycle; the drop with 3.77 mW is
+the same 0.29%. The derivative's layout steps are not in CI but in `make
+signoff`. Test patterns for the derivative's chains are not generated. The
+base keeps the open items of release 3.0 below.
 
 ## Release 3.0
 
@@ -111,7 +218,7 @@ driver at its inputs, +1.2 ps of hold at hz_head[0] at FF. Test patterns for
 the 3.0 chains are not generated here. The hold-cell count by class rests on
 cell names and connectivity.
 
-The current hand-off is release 3.0: the GDS that `make signoff` writes
+Release 3.0's hand-off, which stays that of the base product in release 4.0: the GDS that `make signoff` writes
 (`build/views/calicut_npd.gds`), the Liberty models `views/calicut_npd_ss.lib`
 and `_ff.lib` for both grades, and the abstract `views/calicut_npd.lef`,
 unchanged since release 1.0 (`doc/integration.rst`, Release 3.0).
@@ -299,13 +406,14 @@ Open, with reasons, and still open in release 2.0:
 | --- | --- |
 | `rtl/` | the RTL, one module per file; `npd_pkg.sv` holds sizes, stage edges and the set map |
 | `tb/` | the self-checking testbench with its own reference model |
+| `tests/wide/` | the unit testbench of the wide derivative's coefficient store |
 | `model/` | the bit-exact Python model, the channel and coefficient generator, and their tests |
 | `tests/cases/` | test cases written by the model |
 | `constraints/` | the SDC of each mode |
-| `flow/` | floorplan, grid, pins, spare cells, scan, clock tree, routing, ECO and view scripts, with `config.mk` |
-| `views/` | the committed abstract (unchanged since release 1.0) and the Liberty models of release 3.0, which serve both grades |
+| `flow/` | floorplan, grid, pins, spare cells, scan, clock tree, routing, ECO and view scripts, with `config.mk` (base) and `config_wide.mk` (derivative) |
+| `views/` | the committed abstract (unchanged since release 1.0) and the Liberty models of release 3.0, which serve both grades; `views/wide/` the derivative's abstract and models |
 | `scripts/` | the project's own checks: floorplan, placed design, scan shift, reset, SLVT share, ACS path, input hold, hold cells, spare cells, SRAM clocks, clock arrival, views; port path, path class and model reports; the mask, ECO and release comparison scripts of release 2.1 |
-| `signoff/` | the sign-off configurations of the two grades, the drop run with the SRAMs at 1.585 mW, and the locked limits |
+| `signoff/` | the sign-off configurations of both products at both grades, the drop runs with higher SRAM power, the locked limits and the derivative's limits made from them |
 | `doc/` | the specification, the interface, the design review and the integration notes |
 | `runs/` | records of the runs that decided something, and the layout picture |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -313,27 +421,36 @@ Open, with reasons, and still open in release 2.0:
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
-model's tests, the testbench with coverage and mutants at 714 ps, the
-testbench at 943 ps, synthesis, placement, the floorplan and placed-design
-checks, the equivalence proof of the placed netlist against the RTL, and the
-early sign-off check, and ends with a line `N passed, M failed`.
+model's tests, the check of the derivative's limits, the testbench with
+coverage and mutants at 714 ps, the testbench at 943 ps, the testbench with
+coverage and mutants on the derivative's RTL, the derivative's unit
+testbench, and for the base synthesis, placement, the floorplan and
+placed-design checks, the equivalence proof of the placed netlist against
+the RTL and the early sign-off check, and ends with a line `N passed, M
+failed`. The derivative's layout steps are left to `make signoff`, which
+keeps CI under 20 minutes.
 
-`make signoff` builds release 3.0 from the RTL to GDS, with the post-route
-ECO stage, writes the hand-off views (GDS, abstract, Liberty at SS and FF,
-netlist, SPEF, SDC) into `build/views`, and runs the whole sign-off at 714 ps
-(`signoff/calicut_npd.toml`), which compares the views with those in
-`views/`, the own checks and the port path report, then the whole sign-off at
-943 ps (`signoff/calicut_npd_standard.toml`) with its own checks and port
-paths. It took 45 minutes in a fresh clone.
+`PRODUCT=wide` points every target at the wide derivative (its design file,
+`flow/config_wide.mk`, its sign-off configurations, `views/wide/` and
+`build/wide`); the default is `PRODUCT=base`. `make signoff` builds both
+products from the RTL to GDS side by side, with the post-route ECO stage and
+the hand-off views (GDS, abstract, Liberty at SS and FF, netlist, SPEF, SDC)
+in `build/views` and `build/wide/views`, then for each product runs the
+whole sign-off at 714 ps, which compares the views with the committed ones,
+the own checks and the port path report, and the whole sign-off at 943 ps
+with its own checks and port paths, one sign-off at a time.
+`SIGNOFF_FLAGS=--release` applies the release bars. In a fresh clone it took 79 minutes for both products, beside other runs; the recipe of that commit stopped after the derivative's own checks at 714 ps, and the remaining steps ran by hand (`runs/release40.rst`).
 
-`make release21` rebuilds and signs off releases 2.0 and 2.1 from the files
-of release commit f5ce740 in `build/release21/calicut-npd`, and `make
-release11` releases 1.0 and 1.1 from dad10b9 in `build/release11/calicut-npd`.
-Each needs the git history and passes only with two SIGNOFF PASS lines.
+`make release30` rebuilds and signs off release 3.0 at both grades from the
+files of release commit 55d61f9 in `build/release30/calicut-npd`, `make
+release21` releases 2.0 and 2.1 from f5ce740 in `build/release21/calicut-npd`,
+and `make release11` releases 1.0 and 1.1 from dad10b9 in
+`build/release11/calicut-npd`. Each needs the git history and passes only
+with two SIGNOFF PASS lines.
 The copy's lock is the testbench and limits that the release commit itself
 holds, so its `lock` item compares that commit with itself and cannot fail:
 it shows that the copy is whole, not that it matches the current lock.
-`make release21` took 54 minutes in a fresh clone, beside other runs.
+In a fresh clone beside the runs of release 4.0, `make release30` took 55 minutes, `make release21` 54 and `make release11` 56.
 
 Required tools: the installed `signoff` command, which is the project's
 sign-off (only SIGNOFF PASS counts), OpenROAD-flow-scripts with the ASAP7
