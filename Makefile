@@ -4,9 +4,10 @@ SHELL := /bin/bash
 PYTHON ?= python3
 OPENROAD ?= openroad
 
-# Products: the base, with four 256x128 SRAMs, and the wide derivative, with
-# two 256x256 (PRODUCT=wide). Each has its design file, flow settings,
-# sign-off configurations, committed views and build folder.
+# Products: the base, with four 256x128 SRAMs, the wide derivative, with
+# two 256x256 (PRODUCT=wide), and the compact derivative, the base's netlist
+# in a narrower outline (PRODUCT=compact). Each has its design file, flow
+# settings, sign-off configurations, committed views and build folder.
 PRODUCT ?= base
 ifeq ($(PRODUCT),base)
 PRODUCT_NAME := calicut_npd
@@ -22,8 +23,17 @@ PRODUCT_VIEWS := views/wide
 SYNTH_DESIGN := design_wide.json
 PRODUCT_CONFIG := flow/config_wide.mk
 FLOW_SRAM := fakeram7_256x256
+else ifeq ($(PRODUCT),compact)
+PRODUCT_NAME := calicut_npd_compact
+PRODUCT_BUILD := build/compact
+PRODUCT_VIEWS := views/compact
+SYNTH_DESIGN := design_compact.json
+PRODUCT_CONFIG := flow/config_compact.mk
+FLOW_SRAM := fakeram_256x128
+OWN_HOLD_MAX := 1024
+CHECK_TARGETS := TARGET_OUTLINE='172.8 98.55' TARGET_UTILIZATION=60
 else
-$(error PRODUCT is base or wide, not $(PRODUCT))
+$(error PRODUCT is base, wide or compact, not $(PRODUCT))
 endif
 
 FLOW_CONFIG := $(CURDIR)/$(PRODUCT_CONFIG)
@@ -47,7 +57,8 @@ OWN_SIGNOFF_STANDARD_DIR := build/signoff/$(PRODUCT_NAME)_standard
 OWN_SRAM := $(FLOW_SRAM)
 
 .PHONY: all model-test cases bench bench-standard function floorplan-check placed-check early ci \
-	signoff layout-base layout-wide checks wide-limits function-wide congestion picture release11 release21 release30 clean
+	signoff layout-base layout-wide layout-compact checks wide-limits abstract-pins function-wide congestion picture \
+	release11 release21 release30 release40 clean
 
 all: bench
 
@@ -77,6 +88,11 @@ bench-standard:
 wide-limits:
 	$(PYTHON) scripts/wide_limits.py check
 
+# The compact derivative keeps the base's west and east pin rows and the
+# places of its north and south pins (scripts/abstract_pins.py).
+abstract-pins:
+	$(PYTHON) scripts/abstract_pins.py views/calicut_npd.lef views/compact/calicut_npd.lef --north-south same
+
 # the locked testbench, coverage and mutants on the derivative's RTL
 function-wide:
 	$(MAKE) --no-print-directory function PRODUCT=wide
@@ -87,7 +103,7 @@ function:
 # placed design against the floorplan and scan targets
 floorplan-check:
 	FLOW_HOME=$(FLOW_HOME) PLACED_DEF=$(FLOW_RESULTS)/3_place.def \
-	  FLOORPLAN_DEF=$(FLOW_RESULTS)/2_floorplan.def SRAM_MASTER=$(FLOW_SRAM) FLOW_CONFIG=$(PRODUCT_CONFIG) \
+	  FLOORPLAN_DEF=$(FLOW_RESULTS)/2_floorplan.def SRAM_MASTER=$(FLOW_SRAM) FLOW_CONFIG=$(PRODUCT_CONFIG) $(CHECK_TARGETS) \
 	  $(OPENROAD) -exit scripts/check_floorplan.tcl
 
 # placed design: constraints matched, endpoints constrained, macros legal, supplies joined
@@ -100,7 +116,7 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def
 
 # every CI step runs, and the summary line counts them
-CI_STEPS := model-test wide-limits function bench-standard function-wide write-bench synth flow-place floorplan-check placed-check equivalence early
+CI_STEPS := model-test wide-limits abstract-pins function bench-standard function-wide write-bench synth flow-place floorplan-check placed-check equivalence early
 
 ci:
 	@passed=0; failed=0; failures=; \
@@ -116,31 +132,46 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Both products from the RTL to GDS with their hand-off views, the two
-# layouts side by side, then sign-off and the own checks at both grades on
-# each layout, one sign-off at a time. Sign-off compares the committed views
-# with the ones built here. SIGNOFF_FLAGS=--release applies the release bars.
+# The three products from the RTL to GDS with their hand-off views, then
+# sign-off and the own checks at both grades on each layout. Two layouts run
+# side by side and the third follows; then each product's checks run beside
+# the others', SIGNOFF_CORES cores a sign-off, with each product's output
+# kept together and in build/checks_PRODUCT.log. Sign-off compares the
+# committed views with the ones built here. SIGNOFF_FLAGS=--release applies
+# the release bars. A failed step fails the target at the end.
+PRODUCTS := base wide compact
+SIGNOFF_CORES ?= 5
+
 signoff:
-	$(MAKE) --no-print-directory -j2 layout-base layout-wide
-	@failures=; \
-	$(MAKE) --no-print-directory checks PRODUCT=base || failures="$$failures base"; \
-	$(MAKE) --no-print-directory checks PRODUCT=wide || failures="$$failures wide"; \
-	[ -z "$$failures" ] || { echo "checks failed for:$$failures"; exit 1; }
+	@start=$$(date +%s); failures=; \
+	$(MAKE) --no-print-directory -k -j2 $(addprefix layout-,$(PRODUCTS)) || failures="layouts"; \
+	$(MAKE) --no-print-directory -k -j3 --output-sync=target $(addprefix checks-,$(PRODUCTS)) \
+	  || failures="$$failures checks"; \
+	for product in $(PRODUCTS); do \
+	  grep -h '^SIGNOFF \|^failed steps of\|own checks passed$$' build/checks_$$product.log 2>/dev/null \
+	    | sed "s/^/$$product: /"; \
+	done; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	[ -z "$$failures" ] || { echo "make signoff failed in:$$failures"; exit 1; }
 
 # ORFS's makefile is not safe to run in parallel, so each layout runs its
 # steps one at a time.
-layout-base layout-wide: layout-%:
+layout-base layout-wide layout-compact: layout-%:
 	$(MAKE) --no-print-directory -j1 PRODUCT=$* synth
 	$(MAKE) --no-print-directory -j1 PRODUCT=$* flow-final
 	$(MAKE) --no-print-directory -j1 PRODUCT=$* views
 
+checks-base checks-wide checks-compact: checks-%:
+	@set -o pipefail; $(MAKE) --no-print-directory checks PRODUCT=$* SIGNOFF_JOBS=-j$(SIGNOFF_CORES) \
+	  2>&1 | tee build/checks_$*.log
+
 # Every step runs, and a failed one fails the target at the end.
-checks: wide-limits
+checks: wide-limits abstract-pins
 	@failures=; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failures="$$failures sign-off"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failures="$$failures sign-off"; \
 	$(MAKE) --no-print-directory own-checks || failures="$$failures own-checks"; \
 	$(MAKE) --no-print-directory port-paths || failures="$$failures port-paths"; \
-	signoff run $(SIGNOFF_STANDARD) $(SIGNOFF_FLAGS) || failures="$$failures sign-off-standard"; \
+	signoff run $(SIGNOFF_STANDARD) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failures="$$failures sign-off-standard"; \
 	$(MAKE) --no-print-directory own-checks-standard || failures="$$failures own-checks-standard"; \
 	$(MAKE) --no-print-directory port-paths-standard || failures="$$failures port-paths-standard"; \
 	[ -z "$$failures" ] || { echo "failed steps of $(PRODUCT):$$failures"; exit 1; }
@@ -180,16 +211,46 @@ release21:
 release30:
 	$(call release_build,release30,55d61f9)
 
+# Release 4.0, whose four configurations sign off the base and the wide
+# derivative. Its lock copy also takes the wide derivative's limits, locked
+# since, from dd9d603 itself, so that its lock item again compares that
+# commit with itself. That commit's make signoff ends with exit 1, because
+# the wide derivative's input hold with no driver misses at each grade, as
+# release 4.0 lists open. This target passes when all four sign-offs say
+# SIGNOFF PASS and that check is the only step that failed.
+RELEASE40_LOG := build/release40/signoff.log
+
+release40:
+	rm -rf build/release40
+	mkdir -p build/release40/calicut-npd
+	git archive dd9d603 | tar -x -C build/release40/calicut-npd
+	for file in $(RELEASE_LOCKED) signoff/calicut_npd_wide.limits.toml; do \
+	  mkdir -p build/release40/shared/lock/$$(dirname $$file); \
+	  git show dd9d603:$$file > build/release40/shared/lock/$$file; \
+	done
+	@start=$$(date +%s); status=0; \
+	$(MAKE) -C build/release40/calicut-npd signoff 2>&1 | tee $(RELEASE40_LOG); status=$${PIPESTATUS[0]}; \
+	echo "release40: make signoff of dd9d603 took $$(( ($$(date +%s) - start) / 60 )) minutes, exit $$status"; \
+	passes=$$(grep -c '^SIGNOFF PASS' $(RELEASE40_LOG)); \
+	steps=$$(grep '^failed steps of' $(RELEASE40_LOG) | sort -u | tr '\n' ';'); \
+	checks=$$(grep '^failed checks:' $(RELEASE40_LOG) | sort | uniq -c | tr -s ' ' | tr '\n' ';'); \
+	echo "release40: $$passes SIGNOFF PASS lines, failed steps '$$steps', failed own checks '$$checks'"; \
+	[ $$passes -eq 4 ] || exit 1; \
+	[ $$status -eq 0 ] || { [ "$$steps" = 'failed steps of wide: own-checks own-checks-standard;' ] \
+	  && [ "$$checks" = ' 2 failed checks: input-hold;' ]; }
+
 # layout picture of the README, from the final DEF
 # demand map at global routing, from the router's guides
 CONGESTION_PNG_base := runs/congestion.png
 CONGESTION_PNG_wide := runs/congestion_wide.png
+CONGESTION_PNG_compact := runs/congestion_compact.png
 
 congestion:
 	$(PYTHON) scripts/congestion_map.py $(FLOW_RESULTS)/route.guide --png $(CONGESTION_PNG_$(PRODUCT))
 
 PICTURE_PNG_base := runs/layout.png
 PICTURE_PNG_wide := runs/layout_wide.png
+PICTURE_PNG_compact := runs/layout_compact.png
 
 picture:
 	FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(PICTURE_PNG_$(PRODUCT)) \
@@ -198,4 +259,5 @@ picture:
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/equivalence build/own build/own_standard \
-	  build/views build/release11 build/release21 build/release30 build/wide
+	  build/views build/release11 build/release21 build/release30 build/release40 build/wide \
+	  build/compact build/checks_*.log

@@ -70,6 +70,18 @@ source $::env(PROJECT_SDC)
 
 set sram_clock_lead 20
 set master [$db findMaster [lindex $::env(CTS_BUF_LIST) end]]
+
+# In a narrow core the leaves lie close to the SRAM pins, and the strongest
+# driver brings the clock up to 38 ps early (the compact derivative at its
+# first tree). SRAM_CLOCK_DRIVERS then names the buffers tried as the driver
+# too, each on every net of the walk.
+set driver_masters [list $master]
+if {[info exists ::env(SRAM_CLOCK_DRIVERS)]} {
+  set driver_masters [lmap name $::env(SRAM_CLOCK_DRIVERS) {$db findMaster $name}]
+  if {"NULL" in $driver_masters || ![llength $driver_masters]} {
+    error "SRAM_CLOCK_DRIVERS names a cell that the libraries lack: $::env(SRAM_CLOCK_DRIVERS)"
+  }
+}
 set mean {}
 set count 0
 foreach entry $::sram_clocks {
@@ -119,25 +131,37 @@ foreach entry $::sram_clocks {
 
   set driver_input [$driver findITerm A]
   set tries {}
-  for {set tree_buffer $nearest} {$tree_buffer ne "" && [is_tree_buffer $tree_buffer]} \
-      {set tree_buffer [net_driver [[$tree_buffer findITerm A] getNet]]} {
-    $driver_input disconnect
-    $driver_input connect [[$tree_buffer findITerm Y] getNet]
-    $driver setLocation {*}[$tree_buffer getLocation]
-    $driver setPlacementStatus PLACED
-    estimate_parasitics -placement
-    set lags {}
-    foreach corner {slow fast} {
-      lappend lags [expr {[clock_latency [get_pins "$sram_name/clk"] $net_name $corner] - [dict get $mean $net_name $corner]}]
+  foreach driver_master $driver_masters {
+    if {$driver_master ne [$driver getMaster]} {
+      $driver swapMaster $driver_master
     }
-    lappend tries [list [tcl::mathfunc::max {*}[lmap lag $lags {expr {abs($lag + $sram_clock_lead)}}]] $tree_buffer $lags]
+    for {set tree_buffer $nearest} {$tree_buffer ne "" && [is_tree_buffer $tree_buffer]} \
+        {set tree_buffer [net_driver [[$tree_buffer findITerm A] getNet]]} {
+      $driver_input disconnect
+      $driver_input connect [[$tree_buffer findITerm Y] getNet]
+      $driver setLocation {*}[$tree_buffer getLocation]
+      $driver setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set lags {}
+      foreach corner {slow fast} {
+        lappend lags [expr {[clock_latency [get_pins "$sram_name/clk"] $net_name $corner] - [dict get $mean $net_name $corner]}]
+      }
+      lappend tries [list [tcl::mathfunc::max {*}[lmap lag $lags {expr {abs($lag + $sram_clock_lead)}}]] $tree_buffer $lags $driver_master]
+    }
   }
-  lassign [lindex [lsort -real -index 0 $tries] 0] off tree_buffer lags
+  lassign [lindex [lsort -real -index 0 $tries] 0] off tree_buffer lags driver_master
+  if {$driver_master ne [$driver getMaster]} {
+    $driver swapMaster $driver_master
+  }
   $driver_input disconnect
   $driver_input connect [[$tree_buffer findITerm Y] getNet]
   $driver setLocation {*}[$tree_buffer getLocation]
-  puts [format "Clock tree: %s gated at its pin, driven from %s (%d tried), %+.1f ps slow, %+.1f ps fast from the mean" \
-    $sram_name [$tree_buffer getName] [llength $tries] {*}$lags]
+  set driver_note ""
+  if {[llength $driver_masters] > 1} {
+    set driver_note " by [$driver_master getName]"
+  }
+  puts [format "Clock tree: %s gated at its pin, driven from %s%s (%d tried), %+.1f ps slow, %+.1f ps fast from the mean" \
+    $sram_name [$tree_buffer getName] $driver_note [llength $tries] {*}$lags]
   incr count
 }
 

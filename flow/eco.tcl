@@ -31,9 +31,16 @@ proc read_parasitics {spef} {
 
 # Port delays count from the mean arrival of the extracted tree, so the
 # constraints are sourced only once the parasitics are in. Every mode sets
-# each constraint anew, so sourcing one mode over the other is safe.
+# each constraint anew but one: func's case analysis on scan_en stays when
+# shift is read after it, so shift would be timed with scan_en at 0. With
+# ECO_MODE_CLEAR the case analysis is cleared first, as the compact
+# derivative does; the base and the wide derivative keep their released
+# repair without it.
 proc read_mode {mode} {
   set ::clock_tree_built 1
+  if {[env_var_equals ECO_MODE_CLEAR 1]} {
+    unset_case_analysis [get_ports scan_en]
+  }
   uplevel #0 [list source [file join $::constraints $mode.sdc]]
   uplevel #0 [list source $::env(PROJECT_SDC)]
   set_propagated_clock [all_clocks]

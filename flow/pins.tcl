@@ -7,6 +7,10 @@
 # reset and scan on the south. The pins are fixed, so the pin placer keeps
 # them. The shapes are copied to the database unit, which place_pin would
 # round about the pin's centre.
+#
+# A narrower outline keeps every pin but those of the east edge where the
+# abstract has it: a pin on the abstract's east edge moves with that edge to
+# the die's, keeping its row, layer and length (the compact derivative).
 
 set abstract [file normalize [file join [file dirname [info script]] .. views calicut_npd.lef]]
 set block [ord::get_db_block]
@@ -14,6 +18,11 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
 set stream [open $abstract]
+regexp {\n\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} [read $stream] -> abstract_width abstract_height
+seek $stream 0
+set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set east_shift [expr {$die_width - $abstract_width}]
+set moved 0
 set pin ""
 set placed 0
 while {[gets $stream line] >= 0} {
@@ -30,6 +39,11 @@ while {[gets $stream line] >= 0} {
     if {[$bterm getSigType] eq "SIGNAL"} {
       foreach bpin [$bterm getBPins] {
         odb::dbBPin_destroy $bpin
+      }
+      if {$east_shift != 0 && abs($x1 - $abstract_width) < 0.0005} {
+        set x0 [expr {$x0 + $east_shift}]
+        set x1 [expr {$x1 + $east_shift}]
+        incr moved
       }
       set bpin [odb::dbBPin_create $bterm]
       odb::dbBox_create $bpin [$tech findLayer $layer] \
@@ -54,3 +68,6 @@ if {$placed != $ports} {
   error "Pins: the abstract places $placed of $ports signal ports"
 }
 puts "Pins: $placed signal pins placed from $abstract"
+if {$east_shift != 0} {
+  puts [format "Pins: %d east pins moved %.3f um with the east edge" $moved $east_shift]
+}

@@ -41,6 +41,14 @@ if {$::env(SRAM_ARRANGEMENT) eq "wide"} {
   }
 }
 
+# A product's flow settings may give their own centres, as x y pairs.
+if {[info exists ::env(SPARE_CENTRES)] && [llength $::env(SPARE_CENTRES)]} {
+  set centres {}
+  foreach {x y} $::env(SPARE_CENTRES) {
+    lappend centres [list $x $y]
+  }
+}
+
 # contents of one cluster: kind, cell, count
 set contents {
   {inv1 INVx1 4} {inv2 INVx2 2} {buf2 BUFx2 4} {buf4 BUFx4 2}

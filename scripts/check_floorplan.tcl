@@ -10,11 +10,29 @@ set sram_master [expr {[info exists ::env(SRAM_MASTER)] && $::env(SRAM_MASTER) n
 set placed_def $::env(PLACED_DEF)
 set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : $placed_def}]
 
-# targets
+# targets: the base's, or a derivative's from TARGET_OUTLINE (width and
+# height in um) and TARGET_UTILIZATION (percent); the aspect follows the
+# outline
 set target_utilization 0.53
 set utilization_tolerance 0.03
 set target_aspect 2.0
 set outline {197.1 98.55}
+if {[info exists ::env(TARGET_OUTLINE)] && $::env(TARGET_OUTLINE) ne ""} {
+  set outline $::env(TARGET_OUTLINE)
+  if {[llength $outline] != 2 || ![string is double -strict [lindex $outline 0]]
+      || ![string is double -strict [lindex $outline 1]]} {
+    puts "FAIL TARGET_OUTLINE is '$outline', not a width and a height in um"
+    exit 1
+  }
+  set target_aspect [expr {double([lindex $outline 0]) / [lindex $outline 1]}]
+}
+if {[info exists ::env(TARGET_UTILIZATION)] && $::env(TARGET_UTILIZATION) ne ""} {
+  if {![string is double -strict $::env(TARGET_UTILIZATION)]} {
+    puts "FAIL TARGET_UTILIZATION is '$::env(TARGET_UTILIZATION)', not a percentage"
+    exit 1
+  }
+  set target_utilization [expr {$::env(TARGET_UTILIZATION) / 100.0}]
+}
 set aspect_tolerance 0.02
 set edge_tolerance 0.05
 set chains 16
@@ -111,7 +129,7 @@ result $fixed [format "die %.3f x %.3f um at the origin, fixed outline %s x %s u
 
 set aspect [expr {double([$die dx]) / [$die dy]}]
 result [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
-  [format "outline %.3f x %.3f um, %.3f:1 east-west" [um [$die dx]] [um [$die dy]] $aspect]
+  [format "outline %.3f x %.3f um, %.3f:1 east-west (target %.3f:1)" [um [$die dx]] [um [$die dy]] $aspect $target_aspect]
 
 # SRAMs: the core edge each one sits on, the edge of its pins and, where it
 # is fixed, its orientation

@@ -1,0 +1,40 @@
+# ORFS settings of the compact derivative: those of the base, with its
+# netlist and SRAMs, in an outline 24.3 um narrower (doc/specification.rst,
+# Compact derivative)
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/compact/synth/calicut_npd.v
+
+# floorplan
+#
+# The height and the west and east pin rows are the base's; the core keeps
+# the base's 1.08 um margin. The base's netlist fills 60.1% of this core
+# (cells as scan flops and SRAMs), and flow/floorplan.tcl stops above 61%.
+# OUTLINE_ASPECT is height over width, 98.55 / 172.8.
+export DIE_AREA = 0 0 172.8 98.55
+export CORE_AREA = 1.08 1.08 171.72 97.47
+export OUTLINE_UTILIZATION = 61
+export OUTLINE_ASPECT = 0.5703
+
+# The floorplan's timing repair keeps to the flow's cell list.
+export FLOORPLAN_DONT_USE = 1
+
+# Spare clusters, centres in um: four columns over the band between the SRAM
+# pairs (x 47.5 to 125.3) at three heights, and three over the strip across
+# the top (y 87.2 to 97.5), so that no point of a row lies farther than 30 um
+# from a centre.
+export SPARE_CENTRES = 57.2 15.1 76.7 15.1 96.1 15.1 115.6 15.1 \
+  57.2 43.1 76.7 43.1 96.1 43.1 115.6 43.1 \
+  57.2 71.1 76.7 71.1 96.1 71.1 115.6 71.1 \
+  23.0 92.3 86.4 92.3 149.8 92.3
+
+# The post-route repair clears the case analysis of the mode read before it,
+# so that shift is timed with scan_en at 1, as sign-off times it.
+export ECO_MODE_CLEAR = 1
+
+# clock tree
+#
+# The SRAM clock driver is chosen among the tree's buffers, so that the SRAM
+# clocks keep their lead of about 20 ps over the shorter wires of this core.
+export SRAM_CLOCK_DRIVERS = $(CTS_BUF_LIST)
