@@ -31,7 +31,8 @@ SYNTH_DESIGN := design_compact.json
 PRODUCT_CONFIG := flow/config_compact.mk
 FLOW_SRAM := fakeram_256x128
 OWN_HOLD_MAX := 1024
-CHECK_TARGETS := TARGET_OUTLINE='172.8 98.55' TARGET_UTILIZATION=60
+CHECK_TARGETS := CHECK_PRODUCT=compact
+PRODUCT_STEPS := compact-netlist floorplan-check
 else
 $(error PRODUCT is base, wide or compact, not $(PRODUCT))
 endif
@@ -57,7 +58,7 @@ OWN_SIGNOFF_STANDARD_DIR := build/signoff/$(PRODUCT_NAME)_standard
 OWN_SRAM := $(FLOW_SRAM)
 
 .PHONY: all model-test cases bench bench-standard function floorplan-check placed-check early ci \
-	signoff layout-base layout-wide layout-compact checks wide-limits abstract-pins function-wide congestion picture \
+	signoff layout-base layout-wide layout-compact checks wide-limits abstract-pins compact-netlist function-wide congestion picture \
 	release11 release21 release30 release40 clean
 
 all: bench
@@ -87,6 +88,11 @@ bench-standard:
 # power (scripts/wide_limits.py).
 wide-limits:
 	$(PYTHON) scripts/wide_limits.py check
+
+# The compact derivative is the base's netlist, byte for byte.
+compact-netlist:
+	cmp build/compact/synth/calicut_npd.v build/synth/calicut_npd.v
+	@echo "compact netlist: equal to the base's"
 
 # The compact derivative keeps the base's west and east pin rows and the
 # places of its north and south pins (scripts/abstract_pins.py).
@@ -174,6 +180,9 @@ checks: wide-limits abstract-pins
 	signoff run $(SIGNOFF_STANDARD) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failures="$$failures sign-off-standard"; \
 	$(MAKE) --no-print-directory own-checks-standard || failures="$$failures own-checks-standard"; \
 	$(MAKE) --no-print-directory port-paths-standard || failures="$$failures port-paths-standard"; \
+	for step in $(PRODUCT_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failures="$$failures $$step"; \
+	done; \
 	[ -z "$$failures" ] || { echo "failed steps of $(PRODUCT):$$failures"; exit 1; }
 
 # Earlier releases, rebuilt and signed off from the files of their release

@@ -20,6 +20,14 @@ export OUTLINE_ASPECT = 0.5703
 # The floorplan's timing repair keeps to the flow's cell list.
 export FLOORPLAN_DONT_USE = 1
 
+# placement
+#
+# The registers behind the hz_* pins are held within 5 um of the north edge
+# below their pins. Placed freely they went 80 um south, and the top's
+# driver then charged that wire (hz setup +4.8 ps at the first route).
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_regions.tcl
+export PORT_REGIONS = hz_* 10 5
+
 # Spare clusters, centres in um: four columns over the band between the SRAM
 # pairs (x 47.5 to 125.3) at three heights, and three over the strip across
 # the top (y 87.2 to 97.5), so that no point of a row lies farther than 30 um
@@ -30,11 +38,22 @@ export SPARE_CENTRES = 57.2 15.1 76.7 15.1 96.1 15.1 115.6 15.1 \
   23.0 92.3 86.4 92.3 149.8 92.3
 
 # The post-route repair clears the case analysis of the mode read before it,
-# so that shift is timed with scan_en at 1, as sign-off times it.
+# so that shift times scan_en as an input under its 3 ns budget, as sign-off
+# does, not held at 0 by func.
 export ECO_MODE_CLEAR = 1
 
 # clock tree
 #
-# The SRAM clock driver is chosen among the tree's buffers, so that the SRAM
-# clocks keep their lead of about 20 ps over the shorter wires of this core.
+# The SRAM clock driver is chosen among the tree's buffers, over the shorter
+# wires of this core, for a lead of 18 ps at the tree's estimate. Routing
+# adds 4 to 7 ps at SS to that estimate: aimed at 20 ps, sram3 came to
+# 35.3 ps against the 35 ps bound of make clock-arrival, and aimed at 15 ps
+# the SRAM inputs took 141 hold cells against 21.
 export SRAM_CLOCK_DRIVERS = $(CTS_BUF_LIST)
+export SRAM_CLOCK_LEAD = 18
+
+# Scan chains after the tree run from the latest leaf to the earliest, so
+# that no link between two leaves needs a hold cell. In the U-turn order of
+# the base the links took 385 hold cells, and 251 in this order, for 6.4 mm
+# more scan wire.
+export SCAN_LEAF_ORDER = latency

@@ -69,6 +69,9 @@ set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 
 set sram_clock_lead 20
+if {[info exists ::env(SRAM_CLOCK_LEAD)]} {
+  set sram_clock_lead $::env(SRAM_CLOCK_LEAD)
+}
 set master [$db findMaster [lindex $::env(CTS_BUF_LIST) end]]
 
 # In a narrow core the leaves lie close to the SRAM pins, and the strongest

@@ -134,14 +134,27 @@ proc leaves_of {members} {
   return $entries
 }
 
-# leaf pieces in U-turn order, flops of a piece by nearest next step
+# Leaf pieces in U-turn order, flops of a piece by nearest next step. With
+# SCAN_LEAF_ORDER = latency the pieces run from the latest clock at the fast
+# corner to the earliest instead, so that every link between two leaves
+# launches no earlier than it captures and needs no hold cell.
+proc piece_latency {piece} {
+  return [clock_latency [get_pins "[[lindex $piece 3 0] getName]/CLK"] "" fast]
+}
+
 proc chain_order {pieces} {
-  set by_x [lsort -integer -index 1 $pieces]
-  set half [expr {[llength $by_x] / 2}]
-  set north [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set south [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
+  if {[info exists ::env(SCAN_LEAF_ORDER)] && $::env(SCAN_LEAF_ORDER) eq "latency"} {
+    set timed [lmap piece $pieces {list [piece_latency $piece] $piece}]
+    set sequence [lmap entry [lsort -real -decreasing -index 0 $timed] {lindex $entry 1}]
+  } else {
+    set by_x [lsort -integer -index 1 $pieces]
+    set half [expr {[llength $by_x] / 2}]
+    set north [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+    set south [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
+    set sequence [concat $north $south]
+  }
   set order {}
-  foreach piece [concat $north $south] {
+  foreach piece $sequence {
     set left [lindex $piece 3]
     if {![llength $order]} {
       set left [lsort -integer -index 1 [lmap inst $left {list $inst {*}[location $inst]}]]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Signal pins of a derivative's abstract compared with the base's, edge by edge."""
+"""Pins and obstructions of a derivative's abstract compared with the base's."""
 
 import argparse
 import sys
@@ -20,7 +20,7 @@ def number(text, path, line_number):
 
 
 def read_pin(lines, start, name, path):
-    pin = {"direction": None, "use": "SIGNAL", "ports": 0, "shapes": [], "line": start}
+    pin = {"direction": None, "use": "SIGNAL", "ports": 0, "shapes": [], "empty_ports": 0, "line": start}
     layer = None
     in_port = False
     index = start
@@ -38,8 +38,11 @@ def read_pin(lines, start, name, path):
             in_port = True
             layer = None
             pin["ports"] += 1
+            shapes_before_port = len(pin["shapes"])
         elif words == ["END"] and in_port:
             in_port = False
+            if len(pin["shapes"]) == shapes_before_port:
+                pin["empty_ports"] += 1
         elif len(words) == 3 and words[0] == "DIRECTION" and words[2] == ";" and not in_port:
             pin["direction"] = words[1]
         elif len(words) == 3 and words[0] == "USE" and words[2] == ";" and not in_port:
@@ -54,6 +57,28 @@ def read_pin(lines, start, name, path):
     raise LefError(f"{path}: pin {name} has no END {name}")
 
 
+def read_obstructions(lines, start, path):
+    shapes = []
+    layer = None
+    index = start
+    while index < len(lines):
+        line_number = index + 1
+        words = lines[index].split()
+        index += 1
+        if not words or words[0].startswith("#"):
+            continue
+        if words == ["END"]:
+            return shapes, index
+        if len(words) == 3 and words[0] == "LAYER" and words[2] == ";":
+            layer = words[1]
+        elif len(words) == 6 and words[0] == "RECT" and words[5] == ";" and layer:
+            x0, y0, x1, y1 = (number(word, path, line_number) for word in words[1:5])
+            shapes.append((layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+        else:
+            raise LefError(f"{path}:{line_number}: cannot read line of OBS: {lines[index - 1].strip()}")
+    raise LefError(f"{path}: OBS has no END")
+
+
 def read_lef(path):
     try:
         lines = open(path).read().split("\n")
@@ -65,6 +90,7 @@ def read_lef(path):
     macros = []
     size = None
     pins = {}
+    obstructions = None
     index = 0
     while index < len(lines):
         line_number = index + 1
@@ -90,18 +116,26 @@ def read_lef(path):
             if name in pins:
                 raise LefError(f"{path}:{line_number}: pin {name} given twice")
             pins[name], index = read_pin(lines, index, name, path)
+        elif words[0] == "OBS":
+            if words != ["OBS"] or obstructions is not None:
+                raise LefError(f"{path}:{line_number}: cannot read OBS line or OBS given twice")
+            obstructions, index = read_obstructions(lines, index, path)
 
     if len(macros) != 1:
         raise LefError(f"{path}: {len(macros)} MACROs, expected exactly one")
     if size is None:
         raise LefError(f"{path}: no SIZE")
 
-    # signal pins only, each one shape
+    # signal pins each one shape, supply pins any number of straps
     signals = {}
+    supplies = {}
     for name, pin in pins.items():
         if not pin["shapes"]:
             raise LefError(f"{path}:{pin['line']}: pin {name} has no RECT")
         if pin["use"] in ("POWER", "GROUND"):
+            if pin["empty_ports"]:
+                raise LefError(f"{path}:{pin['line']}: supply pin {name} has a PORT without RECT")
+            supplies[name] = pin
             continue
         if pin["direction"] is None:
             raise LefError(f"{path}:{pin['line']}: pin {name} has no DIRECTION")
@@ -111,7 +145,10 @@ def read_lef(path):
         signals[name] = pin
     if not signals:
         raise LefError(f"{path}: no signal pins")
-    return {"path": path, "macro": macros[0], "size": size, "pins": signals}
+    if not supplies:
+        raise LefError(f"{path}: no POWER or GROUND pins")
+    return {"path": path, "macro": macros[0], "size": size, "pins": signals,
+            "supplies": supplies, "obstructions": obstructions or []}
 
 
 def near(a, b):
@@ -238,6 +275,127 @@ def compare(base, derived, north_south):
     return differences
 
 
+def strap_text(shape):
+    layer, x0, y0, x1, y1 = shape
+    return f"{layer} x {x0:g} to {x1:g}, y {y0:g} to {y1:g}"
+
+
+def same_shape(a, b):
+    return a[0] == b[0] and all(near(p, q) for p, q in zip(a[1:], b[1:]))
+
+
+def compare_supplies(base, derived):
+    differences = []
+    derived_width, derived_height = derived["size"]
+    base_nets = base["supplies"]
+    derived_nets = derived["supplies"]
+    for name in sorted(derived_nets.keys() - base_nets.keys()):
+        differences.append(f"{name}: supply net not in {base['path']}")
+
+    for name in sorted(base_nets):
+        base_pin = base_nets[name]
+        inside = [shape for shape in base_pin["shapes"]
+                  if shape[1] >= -TOLERANCE and shape[3] <= derived_width + TOLERANCE]
+        head = f"Abstract pins: {name} {len(inside)} of {len(base_pin['shapes'])} base straps inside the outline"
+        if name not in derived_nets:
+            differences.append(f"{name}: supply net missing from {derived['path']}")
+            print(f"{head}, net missing")
+            continue
+        derived_pin = derived_nets[name]
+        if (base_pin["direction"], base_pin["use"]) != (derived_pin["direction"], derived_pin["use"]):
+            differences.append(f"{name}: {base_pin['direction']} {base_pin['use']} in the base, "
+                               f"{derived_pin['direction']} {derived_pin['use']} in the derivative")
+
+        # exact matches first, then pair what is left by overlap in x
+        extra = list(derived_pin["shapes"])
+        missing = []
+        for shape in inside:
+            match = next((other for other in extra if same_shape(shape, other)), None)
+            if match is None:
+                missing.append(shape)
+            else:
+                extra.remove(match)
+        moved = []
+        for shape in list(missing):
+            match = next((other for other in extra
+                          if other[0] == shape[0] and other[1] < shape[3] and other[3] > shape[1]), None)
+            if match is not None:
+                moved.append((shape, match))
+                missing.remove(shape)
+                extra.remove(match)
+
+        for shape in missing:
+            differences.append(f"{name}: strap {strap_text(shape)} missing")
+        for shape, match in moved:
+            differences.append(f"{name}: strap {strap_text(shape)} moved to {strap_text(match)}")
+        for shape in extra:
+            outside = (shape[1] < -TOLERANCE or shape[2] < -TOLERANCE
+                       or shape[3] > derived_width + TOLERANCE or shape[4] > derived_height + TOLERANCE)
+            differences.append(f"{name}: extra strap {strap_text(shape)}"
+                               + (" outside the outline" if outside else ""))
+
+        kept = len(inside) - len(missing) - len(moved)
+        if kept == len(inside) and not extra:
+            print(f"{head}, all kept")
+        else:
+            counts = [f"{kept} kept"] + [f"{len(group)} {label}" for group, label in
+                                         ((missing, "missing"), (moved, "moved"), (extra, "extra")) if group]
+            print(f"{head}, {', '.join(counts)}")
+    return differences
+
+
+def grid(value):
+    return round(value / (2 * TOLERANCE))
+
+
+def covers_outline(shapes, size):
+    # Split the outline at every rectangle edge and look for a cell that no rectangle holds.
+    width, height = (grid(value) for value in size)
+    boxes = [(max(grid(x0), 0), max(grid(y0), 0), min(grid(x1), width), min(grid(y1), height))
+             for _, x0, y0, x1, y1 in shapes]
+    boxes = [box for box in boxes if box[0] < box[2] and box[1] < box[3]]
+    xs = sorted({0, width} | {value for box in boxes for value in (box[0], box[2]) if 0 < value < width})
+    ys = sorted({0, height} | {value for box in boxes for value in (box[1], box[3]) if 0 < value < height})
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            if not any(box[0] <= left and box[2] >= right and box[1] <= bottom and box[3] >= top for box in boxes):
+                return False
+    return True
+
+
+def compare_obstructions(base, derived):
+    differences = []
+    layers = {}
+    for lef in (base, derived):
+        layers[lef["path"]] = {}
+        for shape in lef["obstructions"]:
+            layers[lef["path"]].setdefault(shape[0], []).append(shape)
+
+    # A derivative that keeps the base's OBS unchanged covers its outline but reaches past it.
+    for lef in (base, derived):
+        width, height = lef["size"]
+        for shape in lef["obstructions"]:
+            if (shape[1] < -TOLERANCE or shape[2] < -TOLERANCE
+                    or shape[3] > width + TOLERANCE or shape[4] > height + TOLERANCE):
+                differences.append(f"OBS {text(shape)} lies outside the die of {lef['path']}")
+
+    full = [layer for layer, shapes in layers[base["path"]].items() if covers_outline(shapes, base["size"])]
+    if not full:
+        raise LefError(f"{base['path']}: no OBS layer covers the whole outline")
+    width, height = derived["size"]
+    kept = 0
+    for layer in full:
+        shapes = layers[derived["path"]].get(layer)
+        if not shapes:
+            differences.append(f"OBS {layer}: missing from {derived['path']}")
+        elif not covers_outline(shapes, derived["size"]):
+            differences.append(f"OBS {layer}: does not cover the whole outline 0 0 {width:g} {height:g}")
+        else:
+            kept += 1
+    print(f"Abstract pins: OBS over the whole outline on {kept} of {len(full)} base layers ({', '.join(full)})")
+    return differences
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.strip())
     parser.add_argument("base", metavar="BASE_LEF")
@@ -257,6 +415,12 @@ def main():
           f"{len(base['pins'])} signal pins; derivative {derived['macro']} "
           f"{derived['size'][0]:g} x {derived['size'][1]:g} um, {len(derived['pins'])} signal pins")
     differences = compare(base, derived, arguments.north_south)
+    differences += compare_supplies(base, derived)
+    try:
+        differences += compare_obstructions(base, derived)
+    except LefError as error:
+        print(f"Abstract pins: FAIL: {error}")
+        return 1
     for difference in differences:
         print(f"  {difference}")
     if differences:

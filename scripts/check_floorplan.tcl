@@ -10,29 +10,24 @@ set sram_master [expr {[info exists ::env(SRAM_MASTER)] && $::env(SRAM_MASTER) n
 set placed_def $::env(PLACED_DEF)
 set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : $placed_def}]
 
-# targets: the base's, or a derivative's from TARGET_OUTLINE (width and
-# height in um) and TARGET_UTILIZATION (percent); the aspect follows the
-# outline
-set target_utilization 0.53
+# targets
+#
+# The base and the wide derivative start at 53% in the 2:1 outline of the
+# specification. The compact derivative keeps the height of 98.55 um for the
+# west and east pin rows in a narrower outline, so it starts at 60%.
+set targets {
+  base {197.1 98.55 0.53}
+  compact {172.8 98.55 0.60}
+}
+set product [expr {[info exists ::env(CHECK_PRODUCT)] && $::env(CHECK_PRODUCT) ne "" ? $::env(CHECK_PRODUCT) : "base"}]
+if {![dict exists $targets $product]} {
+  puts "FAIL no floorplan targets for the product '$product'"
+  exit 1
+}
+lassign [dict get $targets $product] width height target_utilization
+set outline [list $width $height]
+set target_aspect [expr {$width / $height}]
 set utilization_tolerance 0.03
-set target_aspect 2.0
-set outline {197.1 98.55}
-if {[info exists ::env(TARGET_OUTLINE)] && $::env(TARGET_OUTLINE) ne ""} {
-  set outline $::env(TARGET_OUTLINE)
-  if {[llength $outline] != 2 || ![string is double -strict [lindex $outline 0]]
-      || ![string is double -strict [lindex $outline 1]]} {
-    puts "FAIL TARGET_OUTLINE is '$outline', not a width and a height in um"
-    exit 1
-  }
-  set target_aspect [expr {double([lindex $outline 0]) / [lindex $outline 1]}]
-}
-if {[info exists ::env(TARGET_UTILIZATION)] && $::env(TARGET_UTILIZATION) ne ""} {
-  if {![string is double -strict $::env(TARGET_UTILIZATION)]} {
-    puts "FAIL TARGET_UTILIZATION is '$::env(TARGET_UTILIZATION)', not a percentage"
-    exit 1
-  }
-  set target_utilization [expr {$::env(TARGET_UTILIZATION) / 100.0}]
-}
 set aspect_tolerance 0.02
 set edge_tolerance 0.05
 set chains 16
