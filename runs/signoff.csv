@@ -15,6 +15,38 @@ calicut_npd,setup_slack_ns,0.019107
 calicut_npd,synth_cells,26639
 calicut_npd,timed_endpoints,23848
 calicut_npd,wire_length_um,210733
+calicut_npd_compact,bench_decisions_per_cycle,1
+calicut_npd_compact,bench_latency_cycles,39
+calicut_npd_compact,bench_loop_cycles,12
+calicut_npd_compact,cell_area_um2,4569.65
+calicut_npd_compact,core_area_um2,16448
+calicut_npd_compact,die_area_um2,17029.4
+calicut_npd_compact,excepted_endpoints,10248
+calicut_npd_compact,exceptions,21
+calicut_npd_compact,hold_slack_ns,0.011506
+calicut_npd_compact,max_delays_ns,10.943
+calicut_npd_compact,period_ns,0.714
+calicut_npd_compact,power_mw,20.8534
+calicut_npd_compact,setup_slack_ns,0.023068
+calicut_npd_compact,synth_cells,26639
+calicut_npd_compact,timed_endpoints,23848
+calicut_npd_compact,wire_length_um,215771
+calicut_npd_compact_standard,bench_decisions_per_cycle,1
+calicut_npd_compact_standard,bench_latency_cycles,39
+calicut_npd_compact_standard,bench_loop_cycles,12
+calicut_npd_compact_standard,cell_area_um2,4569.65
+calicut_npd_compact_standard,core_area_um2,16448
+calicut_npd_compact_standard,die_area_um2,17029.4
+calicut_npd_compact_standard,excepted_endpoints,10248
+calicut_npd_compact_standard,exceptions,21
+calicut_npd_compact_standard,hold_slack_ns,0.011506
+calicut_npd_compact_standard,max_delays_ns,10.943
+calicut_npd_compact_standard,period_ns,0.943
+calicut_npd_compact_standard,power_mw,17.1639
+calicut_npd_compact_standard,setup_slack_ns,0.137568
+calicut_npd_compact_standard,synth_cells,26639
+calicut_npd_compact_standard,timed_endpoints,23848
+calicut_npd_compact_standard,wire_length_um,215771
 calicut_npd_eco1,bench_decisions_per_cycle,1
 calicut_npd_eco1,bench_latency_cycles,39
 calicut_npd_eco1,bench_loop_cycles,12
