@@ -18,7 +18,12 @@ read-modify-write, layout and targets) was reviewed before its RTL and
 floorplan changes in the same way. Rows R7-9 and R7-10 carry two findings of
 the release 3.0 record, traced on the release 2.1 and 3.0 layouts, and rows
 R7-11 and R7-12 two points that the derivative's unit testbench found in the
-interface document. Each finding below came with a failing case. The fixes are in :doc:`specification`
+interface document. The plan of release 5.0 (rows R8: the compact
+derivative's outline, pins, floorplan, targets and checks) was reviewed
+before its floorplan was settled, by a reviewer with only the requirements
+and that plan, who also read the first trial layout's logs. Rows R8-10 and
+R8-11 carry two findings of the release 4.0 record. Each finding below came
+with a failing case. The fixes are in :doc:`specification`
 and :doc:`interface`, and the last column names the test or run that covers
 each one. Test names are the testbench runs (``+test=NAME``) and the cases of
 ``tests/cases``.
@@ -639,3 +644,121 @@ each one. Test names are the testbench runs (``+test=NAME``) and the cases of
        the setup phase, as the APB side sees it. A command that started
        before CORE_READY fell may or may not be carried out, as stated.
      - ``make write-bench``, run ``reset_meets_write``.
+   * - R8-1
+     - Release 5.0. At the compact's first route the two port classes that
+       bind the base closed with a few ps: hz_load into ``load_set`` +4.8 ps
+       and core_rst_n into the enable of ``u_gate_sram0`` +3.8 ps at SS, and
+       hz_* input hold with no driver +0.3 ps at FF. The hz port buffers and
+       registers lay 80 um from their pins, and the SRAM clock gates led the
+       registers by up to 96 ps at SS. The plan named these paths but no
+       means to move them.
+     - serious
+     - The hz registers are held in a 10 x 5 um box under their pins, and
+       the SRAM clocks aim at an 18 ps lead with the driver chosen among
+       the tree's buffers (:doc:`specification`, Compact derivative). No
+       budget changed.
+     - Sign-off ``slack`` at both grades; ``make input-hold PRODUCT=compact``
+       and the path classes at placement, tree, route and sign-off
+       (``runs/release50.rst``).
+   * - R8-2
+     - Release 5.0. ``make signoff`` built and signed off only the base and
+       the wide derivative, CI ran nothing of the compact, and nothing
+       showed that its netlist is the base's.
+     - serious
+     - ``make signoff`` builds all three products and runs their checks
+       side by side; the compact's checks include ``make compact-netlist``
+       (``cmp`` with the base's netlist) and its floorplan check, and CI runs
+       the abstract check on the committed views.
+     - ``make signoff`` in a fresh clone (``runs/release50.rst``);
+       ``make ci``.
+   * - R8-3
+     - Release 5.0. The floorplan check took the compact's outline and
+       utilization from the flow settings it checks, so an edited outline
+       would pass, and the plan did not say that the compact leaves the 53%
+       start and the 2:1 outline of the floorplan rule.
+     - serious
+     - The check holds each product to targets written in it (the compact:
+       172.8 x 98.55 um, 60%). :doc:`specification`, Compact derivative,
+       states both departures and why.
+     - ``make floorplan-check PRODUCT=compact``; with the base's targets it
+       fails on the utilization, the die and the aspect.
+   * - R8-4
+     - Release 5.0. The abstract check compared north and south pins by
+       order only and skipped the supply pins, so a pin moved along its
+       edge or a lost M9 strap would pass. The compact has 16 straps a net
+       where the base has 18.
+     - serious
+     - ``make abstract-pins`` compares north and south pins by place, and
+       requires the compact's straps to be exactly the base's within its
+       outline, and its obstructions to cover the outline.
+     - ``make abstract-pins`` (in CI); it failed on a deleted, a moved and an
+       added strap, a missing obstruction and a north pin moved by one M5
+       track.
+   * - R8-5
+     - Release 5.0. The compact's bar of 1,024 hold cells, release 3.0's
+       count, is below the specification's 1,165, and a smaller SRAM clock
+       lead, which relieves the gate enables' setup, costs hold cells at the
+       SRAM inputs.
+     - minor
+     - The bar stays 1,024, as the release sets it. The trade was measured:
+       aimed at 15 ps the SRAM inputs took 141 hold cells, at 18 ps 50.
+     - ``make hold-cells PRODUCT=compact`` (``runs/release50.rst``).
+   * - R8-6
+     - Release 5.0. The plan counted the SRAMs at the limits' 1.2 mW only,
+       which R6-7 found low for 714 ps, in a smaller die with two fewer
+       strap pairs.
+     - minor
+     - ``signoff/calicut_npd_compact_ir.toml`` runs the drop with 1.585 mW
+       a SRAM.
+     - ``signoff run signoff/calicut_npd_compact_ir.toml --only ir``
+       (``runs/release50.rst``).
+   * - R8-7
+     - Release 5.0. The plan told the chip that only the east neighbour
+       moves, but the compact also changes the supply straps (16 a net), the
+       scan chains, the clock insertion delays and both Liberty models.
+     - minor
+     - :doc:`integration`, Release 5.0, lists what changes for the chip.
+     - ``make abstract-pins``, ``make scan-sim PRODUCT=compact`` and
+       ``make clock-arrival PRODUCT=compact``.
+   * - R8-8
+     - Release 5.0. The plan said that the ECO times shift with scan_en at 1.
+       Sign-off's shift mode sets no case analysis and times scan_en as an
+       input under its 3 ns budget.
+     - minor
+     - The flow settings and :doc:`specification` say so.
+     - The compact's ECO table beside sign-off's shift setup
+       (``runs/release50.rst``).
+   * - R8-9
+     - Release 5.0. Figures of the plan: the SRAM is 16.72 um wide, not
+       18.5; the placer saw 51% of the free area filled, not 46%; what fits
+       is 16 straps a net; the SLVT limit is on the block.
+     - minor
+     - :doc:`specification`, Compact derivative, and ``runs/release50.rst``
+       give the measured figures, and the first placement was judged at
+       global routing before any detailed route.
+     - Floorplan, placement and global-route logs (``runs/release50.rst``);
+       ``make slvt-share PRODUCT=compact``.
+   * - R8-10
+     - Release 4.0 record. The post-route ECO reads func and then shift,
+       and func's case analysis on scan_en stays, so the ECO timed shift
+       with scan_en held at 0 and could not see a shift miss.
+     - minor
+     - The compact's ECO clears the case analysis before it reads a mode
+       (``ECO_MODE_CLEAR``). The base and the wide derivative keep their
+       released ECO, whose layouts would otherwise move; sign-off times
+       their shift mode in full.
+     - The compact's ECO table, shift setup beside sign-off's
+       (``runs/release50.rst``).
+   * - R8-11
+     - Release 4.0 record. R7-10's cause: ``npd_coef`` gates the SRAM chip
+       enables and the SRAM clock-gate enables with core_rst_n
+       combinationally, so the reset pin sees a short path into each SRAM's
+       enable and a long one from the tree of its own, and the wide layout
+       missed input hold with no driver by 3.0 ps there. The compact shares
+       the RTL.
+     - minor
+     - The RTL stays, since the compact is the base's netlist. The
+       compact's layout keeps the path within the window: the input-hold
+       check with no driver is met at core_rst_n at both grades.
+     - ``make input-hold PRODUCT=compact`` at both grades
+       (``runs/release50.rst``).

@@ -4,7 +4,9 @@ Integration notes
 calicut_npd is delivered as one hard macro of 197.1 x 98.55 um in ASAP7, with
 four fakeram_256x128 SRAMs inside. The SoC places two copies, one per
 actuator, both unmirrored, because samples enter on the west edge and
-decisions leave on the east edge. The current hand-off is release 3.0, a new
+decisions leave on the east edge. From release 5.0 a compact derivative of
+the same block, 172.8 x 98.55 um, can take its place (Release 5.0, at the
+end). The base's current layout is release 3.0, a new
 base layout with the function of release 2.1 that is signed off at two speed
 grades, core_clk at 1.40 GHz (714 ps) and at 1.06 GHz (943 ps), on one GDS
 with one pair of Liberty models (Release 3.0, at the end). Release 2.1
@@ -743,3 +745,70 @@ the 256x128's allowance for twice the bits a read, where the base counts each
 256x128 at 1.2 mW at both grades. Both allowances are estimates for a read in
 every cycle, and the kit's SRAM views are typical only.
 
+
+Release 5.0
+-----------
+
+Release 5.0 adds a third product, the compact derivative, for a chip that is
+costed on die area. It is the base's netlist, byte for byte, with the four
+256x128 SRAMs, in an outline of 172.8 x 98.55 um: 2,394.6 um² less an
+instance (12.3%) and 4,789 um² less on a chip with two. The function, the
+register map, the firmware, both speed grades and the port budgets are the
+base's. The base and the wide derivative stay as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - View
+     - Base
+     - Compact derivative
+   * - GDS
+     - ``build/views/calicut_npd.gds`` (``make signoff``)
+     - ``build/compact/views/calicut_npd.gds`` (``make signoff``, or ``make
+       layout-compact``)
+   * - Liberty, SS and FF, both grades
+     - ``views/calicut_npd_ss.lib`` and ``_ff.lib``
+     - ``views/compact/calicut_npd_ss.lib`` and ``_ff.lib``
+   * - Abstract
+     - ``views/calicut_npd.lef``, 197.1 x 98.55 um
+     - ``views/compact/calicut_npd.lef``, 172.8 x 98.55 um
+   * - West pins (eq_*)
+     - release 1.0
+     - the same places
+   * - East pins (ldpc_*)
+     - release 1.0, on the edge at x 197.1 um
+     - the same rows, layers and sizes, on the edge at x 172.8 um
+   * - North pins (apb_*, hz_*) and south pins (clocks, reset, scan)
+     - release 1.0
+     - the same places, measured from the west edge
+   * - Supplies
+     - 18 M9 straps a net
+     - the 16 of them that lie within 172.8 um, at the same places
+   * - Scan
+     - chains of release 3.0
+     - chains of its own, of the same lengths; test patterns must be
+       generated for it
+
+The chip picks the product by the GDS, abstract and Liberty it places. To
+take the compact in place of the base, the chip's floorplan moves the block's
+east neighbour, the LDPC front end, 24.3 um west, with its channel on the
+same rows. The equalizer abuts the west edge as before, and the APB, head and
+zone select, clock, reset and scan connections keep their places, so the
+routes to the north and south edges do not change. The supply straps that the
+base had at x 175.8 to 190.8 um are gone with the block's east end, and the
+others stand where they were. ``make abstract-pins`` checks all of this
+against the base's abstract.
+
+The Liberty models are new, because the layout is new. The block's tree gives
+core_clk a mean arrival of 214.9 ps at SS and 121.3 ps at FF, and apb_clk
+173.0 ps and 98.5 ps; a top that balances its tree to the block's insertion
+delay takes these from the models. The SRAM clocks lead the registers by 18.0
+to 27.5 ps at SS, inside the 0 to 35 ps window of the base. Power at the
+workload is 20.85 mW at 714 ps and 17.16 mW at 943 ps (base 20.72 and
+17.06 mW), with the SRAMs counted at 1.2 mW each, and leakage 0.59 mW. The
+static drop inside the block is 0.34% at 714 ps with the supplies taken as
+ideal at the straps, also with each SRAM at 1.585 mW. Input hold with no
+driver is met at every data input at FF, by +15.9 ps at the eq_* pins that
+the equalizer abuts and by +1.6 ps at hz_zone[2], the worst, so no buffer is
+needed at the top for hold (``runs/release50.rst``).

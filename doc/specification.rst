@@ -877,6 +877,87 @@ include the locked limits without their 256x128 entry
 23.5 mW at 714 ps, that of release 3.0, and 17.5 mW at 943 ps, where release
 3.0 took 17.06 mW with the same SRAM allowance of 4.8 mW.
 
+Compact derivative
+------------------
+
+Release 5.0 adds a third product for chips that are costed on die area: the
+base, with its RTL, netlist, four 256x128 SRAMs, register map and both speed
+grades, in an outline of 172.8 x 98.55 um. That is 17,029 um² against
+19,424 um², 12.3% less an instance and 4,790 um² less on a chip that carries
+two. The design files ``design_compact.json`` and
+``design_compact_standard.json`` name the base's sources without a define, so
+synthesis gives the base's netlist byte for byte, and ``make compact-netlist``
+compares the two.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The height stays 98.55 um, so the west and east pins keep their rows: the
+equalizer abuts the west edge as before, and the LDPC front end's channel
+keeps its rows on the east edge. The core keeps the margin of 1.08 um, which
+gives 170.64 x 96.39 um (357 rows of 3,160 sites). The base's netlist, with
+the flops counted as their scan twins, and the four SRAMs take 9,876.4 um²,
+60.1% of this core against 52.6% in the base. The compact thus departs from
+the 53% start and the 2:1 outline of the floorplan rule above, by the choice
+of its outline. ``flow/floorplan.tcl`` stops above 61%, and the floorplan
+check holds the compact to 172.8 x 98.55 um and 60%.
+
+Every signal pin keeps the layer and the shape of ``views/calicut_npd.lef``.
+The west pins keep their place, and the three east pins (ldpc_*) move with the
+east edge, 24.3 um west, on their rows. The north pins (APB and head/zone
+select, x 0.8 to 115.7 um) and the south pins (clocks, core reset and scan,
+x 49.3 to 146.8 um) all lie inside the narrower edges, so they keep their x
+from the west edge and their order. A chip's north and south connections
+therefore stay where they were, and only the east neighbour moves. The
+abstract is ``views/compact/calicut_npd.lef``, and ``make abstract-pins``
+compares it with the base's pin by pin, together with the supply straps and
+the obstructions.
+
+Floorplan
+~~~~~~~~~
+
+The SRAMs stand as in the base, SRAMs 0 and 1 at the west end and 2 and 3 at
+the east end, pins facing the band, with the 10 um channel inside each pair
+and the 3 um pin channel in front of it. Each 256x128 is 16.72 x 84 um. The
+band between the pairs narrows from 102.1 um to 77.8 um (x 47.5 to 125.3),
+and the strip across the top (y 87.2 to 97.5) runs over the SRAMs as before.
+The data flow is the base's: samples in on the west, the layers and the
+branch metrics in the band, the detector toward the east pair and decisions
+out on the east edge.
+
+The grid is the base's, counted from the same origin. Its M9 straps, the
+supply pins, keep their places, and 16 of each net's 18 fit the narrower
+outline. The spare cells stay at 15 clusters of 54 cells (810 cells), four
+columns over the narrower band at three heights and three clusters over the
+top strip, so that no point of a row is farther than 30 um from a cluster.
+
+Three settings of the compact's layout follow from its first route
+(``runs/release50.rst``), and the base and the wide derivative do not use
+them:
+
+- The eight registers that capture from hz_* are held in a 10 x 5 um box on
+  the north edge, under their pins. Placed freely they went 80 um south, and
+  the top's driver then charged that wire on the 470 ps budget.
+- The driver of each SRAM clock is chosen among the tree's three buffer
+  sizes as well as its nets, for a lead of 18 ps at the tree's estimate. The
+  leaves lie closer to the SRAM pins in the narrower core, and the largest
+  driver alone brought the SRAM clocks up to 38 ps early, outside the 0 to
+  35 ps window of the SRAM clock gates.
+- The scan chains, stitched again after the tree, take their clock leaves
+  from the latest arrival at FF to the earliest, so that a link between two
+  leaves launches no earlier than it captures and needs no hold cell.
+
+The post-route repair of the compact times the shift mode as sign-off does,
+with scan_en an input under the 3 ns budget. The base's repair keeps the case
+analysis that func sets on scan_en when it reads shift, so it times shift
+with scan_en held at 0. Both grades are signed off on the one layout with the
+port budgets of release 3.0.
+
+The targets are those of the base: 23.5 mW at 714 ps, 19.0 mW and at least
++100 ps of setup at SS at 943 ps, and the locked limits with a die area of at
+most 17,030 um². Hold cells stay at most 1,024, the count of release 3.0, and
+the own checks pass at both grades.
+
 Verification
 ------------
 

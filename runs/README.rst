@@ -504,6 +504,63 @@ the fix.
      - 4,550
      - 1.0 and 1.1 rebuilt from dad10b9; SIGNOFF PASS for both (30 and 31
        checks); 5 of 5 own checks on each
+   * - Release 5.0, compact first trial, base settings (``release50.rst``)
+     - 8
+     - global route
+     - -5.5
+     - -29.3
+     -
+     - 17
+     -
+     -
+     - SRAM clocks 27 to 38 ps ahead at the tree; core_rst_n into the SRAM
+       gate enables the worst path; SRAM clock driver chosen among the
+       buffer sizes
+   * - Release 5.0, compact second layout (``release50.rst``)
+     - 8
+     - GDS
+     - +4.4
+     - 0
+     - +14.5
+     - 1
+     - 0
+     -
+     - hz +4.8 ps with its registers 80 um from the pins, sram3 lead 35.3 ps,
+       1,229 hold cells; hz registers held under their pins
+   * - Release 5.0, compact third layout (``release50.rst``)
+     - 8
+     - GDS
+     - +28.0
+     - 0
+     - +12.6
+     - 1
+     - 0
+     -
+     - 1,183 hold cells (SRAM 141 at a 15 ps lead, scan 385); lead 18 ps,
+       chains by leaf latency
+   * - Release 5.0, hold margins 15 and 10 ps at an 18 ps lead
+       (``release50.rst``)
+     - 8
+     - global route
+     -
+     -
+     -
+     - 1
+     -
+     -
+     - 1,025 and 1,006 hold and delay cells; margin not changed
+   * - Release 5.0, compact final layout, sign-off with ``--record``
+       (``release50.rst``)
+     - 8
+     - GDS, sign-off
+     - +23.1
+     - 0
+     - +11.5
+     - 5
+     - 0
+     - 4,570
+     - SIGNOFF PASS at both grades (29 checks each, record written); 963
+       hold cells; own checks 9 of 9 at each grade; 17,029 um² die
 
 The ECO rows and the release 2.0 rows give the stage's own figures after its
 repair, and sign-off's where it ran. The ECO 1 rows are the functional ECO of release 1.1 on the
