@@ -547,3 +547,37 @@ of the base do not fit it:
      - apb_clk
      - 204
      - no
+
+Compact derivative
+------------------
+
+Release 5.0 adds the compact derivative, the base in an outline of 172.8 x
+98.55 um (:doc:`specification`, Compact derivative). Its ports, registers,
+load timing, decisions and both speed grades are the base's, and so are its
+pins but the three ldpc_* outputs, which stand on the same rows of the
+narrower east edge. Firmware takes it unchanged.
+
+Its chains are stitched afresh on its own layout, with the lengths and
+inversions of release 3.0, but in another order of flops, so test patterns of
+the base do not fit it. As traced from its netlist by ``make scan-sim
+PRODUCT=compact``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - scan_out inverts
+   * - 0, 2, 5, 7, 10, 12
+     - core_clk
+     - 287
+     - yes
+   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+     - core_clk
+     - 288
+     - no
+   * - 15
+     - apb_clk
+     - 204
+     - no
