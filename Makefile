@@ -248,6 +248,25 @@ release40:
 	[ $$status -eq 0 ] || { [ "$$steps" = 'failed steps of wide: own-checks own-checks-standard;' ] \
 	  && [ "$$checks" = ' 2 failed checks: input-hold;' ]; }
 
+# The base and the wide derivative of this checkout's build against release
+# 4.0's, as `make release40` builds them (or `make layout-base layout-wide` in
+# another copy of dd9d603, named by RELEASE40_BUILD): the synthesized
+# netlists, the final DEFs and the views byte for byte, and the GDS record by
+# record but for its dates (scripts/gds_compare.py). Fails on the first
+# difference or missing file.
+RELEASE40_BUILD ?= build/release40/calicut-npd/build
+RELEASE40_SAME := synth/calicut_npd.v flow/results/asap7/calicut_npd/base/6_final.def \
+	$(addprefix views/calicut_npd,.v .spef .lef _ss.lib _ff.lib)
+RELEASE40_SAME += $(addprefix wide/,$(RELEASE40_SAME))
+
+release40-compare:
+	@for file in $(RELEASE40_SAME); do \
+	  cmp $(RELEASE40_BUILD)/$$file build/$$file || exit 1; \
+	done
+	@echo "release40-compare: $(words $(RELEASE40_SAME)) files equal byte for byte"
+	$(PYTHON) scripts/gds_compare.py $(RELEASE40_BUILD)/views/calicut_npd.gds build/views/calicut_npd.gds
+	$(PYTHON) scripts/gds_compare.py $(RELEASE40_BUILD)/wide/views/calicut_npd.gds build/wide/views/calicut_npd.gds
+
 # layout picture of the README, from the final DEF
 # demand map at global routing, from the router's guides
 CONGESTION_PNG_base := runs/congestion.png
