@@ -59,7 +59,7 @@ OWN_SRAM := $(FLOW_SRAM)
 
 .PHONY: all model-test cases bench bench-standard function floorplan-check placed-check early ci \
 	signoff layout-base layout-wide layout-compact checks wide-limits abstract-pins compact-netlist function-wide congestion picture \
-	release11 release21 release30 release40 clean
+	release11 release21 release30 release40 release40-compare clean
 
 all: bench
 

@@ -561,6 +561,33 @@ the fix.
      - 4,570
      - SIGNOFF PASS at both grades (29 checks each, record written); 963
        hold cells; own checks 9 of 9 at each grade; 17,029 um² die
+   * - Release 5.0, fresh clone, ``make signoff SIGNOFF_FLAGS=--release``
+       (``release50.rst``)
+     - 8
+     - GDS, sign-off
+     - +23.1
+     - 0
+     - +11.5
+     - 5
+     - 0
+     - 4,570
+     - the three products rebuilt, the compact's figures and views as
+       recorded; SIGNOFF PASS with ``--release`` for all six configurations
+       (30 checks each, record 18 of 18); base and wide equal to release 4.0
+       (``make release40-compare``); the wide derivative's input hold
+       (-3.0 ps) the one failed step
+   * - Release 4.0 rebuilt by ``make release40`` in a fresh clone
+       (``release50.rst``), the wide derivative's figures
+     - 8
+     - GDS, sign-off
+     - +23.5
+     - 0
+     - +13.7
+     - 1
+     - 0
+     - 4,593
+     - SIGNOFF PASS for all four configurations (30 checks each); own checks
+       9 of 9 base, 8 of 9 wide, as release 4.0 lists; target passed
 
 The ECO rows and the release 2.0 rows give the stage's own figures after its
 repair, and sign-off's where it ran. The ECO 1 rows are the functional ECO of release 1.1 on the

@@ -476,7 +476,7 @@ Verification
 - Gate-level simulation (sign-off ``gatesim``): 24 of 24 at each grade.
 - ``make scan-sim PRODUCT=wide``: 16 chains flushed, 27,648 bits.
   ``make reset-sim PRODUCT=wide``: 21 outputs known.
-- eqcheck (``make equivalence`` with ``PRODUCT=wide`` and the final
+- The equivalence checker (``make equivalence`` with ``PRODUCT=wide`` and the final
   database): EQUIVALENT (exit 0), the final netlist against the derivative's RTL with scan_en held at 0 and the two macros compared at their pins.
 - Own checks: 8 of 9 at each grade, input-hold failing at both (-3.0 ps, above).
 - A weakness found by reading the ECO script: its shift mode keeps the case

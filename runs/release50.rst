@@ -446,7 +446,7 @@ Verification
 - Gate-level simulation (sign-off ``gatesim``): 24 of 24 at each grade.
 - ``make scan-sim PRODUCT=compact``: 16 chains flushed, 27,648 bits.
   ``make reset-sim PRODUCT=compact``: 21 outputs known.
-- eqcheck (``make equivalence`` with ``PRODUCT=compact`` and the final
+- The equivalence checker (``make equivalence`` with ``PRODUCT=compact`` and the final
   database): EQUIVALENT (exit 0), the final netlist with the spare cells
   against the RTL, with scan_en held at 0 and the four SRAMs compared at
   their pins.
@@ -460,3 +460,73 @@ Verification
   and failed with the base's (utilization, die and aspect).
 
 Runs table rows are in ``runs/README.rst``.
+
+Release runs
+------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once in a fresh clone of commit
+2c751fa (an empty build folder, the lock beside it), from 23:38 to 01:00 UTC
+(82 minutes by the target's own line; CI ran beside it for the first 13
+minutes). It built the three products from synthesis, two layouts side by
+side and then the third, and signed off each product's two configurations
+with the release bars, the three products' checks side by side at five cores
+a sign-off. The three layouts with their views were done by 23:45, and the
+checks took the rest. It ended with exit status 2, and its last lines named the one
+failed step, the wide derivative's own checks at each grade (input hold with
+no driver, -3.0 ps at core_rst_n into u_sram23's chip enable at FF, row
+R7-10, open since release 4.0)::
+
+  base: SIGNOFF PASS calicut_npd: 30 passed; not applicable: frozen, antenna, levels, faults
+  base: 9 of 9 own checks passed
+  base: SIGNOFF PASS calicut_npd_standard: 30 passed; not applicable: frozen, antenna, levels, faults
+  base: 9 of 9 own checks passed
+  wide: SIGNOFF PASS calicut_npd_wide: 30 passed; not applicable: frozen, antenna, levels, faults
+  wide: 8 of 9 own checks passed
+  wide: SIGNOFF PASS calicut_npd_wide_standard: 30 passed; not applicable: frozen, antenna, levels, faults
+  wide: 8 of 9 own checks passed
+  wide: failed steps of wide: own-checks own-checks-standard
+  compact: SIGNOFF PASS calicut_npd_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+  compact: 9 of 9 own checks passed
+  compact: SIGNOFF PASS calicut_npd_compact_standard: 30 passed; not applicable: frozen, antenna, levels, faults
+  compact: 9 of 9 own checks passed
+  make signoff: 82 minutes
+  make signoff failed in: checks
+
+Each of the six runs passed its ``record`` item 18 of 18 and its ``rebuilt``
+item, and ``cmp`` found the abstract and both Liberty models that the clone
+built equal to the committed ones for all three products. The compact's
+figures came out as in the tables above (setup +23.1 ps at 714 ps and
++137.6 ps at 943 ps, hold +11.5 ps, 20.853 and 17.164 mW, 215,770 um of wire,
+4,569.6 um² of cells, input hold with no driver +1.6 ps at hz_zone[2]), and
+its synthesized netlist is the base's. The compact's earlier build was not
+kept, so its final DEF was compared with nothing; its SHA-256 begins
+b0e374b679296341 (base f09e053fbb9f28f1, wide 4c3c2138dedb4569), for the next
+rebuild to compare with.
+
+Release 4.0's two layouts were then built again from ``git archive dd9d603``
+with ``make layout-base layout-wide`` in a folder of their own (01:01 to 01:05
+UTC), and ``make release40-compare`` (its Makefile and
+``scripts/gds_compare.py`` copied into the clone, as committed in 2277d25)
+compared them with the clone's base and wide builds::
+
+  release40-compare: 14 files equal byte for byte
+  GDS compare: equal, 4429273 records, 170 dates left out
+  GDS compare: equal, 4717229 records, 167 dates left out
+
+So the base's and the wide derivative's synthesized netlists, final DEFs,
+netlists, SPEF, abstracts and Liberty models, built from the release 5.0
+sources, are release 4.0's byte for byte, and their GDS differ only in the
+dates of the library and its structures.
+
+``make release40`` ran once in a fresh clone of commit be8d5da (the recipe as
+it stands) with an empty build folder: 101 minutes beside other runs, exit
+status 0, four SIGNOFF PASS lines (30 passed each) for ``calicut_npd``,
+``calicut_npd_standard``, ``calicut_npd_wide`` and
+``calicut_npd_wide_standard``, own checks 9 of 9 on the base and 8 of 9 on
+the wide derivative at each grade (input-hold, as release 4.0 lists). Its
+lock copy is the testbench and limits held by dd9d603 itself, with the wide
+derivative's limits, so its ``lock`` item compares that commit with itself.
+
+CI (``bash .ci/run`` with an empty HOME and ``CI=true``) in a fresh clone of
+commit 2c751fa, from 23:39 to 23:52 UTC beside the layouts of ``make
+signoff``: 13 passed, 0 failed, in 13 minutes 26 seconds.

@@ -12,34 +12,41 @@ hardened in ASAP7 as one flat macro of 197.1 x 98.55 um, and one layout is
 signed off at two speed grades, 1.40 GHz (core_clk 714 ps) and 1.06 GHz
 (943 ps). A second product, the wide derivative, holds the coefficients in
 two 256x256 SRAMs instead, with the same function, registers, pins and
-abstract.
+abstract. A third, the compact derivative, is the base's netlist in an outline
+of 172.8 x 98.55 um, 12.3% smaller, with the west and east pin rows of the
+base.
 
-The base layout and the wide derivative's layout:
+The base layout, the wide derivative's layout and the compact derivative's
+layout:
 
 ![layout](runs/layout.png)
 
 ![layout of the wide derivative](runs/layout_wide.png)
 
+![layout of the compact derivative](runs/layout_compact.png)
+
 ## Status
 
-Release 4.0 is the current hand-off, with two products:
+Release 5.0 is the current hand-off, with three products:
 
 | Product | SRAMs | Sign-off configurations | Hand-off views | Figures from |
 | --- | --- | --- | --- | --- |
 | Base | four 256x128 | `signoff/calicut_npd.toml` (714 ps), `signoff/calicut_npd_standard.toml` (943 ps) | `views/calicut_npd.lef`, `views/calicut_npd_ss.lib`, `_ff.lib`, GDS `build/views/calicut_npd.gds` | release 3.0's layout, unchanged (table below) |
 | Wide derivative | two 256x256 | `signoff/calicut_npd_wide.toml` (714 ps), `signoff/calicut_npd_wide_standard.toml` (943 ps) | `views/wide/calicut_npd.lef` (equal to the base's), `views/wide/calicut_npd_ss.lib`, `_ff.lib`, GDS `build/wide/views/calicut_npd.gds` | its layout (Release 4.0 below) |
+| Compact derivative | four 256x128 | `signoff/calicut_npd_compact.toml` (714 ps), `signoff/calicut_npd_compact_standard.toml` (943 ps) | `views/compact/calicut_npd.lef` (172.8 x 98.55 um), `views/compact/calicut_npd_ss.lib`, `_ff.lib`, GDS `build/compact/views/calicut_npd.gds` | its layout (Release 5.0 below) |
 
-The base is release 3.0 as released: its netlist and layout, rebuilt from the
-release 4.0 sources, are release 3.0's byte for byte. Every base figure comes
+The base is release 3.0 as released, and the wide derivative release 4.0:
+their netlists and layouts, rebuilt from the release 5.0 sources, are those of
+release 4.0 byte for byte, and the base's are release 3.0's. Every base figure comes
 from the layout that
 `make synth flow-final` builds from the sources of commit 7967d91 (no later commit changes an input of synthesis or the flow) at the
 default six threads, from its whole sign-off runs with `--record` under both
 configurations (`signoff/calicut_npd.toml` at 714 ps,
 `signoff/calicut_npd_standard.toml` at 943 ps) and from the own checks with
 each run's parasitics (`runs/release30.rst`, `runs/signoff.csv`). Releases
-1.0 to 3.0 stay signed off: `make release30` rebuilds and signs off release
-3.0 from its release commit, `make release21` releases 2.0 and 2.1, and `make
-release11` releases 1.0 and 1.1. The CI flow (`make ci`) passes from a clean
+1.0 to 4.0 stay signed off: `make release40` rebuilds and signs off release
+4.0 from its release commit, `make release30` release 3.0, `make release21`
+releases 2.0 and 2.1, and `make release11` releases 1.0 and 1.1. The CI flow (`make ci`) passes from a clean
 checkout.
 
 Base, the release 3.0 layout:
@@ -104,6 +111,90 @@ configurations.
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.8% and 97.8%; 100% and 95% | the same | sign-off `coverage`, `mutants` |
 | Unit testbench | writes meeting loads, resets and scan | 10 of 10 runs (714 ps to 6 ns) | | `make write-bench` |
 
+Compact derivative, from the layout that `make layout-compact` builds from
+the sources of commit df2d575 (no later commit changes an input of synthesis
+or the flow) at six threads, its whole sign-off runs with `--record` and its
+own checks (`runs/release50.rst`). The limits are the base's, with the die
+area at most 17,030 um² (`signoff/calicut_npd_compact.limits.toml`, locked).
+
+| Target | Limit or goal | 1.40 GHz (714 ps) | 1.06 GHz (943 ps) | From |
+| --- | --- | --- | --- | --- |
+| core_clk setup | SS, 5% OCV, 28 ps uncertainty; goal at least +100 ps at 943 ps | +23.1 ps (FF +120.4) | +137.6 ps (FF +250.4) | sign-off `slack`, `goals` |
+| Hold | 8 ps uncertainty, SS and FF | +11.5 ps (FF), +35.1 ps (SS) | the same | sign-off `slack` |
+| Input hold without a driver | not in the limits; for the equalizer abutting | +1.6 ps (FF, hz_zone[2]); eq_* +15.9 ps; +19.3 ps (SS) | the same | `make input-hold PRODUCT=compact` |
+| Worst ACS loop path | reported at SS | +43 ps | +272 ps | `make acs-path PRODUCT=compact` |
+| Port budgets | as the base | met, port registers within 7.6 ps of the mean arrival | met | sign-off `sdc`, `slack`, `clocks` |
+| Scan shift mode | 100 MHz, 3 ns ports, scan_en timed | setup +716.2 ps, hold +11.5 ps; 16 chains flushed | the same | sign-off, `make scan-sim PRODUCT=compact` |
+| Power at the workload | at most 23.5 mW at 714 ps, 19.0 mW at 943 ps | 20.85 mW | 17.16 mW | sign-off `power`, `goals` |
+| Leakage | recorded | 0.59 mW | the same | sign-off `power` |
+| Hold cells | at most 1,024 (release 3.0's count) | 963 (scan 251, SRAM 50, ports 132, other 530) | the same layout | `make hold-cells PRODUCT=compact` |
+| Spare cells | about 2% of the cell area, rows within about 30 um | 810 cells in 15 clusters, 1.99%, 27.2 um | the same layout | `make spare-cells PRODUCT=compact` |
+| Abstract | the base's west and east pin rows | west pins, east rows, north and south places and the straps within the outline as the base's | the same | `make abstract-pins`, sign-off `rebuilt` |
+| SLVT share | at most 25% of cells | 15.70% (4,695 of 29,910) | the same layout | `make slvt-share PRODUCT=compact` |
+| Starting utilization | the compact's outline | 60.1% at the floorplan (the base's rule: 53%, 2:1), 62.2% routed | the same layout | flow log, sign-off `placement` |
+| Outline | die area at most 17,030 um² | 172.8 x 98.55 um, 17,029 um² | the same | sign-off `goals` |
+| Layers | signals up to M7 | nothing above M7 | the same | sign-off `routing` |
+| Static IR drop | 3% per rail | 0.34%; 0.34% with SRAMs at 1.585 mW | 0.26% | sign-off `ir` |
+| Throughput, latency, loop | 1, at most 40, at most 12 | 1.0, 39, 12 | 1.0, 39, 12 | testbench `workload` |
+| Size | about 48,000 placed cells | 29,910 with 810 spare cells | the same layout | sign-off `placement` |
+| DRC, LVS | no marker | 0 markers, LVS clean (SRAMs as black boxes) | the same | sign-off `drc`, `lvs` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.8% and 97.7%; 100% and 95% | the same | sign-off `coverage`, `mutants` |
+
+## Release 5.0
+
+Release 5.0 adds the compact derivative, the base in an outline of 172.8 x
+98.55 um for chips costed on die area (`runs/release50.rst`; design in
+`doc/specification.rst`, Compact derivative; integration in
+`doc/integration.rst`, Release 5.0; review rows R8 in `doc/design_review.rst`).
+The base and the wide derivative are unchanged.
+
+- The compact's design files name the base's sources, and its netlist is the
+  base's byte for byte (`make compact-netlist`). Its flow settings
+  (`flow/config_compact.mk`) narrow the outline by 24.3 um at the base's
+  height, so that the west and east pins keep their rows; the east pins move
+  with the east edge, and the north and south pins keep their places.
+- Three settings of its own came from the first layouts' reports: the hz
+  registers held under their pins, the SRAM clock driver chosen among the
+  tree's buffers for an 18 ps lead, and the chains after the tree run from
+  the latest clock leaf to the earliest. The post-route repair times shift
+  with scan_en as an input, as sign-off does (R8-10). None of these applies
+  to the base or the wide derivative, whose layouts stay byte for byte.
+- `make abstract-pins` compares the compact's abstract with the base's by
+  pin, strap and obstruction, in CI. The floorplan check holds each product
+  to its own outline and starting utilization.
+- `make signoff` builds the three products, two layouts side by side, and
+  signs them off at both grades with their own checks, the three products'
+  checks side by side. `make release40` rebuilds and signs off release 4.0.
+
+Status: both compact configurations gave SIGNOFF PASS in a whole run with
+`--record` (29 passed each, goals met: power at most 23.5 mW at 714 ps, and
+19.0 mW with setup at least +100 ps at SS at 943 ps). The equivalence checker proved the
+compact's final netlist, spare cells included, equal to the RTL. The own
+checks passed 9 of 9 at each grade. `make signoff SIGNOFF_FLAGS=--release`
+in a fresh clone of commit 2c751fa with an empty build folder rebuilt the
+three products and gave SIGNOFF PASS for all six configurations with the
+release bars (30 passed each, record 18 of 18), the compact's figures as in
+the table above, and the views equal to the committed ones. Its only failed
+step was the wide derivative's input hold with no driver (-3.0 ps, open since
+release 4.0), so the target ended with exit status 2. `make
+release40-compare` then found the base's and the wide derivative's netlists,
+final DEFs and views equal byte for byte to release 4.0's rebuilt from
+dd9d603, and their GDS equal but for the dates. CI in a fresh clone of
+2c751fa: 13 passed, 0 failed, in 13 minutes 26 seconds beside the layouts
+(`runs/release50.rst`, Release runs).
+
+Closed: the compact derivative at both grades on one layout with its goals,
+in 17,029 um², its abstract with the base's west and east rows, the review
+rows R8.
+
+Open: the compact's starting utilization (60.1%) and aspect (1.75:1) depart
+from the 53% and 2:1 of the floorplan rule, by the outline that this release
+sets. Its input hold with no driver is met by only +1.6 ps at hz_zone[2] at
+FF. Test patterns for the compact's chains are not generated. The compact's
+layout steps are in `make signoff`, not in CI. The wide derivative keeps its
+release 4.0 open items, among them input hold with no driver at -3.0 ps, and
+the base its release 3.0 items.
+
 ## Release 4.0
 
 Release 4.0 adds the wide derivative, a product for chips that take the kit's
@@ -142,7 +233,7 @@ with `--record` (29 passed each; goals power at most 23.5 mW at 714 ps, and
 power at most 17.5 mW and setup at least +100 ps at SS at 943 ps, met), and
 `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit 16433e0
 rebuilt both products and passed all four configurations with the release
-bars (SIGNOFF PASS with 30 passed and record 18 of 18 each of the four configurations; the recipe of that commit stopped at the derivative's failing own check, and its remaining steps ran by hand in the same clone). eqcheck proved the derivative's final netlist equal
+bars (SIGNOFF PASS with 30 passed and record 18 of 18 each of the four configurations; the recipe of that commit stopped at the derivative's failing own check, and its remaining steps ran by hand in the same clone). The equivalence checker proved the derivative's final netlist equal
 to its RTL. The own checks passed 8 of 9 on the derivative at each grade
 (input hold with no driver missed) and 9 of 9 on the base. `make release30`,
 `make release21` and `make release11` rebuilt release 3.0, releases 2.0 and
@@ -410,10 +501,10 @@ Open, with reasons, and still open in release 2.0:
 | `model/` | the bit-exact Python model, the channel and coefficient generator, and their tests |
 | `tests/cases/` | test cases written by the model |
 | `constraints/` | the SDC of each mode |
-| `flow/` | floorplan, grid, pins, spare cells, scan, clock tree, routing, ECO and view scripts, with `config.mk` (base) and `config_wide.mk` (derivative) |
-| `views/` | the committed abstract (unchanged since release 1.0) and the Liberty models of release 3.0, which serve both grades; `views/wide/` the derivative's abstract and models |
-| `scripts/` | the project's own checks: floorplan, placed design, scan shift, reset, SLVT share, ACS path, input hold, hold cells, spare cells, SRAM clocks, clock arrival, views; port path, path class and model reports; the mask, ECO and release comparison scripts of release 2.1 |
-| `signoff/` | the sign-off configurations of both products at both grades, the drop runs with higher SRAM power, the locked limits and the derivative's limits made from them |
+| `flow/` | floorplan, grid, pins, port regions, spare cells, scan, clock tree, routing, ECO and view scripts, with `config.mk` (base), `config_wide.mk` and `config_compact.mk` (derivatives) |
+| `views/` | the committed abstract (unchanged since release 1.0) and the Liberty models of release 3.0, which serve both grades; `views/wide/` and `views/compact/` the derivatives' abstracts and models |
+| `scripts/` | the project's own checks: floorplan, placed design, abstract pins, scan shift, reset, SLVT share, ACS path, input hold, hold cells, spare cells, SRAM clocks, clock arrival, views; port path, path class and model reports; the GDS comparison of `make release40-compare`; the mask, ECO and release comparison scripts of release 2.1 |
+| `signoff/` | the sign-off configurations of the three products at both grades, the drop runs with higher SRAM power, and the locked limits |
 | `doc/` | the specification, the interface, the design review and the integration notes |
 | `runs/` | records of the runs that decided something, and the layout picture |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -421,36 +512,55 @@ Open, with reasons, and still open in release 2.0:
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
-model's tests, the check of the derivative's limits, the testbench with
-coverage and mutants at 714 ps, the testbench at 943 ps, the testbench with
-coverage and mutants on the derivative's RTL, the derivative's unit
-testbench, and for the base synthesis, placement, the floorplan and
-placed-design checks, the equivalence proof of the placed netlist against
-the RTL and the early sign-off check, and ends with a line `N passed, M
-failed`. The derivative's layout steps are left to `make signoff`, which
-keeps CI under 20 minutes.
+model's tests, the check of the derivative's limits, the compact's abstract
+check on the committed views, the testbench with coverage and mutants at
+714 ps, the testbench at 943 ps, the testbench with coverage and mutants on
+the wide derivative's RTL, its unit testbench, and for the base synthesis,
+placement, the floorplan and placed-design checks, the equivalence proof of
+the placed netlist against the RTL and the early sign-off check, and ends
+with a line `N passed, M failed`. The derivatives' layout steps are left to
+`make signoff`, which keeps CI under 20 minutes.
 
 `PRODUCT=wide` points every target at the wide derivative (its design file,
 `flow/config_wide.mk`, its sign-off configurations, `views/wide/` and
-`build/wide`); the default is `PRODUCT=base`. `make signoff` builds both
-products from the RTL to GDS side by side, with the post-route ECO stage and
-the hand-off views (GDS, abstract, Liberty at SS and FF, netlist, SPEF, SDC)
-in `build/views` and `build/wide/views`, then for each product runs the
-whole sign-off at 714 ps, which compares the views with the committed ones,
-the own checks and the port path report, and the whole sign-off at 943 ps
-with its own checks and port paths, one sign-off at a time.
-`SIGNOFF_FLAGS=--release` applies the release bars. In a fresh clone it took 79 minutes for both products, beside other runs; the recipe of that commit stopped after the derivative's own checks at 714 ps, and the remaining steps ran by hand (`runs/release40.rst`).
+`build/wide`) and `PRODUCT=compact` at the compact derivative
+(`flow/config_compact.mk`, `views/compact/`, `build/compact`); the default
+is `PRODUCT=base`. `make signoff` builds the three products from the RTL to
+GDS, two layouts side by side and then the third, with the post-route ECO
+stage and the hand-off views (GDS, abstract, Liberty at SS and FF, netlist,
+SPEF, SDC) in `build/views`, `build/wide/views` and `build/compact/views`.
+It then runs each product's checks beside the others': the whole sign-off at
+714 ps, which compares the views with the committed ones, the own checks and
+the port path report, the whole sign-off at 943 ps with its own checks and
+port paths, and for the compact the netlist comparison and the floorplan
+check. Each sign-off takes `SIGNOFF_CORES` cores (5), and each product's
+output is in `build/checks_PRODUCT.log`. The target fails at the end if any
+step failed, and prints its wall time. `SIGNOFF_FLAGS=--release` applies the
+release bars. In a fresh clone of commit 2c751fa it took 82 minutes with the
+release bars (`runs/release50.rst`, Release runs): the three layouts were
+done 7 minutes after the start, and the checks took the rest.
 
-`make release30` rebuilds and signs off release 3.0 at both grades from the
-files of release commit 55d61f9 in `build/release30/calicut-npd`, `make
-release21` releases 2.0 and 2.1 from f5ce740 in `build/release21/calicut-npd`,
-and `make release11` releases 1.0 and 1.1 from dad10b9 in
-`build/release11/calicut-npd`. Each needs the git history and passes only
-with two SIGNOFF PASS lines.
-The copy's lock is the testbench and limits that the release commit itself
-holds, so its `lock` item compares that commit with itself and cannot fail:
-it shows that the copy is whole, not that it matches the current lock.
-In a fresh clone beside the runs of release 4.0, `make release30` took 55 minutes, `make release21` 54 and `make release11` 56.
+`make release40` rebuilds and signs off release 4.0 (both products at both
+grades) from the files of release commit dd9d603 in
+`build/release40/calicut-npd`, `make release30` release 3.0 from 55d61f9,
+`make release21` releases 2.0 and 2.1 from f5ce740, and `make release11`
+releases 1.0 and 1.1 from dad10b9. Each needs the git history. The copy's
+lock is the testbench and limits that the release commit itself holds (for
+release 4.0 also the wide derivative's limits, locked since), so its `lock`
+item compares that commit with itself and cannot fail: it shows that the copy
+is whole, not that it matches the current lock. `make release30`, `release21`
+and `release11` pass only with two SIGNOFF PASS lines. `make release40` passes
+with four, and with the one failure that release 4.0 lists open, the wide
+derivative's input-hold own check at each grade, as the only failed step.
+`make release40` ran once in a fresh clone of commit be8d5da (101 minutes,
+beside other runs): four SIGNOFF PASS, 30 passed each, own checks 9 of 9 on
+the base and 8 of 9 on the wide derivative, and both final DEFs byte for
+byte those of release 4.0. `make release40-compare` compares this checkout's
+base and wide builds with release 4.0's (`RELEASE40_BUILD`, by default the
+build of `make release40`): netlists, final DEFs and views with `cmp`, GDS by
+`scripts/gds_compare.py`, which leaves out only the dates. `make release30`, `make release21` and `make release11`
+last ran in a fresh clone of commit 06b6325 (55, 54 and 56 minutes); their
+recipes have not changed since.
 
 Required tools: the installed `signoff` command, which is the project's
 sign-off (only SIGNOFF PASS counts), OpenROAD-flow-scripts with the ASAP7
