@@ -1,7 +1,7 @@
 # Unit testbench of the wide derivative's coefficient store, in Poppy
 #
-# Run alone as 'make -f tools/bench.mk write-bench'. BENCH_RTL can point at a
-# copy of rtl/ to run the same bench on it.
+# Run alone as 'make -f tools/bench.mk write-bench'. BENCH_RTL and BENCH_TB can
+# point at a patched copy of rtl/ and of the bench to run that copy.
 
 FLOW_HOME ?= /opt/orfs/flow
 POPPY ?= poppy
@@ -13,7 +13,7 @@ BENCH_DIR ?= build/wide/write_bench
 BENCH_RTL ?= rtl
 BENCH_DEFINES ?= +define+NPD_WIDE_SRAM
 BENCH_TOP := npd_coef_wide_tb
-BENCH_TB := tests/wide/npd_coef_wide_tb.sv
+BENCH_TB ?= tests/wide/npd_coef_wide_tb.sv
 BENCH_SOURCES = $(addprefix $(BENCH_RTL)/,npd_pkg.sv npd_sync.sv npd_clock_gate.sv npd_sram.sv npd_coef.sv)
 BENCH_SRAM_MODEL ?= $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.v
 BENCH_CELL_MODEL ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
