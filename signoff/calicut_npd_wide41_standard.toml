@@ -1,0 +1,155 @@
+# calicut_npd wide derivative, release 4.1: sign-off of the 1.06 GHz grade
+# (core_clk 943 ps) on the metal-only ECO of the release 4.0 wide layout and
+# its views. The RTL is the copy that eco/wide41.patch makes.
+
+# The locked limits of the base, without the base's SRAM power, which
+# sign-off refuses for a layout without that SRAM (scripts/wide_limits.py,
+# make wide-limits)
+include = "signoff/calicut_npd_wide.limits.toml"
+design = "eco/wide41_standard.json"
+
+[files]
+synth = "build/wide41/synth/calicut_npd.v"
+def = "build/wide/flow/results/wide41/final.def"
+gds = "build/wide/flow/results/wide41/final.gds"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+# Each 256x256 SRAM counts as reading every cycle at this grade, twice the
+# bits of a 256x128 a read (doc/specification.rst, Wide derivative).
+[power]
+macro_mw.fakeram7_256x256 = 2.4
+
+# hand-off views of release 4.1, committed by make wide41-views-update; the
+# abstract is the base's own
+[[rebuilt]]
+committed = "views/calicut_npd.lef"
+built = "build/wide41/views/calicut_npd.lef"
+
+[[rebuilt]]
+committed = "views/wide/calicut_npd.lef"
+built = "build/wide41/views/calicut_npd.lef"
+
+[[rebuilt]]
+committed = "views/wide41/calicut_npd_ss.lib"
+built = "build/wide41/views/calicut_npd_ss.lib"
+
+[[rebuilt]]
+committed = "views/wide41/calicut_npd_ff.lib"
+built = "build/wide41/views/calicut_npd_ff.lib"
+
+# Each mode file sets scan_en_value ahead of the constraints that the layout
+# flow reads alone, with scan_en free, and standard.sdc sets the period.
+# func is the main mode.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/standard.sdc", "constraints/calicut_npd.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "constraints/calicut_npd.sdc"]
+
+# Only the metal of V1 to M4 may change: every cell of release 4.0 stays in
+# its place, tie and fill cells included, and M1, V4 to V9, M5 to M9 and the
+# power grid on them are the masks of release 4.0.
+[frozen]
+start = "build/wide/flow/results/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+except = ["wide41_*", "_05321_", "net1237", "net3787", "net3828", "spare_c10_tie_9_low",
+  "spare_c1_tie_11_low"]
+reason = "release 4.0 of the wide derivative is handed off and its base layers are made, so release 4.1 changes V1 to M4 only. The excepted nets are the seven routed nets of the ECO, whose V1 vias changed: the item layer/M1 counts each V1 via that a net gains or loses as an M1 change, because the via's landing is drawn on M1, but every landing lies inside the M1 pin of its cell, so the M1 mask is unchanged (make wide41-masks compares the merged GDS layers and finds M1, V4 to V9 and M5 to M9 equal)"
+
+# clock-domain crossings of the coefficient store
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_coef.request*"]
+reason = "APB command request, taken into core_clk by u_sync_request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_coef.acknowledge*"]
+reason = "core acknowledge of a command, taken into apb_clk by u_sync_acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_coef.core_ready*", "u_coef.load_overlap*"]
+reason = "CORE_READY and LOAD_OVERLAP, read by APB through u_sync_status"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_coef.g_staging*value*", "u_coef.cmd_*"]
+reason = "staging word and command fields stay put while apb_pready is low, and the core takes them through a clock gate opened by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_coef.core_read_data*"]
+reason = "read data stays put until the next command, and the staging word takes it once the synchronized acknowledge is seen"
+
+# LOAD_STATUS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_coef.snapshot_request*"]
+reason = "LOAD_STATUS snapshot request, a toggle taken into core_clk by u_sync_snapshot_request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_coef.snapshot_acknowledge*"]
+reason = "LOAD_STATUS snapshot acknowledge, a toggle taken into apb_clk by u_sync_snapshot_acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_coef.snapshot_data*"]
+reason = "two-phase handshake: the snapshot changes only with the acknowledge, and LOAD_STATUS takes it once the synchronized acknowledge equals the request, which stays put until then"
+
+# scan chains are stitched in the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; the RTL ties scan_out low and leaves scan_in unread"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address of word registers, whose low bits APB ignores"
+
+# the ECO's own figures: spare cells only
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
+# release 4.0 targets of the derivative at the 1.06 GHz grade
+# (doc/specification.rst, Wide derivative), kept
+[[goal]]
+figure = "power_mw"
+max = 17.5
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.100
+
+[[goal]]
+figure = "leakage_power_mw"
+
+[[goal]]
+figure = "placed_cells"
+
+[[goal]]
+figure = "utilisation_pct"
