@@ -55,7 +55,19 @@
    // reference state
    word_t sram [SRAMS][SRAM_WORDS];
    word_t last_read;
-@@ -1020,6 +1053,276 @@
+@@ -376,6 +409,11 @@
+   task automatic strobe(int set, output longint captured);
+     @(posedge core_clk);
+     #(DRIVE);
++    strobe_in_cycle(set, captured);
++  endtask
++
++  // hz_load from now to the end of the current cycle
++  task automatic strobe_in_cycle(int set, output longint captured);
+     hz_load = 1;
+     hz_head = 3'(set >> 4);
+     hz_zone = 4'(set);
+@@ -1020,6 +1058,510 @@
      $display("scan: 200 shift cycles, %0d words read back, %0d failures", SRAMS * SRAM_WORDS, failures - earlier);
    endtask
  
@@ -273,9 +285,228 @@
 +             reset_select, reset_enable);
 +  endtask
 +
++  // A write of SRAM n cut by a core reset of length cycles with R ending its
++  // WRITE step, and a strobe for the set of the word in the first cycle with
++  // core_rst_n high again. The write completes at R, so the load sees the new
++  // half next to the old one.
++  task automatic reset_write_load_case(int n, int cycles);
++    int a;
++    int set;
++    int limit = ceil_div(write_length + 3 * APB_PERIOD, core_period) + 8;
++    word_t old_word;
++    word_t staging;
++    word_t new_word;
++    word_t data;
++    word_t other;
++    coef_t old_set;
++    coef_t new_set;
++    longint first_low;
++    transfer_t t;
++    bit hit;
++    bit missed = 0;
++    string outcome = "none";
++    string what;
++
++    do
++      a = $urandom_range(0, SRAM_WORDS - 1);
++    while (sram_or && $countones(~sram[n][a]) < 8);
++    set = a / 2;
++    what = $sformatf("reset_states: write of SRAM %0d word %0d, reset of %0d in WRITE, load of set %0d after it", n,
++                     a, cycles, set);
++
++    // the new word changes the coefficients of the set
++    old_word = sram[n][a];
++    old_set = set_coefficients(set);
++    do begin
++      staging = random_word();
++      new_word = stored(old_word, staging);
++      sram[n][a] = new_word;
++      new_set = set_coefficients(set);
++      sram[n][a] = old_word;
++    end while (new_set === old_set);
++    stage(staging);
++
++    // load_check strobes after its next core_clk edge, so it starts in the
++    // cycle that ends at the last low edge.
++    reset_seen = 0;
++    reset_what = what;
++    reset_watch = 1;
++    fork
++      apb_transfer(1, CMD, command(n, a, 1), t);
++      begin
++        core_reset_in_state(dut.CORE_WRITE, cycles, limit, hit, first_low);
++        missed = !hit;
++      end
++      begin
++        wait (core_rst_n === 1'b0 || missed);
++        if (!missed) begin
++          repeat (cycles - 1) @(posedge core_clk);
++          sram[n][a] = new_word;
++          load_check(set, what);
++          outcome = seen === new_set ? "new" : seen === old_set ? "old" : "neither";
++        end
++      end
++    join
++    if (!hit) begin
++      reset_watch = 0;
++      fail($sformatf("%s: the core never enters WRITE", what));
++      if (!t.error && !t.aborted)
++        sram[n][a] = new_word;
++      wait_core_ready(what);
++      return;
++    end
++
++    if (!reset_seen || reset_at != first_low)
++      fail($sformatf("%s: the watch finds no first low edge at %0t", what, first_low));
++    else if (reset_state !== dut.CORE_WRITE || reset_select[n / 2] !== 1'b1)
++      fail($sformatf("%s: the core is in %s with select %b in the cycle that ends at R (%0t)", what,
++                     state_name(reset_state), reset_select, first_low));
++    if (t.aborted)
++      fail($sformatf("%s: command aborted", what));
++    else if (!t.error)
++      fail($sformatf("%s: command ends without pslverr although the reset came before its acknowledge", what));
++
++    wait_core_ready(what);
++    reset_watch = 0;
++
++    // written word and the other half of its macro word
++    sram_read(n, a, data);
++    if (data !== new_word)
++      fail($sformatf("%s: R at %0t, SRAM %0d word %0d reads %032h (%s), expected the new word %032h (old %032h)",
++                     what, first_low, n, a, data, data === old_word ? "old" : "neither", new_word, old_word));
++    sram[n][a] = data;
++    sram_read(n ^ 1, a, other);
++    if (other !== sram[n ^ 1][a])
++      fail($sformatf("%s: R at %0t, other half (SRAM %0d) reads %032h, expected %032h", what, first_low, n ^ 1,
++                     other, sram[n ^ 1][a]));
++    sram[n ^ 1][a] = other;
++    $display("reset_states write of SRAM %0d and a load after it, reset of %0d in %s: select %b enable %b at R, pslverr %0d, load saw %s",
++             n, cycles, state_name(reset_state), reset_select, reset_enable, t.error, outcome);
++  endtask
++
++  // A write or read command accepted in the cycle of a strobe and a core
++  // reset of length cycles with R at edge c + edge, where the command is in
++  // ACK and the load reads both macros. The read at R is never captured, so
++  // the coefficients stay 0. The command's word is one of the set's, so that
++  // the later load sees a write.
++  //
++  // No command is accepted while the load is pending, so the strobe's own
++  // cycle is the latest accept, and a write is in ACK from c + 6 on. CAPTURE
++  // therefore never meets the load's reads.
++  task automatic reset_command_load_case(string kind, int edge_number, int cycles);
++    int set;
++    int n = $urandom_range(0, SRAMS - 1);
++    int a;
++    int limit = ceil_div(3 * APB_PERIOD, core_period) + 8;
++    word_t old_word;
++    word_t staging;
++    word_t new_word;
++    word_t data;
++    word_t staged;
++    word_t expected_staging;
++    longint captured;
++    longint first_low;
++    longint last_low;
++    transfer_t t;
++    bit hit = 0;
++    string what;
++
++    do begin
++      set = $urandom_range(0, 127);
++      a = 2 * set + $urandom_range(0, 1);
++    end while (kind == "write" && sram_or && $countones(~sram[n][a]) < 8);
++    what = $sformatf("reset_states: %s of SRAM %0d word %0d with a load of set %0d, reset of %0d at edge c + %0d",
++                     kind, n, a, set, cycles, edge_number);
++
++    old_word = sram[n][a];
++    do begin
++      staging = random_word();
++      new_word = stored(old_word, staging);
++    end while ((kind == "write" && new_word === old_word) || staging === old_word);
++    stage(staging);
++    if (kind != "write")
++      new_word = old_word;
++
++    reset_seen = 0;
++    reset_what = what;
++    reset_watch = 1;
++    accept_at = -1;
++    fork
++      apb_transfer(1, CMD, command(n, a, kind == "write"), t);
++      begin
++        for (int i = 0; i < limit && !hit; i++) begin
++          @(posedge core_clk);
++          #(DRIVE);
++          hit = dut.accept === 1'b1;
++        end
++        if (hit) begin
++          strobe_in_cycle(set, captured);
++          repeat (edge_number - 3) @(posedge core_clk);
++          core_reset(cycles, first_low, last_low);
++        end
++      end
++    join
++    if (!hit) begin
++      reset_watch = 0;
++      fail($sformatf("%s: the core never accepts the command", what));
++      if (!t.error && !t.aborted)
++        sram[n][a] = new_word;
++      wait_core_ready(what);
++      return;
++    end
++
++    // intended alignment
++    if (accept_at != captured)
++      fail($sformatf("%s: command accepted at %0t, strobe captured at %0t", what, accept_at, captured));
++    if (first_low != captured + longint'(edge_number - 1) * core_period)
++      fail($sformatf("%s: R at %0t, not at %0t", what, first_low,
++                     captured + longint'(edge_number - 1) * core_period));
++    if (!reset_seen || reset_at != first_low)
++      fail($sformatf("%s: the watch finds no first low edge at %0t", what, first_low));
++    else if (reset_state !== dut.CORE_ACK || reset_select !== '1)
++      fail($sformatf("%s: the core is in %s with select %b in the cycle that ends at R (%0t), expected ACK and the load's read",
++                     what, state_name(reset_state), reset_select, first_low));
++    if (t.aborted)
++      fail($sformatf("%s: command aborted", what));
++
++    // past the write and ideal edges of the load
++    repeat (LOAD_IDEAL_EDGE + 2) @(posedge core_clk);
++    #(DRIVE);
++    if (seen !== '0)
++      fail($sformatf("%s: coefficient outputs not 0 after the reset", what));
++    wait_core_ready(what);
++    reset_watch = 0;
++
++    // The acknowledge is up at R, so the APB side may or may not have seen it.
++    if (kind == "read") begin
++      expected_staging = t.error ? staging : old_word;
++      if (dut.core_read_data !== old_word)
++        fail($sformatf("%s: read data register holds %032h, expected %032h", what, dut.core_read_data, old_word));
++      read_staging(staged);
++      if (staged !== expected_staging)
++        fail($sformatf("%s: DATA0 to DATA3 read %032h after the command, expected %032h", what, staged,
++                       expected_staging));
++    end
++
++    // every word of the set, the command's word among them
++    sram[n][a] = new_word;
++    for (int m = 0; m < SRAMS; m++)
++      for (int b = 2 * set; b <= 2 * set + 1; b++) begin
++        sram_read(m, b, data);
++        if (data !== sram[m][b])
++          fail($sformatf("%s: R at %0t, SRAM %0d word %0d reads %032h, expected %032h", what, first_low, m, b,
++                         data, sram[m][b]));
++        sram[m][b] = data;
++      end
++    load_check(set, {what, ", later load"});
++    $display("reset_states %s of SRAM %0d with a load, reset of %0d at edge c + %0d: %s, select %b enable %b at R, pslverr %0d",
++             kind, n, cycles, edge_number, state_name(reset_state), reset_select, reset_enable, t.error);
++  endtask
++
 +  // Core resets of 1 and 3 cycles in every command state of a write, a read
-+  // and a clear, at each of the four SRAMs, and at each edge of a load
-+  // from c + 3 to c + 11
++  // and a clear, at each of the four SRAMs, at each edge of a load from c + 3
++  // to c + 11, at the end of a write's WRITE step with a load right after the
++  // reset, and at the load's reads with a command in ACK
 +  task automatic test_reset_states();
 +    logic [2:0] write_states [$] = '{dut.CORE_IDLE, dut.CORE_ISSUE, dut.CORE_ACCESS, dut.CORE_MERGE,
 +                                     dut.CORE_WRITE, dut.CORE_CAPTURE, dut.CORE_ACK};
@@ -316,6 +547,21 @@
 +                       reads_at_reset));
 +    end
 +
++    // loads right after a reset that ends a write
++    foreach (lengths[i])
++      for (int n = 0; n < SRAMS; n++) begin
++        reset_write_load_case(n, lengths[i]);
++        cases++;
++      end
++
++    // commands in ACK while a load reads
++    foreach (lengths[i])
++      for (int edge_number = LOAD_READ_EVEN_EDGE; edge_number <= LOAD_READ_ODD_EDGE; edge_number++) begin
++        reset_command_load_case("write", edge_number, lengths[i]);
++        reset_command_load_case("read", edge_number, lengths[i]);
++        cases += 2;
++      end
++
 +    // later commands and a load
 +    for (int i = 0; i < 8; i++) begin
 +      int n = $urandom_range(0, SRAMS - 1);
@@ -332,7 +578,7 @@
    // run
  
    task automatic finish();
-@@ -1091,12 +1394,14 @@
+@@ -1091,12 +1633,14 @@
        "reset_meets_write": test_reset_meets_write();
        "apb_reset_slow": test_apb_reset_slow();
        "scan": test_scan();
