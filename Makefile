@@ -69,7 +69,7 @@ OWN_SPARE_USED := eco/wide41_map.tcl
 endif
 
 .PHONY: all model-test cases bench bench-standard function floorplan-check placed-check early ci \
-	signoff layout-base layout-wide layout-compact checks wide-limits abstract-pins compact-netlist function-wide congestion picture \
+	signoff layout-base layout-wide layout-compact checks wide-limits abstract-pins compact-netlist function-wide congestion picture reset-paths \
 	release11 release21 release30 release40 release40-compare clean
 
 all: bench
@@ -281,6 +281,22 @@ release40-compare:
 	@echo "release40-compare: $(words $(RELEASE40_SAME)) files equal byte for byte"
 	$(PYTHON) scripts/gds_compare.py $(RELEASE40_BUILD)/views/calicut_npd.gds build/views/calicut_npd.gds
 	$(PYTHON) scripts/gds_compare.py $(RELEASE40_BUILD)/wide/views/calicut_npd.gds build/wide/views/calicut_npd.gds
+
+# Report, not a check: core_rst_n into each SRAM chip enable and each SRAM
+# clock gate's enable, hold with no driver and setup, at SS and FF, with the
+# parasitics that the own checks take
+RESET_PATHS = FLOW_HOME=$(FLOW_HOME) HOLD_DEF=$(OWN_DEF) HOLD_WORK=$(OWN_WORK)/reset_paths \
+	SRAM_MASTER=$(OWN_SRAM) PROJECT_DIR=$(CURDIR) $(OPENROAD) -no_splash -exit scripts/reset_paths.tcl
+
+reset-paths:
+	mkdir -p $(OWN_WORK)/reset_paths
+	@echo "layout $(OWN_DEF), parasitics $(OWN_SPEF) and $(OWN_FF_SPEF)"
+	@for corner in SS FF; do \
+	  spef=$$([ $$corner = SS ] && echo $(OWN_SPEF) || echo $(OWN_FF_SPEF)); \
+	  HOLD_CORNER=$$corner HOLD_SPEF=$$spef $(RESET_PATHS) > $(OWN_WORK)/reset_paths/$$corner.log 2>&1 \
+	    || { tail -n 20 $(OWN_WORK)/reset_paths/$$corner.log; exit 1; }; \
+	  grep '^Reset paths:' $(OWN_WORK)/reset_paths/$$corner.log; \
+	done
 
 # layout picture of the README, from the final DEF
 # demand map at global routing, from the router's guides

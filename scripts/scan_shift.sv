@@ -33,6 +33,22 @@ module scan_shift;
   always #5 core_clk = ~core_clk;
   always #5 apb_clk = ~apb_clk;
 
+  // SRAM watch of the netlist's macros. Their clock gates are open in
+  // shift, so the chip enables alone keep the SRAMs from reading and
+  // writing: each must be 0 at every rising edge of its macro's clock.
+  `include "sram_watch.svh"
+
+  int sram_edges [SRAMS];
+  int sram_enabled [SRAMS];
+
+  function automatic void sram_clock_edge(int k, logic chip_enable);
+    if (scan_en !== 1'b1)
+      return;
+    sram_edges[k]++;
+    if (chip_enable !== 1'b0)
+      sram_enabled[k]++;
+  endfunction
+
   // chain table from the netlist trace
   int length [CHAINS];
   bit inverts [CHAINS];
@@ -116,6 +132,14 @@ module scan_shift;
       else
         $error("Chain %0d: %0d flops, %0d of %0d bits wrong, the first at bit %0d",
                k, length[k], errors[k], checked[k], first_error[k]);
+    end
+    for (int k = 0; k < SRAMS; k++) begin
+      if (sram_edges[k] > 0 && sram_enabled[k] == 0)
+        $display("SRAM %s: %0d clock edges in shift, chip enable high at %0d",
+                 SRAM_NAMES[k], sram_edges[k], sram_enabled[k]);
+      else
+        $error("SRAM %s: %0d clock edges in shift, chip enable high at %0d",
+               SRAM_NAMES[k], sram_edges[k], sram_enabled[k]);
     end
     $finish;
   end
