@@ -85,16 +85,18 @@ scan-sim: $(OWN_WORK)/cells/cells.f
 	mkdir -p $(OWN_WORK)/scan_shift
 	$(OWN_PYTHON) scripts/scan_shift.py trace $(OWN_NETLIST) --out $(OWN_WORK)/scan_shift \
 	  $(if $(OWN_SPARE_USED),--used $(OWN_SPARE_USED))
-	$(OWN_SIM) --top scan_shift scripts/scan_shift.sv +chains=$(OWN_WORK)/scan_shift/chains.txt \
-	  > $(OWN_WORK)/scan_shift/sim.log 2>&1 \
+	$(OWN_SIM) --top scan_shift +incdir+$(OWN_WORK)/scan_shift scripts/scan_shift.sv \
+	  +chains=$(OWN_WORK)/scan_shift/chains.txt > $(OWN_WORK)/scan_shift/sim.log 2>&1 \
 	  || { grep -Ev '$(OWN_SIM_NOISE)' $(OWN_WORK)/scan_shift/sim.log | tail -n 30; exit 1; }
 	$(OWN_PYTHON) scripts/scan_shift.py check $(OWN_WORK)/scan_shift/sim.log \
-	  --chains $(OWN_WORK)/scan_shift/chains.txt
+	  --chains $(OWN_WORK)/scan_shift/chains.txt --srams $(OWN_WORK)/scan_shift/srams.txt
 
 reset-sim: $(OWN_WORK)/cells/cells.f
 	mkdir -p $(OWN_WORK)/reset_x
+	$(OWN_PYTHON) scripts/scan_shift.py srams $(OWN_NETLIST) --out $(OWN_WORK)/reset_x
 	@status=0; \
-	$(OWN_SIM) --top reset_x scripts/reset_x.sv > $(OWN_WORK)/reset_x/sim.log 2>&1 || status=$$?; \
+	$(OWN_SIM) --top reset_x +incdir+$(OWN_WORK)/reset_x scripts/reset_x.sv \
+	  > $(OWN_WORK)/reset_x/sim.log 2>&1 || status=$$?; \
 	grep -Ev '$(OWN_SIM_NOISE)' $(OWN_WORK)/reset_x/sim.log | grep -o 'Reset: .*' \
 	  || grep -Ev '$(OWN_SIM_NOISE)' $(OWN_WORK)/reset_x/sim.log | tail -n 30; \
 	[ $$status -eq 0 ] && grep -q '^Reset: pass' $(OWN_WORK)/reset_x/sim.log
