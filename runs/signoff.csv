@@ -111,6 +111,38 @@ calicut_npd_wide,setup_slack_ns,0.023472
 calicut_npd_wide,synth_cells,26910
 calicut_npd_wide,timed_endpoints,23797
 calicut_npd_wide,wire_length_um,213384
+calicut_npd_wide41,bench_decisions_per_cycle,1
+calicut_npd_wide41,bench_latency_cycles,39
+calicut_npd_wide41,bench_loop_cycles,12
+calicut_npd_wide41,cell_area_um2,4592.67
+calicut_npd_wide41,core_area_um2,18790.3
+calicut_npd_wide41,die_area_um2,19424.2
+calicut_npd_wide41,excepted_endpoints,11258
+calicut_npd_wide41,exceptions,22
+calicut_npd_wide41,hold_slack_ns,0.013684
+calicut_npd_wide41,max_delays_ns,10.943
+calicut_npd_wide41,period_ns,0.714
+calicut_npd_wide41,power_mw,22.1799
+calicut_npd_wide41,setup_slack_ns,0.025109
+calicut_npd_wide41,synth_cells,26832
+calicut_npd_wide41,timed_endpoints,23797
+calicut_npd_wide41,wire_length_um,213449
+calicut_npd_wide41_standard,bench_decisions_per_cycle,1
+calicut_npd_wide41_standard,bench_latency_cycles,39
+calicut_npd_wide41_standard,bench_loop_cycles,12
+calicut_npd_wide41_standard,cell_area_um2,4592.67
+calicut_npd_wide41_standard,core_area_um2,18790.3
+calicut_npd_wide41_standard,die_area_um2,19424.2
+calicut_npd_wide41_standard,excepted_endpoints,11258
+calicut_npd_wide41_standard,exceptions,22
+calicut_npd_wide41_standard,hold_slack_ns,0.013684
+calicut_npd_wide41_standard,max_delays_ns,10.943
+calicut_npd_wide41_standard,period_ns,0.943
+calicut_npd_wide41_standard,power_mw,16.9466
+calicut_npd_wide41_standard,setup_slack_ns,0.141295
+calicut_npd_wide41_standard,synth_cells,26832
+calicut_npd_wide41_standard,timed_endpoints,23797
+calicut_npd_wide41_standard,wire_length_um,213449
 calicut_npd_wide_standard,bench_decisions_per_cycle,1
 calicut_npd_wide_standard,bench_latency_cycles,39
 calicut_npd_wide_standard,bench_loop_cycles,12
