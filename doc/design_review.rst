@@ -22,7 +22,12 @@ interface document. The plan of release 5.0 (rows R8: the compact
 derivative's outline, pins, floorplan, targets and checks) was reviewed
 before its floorplan was settled, by a reviewer with only the requirements
 and that plan, who also read the first trial layout's logs. Rows R8-10 and
-R8-11 carry two findings of the release 4.0 record. Each finding below came
+R8-11 carry two findings of the release 4.0 record. The plan of release 4.1
+(rows R9: the wide derivative's SRAM enables without core_rst_n, the reset
+behaviour that follows and the metal-only ECO) was reviewed after the first
+ECO layout, by a reviewer with only the requirements and that plan, who also
+read the RTL, the netlists and the layouts and ran timing, equivalence and
+simulation of their own. Row R9-9 closes R7-10. Each finding below came
 with a failing case. The fixes are in :doc:`specification`
 and :doc:`interface`, and the last column names the test or run that covers
 each one. Test names are the testbench runs (``+test=NAME``) and the cases of
@@ -762,3 +767,98 @@ each one. Test names are the testbench runs (``+test=NAME``) and the cases of
        check with no driver is met at core_rst_n at both grades.
      - ``make input-hold PRODUCT=compact`` at both grades
        (``runs/release50.rst``).
+   * - R9-1
+     - Release 4.1. The plan tied the OR3's C input low, but in the wide
+       netlist the reset inverter drives input A and C is the
+       ``sram_select`` complement: tying C low enables both SRAMs in every
+       cycle, and the equivalence checker finds that netlist not equivalent
+       at ce_in. The reset inverter's net to ``u_sram23``'s OR3 also climbs
+       to M5, so cutting it changes V4 and M5 or leaves a dead end.
+     - serious
+     - ``eco/wide41_map.tcl`` ties input A of ``u_sram01``'s OR3, whose
+       reset net stays on M2 and M3, and takes ``u_sram23``'s chip enable
+       from a spare OR2 of scan_en and the ``sram_select[1]`` complement,
+       leaving that OR3 with no load.
+     - ``make wide41-equivalence`` (EQUIVALENT), ``make wide41-masks`` and
+       sign-off's ``frozen`` (``runs/release41.rst``).
+   * - R9-2
+     - Release 4.1. Nothing checked the scan_en term of the chip enables in
+       the netlist. Equivalence holds scan_en at 0, and the scan flush did
+       not look at the SRAMs, so a map that lost scan_en on the spare OR2
+       also proved equivalent while the macro read and wrote in shift.
+     - serious
+     - The scan flush watches every SRAM's chip enable at each clock edge of
+       the shift, from the macros that it finds in the netlist.
+     - ``make scan-sim PRODUCT=wide``, seen to fail on a netlist copy with
+       the spare OR2's scan_en input tied low (``runs/release41.rst``).
+   * - R9-3
+     - Release 4.1. The documents said that the chip enable is held low
+       while core_rst_n is low, and that no macro edge happens in a reset. A
+       write whose WRITE step ends at the reset's first edge now completes,
+       and a load strobed right after that reset loads the new half.
+     - minor
+     - :doc:`interface`, Core reset in release 4.1, and :doc:`specification`,
+       Release 4.1 of the wide derivative.
+     - ``+test=reset_states`` of the unit testbench (``make
+       write-bench-41``), which fails on the release 4.0 RTL in the 16
+       cases of a reset in WRITE.
+   * - R9-4
+     - Release 4.1. The plan said that no SRAM access happens at the
+       reset's first edge in IDLE, ISSUE, MERGE, CAPTURE and ACK. A load in
+       flight still selects both macros then: a write accepted with a load
+       strobe and cut in ACK at the load's read has both macros read at that
+       edge.
+     - minor
+     - The interface table gives the command's own access, and the load's
+       reads as a row of their own. Those reads are never captured.
+     - ``+test=reset_states``, commands cut in ACK with the load's read
+       selected at the first reset edge.
+   * - R9-5
+     - Release 4.1. At power-up one access with unknown write enable,
+       address and data can happen at the reset's first edge. The kit's
+       model takes an unknown chip enable as no access, so no simulation
+       shows it, and the four-state reset simulation watched only the
+       outputs.
+     - minor
+     - The documents give the reason it is harmless: at power-up no word
+       holds anything that firmware wrote, and from that edge on the
+       enables stay low. The reset simulation checks that every SRAM starts
+       unknown and that each chip enable is low at every SRAM clock edge
+       after the first while core_rst_n is low.
+     - ``make reset-sim PRODUCT=wide``.
+   * - R9-6
+     - Release 4.1. Other core_rst_n paths into clock-gate enables
+       (``u_gate_read``, ``u_gate_north``, ``u_gate_south``,
+       ``u_gate_ideal``) might share the fault. They do not: each gate's
+       enable holds against the gate's own clock pin, upstream of the
+       gated branch.
+     - note
+     - None needed.
+     - ``make input-hold PRODUCT=wide`` and ``make reset-paths
+       PRODUCT=wide`` at both grades (``runs/release41.rst``).
+   * - R9-7
+     - Release 4.1. The write-data hold exception is also applied in shift
+       mode, and a scan capture edge can write a macro from a scan-loaded
+       state with the hold register's gate open at the same edge.
+     - note
+     - The exception rests on functional operation, and the SRAM contents
+       are undefined after a scan test anyway. :doc:`specification`, Wide
+       derivative, says so. The constraints of the released layout stay.
+     - None: the project has no capture patterns, and the assertion covers
+       every functional simulation.
+   * - R9-8
+     - Release 4.1. The kit's SRAM model ORs a write into the stored word,
+       so it cannot show a half taking a new value that clears bits.
+     - note
+     - The reset_states runs read back against the model's rule, and one
+       run uses the copy whose write replaces the word.
+     - ``states_714_overwrite`` of ``make write-bench-41``.
+   * - R9-9
+     - Release 4.0 record, R7-10 and R8-11: input hold with no driver missed
+       by 3.0 ps at FF at core_rst_n into ``u_sram23``'s chip enable.
+     - minor
+     - Closed by release 4.1: core_rst_n no longer reaches any chip enable
+       or SRAM clock gate of the wide derivative.
+     - ``make input-hold PRODUCT=wide`` and ``make reset-paths
+       PRODUCT=wide`` at both grades on the release 4.1 layout
+       (``runs/release41.rst``).

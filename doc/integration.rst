@@ -812,3 +812,95 @@ ideal at the straps, also with each SRAM at 1.585 mW. Input hold with no
 driver is met at every data input at FF, by +15.9 ps at the eq_* pins that
 the equalizer abuts and by +1.6 ps at hz_zone[2], the worst, so no buffer is
 needed at the top for hold (``runs/release50.rst``).
+
+
+Release 4.1
+-----------
+
+Release 4.1 changes the wide derivative only, by a metal-only ECO on its
+release 4.0 layout: core_rst_n no longer reaches the macros' chip enables
+(:doc:`specification`, Release 4.1 of the wide derivative). Every cell stays
+where it was, so a chip that has taken release 4.0 re-spins six masks, V1,
+M2, V2, M3, V3 and M4, and keeps the base layers, M1 and V4 to M9
+(``runs/release41.rst``, Masks). The base and the compact derivative are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - View
+     - Wide derivative, release 4.0
+     - Wide derivative, release 4.1
+   * - GDS
+     - ``build/wide/views/calicut_npd.gds``
+     - ``build/wide41/views/calicut_npd.gds`` (``make signoff``, or ``make
+       layout-wide``)
+   * - Liberty, SS and FF, both grades
+     - ``views/wide/calicut_npd_ss.lib`` and ``_ff.lib``
+     - ``views/wide41/calicut_npd_ss.lib`` and ``_ff.lib``
+   * - Abstract
+     - ``views/wide/calicut_npd.lef``
+     - unchanged, equal to ``views/calicut_npd.lef`` byte for byte
+   * - Scan chains
+     - chains of release 4.0
+     - the same chains and lengths
+   * - Reset
+     - no SRAM access at any edge with core_rst_n low
+     - the access selected for the first such edge completes
+
+The Liberty models are written again from the ECO layout. Their arcs differ
+from release 4.0's by the rewired nets only: the block's clock tree, its
+port registers and the clock arrivals at them are unchanged (core_clk's mean arrival 215.1 ps at SS and 120.9 ps at FF,
+apb_clk's 151.4 ps and 85.4 ps, the SRAM clocks +25.8 and +27.6 ps ahead at
+SS).
+Power at the workload is 22.18 mW at 714 ps and 16.95 mW at 943 ps, and
+the static drop 0.29% and 0.22%, all as in release 4.0.
+
+For firmware, the one difference is a write command that a core reset cuts
+at its WRITE step, the last cycle before its macro write. That write now
+completes, and the addressed half reads back new, where release 4.0 kept it
+old. The command still ends with apb_pslverr, as before, and a firmware that
+repeats a write after apb_pslverr writes the same word in either release.
+Every other step, a load in flight and the power-up sequence are as before
+(:doc:`interface`, Core reset in release 4.1).
+
+Input hold with no driver
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check drives each data input with an ideal edge, no input delay (the
+limits' minimum of 0) and no driver. Wire and buffers that the top puts
+ahead of a pin add to the margin, and a top whose data arrives earlier than
+that edge, by clock skew between its launching register and the block or a
+faster launch, takes the difference from it. The worst margin of each
+product at FF, where each is tightest (``make input-hold``,
+``runs/release41.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Worst data input
+     - eq_* (abutting the equalizer)
+     - core_rst_n
+   * - Base
+     - +1.2 ps, hz_head[0]
+     - +12.6 ps
+     - +11.3 ps, into ``u_sram0``'s chip enable
+   * - Wide derivative, release 4.1
+     - +0.3 ps, hz_head[2]
+     - +15.3 ps
+     - +28.8 ps, into a survivor flop's reset
+   * - Compact derivative
+     - +1.6 ps, hz_zone[2]
+     - +15.9 ps
+     - +8.5 ps, into ``u_sram3``'s chip enable
+
+The figures are the same at both grades, because hold does not depend on the
+period. At SS every product has +7.7 ps or more. The hz_* inputs are the
+tightest on every product: they end at the load_set flops, whose D pins also
+take the setup-critical hz_load path, so the layout could not pad them (row
+R7-10). A top whose hz_* data can change less than these margins after the
+block's clock edge at its pins must add delay ahead of them. The
+base and the compact keep core_rst_n in their chip enables, and their
+margins there are met, so nothing changes in their layouts.

@@ -454,7 +454,9 @@ strobe made before it.
 
 SRAM contents are kept through either reset. They are undefined after a scan
 test, and firmware writes them again. The SRAM chip enable is held low while
-scan_en is high or core_rst_n is low.
+scan_en is high or core_rst_n is low. Release 4.1 of the wide derivative
+differs at the first edge of a core reset (Wide derivative, Core reset in
+release 4.1).
 
 Scan
 ----
@@ -522,6 +524,68 @@ at any time after accepting it. The minimum length of apb_presetn given above
 therefore applies unchanged at every core_clk period. Without that rule the
 write's two extra cycles would need a longer reset once core_clk is slower
 than about 3.65 ns.
+
+Core reset in release 4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.1 takes core_rst_n out of the macros' chip enables
+(:doc:`specification`, Release 4.1 of the wide derivative). The enable
+register is still reset synchronously, so the change is confined to the first
+core_clk edge that samples core_rst_n low, which we call edge R. An access
+that the core had selected for edge R now completes, where release 4.0 and
+the base drop it. From edge R on, no macro is enabled until core_rst_n is high
+again. What a command cut by the reset leaves behind depends on its step in
+the cycle that ends at edge R:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step in the cycle ending at R
+     - The command's own access at R
+     - Addressed half afterwards
+   * - IDLE, ISSUE
+     - none
+     - old value
+   * - ACCESS (read, write or clear)
+     - read of word a, not captured
+     - old value
+   * - MERGE
+     - none
+     - old value
+   * - WRITE
+     - the merged write of word a
+     - new value (old in release 4.0)
+   * - CAPTURE, ACK
+     - none
+     - new value for a write, written at the end of WRITE
+   * - a load's read steps (edges c + 8 and c + 9)
+     - read of both macros, not captured
+     - unchanged
+
+A load in flight can select a read of both macros at edge R in any step of
+a command, and that read is not captured either. In every case the other
+half of the macro word keeps its value, and the
+command ends as in release 4.0: CORE_READY falls, and the APB side ends the
+command with apb_pslverr unless the acknowledge got through in ACK. A read
+that was cut in ACCESS loads nothing, so DATA0 to DATA3 return what they held
+before, and a later read command returns the word as the table gives it. A
+load cut by the reset is aborted, and every coefficient is 0 until the next
+load. Firmware that repeats a write after apb_pslverr gets the same word in
+either release.
+
+At power-up the registers are unknown until edge R, the enable register
+included, so one access with an unknown write enable, address and data can
+happen at edge R. Release 4.0 made none while core_rst_n was low. This does
+no harm. The SRAM contents are undefined at power-up, and no command can run
+before the reset ends, because CORE_READY is low until then, so such a write
+can only hit a word that firmware has not written yet. After edge R the enable
+register is 0, so both clock gates stay closed for the rest of the reset. The
+coefficient flops and ideal values are cleared through their own gates while
+core_rst_n is low, so no SRAM output reaches them, and the hold register is
+filled from the macro again before a merge or a load uses it.
+
+The base and the compact derivative keep core_rst_n in their chip enables, so
+the products differ only at edge R.
 
 SRAM contents are undefined after a scan test, as in the base, and shift
 neither reads nor writes the SRAMs. The derivative has chains of its own,

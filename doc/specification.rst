@@ -807,7 +807,8 @@ low. A reset before the write edge leaves the word as it was, and a reset after
 it leaves the new half. The other half is written only with its own value,
 read by the same command. CORE_READY falls with the reset, and the APB side
 ends the command with apb_pslverr, as the base does, and the addressed SRAM
-word then holds its old or its new value.
+word then holds its old or its new value. Release 4.1 completes the write
+whose edge is the reset's first (Release 4.1 of the wide derivative).
 
 An APB reset. The core completes every step it has started, the write
 included. A new request must not reach the CAPTURE of the old command. After
@@ -855,7 +856,10 @@ when the macro reads or is idle. The same-edge hold check at wd_in is
 therefore false, and the constraints remove it (from core_clk through the
 wd_in pins to core_clk). An assertion in ``npd_coef`` checks the rule in
 every simulation of the derivative: in a cycle that ends with a write edge,
-neither hold register's clock gate nor the command gate may be enabled.
+neither hold register's clock gate nor the command gate may be enabled. The
+exception rests on functional operation. A scan capture edge can write a
+macro from a scan-loaded state while a hold register takes a new value, which
+does no harm, since the SRAM contents are undefined after a scan test.
 Without the exception, the first layout took 470 hold cells at wd_in and
 1,212 in all, over the limit of 1,165. The floorplan's setup repair of the
 derivative also keeps to the flow's cell list (``FLOORPLAN_DONT_USE``), which
@@ -876,6 +880,50 @@ include the locked limits without their 256x128 entry
 ``scripts/wide_limits.py``). The power goals are
 23.5 mW at 714 ps, that of release 3.0, and 17.5 mW at 943 ps, where release
 3.0 took 17.06 mW with the same SRAM allowance of 4.8 mW.
+
+Release 4.1 of the wide derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0's wide layout missed input hold with no driver by 3.0 ps at FF,
+from core_rst_n into the chip enable of ``u_sram23``. In ``npd_coef`` the
+macros' chip enables were ``sram_select & core_rst_n & !scan_en``, and the same
+net drives each macro's chip enable and its clock gate's enable. The reset pin
+thus had a short path of a few gates into a pin that must hold past the
+macro's clock, which arrives after the whole tree and the gate. Release 4.0's
+post-route repair raised that hold by 7.3 ps but took 14.2 ps from the mode's
+worst setup, and was refused (:doc:`design_review`, R7-10).
+
+The reset term does nothing that the enable register does not already do.
+``sram_select`` has a synchronous reset, so it is 0 from the first edge that
+samples core_rst_n low (edge R) until the reset ends. The term only drops
+the access selected for edge R itself. Release 4.1 therefore takes it out:
+
+.. code-block:: systemverilog
+
+   assign sram_enable = sram_select & {MACROS{!scan_en}};
+
+The change is a patch of the wide branch (``eco/wide41.patch``) and is built
+as a metal-only ECO on the routed release 4.0 layout (``eco/wide41_map.tcl``,
+``runs/release41.rst``). Only V1 to M4 change. The access selected for edge R
+now completes, which makes a difference only to a write whose WRITE step ends
+at edge R: the word then takes its new value, where release 4.0 kept the old
+one (:doc:`interface`, Core reset in release 4.1). Every other step reads or
+does nothing at edge R, and a read at edge R is never captured, because the
+command and any load end there. The base and the compact derivative keep the
+term.
+
+The scan enable term stays, so no macro is enabled in shift, and the rule
+behind the write-data hold exception still holds: ``sram_write`` is high only
+in WRITE, in which neither hold register's gate nor the command gate is
+enabled. The assertion in ``npd_coef`` checks it in every simulation, now in
+reset cycles too.
+
+At power-up the enable register is unknown until edge R, so one access of
+unknown kind can happen there. The SRAM contents are undefined at power-up,
+and no firmware write can come before the reset ends, the clock gates are
+closed from edge R to the end of the reset, and
+the coefficient flops and ideal values are reset through their own gates, so
+no unknown SRAM output reaches them.
 
 Compact derivative
 ------------------

@@ -588,10 +588,61 @@ the fix.
      - 4,593
      - SIGNOFF PASS for all four configurations (30 checks each); own checks
        9 of 9 base, 8 of 9 wide, as release 4.0 lists; target passed
+   * - Release 4.1, wide ECO first layout, whole sign-off at 714 ps
+       (``release41.rst``)
+     - 8
+     - GDS, sign-off
+     - +25.1
+     - 0
+     - +13.7
+     - 1
+     - 0
+     - 4,593
+     - SIGNOFF FAIL only on ``frozen`` layer/M1 (V1 landings of the seven ECO
+       nets, M1 mask equal) and ``record`` (no row yet); except list added
+   * - Release 4.1, wide ECO, sign-off with ``--record`` (``release41.rst``)
+     - 8
+     - GDS, sign-off
+     - +25.1
+     - 0
+     - +13.7
+     - 1
+     - 0
+     - 4,593
+     - SIGNOFF PASS at both grades (30 checks each, record written); no cell
+       changed, 7 nets routed, V1 to M4 only; input hold +0.3 ps, own checks
+       9 of 9 at each grade
+   * - Release 4.0 wide layout, ``--only timing,layout,decks``, before the
+       ECO (``release41.rst``)
+     - 8
+     - GDS, sign-off
+     - +23.5
+     - 0
+     - +13.7
+     - 1
+     - 0
+     - 4,593
+     - SIGNOFF PARTIAL at both grades (16 checks each); own checks 8 of 9,
+       input hold -3.0 ps at core_rst_n into ``u_sram23``'s chip enable
+   * - Release 4.1, fresh clone, ``make signoff SIGNOFF_FLAGS=--release``
+       (``release41.rst``)
+     - 8
+     - GDS, sign-off
+     - +25.1
+     - 0
+     - +13.7
+     - 1
+     - 0
+     - 4,593
+     - the three products and the ECO rebuilt byte for byte; SIGNOFF PASS
+       with ``--release`` for all six configurations; own checks 9 of 9 for
+       each; exit status 0 after 101 minutes
 
 The ECO rows and the release 2.0 rows give the stage's own figures after its
 repair, and sign-off's where it ran. The ECO 1 rows are the functional ECO of release 1.1 on the
 final layout of release 1.0, signed off by ``signoff/calicut_npd_eco1.toml`` of
 release commit dad10b9. The release 2.1 rows are the metal-only ECO on the
-final layout of release 2.0, signed off by ``signoff/calicut_npd_eco2.toml``.
+final layout of release 2.0, signed off by ``signoff/calicut_npd_eco2.toml``,
+and the release 4.1 rows the metal-only ECO on the release 4.0 wide layout,
+signed off by ``signoff/calicut_npd_wide41.toml`` and its 943 ps twin.
 The size sweep that set N is in ``size.rst``.

@@ -499,9 +499,13 @@ figures came out as in the tables above (setup +23.1 ps at 714 ps and
 +137.6 ps at 943 ps, hold +11.5 ps, 20.853 and 17.164 mW, 215,770 um of wire,
 4,569.6 um² of cells, input hold with no driver +1.6 ps at hz_zone[2]), and
 its synthesized netlist is the base's. The compact's earlier build was not
-kept, so its final DEF was compared with nothing; its SHA-256 begins
-b0e374b679296341 (base f09e053fbb9f28f1, wide 4c3c2138dedb4569), for the next
-rebuild to compare with.
+kept, so at first its final DEF was compared with nothing; its SHA-256 begins
+b0e374b679296341 (base f09e053fbb9f28f1, wide 4c3c2138dedb4569). Two later
+rebuilds matched all three: ``make signoff`` in a fresh clone of the release
+commit 1090d15 with an empty build folder (44 minutes, every figure as
+above), and the release 4.1 run of ``make signoff SIGNOFF_FLAGS=--release``
+in a fresh clone of c1c9355, whose compact sources are unchanged
+(``runs/release41.rst``). So the compact rebuilds byte for byte.
 
 Release 4.0's two layouts were then built again from ``git archive dd9d603``
 with ``make layout-base layout-wide`` in a folder of their own (01:01 to 01:05

@@ -27,24 +27,30 @@ layout:
 
 ## Status
 
-Release 5.0 is the current hand-off, with three products:
+The current hand-off has three products: the base (release 3.0's layout),
+the wide derivative at release 4.1 (a metal-only ECO of its release 4.0
+layout) and the compact derivative (release 5.0):
 
 | Product | SRAMs | Sign-off configurations | Hand-off views | Figures from |
 | --- | --- | --- | --- | --- |
 | Base | four 256x128 | `signoff/calicut_npd.toml` (714 ps), `signoff/calicut_npd_standard.toml` (943 ps) | `views/calicut_npd.lef`, `views/calicut_npd_ss.lib`, `_ff.lib`, GDS `build/views/calicut_npd.gds` | release 3.0's layout, unchanged (table below) |
-| Wide derivative | two 256x256 | `signoff/calicut_npd_wide.toml` (714 ps), `signoff/calicut_npd_wide_standard.toml` (943 ps) | `views/wide/calicut_npd.lef` (equal to the base's), `views/wide/calicut_npd_ss.lib`, `_ff.lib`, GDS `build/wide/views/calicut_npd.gds` | its layout (Release 4.0 below) |
+| Wide derivative, release 4.1 | two 256x256 | `signoff/calicut_npd_wide41.toml` (714 ps), `signoff/calicut_npd_wide41_standard.toml` (943 ps) | `views/wide/calicut_npd.lef` (equal to the base's), `views/wide41/calicut_npd_ss.lib`, `_ff.lib`, GDS `build/wide41/views/calicut_npd.gds` | its ECO layout (Release 4.1 below) |
 | Compact derivative | four 256x128 | `signoff/calicut_npd_compact.toml` (714 ps), `signoff/calicut_npd_compact_standard.toml` (943 ps) | `views/compact/calicut_npd.lef` (172.8 x 98.55 um), `views/compact/calicut_npd_ss.lib`, `_ff.lib`, GDS `build/compact/views/calicut_npd.gds` | its layout (Release 5.0 below) |
 
-The base is release 3.0 as released, and the wide derivative release 4.0:
-their netlists and layouts, rebuilt from the release 5.0 sources, are those of
-release 4.0 byte for byte, and the base's are release 3.0's. Every base figure comes
+The base is release 3.0 as released. Rebuilt from the current sources, the
+base's and the wide derivative's netlists and layouts are those of release
+4.0 byte for byte (the base's are release 3.0's), and the compact's those of
+release 5.0. The wide derivative's product is release 4.1, the ECO on that
+release 4.0 layout; release 4.0's configurations
+(`signoff/calicut_npd_wide.toml`, `_standard.toml`) and views
+(`views/wide/`) stay for its start layout and for `make release40`. Every base figure comes
 from the layout that
 `make synth flow-final` builds from the sources of commit 7967d91 (no later commit changes an input of synthesis or the flow) at the
 default six threads, from its whole sign-off runs with `--record` under both
 configurations (`signoff/calicut_npd.toml` at 714 ps,
 `signoff/calicut_npd_standard.toml` at 943 ps) and from the own checks with
 each run's parasitics (`runs/release30.rst`, `runs/signoff.csv`). Releases
-1.0 to 4.0 stay signed off: `make release40` rebuilds and signs off release
+1.0 to 5.0 stay signed off: `make release40` rebuilds and signs off release
 4.0 from its release commit, `make release30` release 3.0, `make release21`
 releases 2.0 and 2.1, and `make release11` releases 1.0 and 1.1. The CI flow (`make ci`) passes from a clean
 checkout.
@@ -82,34 +88,36 @@ The size is the one figure away from the plan. No hidden-neuron count from 4
 to 8 comes within 10% of 48,000 cells, so N = 8, the nearest, was taken and
 the planned size is corrected to the measured one. Nothing was padded or cut.
 
-Wide derivative, from the layout that `make layout-wide` builds from the
-sources of commit b31ac37 (no later commit changes an input of synthesis or the flow) at six threads, its whole sign-off runs with
-`--record` and its own checks (`runs/release40.rst`). The limits are those of
-the base, the requirements' limits, with the SRAM power of the derivative's
-configurations.
+Wide derivative, release 4.1, from the ECO layout that `make layout-wide`
+builds from the sources of commit c8bb2bd (later commits change no RTL, flow
+setting or ECO map) at six threads on release 4.0's layout,
+its whole sign-off runs with `--record` and its own checks
+(`runs/release41.rst`). The limits are those of the base, the requirements'
+limits, with the SRAM power of the derivative's configurations.
 
 | Target | Limit or goal | 1.40 GHz (714 ps) | 1.06 GHz (943 ps) | From |
 | --- | --- | --- | --- | --- |
-| core_clk setup | SS, 5% OCV, 28 ps uncertainty; goal at least +100 ps at 943 ps | +23.5 ps (FF +111.7) | +138.0 ps (FF +259.5) | sign-off `slack`, `goals` |
+| core_clk setup | SS, 5% OCV, 28 ps uncertainty; goal at least +100 ps at 943 ps | +25.1 ps (FF +111.7; release 4.0 +23.5) | +141.3 ps (FF +272.7) | sign-off `slack`, `goals` |
 | Hold | 8 ps uncertainty, SS and FF | +13.7 ps (FF), +36.7 ps (SS) | the same | sign-off `slack` |
-| Input hold without a driver | not in the limits; for the equalizer abutting | -3.0 ps at core_rst_n into u_sram23's chip enable (FF), missed; +11.6 ps (SS) | the same | `make input-hold PRODUCT=wide` |
+| Input hold without a driver | not in the limits; for the equalizer abutting | +0.3 ps (FF, hz_head[2]); core_rst_n +28.8 ps (release 4.0: -3.0 ps into u_sram23's chip enable); +11.6 ps (SS) | the same | `make input-hold PRODUCT=wide` |
+| ECO | no cell added, removed, resized or moved; V1 to M4 only | 0, 0, 0, 0; 7 nets routed; V1, M2, V2, M3, V3, M4 changed | the same layout | sign-off `frozen`, `goals`; `make wide41-masks` |
 | Worst ACS loop path | reported at SS | +48 ps | +277 ps | `make acs-path PRODUCT=wide` |
 | Port budgets | as the base | met, port registers within 5.8 ps of the mean arrival | met | sign-off `sdc`, `slack`, `clocks` |
-| Scan shift mode | 100 MHz, 3 ns ports, scan_en timed | setup +793.8 ps, hold +13.7 ps; 16 chains flushed | the same | sign-off, `make scan-sim PRODUCT=wide` |
-| Power at the workload | at most 23.5 mW at 714 ps, 17.5 mW at 943 ps, SRAMs at 3.17 and 2.4 mW | 22.18 mW (20.64 with the base's SRAM allowance) | 16.95 mW (the same with the base's allowance) | sign-off `power`, `goals` |
-| Leakage | recorded | 0.34 mW (base 0.58) | the same | sign-off `power` |
+| Scan shift mode | 100 MHz, 3 ns ports, scan_en timed | setup +793.8 ps, hold +13.7 ps; 16 chains flushed, SRAMs disabled at every shift edge | the same | sign-off, `make scan-sim PRODUCT=wide` |
+| Power at the workload | at most 23.5 mW at 714 ps, 17.5 mW at 943 ps, SRAMs at 3.17 and 2.4 mW | 22.18 mW | 16.95 mW | sign-off `power`, `goals` |
+| Leakage | recorded | 0.34 mW | the same | sign-off `power` |
 | Hold cells | at most 1,165 | 649 (scan 232, SRAM 21, ports 140, other 256) | the same layout | `make hold-cells PRODUCT=wide` |
-| Spare cells | about 2% of the cell area, rows within about 30 um | 810 cells in 15 clusters, 1.98%, 27.8 um | the same layout | `make spare-cells PRODUCT=wide` |
+| Spare cells | about 2% of the cell area, rows within about 30 um | 810 cells in 15 clusters, 1.98%, 27.8 um; 1 used, 809 left | the same layout | `make spare-cells PRODUCT=wide` |
 | Abstract | that of the base | equal to `views/calicut_npd.lef` byte for byte | the same | sign-off `rebuilt` |
-| SLVT share | at most 25% of cells | 18.82% (5,593 of 29,716; u_acs alone 25.07%) | the same layout | `make slvt-share PRODUCT=wide` |
+| SLVT share | at most 25% of cells | 18.82% (5,593 of 29,716) | the same layout | `make slvt-share PRODUCT=wide` |
 | Starting utilization | 53%, the base's outline | 52.6% at the floorplan, 54.4% routed | the same layout | flow log, sign-off `placement` |
 | Layers | signals up to M7 | nothing above M7 | the same | sign-off `routing` |
-| Static IR drop | 3% per rail | 0.29%; 0.29% with the macros at 3.77 mW | 0.22% | sign-off `ir` |
+| Static IR drop | 3% per rail | 0.29% | 0.22% | sign-off `ir` |
 | Throughput, latency, loop | 1, at most 40, at most 12 | 1.0, 39, 12 | 1.0, 39, 12 | testbench `workload` |
 | Size | about 48,000 placed cells | 29,716 with 810 spare cells | the same layout | sign-off `placement` |
 | DRC, LVS | no marker | 0 markers, LVS clean (SRAMs as black boxes) | the same | sign-off `drc`, `lvs` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.8% and 97.8%; 100% and 95% | the same | sign-off `coverage`, `mutants` |
-| Unit testbench | writes meeting loads, resets and scan | 10 of 10 runs (714 ps to 6 ns) | | `make write-bench` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.8% and 97.8%; 100% and 95% | 99.2% and 98.6%; 100% and 95% | sign-off `coverage`, `mutants` |
+| Unit testbench | writes meeting loads, resets in each command step, scan | 13 of 13 runs (714 ps to 6 ns), 140 reset cases | | `make write-bench-41` |
 
 Compact derivative, from the layout that `make layout-compact` builds from
 the sources of commit df2d575 (no later commit changes an input of synthesis
@@ -139,6 +147,75 @@ area at most 17,030 um² (`signoff/calicut_npd_compact.limits.toml`, locked).
 | Size | about 48,000 placed cells | 29,910 with 810 spare cells | the same layout | sign-off `placement` |
 | DRC, LVS | no marker | 0 markers, LVS clean (SRAMs as black boxes) | the same | sign-off `drc`, `lvs` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.8% and 97.7%; 100% and 95% | the same | sign-off `coverage`, `mutants` |
+
+## Release 4.1
+
+Release 4.1 changes the wide derivative only, by a metal-only ECO on its
+routed release 4.0 layout (`runs/release41.rst`; design in
+`doc/specification.rst`, Release 4.1 of the wide derivative, and
+`doc/interface.rst`, Core reset in release 4.1; integration in
+`doc/integration.rst`, Release 4.1; review rows R9 in
+`doc/design_review.rst`). The base and the compact derivative are unchanged.
+
+- The wide derivative's SRAM chip enables no longer take core_rst_n, whose
+  short path into `u_sram23`'s chip enable missed input hold with no driver
+  by 3.0 ps at FF (R7-10). The enable register has a synchronous reset, so
+  the only change is at the reset's first edge: an access selected for that
+  edge completes, which matters only for a write cut in its WRITE step. The
+  change is `eco/wide41.patch` on a copy of the RTL (`make wide41-src`), as
+  the requirements ask of an ECO, and the mainline RTL stays release 4.0's.
+- `eco/wide41_map.tcl` rewires the routed release 4.0 database
+  (`flow/metal_eco.tcl`, as in release 2.1): one OR3 input to a spare tie,
+  and a spare OR2 in front of `u_sram23`'s chip enable, because the reset
+  net into its OR3 climbs to M5. Seven nets were routed on M2 to M4, and
+  only V1, M2, V2, M3, V3 and M4 differ (`make wide41-masks`).
+- `signoff/calicut_npd_wide41.toml` and `calicut_npd_wide41_standard.toml`
+  sign the ECO layout off at both grades against the release 4.0 layout
+  (`[frozen]`), with no cell added, removed, resized or moved as goals.
+  `views/wide41` holds its Liberty models; the abstract stays the base's.
+- The unit testbench's copy gains `+test=reset_states` (`make
+  write-bench-41`, 13 runs): a core reset in each command step and at each
+  cycle of a load's reads, with every touched word read back over APB. The
+  scan flush now watches every SRAM's chip enable through the shift, and the
+  four-state reset simulation checks that the SRAMs start unknown and stay
+  disabled in reset, on every product.
+- `make signoff` builds the release 4.0 wide layout and the ECO on it, and
+  signs off the base, the wide derivative at release 4.1 and the compact
+  derivative. `make release40` still rebuilds release 4.0.
+
+Status: both release 4.1 configurations gave SIGNOFF PASS in a whole run
+with `--record` (30 passed each; `frozen` 19 of 19; goals: no cell added,
+removed, resized or moved, 7 nets rerouted, power at most 23.5 mW at 714 ps
+and at most 17.5 mW with setup at least +100 ps at SS at 943 ps). Input hold
+with no driver is met at every input at FF and SS at both grades, worst
++0.3 ps at hz_head[2], and core_rst_n has +28.8 ps, where release 4.0 missed
+by 3.0 ps. The own checks passed 9 of 9 at each grade. The equivalence
+checker proved the final 4.1 netlist, spare cells included, equal to the
+patched RTL, and found release 4.0's netlist not equal to it at
+`u_sram01`'s chip enable. `make signoff SIGNOFF_FLAGS=--release` in a fresh
+clone of commit c1c9355 with an empty build folder rebuilt all three
+products and the ECO, gave SIGNOFF PASS for all six configurations with the
+release bars (30 passed each, 31 for the two wide 4.1 runs with `frozen`)
+and 9 of 9 own checks for each, and ended with exit status 0 after 101
+minutes. Its final DEFs of the base, the wide 4.0 start and the compact are
+release 5.0's byte for byte, so the compact rebuilds byte for byte, and its
+4.1 layout, netlists and views are this build's (`runs/release41.rst`,
+Release runs). CI in a fresh clone of c1c9355: 14 passed, 0 failed, in 15
+minutes 39 seconds alone (21 minutes 24 seconds beside the sign-off checks).
+
+Closed: input hold with no driver on the wide derivative (R7-10, R8-11 and
+R9-9), so every own check of every product passes and `make signoff` ends
+with exit 0; the review rows R9; the compact's rebuild compared byte for byte.
+
+Open: release 4.1 must re-spin six masks of a chip that took release 4.0
+(V1, M2, V2, M3, V3, M4). The wide derivative's hz_head[2] meets input hold
+with no driver by only +0.3 ps, the base's hz_head[0] by +1.2 ps and the
+compact's hz_zone[2] by +1.6 ps (`doc/integration.rst`, Release 4.1). No
+simulation shows an SRAM access with an unknown chip enable, which the
+kit's model takes as none (R9-5). Test patterns for the wide derivative's
+chains are not generated. The layout steps of the wide derivative and its ECO
+run in `make signoff`, not in CI. The compact keeps its release 5.0 items
+and the base its release 3.0 items.
 
 ## Release 5.0
 
@@ -498,12 +575,13 @@ Open, with reasons, and still open in release 2.0:
 | `rtl/` | the RTL, one module per file; `npd_pkg.sv` holds sizes, stage edges and the set map |
 | `tb/` | the self-checking testbench with its own reference model |
 | `tests/wide/` | the unit testbench of the wide derivative's coefficient store |
+| `eco/` | release 4.1 of the wide derivative: the patch of the RTL and unit testbench, the design files of the patched copy and the ECO map |
 | `model/` | the bit-exact Python model, the channel and coefficient generator, and their tests |
 | `tests/cases/` | test cases written by the model |
 | `constraints/` | the SDC of each mode |
 | `flow/` | floorplan, grid, pins, port regions, spare cells, scan, clock tree, routing, ECO and view scripts, with `config.mk` (base), `config_wide.mk` and `config_compact.mk` (derivatives) |
-| `views/` | the committed abstract (unchanged since release 1.0) and the Liberty models of release 3.0, which serve both grades; `views/wide/` and `views/compact/` the derivatives' abstracts and models |
-| `scripts/` | the project's own checks: floorplan, placed design, abstract pins, scan shift, reset, SLVT share, ACS path, input hold, hold cells, spare cells, SRAM clocks, clock arrival, views; port path, path class and model reports; the GDS comparison of `make release40-compare`; the mask, ECO and release comparison scripts of release 2.1 |
+| `views/` | the committed abstract (unchanged since release 1.0) and the Liberty models of release 3.0, which serve both grades; `views/wide/` and `views/compact/` the derivatives' abstracts and models, `views/wide41/` the models of release 4.1 |
+| `scripts/` | the project's own checks: floorplan, placed design, abstract pins, scan shift, reset, SLVT share, ACS path, input hold, hold cells, spare cells, SRAM clocks, clock arrival, views; port path, path class and model reports; the GDS comparison of `make release40-compare`; the mask, ECO and release comparison scripts of release 2.1; the reset path report of release 4.1 |
 | `signoff/` | the sign-off configurations of the three products at both grades, the drop runs with higher SRAM power, and the locked limits |
 | `doc/` | the specification, the interface, the design review and the integration notes |
 | `runs/` | records of the runs that decided something, and the layout picture |
@@ -515,30 +593,34 @@ The test command is `make ci` (CI runs it through `.ci/run`). It runs the
 model's tests, the check of the derivative's limits, the compact's abstract
 check on the committed views, the testbench with coverage and mutants at
 714 ps, the testbench at 943 ps, the testbench with coverage and mutants on
-the wide derivative's RTL, its unit testbench, and for the base synthesis,
+the wide derivative's patched RTL, its unit testbench on release 4.0's RTL
+and on the patched copy (`write-bench`, `write-bench-41`), and for the base synthesis,
 placement, the floorplan and placed-design checks, the equivalence proof of
 the placed netlist against the RTL and the early sign-off check, and ends
 with a line `N passed, M failed`. The derivatives' layout steps are left to
 `make signoff`, which keeps CI under 20 minutes.
 
 `PRODUCT=wide` points every target at the wide derivative (its design file,
-`flow/config_wide.mk`, its sign-off configurations, `views/wide/` and
-`build/wide`) and `PRODUCT=compact` at the compact derivative
+`flow/config_wide.mk`, `views/wide/` and `build/wide` for its release 4.0
+layout, and for its checks the release 4.1 ECO: `signoff/calicut_npd_wide41*.toml`,
+the patched copy in `build/wide41` and the ECO layout) and `PRODUCT=compact` at the compact derivative
 (`flow/config_compact.mk`, `views/compact/`, `build/compact`); the default
 is `PRODUCT=base`. `make signoff` builds the three products from the RTL to
 GDS, two layouts side by side and then the third, with the post-route ECO
 stage and the hand-off views (GDS, abstract, Liberty at SS and FF, netlist,
-SPEF, SDC) in `build/views`, `build/wide/views` and `build/compact/views`.
+SPEF, SDC) in `build/views`, `build/wide/views` and `build/compact/views`,
+and then the wide derivative's metal-only ECO of release 4.1 on its layout,
+with its views in `build/wide41/views` (`tools/wide41.mk`).
 It then runs each product's checks beside the others': the whole sign-off at
 714 ps, which compares the views with the committed ones, the own checks and
 the port path report, the whole sign-off at 943 ps with its own checks and
-port paths, and for the compact the netlist comparison and the floorplan
-check. Each sign-off takes `SIGNOFF_CORES` cores (5), and each product's
+port paths, for the compact the netlist comparison and the floorplan
+check, and for the wide derivative the mask comparison with release 4.0. Each sign-off takes `SIGNOFF_CORES` cores (5), and each product's
 output is in `build/checks_PRODUCT.log`. The target fails at the end if any
 step failed, and prints its wall time. `SIGNOFF_FLAGS=--release` applies the
-release bars. In a fresh clone of commit 2c751fa it took 82 minutes with the
-release bars (`runs/release50.rst`, Release runs): the three layouts were
-done 7 minutes after the start, and the checks took the rest.
+release bars. In a fresh clone of commit c1c9355 it took 101 minutes with
+the release bars, with CI beside it for 21 of them, and ended with exit
+status 0 (`runs/release41.rst`, Release runs).
 
 `make release40` rebuilds and signs off release 4.0 (both products at both
 grades) from the files of release commit dd9d603 in
