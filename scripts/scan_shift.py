@@ -247,6 +247,7 @@ def trace(netlist, used=frozenset()):
         if scan_in not in netlist.port_net or scan_out not in netlist.port_net:
             raise NetlistError(f"chain {chain}: no port {scan_in} or {scan_out}")
         flops = []
+        outputs = []
         inversions = 0
         net = netlist.port_net[scan_in]
         while True:
@@ -263,8 +264,10 @@ def trace(netlist, used=frozenset()):
                 if target != scan_out:
                     raise NetlistError(f"chain {chain}: ends on {target}")
                 break
+            if target in in_chain and in_chain[target] == chain:
+                raise NetlistError(f"chain {chain}: loops back to {target} after {after}")
             if target in in_chain:
-                raise NetlistError(f"chain {chain}: reaches {target} of chain {in_chain[target]} again")
+                raise NetlistError(f"chain {chain}: reaches {target} of chain {in_chain[target]} after {after}")
             if target.startswith(SPARE) and target not in used:
                 raise NetlistError(f"chain {chain}: holds the spare flop {target} after {after}")
             in_chain[target] = chain
@@ -275,13 +278,14 @@ def trace(netlist, used=frozenset()):
                 raise NetlistError(f"chain {chain}: {target} is clocked from {clock}")
             if "QN" in pins:
                 inversions += 1
-                net = pins["QN"]
+                outputs.append("QN")
             elif "Q" in pins:
-                net = pins["Q"]
+                outputs.append("Q")
             else:
                 raise NetlistError(f"chain {chain}: {target} has no output")
+            net = pins[outputs[-1]]
         chains.append({"chain": chain, "length": len(flops), "inverts": inversions % 2,
-                       "last": flops[-1] if flops else "-"})
+                       "last": flops[-1] if flops else "-", "flops": list(zip(flops, outputs))})
 
     scan_flops = [name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell)]
     outside = [name for name in scan_flops
