@@ -18,6 +18,7 @@ OWN_SRAM ?= fakeram_256x128
 OWN_SRAM_MODEL ?= $(FLOW_HOME)/platforms/asap7/verilog/$(OWN_SRAM).v
 OWN_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
 OWN_HOLD_MAX ?= 1165
+OWN_SCAN_DEF ?= build/views/calicut_npd_scan.def
 
 # Parasitics: those of the last whole sign-off run where they are newer than
 # the layout, else the flow's. Another run's folder may hold another layout,
@@ -90,6 +91,7 @@ scan-sim: $(OWN_WORK)/cells/cells.f
 	  || { grep -Ev '$(OWN_SIM_NOISE)' $(OWN_WORK)/scan_shift/sim.log | tail -n 30; exit 1; }
 	$(OWN_PYTHON) scripts/scan_shift.py check $(OWN_WORK)/scan_shift/sim.log \
 	  --chains $(OWN_WORK)/scan_shift/chains.txt --srams $(OWN_WORK)/scan_shift/srams.txt
+	$(OWN_PYTHON) scripts/scan_chains.py compare $(OWN_SCAN_DEF) --chains $(OWN_WORK)/scan_shift/chains.txt
 
 reset-sim: $(OWN_WORK)/cells/cells.f
 	mkdir -p $(OWN_WORK)/reset_x

@@ -21,7 +21,11 @@ VIEWS_LOGS = $(VIEWS_DIR)/logs
 
 VIEWS_LAYOUT = $(addprefix $(VIEWS_DIR)/calicut_npd,.v .spef .lef .sdc)
 VIEWS_MODELS = $(VIEWS_DIR)/calicut_npd_ss.lib $(VIEWS_DIR)/calicut_npd_ff.lib
-VIEWS = $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_DIR)/calicut_npd.gds
+VIEWS_SCAN = $(VIEWS_DIR)/calicut_npd_scan.def
+VIEWS_MANIFEST = $(VIEWS_DIR)/calicut_npd.sha256
+VIEWS = $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_DIR)/calicut_npd.gds $(VIEWS_SCAN)
+VIEWS_PYTHON ?= python3
+VIEWS_PRODUCT ?= base
 
 # One laypnr session. ORFS's run target hands the script the platform's
 # variables and reads the libraries of CORNERS. Its empty folders go to
@@ -38,11 +42,11 @@ VIEWS_CORNER_ff = fast
 # place of laypnr's own first line. views-update copies them there from a
 # finished run.
 VIEWS_HEADER = Generated from the routed layout by make views (tools/views.mk), copied by make views-update. Do not edit.
-VIEWS_RELEASED = calicut_npd.lef calicut_npd_ss.lib calicut_npd_ff.lib
+VIEWS_RELEASED = calicut_npd.lef calicut_npd_ss.lib calicut_npd_ff.lib calicut_npd_scan.def calicut_npd.sha256
 
 .PHONY: views views-check views-update views-clean
 
-views: $(VIEWS)
+views: $(VIEWS) $(VIEWS_MANIFEST)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-check
 
 # netlist, parasitics, abstract and constraints, with the SS libraries loaded
@@ -61,9 +65,28 @@ $(VIEWS_DIR)/calicut_npd_%.lib $(VIEWS_DIR)/work/arcs_%.txt: $(VIEWS_DIR)/calicu
 	sed -i -e '1i /* $(VIEWS_HEADER) */' -e '1{/generated-by/d}' $(VIEWS_DIR)/calicut_npd_$*.lib
 	grep -h '^Views:' $(VIEWS_LOGS)/timing_model_$*.log
 
-$(VIEWS_DIR)/calicut_npd.gds: $(VIEWS_GDS)
+# The hand-off GDS is the merged stream written again without dates, so
+# that it has the same bytes on every run; the comparison shows that nothing
+# else changed.
+$(VIEWS_DIR)/calicut_npd.gds: $(VIEWS_GDS) scripts/gds_undated.py
 	mkdir -p $(@D)
-	cp -p $< $@
+	$(VIEWS_PYTHON) scripts/gds_undated.py $< $@
+	$(VIEWS_PYTHON) scripts/gds_compare.py $< $@
+
+# scan chains of the hand-off netlist, with the layout's component names;
+# VIEWS_SCAN_USED names the spare cells that an ECO used
+$(VIEWS_SCAN): $(VIEWS_DIR)/calicut_npd.v $(VIEWS_RESULTS)/6_final.def scripts/scan_chains.py scripts/scan_shift.py
+	$(VIEWS_PYTHON) scripts/scan_chains.py write $< --layout $(VIEWS_RESULTS)/6_final.def \
+	  --product $(VIEWS_PRODUCT) $(if $(VIEWS_SCAN_USED),--used $(VIEWS_SCAN_USED)) --out $@
+
+# SHA-256 of every hand-off file, in the form that sha256sum -c reads
+VIEWS_HANDOFF = calicut_npd.gds calicut_npd.lef calicut_npd_ss.lib calicut_npd_ff.lib \
+	calicut_npd.v calicut_npd.spef calicut_npd.sdc calicut_npd_scan.def
+
+$(VIEWS_MANIFEST): $(addprefix $(VIEWS_DIR)/,$(VIEWS_HANDOFF))
+	{ echo '# Hand-off files of calicut_npd ($(VIEWS_PRODUCT)) in $(VIEWS_DIR), written by make views (tools/views.mk). Check with sha256sum -c in that folder.'; \
+	  cd $(VIEWS_DIR) && sha256sum $(VIEWS_HANDOFF); } > $@.tmp
+	mv $@.tmp $@
 
 # abstract against the layout's pins, models against the netlist's ports and
 # the routed design's own figures

@@ -75,12 +75,13 @@ write-bench-41: wide41-src
 # Hand-off views of release 4.1; the abstract must stay the base's
 wide41-views: $(WIDE41_FINAL)/final.def
 	$(MAKE) --no-print-directory views PRODUCT=wide VIEWS_DIR=$(WIDE41_DIR)/views \
-	  VIEWS_RESULTS=$(WIDE41_RESULTS)
+	  VIEWS_RESULTS=$(WIDE41_RESULTS) VIEWS_PRODUCT=wide41 VIEWS_SCAN_USED=eco/wide41_map.tcl
 	cmp $(WIDE41_DIR)/views/calicut_npd.lef views/calicut_npd.lef
 
 wide41-views-update: wide41-views
 	mkdir -p views/wide41
-	cp $(WIDE41_DIR)/views/calicut_npd_ss.lib $(WIDE41_DIR)/views/calicut_npd_ff.lib views/wide41/
+	cp $(addprefix $(WIDE41_DIR)/views/,calicut_npd_ss.lib calicut_npd_ff.lib calicut_npd_scan.def \
+	  calicut_npd.sha256) views/wide41/
 
 # the routed netlist of release 4.1, spares included, against the patched RTL
 wide41-equivalence: wide41-synth $(WIDE41_FINAL)/final.def
@@ -102,7 +103,8 @@ wide41-masks: $(WIDE41_FINAL)/final.def
 # whole sign-off runs
 WIDE41_OWN = PRODUCT=wide OWN_RESULTS=$(WIDE41_RESULTS) OWN_WORK=$(WIDE41_DIR)/own \
 	OWN_STANDARD_WORK=$(WIDE41_DIR)/own_standard OWN_SIGNOFF_DIR=build/signoff/calicut_npd_wide41 \
-	OWN_SIGNOFF_STANDARD_DIR=build/signoff/calicut_npd_wide41_standard OWN_SPARE_USED=eco/wide41_map.tcl
+	OWN_SIGNOFF_STANDARD_DIR=build/signoff/calicut_npd_wide41_standard OWN_SPARE_USED=eco/wide41_map.tcl \
+	  OWN_SCAN_DEF=$(WIDE41_DIR)/views/calicut_npd_scan.def
 
 wide41-own-checks wide41-own-checks-standard wide41-port-paths wide41-port-paths-standard: wide41-%:
 	$(MAKE) --no-print-directory $* $(WIDE41_OWN)
