@@ -55,6 +55,8 @@ VIEWS_DIR := $(PRODUCT_BUILD)/views
 VIEWS_RESULTS := $(PRODUCT_BUILD)/flow/results/asap7/calicut_npd/base
 VIEWS_CONFIG := $(FLOW_CONFIG)
 VIEWS_COMMITTED := $(PRODUCT_VIEWS)
+VIEWS_PRODUCT := $(PRODUCT)
+OWN_SCAN_DEF := $(VIEWS_DIR)/calicut_npd_scan.def
 OWN_WORK := $(PRODUCT_BUILD)/own
 OWN_STANDARD_WORK := $(PRODUCT_BUILD)/own_standard
 OWN_RESULTS := $(VIEWS_RESULTS)
@@ -66,6 +68,8 @@ OWN_WORK := build/wide41/own
 OWN_STANDARD_WORK := build/wide41/own_standard
 OWN_RESULTS := build/wide/flow/results/asap7/calicut_npd/wide41
 OWN_SPARE_USED := eco/wide41_map.tcl
+OWN_SCAN_DEF := build/wide41/views/calicut_npd_scan.def
+VIEWS_PRODUCT := wide40
 endif
 
 .PHONY: all model-test cases bench bench-standard function floorplan-check placed-check early ci \

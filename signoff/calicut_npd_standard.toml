@@ -25,6 +25,14 @@ built = "build/views/calicut_npd_ss.lib"
 committed = "views/calicut_npd_ff.lib"
 built = "build/views/calicut_npd_ff.lib"
 
+[[rebuilt]]
+committed = "views/calicut_npd_scan.def"
+built = "build/views/calicut_npd_scan.def"
+
+[[rebuilt]]
+committed = "views/calicut_npd.sha256"
+built = "build/views/calicut_npd.sha256"
+
 # Each mode file sets scan_en_value ahead of the constraints that the layout
 # flow reads alone, with scan_en free, and standard.sdc sets the period.
 # func is the main mode.
