@@ -27,7 +27,11 @@ R8-11 carry two findings of the release 4.0 record. The plan of release 4.1
 behaviour that follows and the metal-only ECO) was reviewed after the first
 ECO layout, by a reviewer with only the requirements and that plan, who also
 read the RTL, the netlists and the layouts and ran timing, equivalence and
-simulation of their own. Row R9-9 closes R7-10. Each finding below came
+simulation of their own. Row R9-9 closes R7-10. The hand-off documents of
+release 5.1 (rows R10) were reviewed after they were written, by a reviewer
+with only the requirements, the README and the documents, who opened a cited
+record or view only to check a cited figure, and worked integration cases
+through them. Each finding below came
 with a failing case. The fixes are in :doc:`specification`
 and :doc:`interface`, and the last column names the test or run that covers
 each one. Test names are the testbench runs (``+test=NAME``) and the cases of
@@ -504,7 +508,7 @@ each one. Test names are the testbench runs (``+test=NAME``) and the cases of
        builds its tree for the shift budget that sign-off times. One pair
        of models serves both grades, because the arcs do not depend on the
        period. The goal is the total at the workload, leakage included.
-     - Sign-off ``slack`` in shift mode; :doc:`integration`, Release 3.0;
+     - Sign-off ``slack`` in shift mode; :doc:`releases`, Release 3.0;
        sign-off ``power``.
    * - R7-1
      - Release 4.0. The requirements name four 256x128 SRAMs, and the locked
@@ -722,7 +726,7 @@ each one. Test names are the testbench runs (``+test=NAME``) and the cases of
        moves, but the compact also changes the supply straps (16 a net), the
        scan chains, the clock insertion delays and both Liberty models.
      - minor
-     - :doc:`integration`, Release 5.0, lists what changes for the chip.
+     - :doc:`releases`, Release 5.0, lists what changes for the chip.
      - ``make abstract-pins``, ``make scan-sim PRODUCT=compact`` and
        ``make clock-arrival PRODUCT=compact``.
    * - R8-8
@@ -862,3 +866,173 @@ each one. Test names are the testbench runs (``+test=NAME``) and the cases of
      - ``make input-hold PRODUCT=wide`` and ``make reset-paths
        PRODUCT=wide`` at both grades on the release 4.1 layout
        (``runs/release41.rst``).
+   * - R10-1
+     - Release 5.1. The body of the integration notes described release 1.0,
+       and the current products appeared only as seven release sections,
+       each a difference from the one before. A chip placing the base at
+       1.40 GHz read an SLVT share of 0.91% (the layout has 13.95%), a
+       core_clk of 943 ps only, the ACS path at +171 ps and chains of 285 or
+       286 and 183 flops (the layout has 287 or 288 and 204). The interface
+       had the same pattern in Scan.
+     - serious
+     - :doc:`integration` describes the three products as delivered, by
+       topic, with a column per product where they differ. The history is
+       in :doc:`releases`, one section per release with what a chip taking
+       it must change. Superseded passages of :doc:`interface` and
+       :doc:`specification` moved there too.
+     - This review (R10-4 to R10-20); chain tables against the scan DEFs
+       (``runs/release51.rst``).
+   * - R10-2
+     - Release 5.1. The README was 651 lines, with three pictures, three
+       target tables and eight release sections.
+     - moderate
+     - One picture, one table of targets with a column per product, a
+       products table, status, building and tools; the release sections
+       are in :doc:`releases`.
+     - ``README.md``.
+   * - R10-3
+     - Release 5.1. A full-scan block with 16 chains handed off no
+       machine-readable chain description, so chip-level pattern generation
+       had only the prose of the interface.
+     - moderate
+     - ``calicut_npd_scan.def`` of each product in DEF SCANCHAINS syntax,
+       from the hand-off netlist, with its clock, length and inversion per
+       chain. No patterns are generated at block level (no tool for this
+       size is installed), and the README lists that as open.
+     - ``scan-sim`` compares the file with the flushed chains; sign-off's
+       ``rebuilt`` holds the committed copy; the script failed on four
+       faulty netlists (``runs/release51.rst``).
+   * - R10-4
+     - Release 5.1 review, two base instances. The README reported 0 DRC
+       markers, but sign-off's deck ran on 40 of the die's 200 windows,
+       which only an SRAM note of the integration notes said.
+     - moderate
+     - The README and the integration notes say which windows the deck ran
+       on, and the placement rules ask for DRC of the whole merged GDS at
+       chip level.
+     - Sign-off ``drc`` note of each run (``runs/release51.rst``).
+   * - R10-5
+     - Release 5.1 review, two base instances. The 3% IR drop limit was
+       given to the block, with no share left for the chip's grid, although
+       the drops of the levels add.
+     - moderate
+     - The integration notes give the block's measured share per product
+       and grade and the rest for the chip grid (base at 714 ps: 0.39%,
+       2.61% left).
+     - Sign-off ``ir`` of the rebuild (``runs/release51.rst``).
+   * - R10-6
+     - Release 5.1 review, power at 1.40 GHz. The base's and the compact's
+       714 ps power counts each SRAM at 1.2 mW, the limits' figure, but the
+       notes called that a read in every cycle, which at 714 ps is 1.585 mW.
+     - moderate
+     - The notes and the README say how the SRAMs are counted and give the
+       figure at 1.585 mW as an estimate by arithmetic (+1.54 mW an
+       instance).
+     - Sign-off ``power`` (``runs/release51.rst``); the 1.585 mW figure is
+       arithmetic, not a run.
+   * - R10-7
+     - Release 5.1 review, compact in place of the base. Clock arrivals
+       needed to balance the chip's tree were "not recorded" in one document
+       and given without a record in another (wide at FF, compact apb_clk).
+     - moderate
+     - Every product's arrivals at SS and FF are recorded and the documents
+       cite that record.
+     - ``make clock-arrival`` in the rebuild (``runs/release51.rst``).
+   * - R10-8
+     - Release 5.1 review. Input hold per port group (eq_*, core_rst_n) was
+       cited from a record that did not hold it.
+     - minor
+     - The per-group figures of all three products are recorded and cited.
+     - ``make input-hold`` in the rebuild (``runs/release51.rst``).
+   * - R10-9
+     - Release 5.1 review. Release 5.0's note said no top buffer is needed
+       for hold, the integration notes that a top whose data changes early
+       must add delay.
+     - minor
+     - The release note states the condition, and the integration notes'
+       rule is the current one.
+     - :doc:`releases`, Release 5.0.
+   * - R10-10
+     - Release 5.1 review. "The base's netlist" could be read as the
+       hand-off netlist, which differs for the compact (own tree, repair and
+       chain order).
+     - minor
+     - The documents say the base's synthesized netlist, and that each
+       product's hand-off netlist is its own.
+     - Manifests of the three products (``views/*/calicut_npd.sha256``).
+   * - R10-11
+     - Release 5.1 review, wide 4.1 on a 4.0 chip. "Taking release 4.1" and
+       "Taking release 5.0" left out the new netlist, SPEF and SDC.
+     - minor
+     - Both tables list them, and that patterns are made again.
+     - :doc:`releases`.
+   * - R10-12
+     - Release 5.1 review. The same wide layout had port-register skews of
+       5.8 and 6.7 ps in two places.
+     - minor
+     - The documents name the two measures: functional mode at SS (5.8 ps)
+       and the worst of both modes and all corners (6.7 ps).
+     - Sign-off ``clocks`` of the rebuild (``runs/release51.rst``).
+   * - R10-13
+     - Release 5.1 review, bring-up after a scan test. No rule said to reset
+       both domains after a test, and the one-cycle APB reset is too short
+       while the clocks still run at 10 ns (the bound gives four cycles).
+     - moderate
+     - The firmware rules give the order after a test: functional clocks,
+       both resets with the APB reset long enough for the clocks running,
+       then SRAM writes and a load.
+     - :doc:`integration`, Firmware and sequencer rules; the bound of
+       :doc:`interface`, Resets.
+   * - R10-14
+     - Release 5.1 review, resets. The wide derivative's argument about its
+       first reset edge relies on no command before the reset ends, but no
+       power-up reset order was stated.
+     - moderate
+     - A power-up rule: both resets low with both clocks running, and no
+       command, load or sample before both are released.
+     - :doc:`integration`, Firmware and sequencer rules.
+   * - R10-15
+     - Release 5.1 review, chip-level scan. The documents did not say how
+       the two clocks relate in shift and capture, while hold is not checked
+       between them.
+     - moderate
+     - The clocks are asynchronous in every mode, and a capture pulses one
+       clock at a time or masks the flops that capture across them.
+     - Sign-off ``shift`` mode and the crossing bounds of
+       ``constraints/calicut_npd.sdc``.
+   * - R10-16
+     - Release 5.1 review, chip-level scan. The inputs listed for pattern
+       generation named the block's Liberty models, a timing model of the
+       whole block, and not the cell and SRAM models that a netlist needs.
+     - moderate
+     - The hand-off lists name the kit's standard-cell models and the SRAMs
+       as black boxes for pattern generation.
+     - :doc:`integration`, Test protocol.
+   * - R10-17
+     - Release 5.1 review. The shift and 943 ps constraints were named for
+       pattern generation but are not in the views folder or its manifest.
+     - moderate
+     - The documents list each constraint file, its role and read order, and
+       say that the manifest covers the views folder only.
+     - :doc:`integration`, Views.
+   * - R10-18
+     - Release 5.1 review. The release commit was a placeholder and the
+       rebuild it cited had no record.
+     - moderate
+     - The documents name the release commit and cite release 5.1's own
+       rebuild.
+     - ``runs/release51.rst``.
+   * - R10-19
+     - Release 5.1 review. The manifest check as written failed with
+       ``build/`` a link, as the README advises.
+     - minor
+     - The command runs ``sha256sum -c`` inside the build's views folder.
+     - ``sha256sum -c`` in each views folder of the rebuild
+       (``runs/release51.rst``).
+   * - R10-20
+     - Release 5.1 review, power budget. Leakage was given at TT only,
+       without saying so, while the chip's standby budget is set hot.
+     - moderate
+     - The documents say that power and leakage are at TT, that no other
+       corner was run, and list it as open.
+     - Sign-off ``power`` at TT; other corners not run.

@@ -1,87 +1,160 @@
 Integration notes
 =================
 
-calicut_npd is delivered as one hard macro of 197.1 x 98.55 um in ASAP7, with
-four fakeram_256x128 SRAMs inside. The SoC places two copies, one per
-actuator, both unmirrored, because samples enter on the west edge and
-decisions leave on the east edge. From release 5.0 a compact derivative of
-the same block, 172.8 x 98.55 um, can take its place (Release 5.0, at the
-end). The base's current layout is release 3.0, a new
-base layout with the function of release 2.1 that is signed off at two speed
-grades, core_clk at 1.40 GHz (714 ps) and at 1.06 GHz (943 ps), on one GDS
-with one pair of Liberty models (Release 3.0, at the end). Release 2.1
-added the flag CANCELLED to LOAD_STATUS by rewiring spare cells of release 2.0
-in metal (Release 2.1). Release 2.0 is a new base layout with the
-function of release 1.1, clock gates on the SRAMs, fewer hold cells and spare
-cells, which changes only the GDS and the Liberty models (Release 2.0).
-Release 1.1 added one register by an ECO (Release 1.1). Every figure up to those sections is of release 1.0
-and its views in ``views/``: it comes from the layout built from the sources
-of commit 537e4b4 and its whole sign-off runs (``runs/closure.rst``,
-``runs/release.rst``), unless another run is named. Each figure says whether
-it was measured on the routed layout or on the RTL.
-
-Measured behaviour
-------------------
+calicut_npd is a hard macro in ASAP7 that takes one equalized sample per
+core_clk cycle on its west edge and gives one hard decision per cycle on its
+east edge, 39 cycles later. It is delivered as three products with the same
+ports, registers, firmware and speed grades. Each one is signed off at
+1.40 GHz (core_clk 714 ps) and at 1.06 GHz (943 ps) on a single layout, and
+the chip picks the grade by the core_clk it runs. The SoC places two
+instances of one product, one per actuator, and picks the product by the
+GDS, abstract and Liberty models it takes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 32 28
+   :widths: 19 27 27 27
 
-   * - Figure
-     - Limit
-     - Measured
-     - Measured on
-   * - Throughput
-     - 1 decision per cycle
-     - 1.0 decision per cycle over back-to-back sectors
-     - RTL, testbench ``workload``; the same runs pass on the routed netlist
-       in zero-delay simulation
-   * - Sample in to decision out
-     - at most 40 cycles, constant
-     - 39 cycles, the same for every sample
-     - RTL, testbench ``workload``, and the routed netlist as above
-   * - Head/zone select to new set
-     - within 16 cycles
-     - coefficient flops written at edge c + 10 and ideal values at c + 11
-       after a strobe in cycle c
-     - RTL, testbench ``loads``, and the routed netlist as above
-   * - Decision-to-metric loop
-     - at most 12 cycles
-     - 12 cycles (lags 10, 11, 13 and 14 all disagree with the design)
-     - RTL, testbench ``workload``
-   * - SLVT share
-     - at most 25% of cells
-     - 272 of 29,948 standard cells (0.91%)
-     - routed netlist, ``make slvt-share``
-   * - Worst ACS loop path at SS
-     - slack not negative
-     - +0.171 ns, ``u_acs.path_metric[77]`` to ``u_acs.path_metric[34]``
-     - routed layout with sign-off's parasitics, ``make acs-path``
-   * - core_clk setup slack, SS
-     - 943 ps, 28 ps uncertainty, 5% OCV
-     - +119.2 ps
-     - routed layout, sign-off ``slack``
-   * - Hold slack, FF and SS
-     - 8 ps uncertainty
-     - +13.3 ps at FF, +32.8 ps at SS
-     - routed layout, sign-off ``slack``
-   * - Static IR drop
-     - 3% per rail for the block
-     - 0.27% (1.89 mV), fed at the block's M9 pins
-     - routed layout, sign-off ``ir``
-   * - Power on the workload
-     -
-     - 28.4 mW at TT, of it 16.7 mW in the SRAMs
-     - routed layout with the workload's activity, sign-off ``power``
+   * -
+     - Base
+     - Wide derivative
+     - Compact derivative
+   * - Layout
+     - release 3.0
+     - release 4.0's layout with the metal-only ECO of release 4.1
+     - release 5.0, the base's synthesized netlist byte for byte in a
+       narrower outline
+   * - SRAMs
+     - four fakeram_256x128
+     - two fakeram7_256x256
+     - four fakeram_256x128
+   * - Outline
+     - 197.1 x 98.55 um
+     - 197.1 x 98.55 um
+     - 172.8 x 98.55 um
+   * - Sign-off at 714 ps
+     - ``signoff/calicut_npd.toml``
+     - ``signoff/calicut_npd_wide41.toml``
+     - ``signoff/calicut_npd_compact.toml``
+   * - Sign-off at 943 ps
+     - ``signoff/calicut_npd_standard.toml``
+     - ``signoff/calicut_npd_wide41_standard.toml``
+     - ``signoff/calicut_npd_compact_standard.toml``
+   * - GDS
+     - ``build/views/calicut_npd.gds``
+     - ``build/wide41/views/calicut_npd.gds``
+     - ``build/compact/views/calicut_npd.gds``
+   * - Abstract
+     - ``views/calicut_npd.lef``
+     - ``views/wide/calicut_npd.lef``, equal to the base's byte for byte
+     - ``views/compact/calicut_npd.lef``
+   * - Liberty, SS and FF
+     - ``views/calicut_npd_ss.lib``, ``views/calicut_npd_ff.lib``
+     - ``views/wide41/calicut_npd_ss.lib``, ``views/wide41/calicut_npd_ff.lib``
+     - ``views/compact/calicut_npd_ss.lib``, ``views/compact/calicut_npd_ff.lib``
+   * - Netlist, SPEF, SDC
+     - ``calicut_npd.v``, ``.spef``, ``.sdc`` in ``build/views/``
+     - the same names in ``build/wide41/views/``
+     - the same names in ``build/compact/views/``
+   * - Scan chains
+     - ``views/calicut_npd_scan.def``
+     - ``views/wide41/calicut_npd_scan.def``
+     - ``views/compact/calicut_npd_scan.def``
+   * - Manifest
+     - ``views/calicut_npd.sha256``
+     - ``views/wide41/calicut_npd.sha256``
+     - ``views/compact/calicut_npd.sha256``
+   * - Figures from
+     - release 3.0's base runs (``runs/release30.rst``)
+     - release 4.1's wide runs (``runs/release41.rst``)
+     - release 5.0's compact runs (``runs/release50.rst``)
 
-The drop is measured from the block's own M9 supply pins. The SoC's grid adds
-its own drop above them, so the two together must stay within the SoC's budget.
+The last row names the record behind each product's figures in this note.
+Each record covers the layout built from the sources of one commit (7967d91
+for the base, c8bb2bd for the wide derivative, df2d575 for the compact), its
+whole sign-off runs at both grades and the own checks on each run's
+parasitics. Where a figure comes from another run, that run is named beside
+it. The history of the releases, with what each one
+changed, is in :doc:`releases`.
+
+The compact shares the base's synthesized netlist, but each product's
+hand-off netlist is its own. It is written after that product's clock tree,
+repair and scan stitching, so the compact's has other buffers, hold cells and
+chain order than the base's, and 29,910 cells against 29,946.
+
+On every product the detector takes one decision per cycle, 39 cycles after
+its sample, with a decision-to-metric loop of 12 cycles, at both grades
+(testbench ``workload`` in each whole sign-off run, ``runs/signoff.csv``).
+Sign-off's gate-level simulation of each final netlist passed 24 of 24 runs
+at each grade.
+
+.. figure:: ../runs/layout.png
+
+   Base, release 3.0 (``make picture``, ``runs/release30.rst``).
+
+.. figure:: ../runs/layout_wide.png
+
+   Wide derivative, release 4.0's layout before the ECO, which moved no
+   cell and rerouted seven nets on M2 to M4 (``make picture PRODUCT=wide``,
+   ``runs/release40.rst``).
+
+.. figure:: ../runs/layout_compact.png
+
+   Compact derivative (``make picture PRODUCT=compact``,
+   ``runs/release50.rst``).
 
 Outline, pins and supplies
 --------------------------
 
-The die is 197.1 x 98.55 um (19,424 um²) and is fixed: the flow stops on a
-netlist that would need more. Signal pins lie on M4 to M7 on these edges:
+The wide derivative keeps the base's outline, pins, supplies and abstract, so
+a chip's floorplan takes either one unchanged. The compact is 24.3 um
+narrower, cut at the east end, and keeps the base's height, so its west and
+east pins stay on the same rows. The outline of each product is fixed, and the
+flow stops on a netlist that would need more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * -
+     - Base
+     - Wide derivative
+     - Compact derivative
+   * - Die
+     - 197.1 x 98.55 um, 19,424 um²
+     - 197.1 x 98.55 um, 19,424 um²
+     - 172.8 x 98.55 um, 17,029 um²
+   * - Core
+     - 194.94 x 96.39 um
+     - 194.94 x 96.39 um
+     - 170.64 x 96.39 um
+   * - SRAM places
+     - SRAMs 0 and 1 at the west end, 2 and 3 at the east end, pins facing
+       the logic band
+     - ``u_sram01`` at the west end (mirrored, pins east), ``u_sram23`` at
+       the east end (pins west)
+     - as the base
+   * - Logic band between the SRAMs
+     - 102.1 um
+     - 122.5 um
+     - 77.8 um
+   * - East pins (ldpc_*)
+     - on the edge at x 197.1 um
+     - as the base
+     - on the edge at x 172.8 um, same rows, layers and sizes
+   * - M9 supply straps
+     - 18 a net
+     - as the base
+     - the base's 16 a net that lie within 172.8 um, at the same places
+   * - Placed standard cells, area
+     - 29,946, 4,579.4 um²
+     - 29,716, 4,592.7 um²
+     - 29,910, 4,569.6 um²
+
+The band widths of the base and the compact are from ``runs/release50.rst``
+and that of the wide derivative from release 4.0's wide runs
+(``runs/release40.rst``), whose placement the ECO kept.
+
+Signal pins lie on M4 to M7, on these edges of every product:
 
 .. list-table::
    :header-rows: 1
@@ -93,24 +166,53 @@ netlist that would need more. Signal pins lie on M4 to M7 on these edges:
    * - east
      - ldpc_dec, ldpc_valid, ldpc_sync
    * - north
-     - apb_* (with apb_clk), hz_load, hz_head, hz_zone
+     - apb_clk and every apb_* port, hz_load, hz_head, hz_zone
    * - south
      - core_clk, core_rst_n, scan_en, scan_in, scan_out
 
-VDD and VSS are 18 vertical M9 straps each, 1.6 um wide at a pitch of 10.8
-um, from y = 1.071 to 97.479 um. The abstract obstructs every layer from M1
-to M9 over the whole block, so the top routes nothing across it and joins the
-supplies on M9 from above or beside.
+The compact keeps the base's west pins in place and its north pins (x 0.8 to
+115.7 um) and south pins (x 49.3 to 146.8 um) at the same distance from the
+west edge. ``make abstract-pins`` compares its abstract with the base's pin
+by pin, strap by strap and obstruction by obstruction.
+
+VDD and VSS are vertical M9 straps, 1.6 um wide, one of each net every
+10.8 um, from y 1.071 to 97.479 um. The compact lacks the four that the base
+has between x 175.78 and 190.78 um, and the others stand where they were.
+
+Placement rules for the top:
+
+- Place each instance unmirrored. Samples enter on the west edge and
+  decisions leave on the east edge, and the two instances face the same way.
+- The abstract obstructs every metal layer from M1 to M9 and the
+  threshold-voltage layers over the whole outline. The top places nothing
+  over the block and routes nothing across it.
+- The block routes its signals on M2 to M7 and none above, and the mesh of
+  its grid is on M8 and M9. The top joins the supplies at the M9 straps.
+- The die has a margin of 1.08 um around the core on every side. The
+  equalizer abuts the west edge at the eq_* pins, which meet hold with no
+  driver (Input hold with no driver, below). On the east, the LDPC front end
+  keeps its channel on the rows of the ldpc_* pins. To take the compact in
+  place of the base, the chip moves the east neighbour 24.3 um west, and the
+  routes to the north and south edges stay as they were.
+- Sign-off's DRC deck ran on the block alone and on 40 of the die's 200
+  windows, as sign-off chooses them in every run of the project
+  (``runs/release51.rst``). Its 0 markers say nothing of the other 160. The
+  chip must run DRC over the whole merged GDS of every instance, not only at
+  the abutments, and that run also checks the spacing to the neighbours.
+- The top routes both clocks, the resets, the APB, the head and zone select,
+  the scan ports and the data ports to the pins, and balances its clock tree
+  to the block's insertion delay (Clock arrival, below).
 
 Ports and timing
 ----------------
 
-The ports and their protocols are in :doc:`interface`. The block was closed
-with these budgets at SS (0.63 V, 100 C) with 5% on-chip variation, and hold
-also at FF. Port delays count from the mean clock arrival at the block's
-registers, which the block's own tree sets (192.9 ps at SS, 106.9 ps at FF
-for core_clk; 171.5 ps and 97.5 ps for apb_clk). Every register on a port path
-lies within 6.2 ps of that mean.
+The ports and their protocols are in :doc:`interface`. Every product was
+closed and signed off with the same port budgets at both grades, in absolute
+time, so the neighbours see no change between grades or products. Timing is
+signed off at SS (0.63 V, 100 C) with 5% on-chip variation, and hold also at
+FF. The setup uncertainty is 28 ps on core_clk and 150 ps on apb_clk, and
+the hold uncertainty 8 ps on both. Port delays count from the mean clock
+arrival at the block's registers.
 
 .. list-table::
    :header-rows: 1
@@ -138,164 +240,632 @@ lies within 6.2 ps of that mean.
    * - core_rst_n
      - south
      - core_clk
-     - half the period
-   * - scan_*
+     - half the period, 357 ps at 714 ps and 471.5 ps at 943 ps
+   * - scan_in, scan_out
      - south
-     -
-     - 3 ns in shift mode
+     - core_clk (chains 0 to 14), apb_clk (chain 15)
+     - half the period of that clock in functional mode, 3 ns in scan shift
+   * - scan_en
+     - south
+     - both
+     - held at 0 in functional mode, in scan shift 3 ns after the edge of
+       each clock (Test protocol)
 
-Every output comes straight from a flip-flop. Setup at the inputs was closed
-behind a BUFx2 driver. Hold at every data input was closed with no driver at
-all and the input delay at 0, so the inputs meet hold however strongly the top
-drives them, and the equalizer may abut the eq_* pins. No buffer is needed at
-the top for hold. Worst input hold with no driver, routed layout with
-sign-off's parasitics (``make input-hold``):
+Every output comes straight from a flip-flop, and no path runs from an input
+to an output. Setup at the inputs was closed behind a BUFx2 driver. Hold at
+every data input was closed with no driver at all and the input delay at 0,
+so the inputs meet hold however strongly the top drives them.
+
+Sign-off figures of each product, from the three records named at the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Base
+     - Wide derivative
+     - Compact derivative
+   * - Setup, SS, 714 ps (FF)
+     - +19.1 ps (+110.6)
+     - +25.1 ps (+111.7)
+     - +23.1 ps (+120.4)
+   * - Setup, SS, 943 ps (FF)
+     - +141.2 ps (+251.2)
+     - +141.3 ps (+272.7)
+     - +137.6 ps (+250.4)
+   * - Worst setup path at 714 ps
+     - hz_zone into the coefficient store
+     - hz_load into ``load_set[5]``
+     - core_rst_n into the chip enable of ``u_sram0``
+   * - Hold, FF (SS), both grades
+     - +9.1 ps (+34.3)
+     - +13.7 ps (+36.7)
+     - +11.5 ps (+35.1)
+   * - Scan shift setup, SS, both grades
+     - +709.2 ps
+     - +793.8 ps
+     - +716.2 ps
+   * - Worst ACS loop path, SS, 714 ps and 943 ps (``make acs-path``)
+     - +51 ps, +280 ps
+     - +48 ps, +277 ps
+     - +43 ps, +272 ps
+   * - SLVT share of the cells, at most 25% (``make slvt-share``)
+     - 13.95% (4,178 of 29,946)
+     - 18.82% (5,593 of 29,716)
+     - 15.70% (4,695 of 29,910)
+
+At 714 ps the hz_* budget of 470 ps leaves 244 ps inside the block, which is
+why the head and zone select paths lead the base's list.
+
+Port paths
+~~~~~~~~~~
+
+On every product the SRAMs stand at the west and east ends of the core, so
+the sample inputs cross the west SRAMs before their first register and the
+decisions cross the east SRAMs after their last one. ``make port-paths`` and
+``make port-paths-standard`` report the worst path of each group with
+sign-off's parasitics and a BUFx2 on the inputs. Worst setup slack at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports, grade
+     - Base
+     - Wide derivative
+     - Compact derivative
+   * - eq_*, 714 ps
+     - +82 ps
+     - +67 ps
+     - +60 ps
+   * - eq_*, 943 ps
+     - +311 ps
+     - +296 ps
+     - +289 ps
+   * - hz_*, 714 ps
+     - +19 ps
+     - +25 ps
+     - +35 ps
+   * - hz_*, 943 ps
+     - +248 ps
+     - +254 ps
+     - +264 ps
+   * - ldpc_*, 714 ps
+     - +93 ps
+     - +93 ps
+     - +74 ps
+   * - ldpc_*, 943 ps
+     - +322 ps
+     - +322 ps
+     - +303 ps
+
+The wide derivative's figures are from release 4.0's wide runs
+(``runs/release40.rst``), on the layout that release 4.1 rewired in seven
+nets, none of them on these paths. On the base the same report gives hold
+slacks at FF of +29 ps (eq_*), +20 ps (hz_*) and +69 ps (ldpc_*) at either
+grade.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+Each product has one pair of models, SS and FF, for both grades, because
+their arcs do not depend on the period. The top is timed with its own
+core_clk. The models carry setup and hold against the clock edge at the
+block's clock pin, with ideal edges on clock and data, so they include the
+clock tree inside the block and the on-chip variation derate. A positive hold
+value means the data must stay put for that long after the edge at the pin.
+The delay arcs do not include the derate, and they match the routed design
+once the top applies the same derate to them as to its own cells. Each model
+was written in a session with only its own corner loaded, from constraints
+without driving cells. To list the setup and hold that a pair of models asks
+of each input group, at 0 and 20 ps transitions:
+
+.. code-block:: text
+
+   python3 scripts/model_constraints.py views/calicut_npd_ss.lib views/calicut_npd_ff.lib
+
+A top that balances its clock tree to the block's insertion delay launches
+its data that much later than the edge at the block's pin, and that delay
+counts against the hold values of the models.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The block's own tree sets the clock arrival at its registers
+(``make clock-arrival`` and sign-off's ``clocks``, with sign-off's
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Wide derivative
+     - Compact derivative
+   * - core_clk, mean arrival at SS (FF)
+     - 215.3 ps (121.3)
+     - 215.1 ps (120.9)
+     - 214.9 ps (121.3)
+   * - apb_clk, mean arrival at SS (FF)
+     - 168.3 ps (96.4)
+     - 151.4 ps (85.4)
+     - 173.0 ps (98.5)
+   * - core_clk port-register skew, functional mode at SS (limit 35.7 ps at
+       714 ps)
+     - 4.6 ps
+     - 5.8 ps
+     - 7.6 ps
+   * - core_clk port-register skew, worst of both modes and all corners
+     - 5.4 ps
+     - 6.7 ps
+     - 7.6 ps
+   * - SRAM clocks ahead of the core_clk mean, SS
+     - +14.9 to +22.9 ps
+     - +25.8 and +27.6 ps
+     - +18.0 to +27.5 ps
+   * - The same at FF
+     - +5.6 to +13.2 ps
+     - +13.7 and +15.4 ps
+     - +12.3 to +16.7 ps
+
+The mean arrivals and the two skews were measured again on the same layouts
+in release 5.1's rebuild (``runs/release51.rst``), whose figures equal those
+of the three records where those give them. The first skew is sign-off's
+``clocks`` item for the functional mode at SS, which ``make clock-arrival``
+also gives as the port registers' distance from the mean, and the second is
+sign-off's port-skew figure over both modes and every corner. The wide
+derivative's SRAM leads at FF are from release 4.0's wide runs
+(``runs/release40.rst``). Release 4.1 changed no net of the clock trees. The
+SRAM leads stay inside the 0 to 35 ps window that ``make clock-arrival``
+allows on every product.
+
+Input hold with no driver
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make input-hold`` drives each data input with an ideal edge, no input delay
+and no driver, on the routed layout with sign-off's parasitics. Wire and
+buffers that the top puts ahead of a pin add to the margin. A top whose data
+arrives earlier than that edge, by clock skew between its launching register
+and the block or by a faster launch, takes the difference from it. The
+figures are the same at both grades, because hold does not depend on the
+period. Worst margin of each input group at FF, with SS in parentheses, from
+release 5.1's rebuild of the three layouts (``runs/release51.rst``):
 
 .. list-table::
    :header-rows: 1
 
    * - Inputs
-     - SS
-     - FF
+     - Base
+     - Wide derivative
+     - Compact derivative
    * - eq_*
-     - +39.7 ps
-     - +14.8 ps
+     - +12.6 ps (+29.9), eq_sample[4]
+     - +15.3 ps (+28.7), eq_valid
+     - +15.9 ps (+38.6), eq_sample[0]
    * - hz_*
-     - +30.9 ps
-     - +13.2 ps
+     - +1.2 ps (+7.7), hz_head[0]
+     - +0.3 ps (+11.6), hz_head[2] into ``load_set[6]``
+     - +1.6 ps (+19.3), hz_zone[2]
    * - apb_p*
-     - +22.3 ps
-     - +10.6 ps
+     - +15.6 ps (+33.9)
+     - +15.4 ps (+40.5)
+     - +14.9 ps (+30.4)
+   * - core_rst_n
+     - +11.3 ps (+52.7), into ``u_coef.u_sram0.u_macro/ce_in``
+     - +28.8 ps (+46.1), into ``u_acs.survivor[24]``
+     - +8.5 ps (+44.1), into ``u_coef.u_sram3.u_macro/ce_in``
+   * - scan_*
+     - +20.0 ps (+46.8)
+     - +14.5 ps (+33.3)
+     - +26.4 ps (+61.9)
+   * - All 84 data inputs
+     - +1.2 ps (+7.7)
+     - +0.3 ps (+11.6)
+     - +1.6 ps (+19.3)
 
-The Liberty models carry these constraints against the clock edge at the
-block's clock pin, with ideal edges on clock and data (``make views``, then
-``scripts/model_constraints.py views/calicut_npd_ss.lib
-views/calicut_npd_ff.lib``). They include the clock tree inside the block and
-the on-chip variation derate. A positive hold value means the data must stay
-put for that long after the edge at the pin.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Inputs
-     - Clock
-     - Setup SS
-     - Hold SS
-     - Setup FF
-     - Hold FF
-   * - eq_*
-     - core_clk
-     - 54.9 ps (eq_valid)
-     - 82.6 ps (eq_sync)
-     - 21.4 ps (eq_valid)
-     - 57.2 ps (eq_sync)
-   * - hz_*
-     - core_clk
-     - 64.0 ps (hz_load)
-     - 92.2 ps (hz_load)
-     - 31.0 ps (hz_load)
-     - 58.0 ps (hz_load)
-   * - apb_p*
-     - apb_clk
-     - 591.4 ps (apb_paddr[3])
-     - 92.8 ps (apb_pwdata[6])
-     - 299.5 ps (apb_paddr[3])
-     - 56.7 ps (apb_pwdata[6])
-
-With 20 ps transitions on both clock and data the values move by less than
-2 ps. A top that balances its tree to the block's insertion delay (above)
-launches the equalizer's data about that long after the edge at the block's
-pin, which covers the hold values.
-
-Read path across the SRAM pairs
--------------------------------
-
-The SRAM pairs stand at the west and east ends, so the sample inputs cross the
-west pair before their first register and the decisions cross the east pair
-after their last one. Worst paths of each group on the routed layout, with
-sign-off's parasitics and a BUFx2 on the inputs (``make port-paths``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Setup slack SS
-     - Wire on the path
-     - Layers
-     - Hold slack FF
-   * - eq_*
-     - +279 ps (eq_valid)
-     - 127.0 um
-     - M2 to M5, M7
-     - +33 ps
-   * - hz_*
-     - +187 ps (hz_load)
-     - 61.6 um
-     - M2 to M7
-     - +24 ps
-   * - ldpc_*
-     - +279 ps (ldpc_sync)
-     - 141.3 um
-     - M2 to M7
-     - +72 ps
-
-The port net of the samples runs 32 um on M4 past the west pair, and the
-decision path 64 um on M6 across the east pair. Each group keeps over 180 ps
-of setup, so the floorplan costs the ports no timing that binds.
+The hz_* inputs are the tightest on every product. Each ends at a
+``load_set`` flop whose D pin also takes the setup-critical hz_load path, so
+the layout could not pad their hold (:doc:`design_review`, row R7-10). A top
+whose hz_* data can change sooner after the block's clock edge at its pins
+than these margins allow must add delay ahead of them. No buffer is needed
+at the top for hold at the other inputs.
 
 Clocks, resets and scan
 -----------------------
 
-core_clk runs at 943 ps and apb_clk at 5 ns, asynchronous to each other. Both
-run at 10 ns in scan shift. Each reset is synchronous to its own clock. Scan
-has 16 chains: chains 0 to 14 on core_clk (285 or 286 flops), chain 15 on
-apb_clk (183 flops). ASAP7's scan flop has only an inverted output, so a chain
-of odd length inverts. ``make scan-sim`` flushes all 16 chains of the final
-netlist.
+core_clk runs at 714 ps or 943 ps by grade, and apb_clk at 5 ns (200 MHz).
+The two are asynchronous to each other in every mode, scan shift included,
+where both run at 10 ns. The block's constraints take the core_clk period
+from the Tcl variable ``core_period_value`` or the environment variable
+``CORE_PERIOD_VALUE``, in ps and 714 by default, and
+``constraints/standard.sdc`` sets 943 ahead of ``constraints/calicut_npd.sdc``.
+Only the coefficient store crosses between the clocks, through two-stage
+synchronizers, and every crossing path is bounded to 943 ps in the
+constraints at both grades with no hold check (:doc:`specification`, Clocks,
+resets and modes).
+
+Each reset is synchronous to its own clock, active low, and resets only its
+own domain, so it acts only at edges of that clock. An APB reset also needs
+core_clk to run. From power-up the registers that a reset clears are
+unknown until the first edge that samples that reset low, so both resets
+must be held low from power-up with both clocks running (Firmware and
+sequencer rules, below). The four-state reset simulation (``make
+reset-sim``) leaves none of the 21 outputs unknown on any product.
+
+The base and the compact hold every SRAM chip enable low while core_rst_n is
+low, so no SRAM edge happens in a core reset. Release 4.1 of the wide
+derivative takes core_rst_n out of its macros' chip enables, whose enable
+register is reset synchronously. The one difference is at the first edge
+that samples core_rst_n low, which we call edge R: an access that the core
+had selected for edge R completes there, where the base and the compact drop
+it. Firmware sees this only for a write cut in its WRITE step, whose
+addressed half then reads back new (:doc:`interface`, Core reset in release
+4.1). The change removed the short path from core_rst_n into a macro's chip
+enable, and core_rst_n now meets hold with no driver by +28.8 ps at FF.
+
+Scan is full scan with muxed scan flops (SDFH) in 16 chains. Chains 0 to 14
+hold the core_clk flops and chain 15 the apb_clk flops, so no chain mixes
+clocks. scan_in[n] feeds chain n and scan_out[n] comes from its last flop.
+The clock gates pass the clock while scan_en is high, the SRAM clock gates
+too, while the SRAM chip enables stay low. ASAP7's scan flop has only an
+inverted output, so a chain whose count of inversions is odd inverts the
+data it shifts.
+
+The chains are stitched on each layout, so every product has its own order
+of flops, and test patterns of one product do not fit another. Lengths and
+inversion, as ``make scan-sim`` traced them on each final netlist (release
+4.0's wide runs for the wide derivative, ``runs/release40.rst``, whose
+chains ``runs/release41.rst`` found unchanged on the 4.1 netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Flops
+     - scan_out
+     - Base chains
+     - Wide derivative chains
+     - Compact derivative chains
+   * - core_clk
+     - 287
+     - inverted
+     - 0, 2, 5, 7, 10, 12
+     - 0, 2, 4, 6, 8, 10, 12
+     - 0, 2, 5, 7, 10, 12
+   * - core_clk
+     - 288
+     - not inverted
+     - 1, 3, 4, 6, 8, 9, 11, 13, 14
+     - 1, 3, 5, 7, 9, 11, 13, 14
+     - 1, 3, 4, 6, 8, 9, 11, 13, 14
+   * - apb_clk
+     - 204
+     - not inverted
+     - 15
+     - 15
+     - 15
+   * - All
+     -
+     -
+     - 4,518 flops
+     - 4,517 flops
+     - 4,518 flops
+
+The wide derivative has one flop fewer than the base, with two SRAM enables
+fewer and one more, ``request_lost`` (``runs/release40.rst``). The spare
+flops are in no chain. Release 4.1 used no spare flop, so its chains are
+release 4.0's.
+
+Test protocol
+-------------
+
+Shift runs with scan_en high and both clocks at 10 ns (100 MHz). The shift
+constraints are ``constraints/shift.sdc`` read ahead of
+``constraints/calicut_npd.sdc``, which give every port 3 ns of the 10 ns
+cycle. Capture takes scan_en low for the capture cycle at the shift clocks,
+and sign-off times the capture paths in the same mode. The functional mode
+holds scan_en at 0.
+
+The two clocks stay asynchronous in shift and capture. No chain mixes them,
+and no path between them has a hold check. scan_en is timed into each domain
+against that domain's own clock, at SS and FF, setup and hold, so it may
+change up to 3 ns after a core_clk shift edge for chains 0 to 14 and up to
+3 ns after an apb_clk shift edge for chain 15. A tester that changes scan_en
+while both clocks run must meet both windows, for example by pulsing the two
+shift clocks in phase from one tester clock, or it stops both clocks around
+the change.
+
+Because no hold is checked between the clocks, a capture must pulse one
+clock at a time. If the pattern generator lets both clocks capture in the
+same cycle, it must mask the flops that capture across the clocks: the first
+stages of the synchronizers and the coefficient store's crossing registers,
+which take the staging word and command fields, the read data and the
+LOAD_STATUS snapshot from the other clock (the crossing endpoints in
+``constraints/calicut_npd.sdc``).
+
+In shift the SRAM chip enables are held low, so shift neither reads nor
+writes an SRAM. ``make scan-sim`` flushes all 16 chains of each final netlist
+(27,648 bits) and watches every SRAM chip enable through the shift. On the
+wide derivative both macros stayed disabled at all 4,042 shift edges
+(``runs/release41.rst``).
+
+What a block-level test cannot cover:
+
+- The SRAMs themselves. The block has no memory self-test and no bypass
+  around its SRAMs, and the kit has no layout for them, only a typical
+  timing view and a behavioural model.
+- The logic in their shadow. The address, data and enable logic that only
+  feeds SRAM inputs is observed only through the SRAMs, and the logic behind
+  their read data is controlled only by their contents, so a test that takes
+  the SRAMs as black boxes cannot cover either.
+- SRAM contents after a test. A capture edge can enable an SRAM from a
+  state that shift loaded into the enable registers, and then write it, so
+  the contents are undefined after a scan test and firmware writes them
+  again. On the wide derivative such a capture can write a macro while its
+  hold register takes a new value, so the write data can change at the write
+  edge, where the constraints take the hold check off the write data. No
+  run covers that case, and it does no harm, since the contents are
+  undefined anyway.
+
+The scan chain files describe each product's chains in the DEF SCANCHAINS
+syntax, with the component names of its layout. Each chain is one entry with
+its clock as the partition, its length as MAXBITS, START PIN scan_in[n], the
+ordered flops from SI to their output, and STOP PIN scan_out[n]. A comment
+line per chain gives its clock, length and whether scan_out inverts.
+``scripts/scan_chains.py`` writes the file from the final netlist and the
+routed DEF. ``make signoff`` builds it with the other views, and the
+sign-off's ``rebuilt`` check compares it with the committed copy in
+``views/``. For the wide derivative it is written from the release 4.1
+netlist, with the spare cells that the ECO used as ``eco/wide41_map.tcl``
+names them.
+
+No test patterns are generated at block level. The project's tools include
+no pattern generator that handles a block of this size, so the chip's
+pattern generation takes the block as it is handed off. It needs:
+
+- the product's chain description and final netlist,
+- the shift protocol above, with ``constraints/shift.sdc`` and
+  ``constraints/calicut_npd.sdc`` (Views, Constraints),
+- the kit's models of the standard cells that the netlist instantiates, the
+  ASAP7 asap7sc7p5t library as OpenROAD-flow-scripts' asap7 platform carries
+  it (the netlist uses the LVT and SLVT cells, whose names end in ``_L`` and
+  ``_SL``, and the SDC names the RVT ``BUFx2_ASAP7_75t_R`` as driver),
+- the SRAMs as black boxes, fakeram_256x128 or fakeram7_256x256 from the
+  same platform.
+
+The block's own Liberty models hold one timing cell for the whole block.
+They serve the chip's timing, not pattern generation.
+
+Power and IR drop
+-----------------
+
+Power at TT on the workload, from sign-off's ``power`` on the final netlist
+with the workload's activity at each period, in mW. TT is sign-off's only
+power corner, so every power and leakage figure of this note is a TT figure.
+No leakage was run at SS, FF or 100 C, so a standby budget sized at a hot
+or fast corner cannot take the leakage column as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product, grade
+     - Power
+     - Goal
+     - SRAMs
+     - Clock network
+     - Sequential
+     - Combinational
+     - Leakage
+   * - Base, 714 ps
+     - 20.72
+     - at most 23.5
+     - 5.32
+     - 2.20
+     - 5.95
+     - 7.25
+     - 0.58
+   * - Base, 943 ps
+     - 17.06
+     - at most 19.0
+     - 5.32
+     - 1.67
+     - 4.52
+     - 5.54
+     - 0.58
+   * - Wide derivative, 714 ps
+     - 22.18
+     - at most 23.5
+     - 6.61
+     - 2.19
+     - 5.93
+     - 7.45
+     - 0.34
+   * - Wide derivative, 943 ps
+     - 16.95
+     - at most 17.5
+     - 5.07
+     - 1.67
+     - 4.51
+     - 5.71
+     - 0.34
+   * - Compact derivative, 714 ps
+     - 20.85
+     - at most 23.5
+     - 5.32
+     - 2.13
+     - 5.98
+     - 7.42
+     - 0.59
+   * - Compact derivative, 943 ps
+     - 17.16
+     - at most 19.0
+     - 5.32
+     - 1.62
+     - 4.55
+     - 5.68
+     - 0.59
+
+Leakage is included in the other columns. The SRAM column is mostly an
+allowance. Each SRAM is clocked through its own gate and sees only the edges
+at which it is enabled, 0.047% of core_clk's edges on the workload for each
+256x128 and 0.117% for each 256x256 (``make sram-clock``), so its Liberty
+power is nearly all leakage. Sign-off adds to it a fixed power per SRAM:
+
+- 1.2 mW per 256x128 at both grades, the figure of the specification's IR
+  limit, which stands for a read in every cycle at 1.06 GHz. The four take
+  4.8 mW of the base's and the compact's 5.32 mW.
+- 3.17 mW per 256x256 at 714 ps and 2.4 mW at 943 ps in the wide
+  derivative's configurations, twice the 256x128's allowance for twice the
+  bits a read, scaled with the clock at 714 ps.
+
+At 714 ps the base and the compact therefore count their SRAMs at the
+1.06 GHz rate. A read every 714 ps cycle takes 1.585 mW a 256x128
+(:doc:`specification`, Speed grades), and counting the four at that figure
+adds 4 x 0.385 = 1.54 mW an instance. The base then takes about 22.26 mW
+and the compact 22.39 mW at 714 ps, still within 23.5 mW. These two figures
+are arithmetic on the table, not runs. The wide derivative's 22.18 mW
+already counts its SRAMs at the 714 ps rate, so it compares with them and
+not with the base's 20.72 mW.
+
+The kit's models give the 256x256 the leakage of the 256x128, 128.9 uW, so
+the wide derivative's two SRAMs leak half of what the four of the base do.
+That is 0.26 mW less, which more than covers the wide derivative's 0.24 mW
+less leakage in all (``runs/release40.rst``).
+
+Static IR drop is measured from the block's own M9 straps, with the supplies
+ideal there. The specification's 3% per rail is the limit for the block and
+the chip's grid together, because the chip's grid adds its own drop above
+the straps. The block's share is its measured drop below, and the chip's
+grid has the rest, for example 3% - 0.39% = 2.61% for the base at 714 ps.
+Sign-off's ``ir`` gives these drops, the percentages from the three records
+named at the top and the millivolts from release 5.1's rebuild
+(``runs/release51.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - 714 ps
+     - 943 ps
+     - Left to the chip's grid, 714 ps (943 ps)
+     - At 714 ps with more SRAM power
+   * - Base
+     - 0.39% (2.74 mV)
+     - 0.30% (2.08 mV)
+     - 2.61% (2.70%)
+     - 0.39% with 1.585 mW per SRAM (``signoff/calicut_npd_ir.toml``)
+   * - Wide derivative
+     - 0.29% (2.06 mV)
+     - 0.22% (1.56 mV)
+     - 2.71% (2.78%)
+     - 0.29% with 3.77 mW per macro (``signoff/calicut_npd_wide_ir.toml``,
+       release 4.0's layout, ``runs/release40.rst``)
+   * - Compact derivative
+     - 0.34% (2.41 mV)
+     - 0.26% (1.83 mV)
+     - 2.66% (2.74%)
+     - 0.34% with 1.585 mW per SRAM
+       (``signoff/calicut_npd_compact_ir.toml``)
+
+The first two columns count the SRAMs as the power table does. 1.585 mW is
+the 1.2 mW allowance scaled to 1.40 GHz, and 3.77 mW is the kit's energy for
+a read in every 714 ps cycle. The drop does not move with them, because the
+lowest point of each product lies in the logic, away from the SRAMs' grid
+(on the base the clock buffer ``clkbuf_leaf_0_core_clk`` at (101.4, 34.3) um).
 
 Firmware and sequencer rules
 ----------------------------
 
-- Write the coefficient sets over APB before the first load. SRAM contents are
-  undefined after a scan test, because a capture cycle can write an SRAM, so
-  write them again after one.
-- scan_en is a static test signal: both sign-off modes hold it, so its own
-  transitions are not timed. Change it with the clocks stopped, or at the
-  shift clock with the 3 ns port budget of scan shift.
+These hold for every product at both grades unless a product is named.
+
+- From power-up, hold core_rst_n and apb_presetn low with both clocks
+  running, core_rst_n for at least one core_clk edge and apb_presetn for at
+  least the APB reset length below. Send no APB command, hz_load or valid
+  sample before both are high. The wide derivative's case that the unknown
+  access at edge R after power-up does no harm rests on this order
+  (:doc:`interface`, Core reset in release 4.1).
+- Write the coefficient sets over APB before the first load. SRAM contents
+  are kept through either reset, but they are undefined at power-up and
+  after a scan test, so write them again after either one and then load a
+  set.
 - After a core reset every coefficient is 0. Send hz_load and wait 16 cycles
   before the first valid sample.
-- Send no valid sample in the 16 cycles after hz_load. A sample there is still
-  decoded but sets LOAD_OVERLAP.
-- A command that ends with apb_pslverr after a reset may or may not have been
-  carried out. Write the word again.
+- Send no valid sample in the 16 cycles after hz_load. A sample there is
+  still decoded but sets LOAD_OVERLAP.
+- Keep strobes on hz_load at least 9 cycles apart. A strobe 1 to 8 cycles
+  after another cancels the earlier one's write and sets CANCELLED in
+  LOAD_STATUS (:doc:`interface`, Cancelled loads).
+- To check the loads, read LOAD_STATUS at least 8 apb_clk cycles after the
+  last completed load. SET then equals the last set selected, and LOADS is
+  higher by the number of loads. If LOADS is short, CANCELLED newly set means
+  a strobe came too soon after another, and CANCELLED still clear means a
+  strobe went missing (:doc:`interface`, Load status).
+- Hold apb_presetn low with core_clk running for at least
+  ceil((3 T\ :sub:`core` + 1,886 ps) / T\ :sub:`apb`) apb_clk cycles
+  (:doc:`interface`, Resets). That is one cycle at the functional clocks of
+  either grade, and four if both clocks still run at the 10 ns of shift. A
+  shorter reset can leave a stale acknowledge, and reads can then mix two
+  states. A command set up in the first two cycles after an APB reset ends
+  with apb_pslverr, and LOAD_STATUS reads 0 or the first new snapshot for
+  five cycles after it (:doc:`specification`, Load status).
+- After a scan test, end the shift, bring both clocks to their functional
+  frequencies and then apply both resets, core_rst_n and apb_presetn, before
+  any APB command or hz_load. Every flop holds scan data until then.
+- A command that ends with apb_pslverr after a core reset may or may not
+  have been carried out. Write the word again. The repeated write gives the
+  same word on every product, although on the wide derivative a write cut in
+  its WRITE step has already completed.
+- On the wide derivative apb_pready of a write can come one apb_clk cycle
+  later than on the base, at either grade, because the write reads the macro
+  word and merges the staging word into its half. Reads, clears and loads
+  take as long as on the base (:doc:`interface`, Wide derivative).
+- Hold scan_en at 0 in functional operation. In test, change it with both
+  clocks stopped, or within 3 ns after a core_clk edge and within 3 ns after
+  an apb_clk edge (Test protocol).
 
-Estimates and what is not in the views
+Estimates and what the views leave out
 --------------------------------------
 
-- The kit has no layout for fakeram_256x128, so the GDS holds the SRAMs as
-  empty cells with their abstract's pins. Sign-off's DRC and LVS took them as
-  black boxes, and DRC ran on 40 of the die's 200 windows.
-- The SRAM timing views are typical only, so paths to and from the SRAMs carry
-  a 10% derate and are estimates. The worst setup path at SS ends at an SRAM
-  chip enable. The SRAM power in sign-off's figure is the Liberty power of each
-  SRAM (internal energy at every edge of its clock pin, and leakage) plus the
-  1.2 mW per SRAM that the specification adds; in release 1.0 the clock pin's
-  energy at every core_clk edge was most of it (Release 2.0). The drop uses the
-  same power.
-- Sign-off's proof of the netlist against the RTL holds scan_en at 0, and 851
-  of 13,973 compare points (the path metrics) rest on 20,000 random cycles.
-- Throughput, latencies and the loop depth were measured by the testbench on
-  the RTL. The routed netlist passes the same runs in zero-delay simulation.
-  Everything else above was measured on the routed layout.
+- The kit has no layout for fakeram_256x128 or fakeram7_256x256, so the GDS
+  holds the SRAMs as empty cells with their abstract's pins. Sign-off's DRC
+  and LVS take them as black boxes, and DRC ran on 40 of the die's 200
+  windows (``runs/release41.rst``), so the chip runs DRC over the whole
+  block (Outline, pins and supplies).
+- The SRAM timing views are typical only, so paths to and from the SRAMs
+  carry a 10% derate in the constraints and are estimates. The compact's
+  worst setup path at 714 ps ends at an SRAM chip enable.
+- The SRAM power in the power and drop figures is the allowance above. It
+  stands for a read in every cycle at 943 ps on every product, but at 714 ps
+  only on the wide derivative. The base and the compact count the 943 ps
+  rate at 714 ps too.
+- Every power and leakage figure is at TT, sign-off's power corner, and the
+  SRAMs' part comes from a typical-only view. No leakage at SS, FF or 100 C
+  was run.
+- Power comes from the workload's activity without cell delays
+  (``runs/release30.rst``).
+- Equivalence proves each final netlist, spare cells included, equal to its
+  RTL with scan_en held at 0 and the SRAMs compared at their pins. The scan
+  paths are covered by the scan flush simulation instead.
+- On the wide derivative no simulation can show an SRAM access with an
+  unknown chip enable, because the kit's model takes it as none. The one
+  such access that can happen, at edge R after power-up, rests on the
+  argument in :doc:`specification`, Release 4.1 of the wide derivative, and
+  on the power-up rule of Firmware and sequencer rules.
+- Throughput, latency and the loop depth were measured by the testbench on
+  the RTL, and the final netlists passed sign-off's gate-level simulation.
+  Every other figure of this note was measured on the routed layout.
 
 Views
 -----
 
-The abstract and the two timing models are committed in ``views/``, each with
-a first line saying how it was made. ``make views`` writes them with the
-rest of the views into ``build/views``, reads the abstract and the models back
-against the layout, and every whole sign-off run compares the committed files
-with a fresh build. ``make views-update`` copies a new build into ``views/``.
+Each product's hand-off set is eight hand-off files and the manifest, the
+nine files of the table below in its build's views folder (``build/views``,
+``build/wide41/views``, ``build/compact/views``). The folder's ``logs`` and
+``work`` subfolders belong to the build and are not handed off. The
+abstract, the two Liberty models, the scan chain file and the manifest are
+also committed in ``views/``, ``views/wide41/`` and ``views/compact/``, each
+with a first line that says how it was made. The wide derivative's abstract
+is committed as ``views/wide/calicut_npd.lef`` and equals the base's.
 
 .. list-table::
    :header-rows: 1
@@ -304,603 +874,97 @@ with a fresh build. ``make views-update`` copies a new build into ``views/``.
    * - File
      - View
      - Corner
-   * - ``views/calicut_npd.lef``
+   * - ``calicut_npd.gds``
+     - Final GDS, with the SRAMs as empty cells
+     -
+   * - ``calicut_npd.lef``
      - Abstract with the pins as placed (signals on M4 to M7, VDD and VSS
        on M9), every layer obstructed over the whole block
      -
-   * - ``views/calicut_npd_ss.lib``
+   * - ``calicut_npd_ss.lib``
      - Liberty timing model
      - SS
-   * - ``views/calicut_npd_ff.lib``
+   * - ``calicut_npd_ff.lib``
      - Liberty timing model
      - FF
-   * - ``build/views/calicut_npd.v``
+   * - ``calicut_npd.v``
      - Final netlist, without fill, tap and decap cells
      -
-   * - ``build/views/calicut_npd.spef``
+   * - ``calicut_npd.spef``
      - Parasitics of the routed design
      - SS, and FF too, because the platform has one set of extraction rules
-   * - ``build/views/calicut_npd.sdc``
-     - Functional constraints as the layout was timed with them (scan_en
-       free), with the port delays taken against the routed clock tree
+   * - ``calicut_npd.sdc``
+     - Functional constraints of the 1.40 GHz grade (core_clk 714 ps) as the
+       layout was timed with them (scan_en free), with propagated clocks and
+       the port delays taken against the routed clock tree
      - SS, whose library the driving cells name
-   * - ``build/views/calicut_npd.gds``
-     - Final GDS
+   * - ``calicut_npd_scan.def``
+     - Scan chains in DEF SCANCHAINS syntax
+     -
+   * - ``calicut_npd.sha256``
+     - Manifest of the eight hand-off files above
      -
 
-Each model was written in a session with only its own corner loaded, from
-constraints without driving cells. The setup and hold arcs include the
-block's on-chip variation derate. The delay arcs do not, and match the routed
-design once the top applies the same derate to them as to its own cells.
+``make signoff`` builds all three products from the RTL, with the views of
+each, and the wide derivative's release 4.1 ECO on its release 4.0 layout.
+One product alone is built by ``make layout-base``, ``make layout-wide``
+(the release 4.0 layout, then the ECO and its views in
+``build/wide41/views``) or ``make layout-compact``. ``make views`` reads the
+abstract and the models back against the layout, and every whole sign-off
+run compares the committed files with the fresh build (``rebuilt``).
+``make views-update`` (with ``PRODUCT=compact`` for the compact) and
+``make wide41-views-update`` copy a new build into ``views/``.
 
-Release 1.1
------------
+The manifest lists the SHA-256 of every hand-off file in ``sha256sum``
+format, by its name in the views folder. The build writes it into that
+folder, and sign-off's ``rebuilt`` check holds it equal to the committed
+copy. The GDS is written without the dates of its library and structures, so
+a rebuild of the same layout gives the same bytes and the same hash. In
+release 5.1's rebuild each product's hand-off GDS had the same bytes as an
+earlier build of the same sources, and its manifests equalled the committed
+ones (``runs/release51.rst``). To check a hand-off set, run ``sha256sum -c``
+in the build's views folder, for example:
 
-Release 1.1 adds the read-only register LOAD_STATUS at 0x018 (:doc:`interface`,
-Load status). It was made as a functional ECO on the final layout of release
-1.0, so the outline, the pins, the supplies and every placed cell of 1.0 stay
-where they were (``runs/eco1.rst``). For the SoC this means:
+.. code-block:: text
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+   cd build/compact/views && sha256sum -c calicut_npd.sha256
 
-   * - View
-     - Release 1.1
-   * - GDS
-     - New: ``build/flow/results/eco1/final.gds`` of release commit dad10b9
-       (``make release11`` builds it under ``build/release11/calicut-npd``)
-   * - Liberty, SS and FF
-     - New: ``views/eco1/calicut_npd_ss.lib`` and ``_ff.lib`` of release
-       commit dad10b9
-   * - Abstract
-     - Unchanged: ``views/calicut_npd.lef``, which the ECO layout rebuilds
-       byte for byte
-   * - Pins, outline, supplies, blocked layers
-     - Unchanged
+The command works the same when ``build`` is a link to a folder outside the
+checkout.
 
-So the integrator swaps the GDS and the two Liberty models, keeps the
-abstract and the floorplan, and times the top again. The models move by less
-than 2 ps at every port but three groups, whose new loads come from the
-LOAD_STATUS logic. At 20 ps transitions (``scripts/model_constraints.py``):
+Every product carries 810 spare cells in 15 clusters of 54, with every
+input tied low and every output open, named ``spare_c<cluster>_<kind>_<n>``
+(:doc:`specification`, Spare cells). They are in the GDS, the netlist and
+the power and cell figures above, they are in no scan chain and they need
+nothing from the chip. Release 4.1 of the wide derivative uses one of them
+(``spare_c10_or2_1``), and 809 are left.
 
-.. list-table::
-   :header-rows: 1
+Constraints
+~~~~~~~~~~~
 
-   * - Constraint
-     - Release 1.0
-     - Release 1.1
-   * - apb_p* setup, SS
-     - 591.9 ps (apb_paddr[3])
-     - 645.6 ps (apb_paddr[3])
-   * - apb_p* setup, FF
-     - 301.1 ps (apb_paddr[3])
-     - 338.1 ps (apb_paddr[2])
-   * - core_rst_n hold, SS
-     - 94.3 ps
-     - 103.4 ps
-   * - core_rst_n hold, FF
-     - 55.3 ps
-     - 62.0 ps
-
-Every other figure of this note holds for release 1.1 as well, with these
-changes, all from its whole sign-off runs (``runs/signoff.csv``, name
-calicut_npd_eco1, and ``runs/release11.rst``) and the own checks and port
-path report on its layout with that run's parasitics:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.1
-   * - Setup, core_clk at SS
-     - +111.7 ps
-   * - Hold, FF and SS
-     - +10.3 ps and +29.1 ps
-   * - Input hold with no driver, FF (SS)
-     - eq_* +14.2 ps (+40.0), hz_* +10.8 ps (+28.0), apb_p* +11.5 ps (+23.2),
-       core_rst_n +8.5 ps (+21.6)
-   * - Port paths, setup SS and hold FF
-     - eq_* +279 and +33 ps, hz_* +187 and +21 ps, ldpc_* +279 and +73 ps
-   * - Standard cells, area
-     - 30,205, 4,586.7 um²
-   * - Power at the workload, static drop
-     - 28.5 mW, 0.27%
-   * - Scan
-     - chain 6 has 320 flops and chain 15 has 203, the other chains are
-       unchanged
-
-Firmware can read LOAD_STATUS to check each load: after the sequencer's
-strobes in a servo gap, a read at least 8 apb_clk cycles after the last
-completed load shows SET equal to the last set selected and LOADS higher by
-the number of loads. A missing or cancelled strobe shows as a short count, and
-LOADED low after a core reset says that no set has been loaded yet. An APB
-reset clears the register for up to five apb_clk cycles.
-
-Release 2.0
------------
-
-Release 2.0 is a new base layout with the function of release 1.1. The outline,
-the pins, their order and shapes, the supplies and the blocked layers stay as
-in release 1.0, and its abstract equals ``views/calicut_npd.lef`` byte for
-byte, so the chip takes it as a drop-in. For the SoC this means:
+The views folder holds only the written functional SDC of the 1.40 GHz
+grade. The chip takes the other modes and the 1.06 GHz grade from the
+constraint files of the release commit, which the manifest does not cover:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - View
-     - Release 2.0
-   * - GDS
-     - New: ``build/views/calicut_npd.gds`` (``make signoff``, or ``make
-       synth flow-final views``)
-   * - Liberty, SS and FF
-     - New: ``views/calicut_npd_ss.lib`` and ``_ff.lib``
-   * - Abstract
-     - Unchanged: ``views/calicut_npd.lef``
-   * - Pins, outline, supplies, blocked layers
-     - Unchanged
-   * - Function, registers, latency
-     - As release 1.1 (LOAD_STATUS at 0x018), decisions bit-exact
+   * - File
+     - Use
+   * - ``constraints/calicut_npd.sdc``
+     - The clocks, port budgets, drivers, derates and crossing bounds of
+       every mode and grade
+   * - ``constraints/func.sdc``
+     - Functional mode, scan_en held at 0
+   * - ``constraints/shift.sdc``
+     - Scan shift and capture, both clocks at 10 ns and 3 ns on every port
+   * - ``constraints/standard.sdc``
+     - The 1.06 GHz grade, core_clk at 943 ps in place of 714 ps
 
-The integrator swaps the GDS and the two Liberty models and times the top
-again. Release 1.1's views stay in its release commit dad10b9, and ``make
-release11`` rebuilds and signs them off.
-
-Figures of release 2.0, from its whole sign-off run with ``--record``
-(``runs/release20.rst``, ``runs/signoff.csv``) and the own checks and port
-path report on its layout with that run's parasitics:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.1
-     - Release 2.0
-   * - Power at the workload (TT)
-     - 28.5 mW
-     - 16.9 mW
-   * - of it: SRAMs, clock network, sequential, combinational
-     - 16.7, 1.7, 4.6, 5.6 mW
-     - 5.3, 1.7, 4.5, 5.4 mW
-   * - of it: leakage
-     - 0.56 mW
-     - 0.56 mW
-   * - Setup, core_clk at SS
-     - +111.7 ps
-     - +136.2 ps
-   * - Hold, FF and SS
-     - +10.3 ps and +29.1 ps
-     - +9.2 ps and +34.3 ps
-   * - Input hold with no driver, FF (SS)
-     - +8.5 ps (+21.6)
-     - +15.0 ps (+30.1)
-   * - Port paths, setup SS and hold FF
-     - eq_* +279 and +33 ps, hz_* +187 and +21 ps, ldpc_* +279 and +73 ps
-     - eq_* +258 and +38 ps, hz_* +185 and +29 ps, ldpc_* +287 and +71 ps
-   * - Placed standard cells, area
-     - 30,205, 4,586.7 um²
-     - 29,388 with 810 spare cells, 4,529.3 um²
-   * - Static drop
-     - 0.27%
-     - 0.35%
-   * - Scan
-     - 16 chains, up to 320 flops
-     - chains 0 to 14 of 287 or 288 flops, chain 15 of 203
-
-The SRAM figure is each SRAM's Liberty power (0.13 mW, nearly all leakage,
-since each SRAM clock now runs only in the 0.047% of the workload's cycles in
-which the SRAM is enabled) and the 1.2 mW per SRAM that the specification adds
-as if each read every cycle. That allowance makes 4.8 mW of the 16.9 mW, and
-the SRAM power stays an estimate (Estimates above).
-
-Spare cells for fixes in metal: 15 clusters of 54 cells on a grid over the rows,
-every row within 28.3 um of one (``doc/specification.rst``, Spare cells). Each
-holds INVx1 and INVx2, BUFx2 and BUFx4, NAND2x1, NOR2x1, AND2x2, OR2x2, AO21x1,
-AOI21x1, OAI21x1, XOR2x2, XNOR2x2, six SDFHx1 and twelve TIELOx1 (LVT), 91.0 um²
-in all. Every input is tied low and every output is open; the instances are
-named ``spare_c<cluster>_<kind>_<n>`` and are in the GDS, the netlist and the
-power and cell figures. They are in no scan chain and need nothing from the
-SoC.
-
-Release 2.1
------------
-
-Release 2.1 adds bit 16 of LOAD_STATUS, CANCELLED, which tells firmware that
-a strobe on hz_load cancelled an earlier one (:doc:`interface`, Cancelled
-loads). It was made on the routed layout of release 2.0 by rewiring 14 of its
-spare cells, as after the base layers had gone to the mask shop. No cell was
-added, removed, resized or moved, so the base layers, M1, V4 to V9, M5 to M9
-and the power grid are those of release 2.0 (``runs/release21.rst``, Masks).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - View
-     - Release 2.1
-   * - Masks
-     - New V1, M2, V2, M3, V3 and M4; every other mask as in release 2.0
-   * - GDS
-     - New: ``build/views_eco2/calicut_npd.gds`` (``make signoff``, or
-       ``make synth flow-final eco2-synth flow-eco2 eco2-views``)
-   * - Liberty, SS and FF
-     - New: ``views/eco2/calicut_npd_ss.lib`` and ``_ff.lib``
-   * - Abstract
-     - Unchanged: ``views/calicut_npd.lef``
-   * - Pins, outline, supplies, blocked layers
-     - Unchanged
-   * - Function
-     - LOAD_STATUS bit 16 CANCELLED, set by a strobe 1 to 8 cycles after an
-       earlier one, cleared only by a core reset; bits 31:17 read 0.
-       Decisions bit-exact, latency 39, loop 12
-   * - Scan
-     - Chain 5 has 289 flops and chain 15 has 204, whose scan_out no longer
-       inverts; test patterns must be generated again
-
-The integrator swaps the GDS and the two Liberty models and times the top
-again. Firmware that sees LOADS lower than it expected reads CANCELLED: newly
-set means a strobe came too soon after another, still clear means a strobe
-went missing. Release 2.0's views stay in ``views/``, and ``make signoff``
-rebuilds and signs off both releases.
-
-Figures of release 2.1, from its whole sign-off run with ``--record`` and the
-own checks on its layout with that run's parasitics, against release 2.0's
-run of the same session (``runs/release21.rst``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 2.0
-     - Release 2.1
-   * - Setup, core_clk at SS, func and shift
-     - +136.2 ps, +763.8 ps
-     - +136.0 ps, +763.8 ps
-   * - Hold, FF and SS
-     - +9.2 ps and +34.3 ps
-     - +9.2 ps and +34.3 ps
-   * - Input hold with no driver, FF (SS)
-     - +15.0 ps (+30.1)
-     - +15.1 ps (+30.2)
-   * - Power at the workload (TT)
-     - 16.948 mW
-     - 16.952 mW
-   * - Static drop
-     - 0.35%
-     - 0.35%
-   * - Mean clock arrival core_clk, SS and FF
-     - 204.5 ps, 115.6 ps
-     - 204.5 ps, 115.6 ps
-   * - Port registers from their clock's mean, SS
-     - within 7.3 ps
-     - within 7.3 ps
-   * - SRAM clock leads over the core_clk registers, SS (FF)
-     - +14.4 to +20.0 ps (+6.4 to +10.7)
-     - +14.4 to +20.0 ps (+6.4 to +10.7)
-   * - Placed standard cells, area
-     - 29,388, 4,529.3 um²
-     - 29,388, 4,529.3 um², 14 spares in use, 796 left
-
-Release 3.0
------------
-
-Release 3.0 is a new base layout with the function of release 2.1, closed at
-core_clk 714 ps (1.40 GHz) and signed off at 714 ps and at 943 ps (1.06 GHz)
-on the same GDS. The outline, the pins, their order and shapes, the supplies
-and the blocked layers stay as in release 1.0, and its abstract equals
-``views/calicut_npd.lef`` byte for byte, so the chip takes it as a drop-in at
-either grade.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - View
-     - Release 3.0
-   * - GDS
-     - New: ``build/views/calicut_npd.gds`` (``make signoff``, or ``make
-       synth flow-final views``)
-   * - Liberty, SS and FF
-     - New: ``views/calicut_npd_ss.lib`` and ``_ff.lib``, one pair for both
-       grades
-   * - Abstract
-     - Unchanged: ``views/calicut_npd.lef``
-   * - Pins, outline, supplies, blocked layers
-     - Unchanged
-   * - Function, registers, latency
-     - As release 2.1 (LOAD_STATUS with CANCELLED), decisions bit-exact,
-       latency 39, loop 12
-   * - Scan
-     - New chains: 0 to 14 of 287 or 288 flops, 15 of 204; test patterns
-       must be generated again
-
-The chip picks the grade by its core_clk. The models' arcs do not depend on
-the period, so the same two Liberty files serve both grades, and the top is
-timed with its own core_clk. The block's constraints take the period from the
-Tcl variable ``core_period_value`` or the environment variable
-``CORE_PERIOD_VALUE`` (in ps, 714 by default); ``constraints/standard.sdc``
-sets 943 ahead of ``constraints/calicut_npd.sdc``. The port budgets are the
-same absolute times at both grades (eq_* 380 ps in, ldpc_* 425 ps out, hz_*
-470 ps in, APB 2.5 ns), so the neighbours see no change. core_rst_n and the
-scan ports in functional mode keep half the period, 357 ps at 714 ps.
-
-scan_en is now timed in shift mode as an input with the 3 ns budget of scan
-shift, at SS and FF, setup and hold, so the tester may change it at the shift
-clock within that budget, and the capture paths are timed at the shift
-clocks. Functional mode still holds scan_en at 0. A scan capture can still
-write an SRAM, as in release 2.0.
-
-The LOAD_STATUS bound stays 8 apb_clk cycles and the minimum APB reset one
-apb_clk cycle at both grades (:doc:`specification`, Load status).
-
-Figures of release 3.0, from the whole sign-off runs of both configurations
-on the one layout (``signoff/calicut_npd.toml`` at 714 ps,
-``signoff/calicut_npd_standard.toml`` at 943 ps) and the own checks with
-each run's parasitics (``runs/release30.rst``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - 1.40 GHz (714 ps)
-     - 1.06 GHz (943 ps)
-   * - Setup, core_clk at SS (FF)
-     - +19.1 ps (+110.6)
-     - +141.2 ps (+251.2)
-   * - Hold, FF and SS
-     - +9.1 ps and +34.3 ps
-     - +9.1 ps and +34.3 ps
-   * - Shift setup SS, hold FF
-     - +709.2 ps, +9.1 ps
-     - +709.2 ps, +9.1 ps
-   * - Power at the workload (TT), goal
-     - 20.72 mW, at most 23.5
-     - 17.06 mW, at most 19.0
-   * - of it: SRAMs, clock network, sequential, combinational
-     - 5.32, 2.20, 5.95, 7.25 mW
-     - 5.32, 1.67, 4.52, 5.54 mW
-   * - of it: leakage
-     - 0.58 mW
-     - 0.58 mW
-   * - Port paths, setup SS and hold FF
-     - eq_* +82 and +29 ps, hz_* +19 and +20 ps, ldpc_* +93 and +69 ps
-     - eq_* +311 and +29 ps, hz_* +248 and +20 ps, ldpc_* +322 and +69 ps
-   * - Input hold with no driver, FF (SS)
-     - +1.2 ps at hz_head[0] (+7.7)
-     - the same
-   * - Static drop
-     - 0.39%
-     - 0.30%
-   * - Placed standard cells, area
-     - 29,946 with 810 spare cells, 4,579.4 um²
-     - the same layout
-   * - SLVT share
-     - 13.95% (4,178 of 29,946)
-     - the same layout
-
-The worst setup path at 714 ps runs from hz_zone into the coefficient store,
-whose 470 ps budget leaves 244 ps inside the block. Release 2.1's views stay
-in its release commit f5ce740, and ``make release21`` rebuilds and signs off
-releases 2.0 and 2.1 from it.
-
-Release 4.0
------------
-
-Release 4.0 adds a second product, the wide derivative, for a chip that takes
-the kit's 256x256 SRAM. It holds the coefficients in two 256x256 SRAMs in
-place of the four 256x128, and keeps the function, the register map, the
-ports, the pins and the abstract of the base, so the chip's floorplan and
-firmware take either product unchanged. The base stays as released: its
-netlist, built from the release 4.0 sources, and its layout are those of
-release 3.0 byte for byte.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - View
-     - Base (four 256x128)
-     - Wide derivative (two 256x256)
-   * - GDS
-     - ``build/views/calicut_npd.gds`` (``make signoff``)
-     - ``build/wide/views/calicut_npd.gds`` (``make signoff``, or ``make
-       layout-wide``)
-   * - Liberty, SS and FF, both grades
-     - ``views/calicut_npd_ss.lib`` and ``_ff.lib``
-     - ``views/wide/calicut_npd_ss.lib`` and ``_ff.lib``
-   * - Abstract
-     - ``views/calicut_npd.lef``
-     - ``views/wide/calicut_npd.lef``, equal to ``views/calicut_npd.lef``
-       byte for byte
-   * - Pins, outline, supplies, blocked layers
-     - as release 1.0
-     - as release 1.0
-   * - SRAMs
-     - four fakeram_256x128
-     - two fakeram7_256x256 (``u_coef.u_sram01``, ``u_coef.u_sram23``)
-   * - Function, registers, latency
-     - as release 2.1
-     - as release 2.1; a write command takes two more core_clk cycles
-   * - Scan
-     - chains of release 3.0
-     - chains of its own (:doc:`interface`, Wide derivative); test patterns
-       must be generated for it
-
-The chip picks the product by the GDS and Liberty it places. Both products
-take the same core_clk grades and port budgets (Release 3.0 above).
-Firmware is the same for both: it writes SRAMs 0 to 3 with 128-bit
-words, and in the derivative each pair shares the words of one macro. A write
-command there reads the macro word, merges the staging word into its half and
-writes it back, so apb_pready of a write can come ceil(2 T\ :sub:`core` /
-T\ :sub:`apb`) apb_clk cycles later than in the base, one at either grade.
-Reads, clears and set loads take exactly as long as in the base, and the
-load timing, LOAD_STATUS and its bound K = 8, and the minimum APB reset of one
-cycle do not change (:doc:`specification`, Wide derivative).
-
-The kit's models give the 256x256 the leakage of the 256x128 (128.9 uW), so
-the derivative's two SRAMs leak half of what the base's four do. Its
-sign-off counts each 256x256 at 3.17 mW at 714 ps and 2.4 mW at 943 ps, twice
-the 256x128's allowance for twice the bits a read, where the base counts each
-256x128 at 1.2 mW at both grades. Both allowances are estimates for a read in
-every cycle, and the kit's SRAM views are typical only.
-
-
-Release 5.0
------------
-
-Release 5.0 adds a third product, the compact derivative, for a chip that is
-costed on die area. It is the base's netlist, byte for byte, with the four
-256x128 SRAMs, in an outline of 172.8 x 98.55 um: 2,394.6 um² less an
-instance (12.3%) and 4,789 um² less on a chip with two. The function, the
-register map, the firmware, both speed grades and the port budgets are the
-base's. The base and the wide derivative stay as released.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - View
-     - Base
-     - Compact derivative
-   * - GDS
-     - ``build/views/calicut_npd.gds`` (``make signoff``)
-     - ``build/compact/views/calicut_npd.gds`` (``make signoff``, or ``make
-       layout-compact``)
-   * - Liberty, SS and FF, both grades
-     - ``views/calicut_npd_ss.lib`` and ``_ff.lib``
-     - ``views/compact/calicut_npd_ss.lib`` and ``_ff.lib``
-   * - Abstract
-     - ``views/calicut_npd.lef``, 197.1 x 98.55 um
-     - ``views/compact/calicut_npd.lef``, 172.8 x 98.55 um
-   * - West pins (eq_*)
-     - release 1.0
-     - the same places
-   * - East pins (ldpc_*)
-     - release 1.0, on the edge at x 197.1 um
-     - the same rows, layers and sizes, on the edge at x 172.8 um
-   * - North pins (apb_*, hz_*) and south pins (clocks, reset, scan)
-     - release 1.0
-     - the same places, measured from the west edge
-   * - Supplies
-     - 18 M9 straps a net
-     - the 16 of them that lie within 172.8 um, at the same places
-   * - Scan
-     - chains of release 3.0
-     - chains of its own, of the same lengths; test patterns must be
-       generated for it
-
-The chip picks the product by the GDS, abstract and Liberty it places. To
-take the compact in place of the base, the chip's floorplan moves the block's
-east neighbour, the LDPC front end, 24.3 um west, with its channel on the
-same rows. The equalizer abuts the west edge as before, and the APB, head and
-zone select, clock, reset and scan connections keep their places, so the
-routes to the north and south edges do not change. The supply straps that the
-base had at x 175.8 to 190.8 um are gone with the block's east end, and the
-others stand where they were. ``make abstract-pins`` checks all of this
-against the base's abstract.
-
-The Liberty models are new, because the layout is new. The block's tree gives
-core_clk a mean arrival of 214.9 ps at SS and 121.3 ps at FF, and apb_clk
-173.0 ps and 98.5 ps; a top that balances its tree to the block's insertion
-delay takes these from the models. The SRAM clocks lead the registers by 18.0
-to 27.5 ps at SS, inside the 0 to 35 ps window of the base. Power at the
-workload is 20.85 mW at 714 ps and 17.16 mW at 943 ps (base 20.72 and
-17.06 mW), with the SRAMs counted at 1.2 mW each, and leakage 0.59 mW. The
-static drop inside the block is 0.34% at 714 ps with the supplies taken as
-ideal at the straps, also with each SRAM at 1.585 mW. Input hold with no
-driver is met at every data input at FF, by +15.9 ps at the eq_* pins that
-the equalizer abuts and by +1.6 ps at hz_zone[2], the worst, so no buffer is
-needed at the top for hold (``runs/release50.rst``).
-
-
-Release 4.1
------------
-
-Release 4.1 changes the wide derivative only, by a metal-only ECO on its
-release 4.0 layout: core_rst_n no longer reaches the macros' chip enables
-(:doc:`specification`, Release 4.1 of the wide derivative). Every cell stays
-where it was, so a chip that has taken release 4.0 re-spins six masks, V1,
-M2, V2, M3, V3 and M4, and keeps the base layers, M1 and V4 to M9
-(``runs/release41.rst``, Masks). The base and the compact derivative are
-unchanged.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - View
-     - Wide derivative, release 4.0
-     - Wide derivative, release 4.1
-   * - GDS
-     - ``build/wide/views/calicut_npd.gds``
-     - ``build/wide41/views/calicut_npd.gds`` (``make signoff``, or ``make
-       layout-wide``)
-   * - Liberty, SS and FF, both grades
-     - ``views/wide/calicut_npd_ss.lib`` and ``_ff.lib``
-     - ``views/wide41/calicut_npd_ss.lib`` and ``_ff.lib``
-   * - Abstract
-     - ``views/wide/calicut_npd.lef``
-     - unchanged, equal to ``views/calicut_npd.lef`` byte for byte
-   * - Scan chains
-     - chains of release 4.0
-     - the same chains and lengths
-   * - Reset
-     - no SRAM access at any edge with core_rst_n low
-     - the access selected for the first such edge completes
-
-The Liberty models are written again from the ECO layout. Their arcs differ
-from release 4.0's by the rewired nets only: the block's clock tree, its
-port registers and the clock arrivals at them are unchanged (core_clk's mean arrival 215.1 ps at SS and 120.9 ps at FF,
-apb_clk's 151.4 ps and 85.4 ps, the SRAM clocks +25.8 and +27.6 ps ahead at
-SS).
-Power at the workload is 22.18 mW at 714 ps and 16.95 mW at 943 ps, and
-the static drop 0.29% and 0.22%, all as in release 4.0.
-
-For firmware, the one difference is a write command that a core reset cuts
-at its WRITE step, the last cycle before its macro write. That write now
-completes, and the addressed half reads back new, where release 4.0 kept it
-old. The command still ends with apb_pslverr, as before, and a firmware that
-repeats a write after apb_pslverr writes the same word in either release.
-Every other step, a load in flight and the power-up sequence are as before
-(:doc:`interface`, Core reset in release 4.1).
-
-Input hold with no driver
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The check drives each data input with an ideal edge, no input delay (the
-limits' minimum of 0) and no driver. Wire and buffers that the top puts
-ahead of a pin add to the margin, and a top whose data arrives earlier than
-that edge, by clock skew between its launching register and the block or a
-faster launch, takes the difference from it. The worst margin of each
-product at FF, where each is tightest (``make input-hold``,
-``runs/release41.rst``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Product
-     - Worst data input
-     - eq_* (abutting the equalizer)
-     - core_rst_n
-   * - Base
-     - +1.2 ps, hz_head[0]
-     - +12.6 ps
-     - +11.3 ps, into ``u_sram0``'s chip enable
-   * - Wide derivative, release 4.1
-     - +0.3 ps, hz_head[2]
-     - +15.3 ps
-     - +28.8 ps, into a survivor flop's reset
-   * - Compact derivative
-     - +1.6 ps, hz_zone[2]
-     - +15.9 ps
-     - +8.5 ps, into ``u_sram3``'s chip enable
-
-The figures are the same at both grades, because hold does not depend on the
-period. At SS every product has +7.7 ps or more. The hz_* inputs are the
-tightest on every product: they end at the load_set flops, whose D pins also
-take the setup-critical hz_load path, so the layout could not pad them (row
-R7-10). A top whose hz_* data can change less than these margins after the
-block's clock edge at its pins must add delay ahead of them. The
-base and the compact keep core_rst_n in their chip enables, and their
-margins there are met, so nothing changes in their layouts.
+``calicut_npd.sdc`` is always read last. Sign-off reads ``func.sdc`` ahead
+of it at 714 ps, ``func.sdc`` and ``standard.sdc`` at 943 ps, and
+``shift.sdc`` alone for shift at either grade. ``calicut_npd.sdc`` takes
+the reference pin of each port delay from the procedure ``at_mean_arrival``
+of the sign-off installation, which must be at hand where the file is read.
+The written SDC in the views folder has those pins filled in.

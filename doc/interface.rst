@@ -5,8 +5,11 @@ calicut_npd takes one equalized sample per core_clk cycle on its west edge and
 returns one hard decision per cycle on its east edge, a fixed 39 cycles later.
 Firmware writes the coefficient sets into the block's SRAMs over APB, and the
 servo sequencer selects the set for the current head and zone with a strobe.
-This document gives everything that can be seen at the ports and registers. The
-arithmetic of the detector is in :doc:`specification`.
+This document gives everything that can be seen at the ports and registers. It
+holds for the three products, the base, the wide derivative and the compact
+derivative, except where a section says otherwise (Resets, Scan, Wide
+derivative, Compact derivative). The arithmetic of the detector is in
+:doc:`specification`.
 
 Cycles are counted from the cycle in which a sample or strobe is on the pins
 (cycle 0). Edge n is the rising edge of core_clk that ends cycle n - 1, so a
@@ -135,8 +138,8 @@ Head and zone select
 --------------------
 
 A strobe on hz_load in cycle c selects set s = 16 hz_head + hz_zone. The
-block then reads words 2s and 2s + 1 of all four SRAMs and writes the
-coefficient flops at fixed edges:
+block then reads words 2s and 2s + 1 of all four SRAMs (of both macros in the
+wide derivative) and writes the coefficient flops at fixed edges:
 
 .. list-table::
    :header-rows: 1
@@ -192,8 +195,8 @@ A strobe in cycle c' cancels the write of an earlier strobe in cycle c when the
 write is still ahead, that is when c' is at most c + 8. The load then
 restarts, and the old set stays in the flops until edge c' + 10. A strobe in
 cycle c + 9 lets the first write happen at edge c + 10 and writes again at
-edge c + 19. In release 2.1 and later a strobe that cancels a write also sets
-the flag CANCELLED in LOAD_STATUS (see Cancelled loads).
+edge c + 19. A strobe that cancels a write also sets the flag CANCELLED in
+LOAD_STATUS (see Cancelled loads).
 
 A load has priority over SRAM commands from APB. A command that reaches the
 core while a load is pending (from edge c + 1 to edge c + 10) waits until the
@@ -247,13 +250,11 @@ core and hold apb_pready low until the command ends.
    * - 0x018
      - LOAD_STATUS
      - RO
-     - Release 1.1 and later. Bits 6:0 SET, bit 7 LOADED, bits 15:8 LOADS, and in
-       release 2.1 and later bit 16 CANCELLED. Other bits read 0. A write ends
-       without error and changes nothing.
+     - Bits 6:0 SET, bit 7 LOADED, bits 15:8 LOADS, bit 16 CANCELLED. Other
+       bits read 0. A write ends without error and changes nothing.
 
 An access to any other offset ends with apb_pslverr high, changes nothing and
-reads 0. Release 1.0 has no LOAD_STATUS, so there an access to 0x018 also ends
-with apb_pslverr high. DATA0 to DATA3 and CMD are not reset by apb_presetn, and their value
+reads 0. DATA0 to DATA3 and CMD are not reset by apb_presetn, and their value
 after power-up is undefined.
 
 Commands
@@ -295,9 +296,8 @@ a clear command or a core reset. It is read through a two-stage synchronizer.
 Load status
 -----------
 
-LOAD_STATUS (release 1.1 and later) tells firmware which coefficient set the detector
-runs with and how many loads have completed, and from release 2.1 on whether a
-strobe has cancelled a load:
+LOAD_STATUS tells firmware which coefficient set the detector runs with, how
+many loads have completed and whether a strobe has cancelled a load:
 
 .. list-table::
    :header-rows: 1
@@ -317,11 +317,11 @@ strobe has cancelled a load:
      - Loads completed since the last core reset, modulo 256
    * - 16
      - CANCELLED
-     - Release 2.1 and later. A strobe has cancelled the write of an earlier
-       strobe since the last core reset
+     - A strobe has cancelled the write of an earlier strobe since the last
+       core reset
    * - 31:17
      -
-     - Read 0 (bits 31:16 in releases 1.1 to 2.0)
+     - Read 0
 
 A load is completed at the coefficient write, edge c + 10 of a strobe in
 cycle c. A strobe whose write a later strobe cancels is not counted, and
@@ -348,8 +348,8 @@ Cancelled loads
 
 LOADS counts completed loads only, so a strobe that cancels an earlier one
 shows up as a count lower than firmware expected, the same as a strobe that
-never came. From release 2.1 on, CANCELLED tells the two apart: the first is a
-strobe sent too soon after another, the second a missing one.
+never came. CANCELLED tells the two apart: the first is a strobe sent too
+soon after another, the second a missing one.
 
 CANCELLED is set by a strobe in cycle c' that cancels the write of an earlier
 strobe in cycle c, which is the case when c' - c is 1 to 8 cycles. The strobe
@@ -401,22 +401,23 @@ expects three loads, finds LOADS higher by two and sees CANCELLED newly set
 knows that at least one strobe came 8 or fewer cycles after the one before
 it.
 
+Resets
+------
 
 core_rst_n and apb_presetn are synchronous to their own clocks and each resets
 only its own domain.
 
 A core reset clears the path metrics, survivors, sample window, tentative
 decisions, the valid and sync delay lines, the coefficient flops and ideal
-values, any pending load, LOAD_OVERLAP, the ready flag and, in release 1.1
-and later, the three fields of LOAD_STATUS, with CANCELLED in release 2.1 and
-later. The datapath
-registers between the window and the branch metrics are not reset, because the
-cleared valid line masks them. After a core reset every coefficient is 0 until
-the next load, so the sequencer must complete an hz_load before the first valid
-sample. Samples and strobes are accepted from the first cycle in which
-core_rst_n is high again, and the decisions of those samples are exactly those
-of a detector that starts from the cleared state. The core's SRAM read-data
-register is not reset and changes only when a read command completes.
+values, any pending load, LOAD_OVERLAP, the ready flag and the fields of
+LOAD_STATUS (SET, LOADED, LOADS and CANCELLED). The datapath registers between
+the window and the branch metrics are not reset, because the cleared valid
+line masks them. After a core reset every coefficient is 0 until the next
+load, so the sequencer must complete an hz_load before the first valid sample.
+Samples and strobes are accepted from the first cycle in which core_rst_n is
+high again, and the decisions of those samples are exactly those of a detector
+that starts from the cleared state. The core's SRAM read-data register is not
+reset and changes only when a read command completes.
 
 An APB reset clears the command state, the request, the APB sides of the
 synchronizers and the response registers. apb_pready is low while apb_presetn
@@ -428,86 +429,235 @@ later are carried out when the core is ready. If the core had already accepted
 a command when the APB reset came, it completes the SRAM access but sends no
 acknowledge.
 
-In release 1.1 an APB reset also clears LOAD_STATUS, which then reads 0 until
-the first new copy of the core's state arrives. In release 2.1 and later that
-copy carries CANCELLED as the core holds it, since an APB reset does not reach
-the flag. A read set up in cycles R + 1
-to R + 5 returns 0 or that copy, and later reads follow the rules of Load
-status. Either value is one whole state, and the copy is newer than any state
-read before the reset. The order rule and the 8-cycle bound do not reach across an APB reset,
-and a read of 0 there does not mean that no load has completed. For this,
-core_clk must run while apb_presetn is low, and apb_presetn must stay low for
-at least ceil((3 T\ :sub:`core` + 1,886 ps) / T\ :sub:`apb`) apb_clk cycles,
-which is one cycle at the specified clocks and three with core_clk at 3.3 ns.
+An APB reset also clears LOAD_STATUS, which then reads 0 until the first new
+copy of the core's state arrives. That copy carries CANCELLED as the core
+holds it, since an APB reset does not reach the flag. A read set up in cycles
+R + 1 to R + 5 returns 0 or that copy, and later reads follow the rules of
+Load status. Either value is one whole state, and the copy is newer than any
+state read before the reset. The order rule and the 8-cycle bound do not
+reach across an APB reset, and a read of 0 there does not mean that no load
+has completed. For this, core_clk must run while apb_presetn is low, and
+apb_presetn must stay low for at least
+ceil((3 T\ :sub:`core` + 1,886 ps) / T\ :sub:`apb`) apb_clk cycles, which is
+one cycle at the specified clocks, three with core_clk at 3.3 ns and four
+with both clocks at the 10 ns of scan shift.
 
 The core's side of the request synchronizer is not reset by core_rst_n, and
-in release 1.1 neither is the core's side of the LOAD_STATUS handshake. A
-command that is pending at a core reset therefore keeps the ready flag low
-until the APB side has ended it with apb_pslverr. With no command pending, the
-ready flag is set again at the end of the first core_clk cycle with core_rst_n
-high, and commands set up from the third apb_clk cycle after that are carried
-out. Commands set up earlier either succeed or end with apb_pslverr.
+neither is the core's side of the LOAD_STATUS handshake. A command that is
+pending at a core reset therefore keeps the ready flag low until the APB side
+has ended it with apb_pslverr. With no command pending, the ready flag is set
+again at the end of the first core_clk cycle with core_rst_n high, and
+commands set up from the third apb_clk cycle after that are carried out.
+Commands set up earlier either succeed or end with apb_pslverr.
 
 If a valid sample sets LOAD_OVERLAP in the same cycle in which a clear command
 clears it, the flag stays set. A core reset also ends the guard window of a
 strobe made before it.
 
+Both resets are needed at power-up and after every scan test. From power-up
+core_rst_n and apb_presetn are held low with both clocks running, and no APB
+command, hz_load or valid sample comes before both are high. After a scan
+test every flop holds scan data, so both resets are applied again once both
+clocks run at their functional frequencies, before any APB command or
+hz_load, with apb_presetn as long as the bound above. The sequence is in
+:doc:`integration`, Firmware and sequencer rules.
+
 SRAM contents are kept through either reset. They are undefined after a scan
-test, and firmware writes them again. The SRAM chip enable is held low while
-scan_en is high or core_rst_n is low. Release 4.1 of the wide derivative
-differs at the first edge of a core reset (Wide derivative, Core reset in
-release 4.1).
+test, and firmware writes them again. In the base and the compact derivative
+the SRAM chip enable is held low while scan_en is high or core_rst_n is low.
+The wide derivative holds its macros' chip enables low while scan_en is high,
+and at a core reset it completes the access selected for the first edge that
+samples core_rst_n low and enables no macro after that edge until core_rst_n
+is high again (Wide derivative, Core reset in release 4.1).
 
 Scan
 ----
 
-The block has full scan with 16 chains of muxed scan flops. Chain 15 holds the
-apb_clk flops, chains 0 to 14 the core_clk flops, so no chain mixes clocks. In
-shift mode both clocks run at 100 MHz and scan_en is 1. Clock gates pass the
-clock while scan_en is 1, the SRAM clock gates of release 2.0 too, while the
-SRAM chip enables stay low, so shift writes no SRAM. A capture cycle can, so
-the SRAM contents are undefined after a scan test. The spare flops of release
-2.0 are in no chain. In release 2.1 the three spare flops that hold CANCELLED
-are in chains: chain 5 has 289 flops and chain 15 has 204, and scan_out[15]
-no longer inverts the bits it shifts. Test patterns of release 2.0 do not fit
-release 2.1.
+Every product has full scan with 16 chains of muxed scan flops. Chain 15
+holds the apb_clk flops and chains 0 to 14 the core_clk flops, so no chain
+mixes clocks. Spare flops are in no chain.
 
-Release 3.0 stitches its chains afresh, with the CANCELLED flops as ordinary
-flops of the RTL. scan_en may change in shift mode up to 3 ns after a shift
-clock edge, and the block is timed for it at SS and FF. The chains of release
-3.0, traced from its netlist by ``make scan-sim``:
+In shift, scan_en is 1 and both clocks run at 10 ns (100 MHz). Each chain
+moves one bit at every rising edge of its clock, from scan_in[n] to
+scan_out[n]. Clock gates pass the clock while scan_en is 1, the SRAM clock
+gates too. The shift constraints are ``constraints/shift.sdc``, read ahead of
+``constraints/calicut_npd.sdc``.
+
+core_clk and apb_clk are asynchronous in every mode, shift and capture
+included, and no path between them has a hold check. scan_en is timed into
+each domain against that domain's clock, at SS and FF, together with capture
+at the shift clocks. It may change up to 3 ns after a core_clk shift edge
+for chains 0 to 14 and up to 3 ns after an apb_clk shift edge for chain 15.
+A tester that changes it while both clocks run must meet both windows, for
+example with both shift clocks in phase, or it stops the clocks around the
+change. A capture pulses one clock at a time. A pattern that pulses both in
+one capture must mask the flops that capture across the clocks, which are
+the first stages of the synchronizers and the coefficient store's registers
+that take the staging word, command fields, read data and LOAD_STATUS
+snapshot from the other domain.
+
+The SRAM chip enables stay low while scan_en is 1, so shift neither reads nor
+writes an SRAM. A capture cycle can write one, so the SRAM contents are
+undefined after a scan test and firmware writes them again. The chains cannot
+test the SRAMs at block level, and neither can they test the SRAMs' shadow
+logic, the gates between the SRAM pins and the nearest flops.
+
+ASAP7's scan flop (SDFH) has only an inverted output, so a chain with an odd
+number of inversions between scan_in and scan_out inverts the bits it shifts.
+Patterns must take each chain's inversion into account.
+
+Each product's chains are stitched on its own layout, so test patterns of one
+product do not fit another. The compact derivative has the base's lengths and
+inversions in another order of flops. The scan shift simulation (``make
+scan-sim``, with ``PRODUCT=wide`` or ``PRODUCT=compact`` for a derivative)
+traced the chains from each product's final netlist, as recorded in
+``runs/release30.rst`` (base), ``runs/release40.rst`` and
+``runs/release41.rst`` (wide derivative, the same chains on release 4.1's
+netlist) and ``runs/release50.rst`` (compact derivative). Each cell gives the
+chain's flops, and "inv." marks a chain whose scan_out inverts:
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Clock
-     - Flops
-     - scan_out inverts
-   * - 0, 2, 5, 7, 10, 12
+     - Base
+     - Wide derivative
+     - Compact derivative
+   * - 0
      - core_clk
-     - 287
-     - yes
-   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+     - 287, inv.
+     - 287, inv.
+     - 287, inv.
+   * - 1
      - core_clk
      - 288
-     - no
+     - 288
+     - 288
+   * - 2
+     - core_clk
+     - 287, inv.
+     - 287, inv.
+     - 287, inv.
+   * - 3
+     - core_clk
+     - 288
+     - 288
+     - 288
+   * - 4
+     - core_clk
+     - 288
+     - 287, inv.
+     - 288
+   * - 5
+     - core_clk
+     - 287, inv.
+     - 288
+     - 287, inv.
+   * - 6
+     - core_clk
+     - 288
+     - 287, inv.
+     - 288
+   * - 7
+     - core_clk
+     - 287, inv.
+     - 288
+     - 287, inv.
+   * - 8
+     - core_clk
+     - 288
+     - 287, inv.
+     - 288
+   * - 9
+     - core_clk
+     - 288
+     - 288
+     - 288
+   * - 10
+     - core_clk
+     - 287, inv.
+     - 287, inv.
+     - 287, inv.
+   * - 11
+     - core_clk
+     - 288
+     - 288
+     - 288
+   * - 12
+     - core_clk
+     - 287, inv.
+     - 287, inv.
+     - 287, inv.
+   * - 13
+     - core_clk
+     - 288
+     - 288
+     - 288
+   * - 14
+     - core_clk
+     - 288
+     - 288
+     - 288
    * - 15
      - apb_clk
      - 204
-     - no
+     - 204
+     - 204
+   * - All
+     -
+     - 4,518
+     - 4,517
+     - 4,518
 
-Test patterns of release 2.1 do not fit release 3.0.
+The chain description of each product lists every chain's flops in shift
+order, from scan_in to scan_out, in the SCANCHAINS syntax of DEF, with the
+instance names of the product's final netlist. It is written from that
+netlist by ``scripts/scan_chains.py``. Each chain is one entry whose PARTITION
+names its clock and whose MAXBITS is its length. DEF has no field for the
+inversion at scan_out, so each file states the clock, length and inversion of
+every chain in comment lines ahead of the SCANCHAINS section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Base
+     - Wide derivative
+     - Compact derivative
+   * - Chain description
+     - ``views/calicut_npd_scan.def``
+     - ``views/wide41/calicut_npd_scan.def``
+     - ``views/compact/calicut_npd_scan.def``
+   * - Netlist
+     - ``build/views/calicut_npd.v``
+     - ``build/wide41/views/calicut_npd.v``
+     - ``build/compact/views/calicut_npd.v``
+   * - SRAM black box
+     - fakeram_256x128
+     - fakeram7_256x256
+     - fakeram_256x128
+
+No test patterns are generated for the block, since no pattern generator at
+hand takes a block of this size. Patterns are generated at chip level from
+the chain description, the shift protocol above with its constraints
+(``constraints/shift.sdc`` and ``constraints/calicut_npd.sdc``), the
+netlist, the kit's models of the ASAP7 standard cells that the netlist
+instantiates (asap7sc7p5t, LVT and SLVT, from OpenROAD-flow-scripts' asap7
+platform) and the SRAMs of that platform as black boxes. The block's Liberty
+models are one timing cell for the whole block and serve the chip's timing,
+not pattern generation (:doc:`integration`, Test protocol).
 
 Wide derivative
 ---------------
 
-Release 4.0 adds the wide derivative, which holds the coefficients in two
-256x256 SRAMs in place of four 256x128 (:doc:`specification`, Wide
-derivative). Its ports, pins, abstract, registers, load timing and decisions
-are those above, so firmware and the chip's floorplan take either product
-unchanged. Firmware still addresses SRAMs 0 to 3 with 128-bit words, and each
-pair of them shares the words of one macro, one half each.
+The wide derivative holds the coefficients in two 256x256 SRAMs in place of
+four 256x128 (:doc:`specification`, Wide derivative). Release 4.0 introduced
+it, and the product delivered is release 4.1. Its ports, pins, abstract,
+registers, load timing and decisions are those above, so firmware and the
+chip's floorplan take either product unchanged. Firmware still addresses
+SRAMs 0 to 3 with 128-bit words, and each pair of them shares the words of
+one macro, one half each.
 
 A read command and a clear take as long as in the base. A write command
 reads the macro word, merges the staging word into its half and writes the
@@ -528,14 +678,15 @@ than about 3.65 ns.
 Core reset in release 4.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 4.1 takes core_rst_n out of the macros' chip enables
+The wide derivative's macro chip enables do not take core_rst_n
 (:doc:`specification`, Release 4.1 of the wide derivative). The enable
-register is still reset synchronously, so the change is confined to the first
-core_clk edge that samples core_rst_n low, which we call edge R. An access
-that the core had selected for edge R now completes, where release 4.0 and
-the base drop it. From edge R on, no macro is enabled until core_rst_n is high
-again. What a command cut by the reset leaves behind depends on its step in
-the cycle that ends at edge R:
+register is reset synchronously, so the derivative differs from the base and
+the compact derivative only at the first core_clk edge that samples
+core_rst_n low, which we call edge R. An access that the core had selected
+for edge R completes, where the base and the compact derivative drop it. From
+edge R on, no macro is enabled until core_rst_n is high again. What a command
+cut by the reset leaves behind depends on its step in the cycle that ends at
+edge R:
 
 .. list-table::
    :header-rows: 1
@@ -554,7 +705,7 @@ the cycle that ends at edge R:
      - old value
    * - WRITE
      - the merged write of word a
-     - new value (old in release 4.0)
+     - new value
    * - CAPTURE, ACK
      - none
      - new value for a write, written at the end of WRITE
@@ -564,84 +715,38 @@ the cycle that ends at edge R:
 
 A load in flight can select a read of both macros at edge R in any step of
 a command, and that read is not captured either. In every case the other
-half of the macro word keeps its value, and the
-command ends as in release 4.0: CORE_READY falls, and the APB side ends the
-command with apb_pslverr unless the acknowledge got through in ACK. A read
-that was cut in ACCESS loads nothing, so DATA0 to DATA3 return what they held
-before, and a later read command returns the word as the table gives it. A
-load cut by the reset is aborted, and every coefficient is 0 until the next
-load. Firmware that repeats a write after apb_pslverr gets the same word in
-either release.
+half of the macro word keeps its value, and the command ends as on the base:
+CORE_READY falls, and the APB side ends the command with apb_pslverr unless
+the acknowledge got through in ACK. A read that was cut in ACCESS loads
+nothing, so DATA0 to DATA3 return what they held before, and a later read
+command returns the word as the table gives it. A load cut by the reset is
+aborted, and every coefficient is 0 until the next load. Firmware that
+repeats a write after apb_pslverr gets the word it writes, whichever step the
+reset cut.
 
 At power-up the registers are unknown until edge R, the enable register
 included, so one access with an unknown write enable, address and data can
-happen at edge R. Release 4.0 made none while core_rst_n was low. This does
-no harm. The SRAM contents are undefined at power-up, and no command can run
-before the reset ends, because CORE_READY is low until then, so such a write
-can only hit a word that firmware has not written yet. After edge R the enable
-register is 0, so both clock gates stay closed for the rest of the reset. The
-coefficient flops and ideal values are cleared through their own gates while
-core_rst_n is low, so no SRAM output reaches them, and the hold register is
-filled from the macro again before a merge or a load uses it.
+happen at edge R. This does no harm. The SRAM contents are undefined at
+power-up, and no command can run before the reset ends, because CORE_READY
+is low until then, so such a write can only hit a word that firmware has not
+written yet. The ready flag is itself unknown until edge R, so this holds
+only under the power-up rule of Resets: core_rst_n low from power-up with
+core_clk running, and no APB command before both resets are high. After
+edge R the enable register is 0, so both clock gates stay
+closed for the rest of the reset. The coefficient flops and ideal values are
+cleared through their own gates while core_rst_n is low, so no SRAM output
+reaches them, and the hold register is filled from the macro again before a
+merge or a load uses it.
 
 The base and the compact derivative keep core_rst_n in their chip enables, so
 the products differ only at edge R.
 
-SRAM contents are undefined after a scan test, as in the base, and shift
-neither reads nor writes the SRAMs. The derivative has chains of its own,
-traced from its netlist by ``make scan-sim PRODUCT=wide``, so test patterns
-of the base do not fit it:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Clock
-     - Flops
-     - scan_out inverts
-   * - 0, 2, 4, 6, 8, 10, 12
-     - core_clk
-     - 287
-     - yes
-   * - 1, 3, 5, 7, 9, 11, 13, 14
-     - core_clk
-     - 288
-     - no
-   * - 15
-     - apb_clk
-     - 204
-     - no
-
 Compact derivative
 ------------------
 
-Release 5.0 adds the compact derivative, the base in an outline of 172.8 x
-98.55 um (:doc:`specification`, Compact derivative). Its ports, registers,
-load timing, decisions and both speed grades are the base's, and so are its
-pins but the three ldpc_* outputs, which stand on the same rows of the
-narrower east edge. Firmware takes it unchanged.
-
-Its chains are stitched afresh on its own layout, with the lengths and
-inversions of release 3.0, but in another order of flops, so test patterns of
-the base do not fit it. As traced from its netlist by ``make scan-sim
-PRODUCT=compact``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Clock
-     - Flops
-     - scan_out inverts
-   * - 0, 2, 5, 7, 10, 12
-     - core_clk
-     - 287
-     - yes
-   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
-     - core_clk
-     - 288
-     - no
-   * - 15
-     - apb_clk
-     - 204
-     - no
+The compact derivative is the base in an outline of 172.8 x 98.55 um
+(:doc:`specification`, Compact derivative), delivered from release 5.0. Its
+ports, registers, load timing, decisions and both speed grades are the
+base's, and so are its pins but the three ldpc_* outputs, which stand on the
+same rows of the narrower east edge. Firmware takes it unchanged. Its chains
+have the base's lengths and inversions in another order of flops (Scan).

@@ -7,9 +7,41 @@ decision, 39 cycles later. A small neural network predicts the
 pattern-dependent noise of each sample from a window of five samples and four
 tentative decisions, and the branch metrics of an 8-state trellis subtract that
 prediction. The network's coefficients and the partial-response target come
-from four 256x128 SRAMs, written by firmware over APB and selected by head and
-zone. The block is hardened once, as one flat macro in ASAP7, and the SoC
-places two copies.
+from four 256x128 SRAMs (two 256x256 in the wide derivative), written by
+firmware over APB and selected by head and zone. The block is hardened as one
+flat macro in ASAP7, and the SoC places two copies.
+
+The block is delivered as three products with the same function, registers
+and ports. Each has a layout of its own, signed off at both speed grades
+(Speed grades):
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Base
+     - Wide derivative
+     - Compact derivative
+   * - Layout
+     - release 3.0
+     - release 4.1, a metal-only ECO of release 4.0's layout
+     - release 5.0
+   * - SRAMs
+     - four 256x128
+     - two 256x256
+     - four 256x128
+   * - Outline
+     - 197.1 x 98.55 um
+     - 197.1 x 98.55 um
+     - 172.8 x 98.55 um
+   * - RTL
+     - ``rtl/``
+     - ``rtl/`` with ``NPD_WIDE_SRAM``, patched by ``eco/wide41.patch``
+     - ``rtl/``, giving the base's netlist byte for byte
+   * - Described in
+     - this document
+     - Wide derivative
+     - Compact derivative
 
 The ports, registers and load timing are in :doc:`interface`. The bit-exact
 reference is ``model/npd_model.py``, which follows this document. The RTL is
@@ -230,9 +262,11 @@ Coefficient sets
 
 The SRAMs hold 128 sets (8 heads times 16 zones) of 1,024 bits. Set
 s = 16 head + zone is split into eight 128-bit slices, and slice j is word
-2s + (j mod 2) of SRAM j div 2. SRAMs 0 and 1 stand north and hold the hidden
-layer's fields. SRAMs 2 and 3 stand south and hold the output layer's fields,
-both shifts and the target.
+2s + (j mod 2) of SRAM j div 2. SRAMs 0 and 1 stand at the west end and hold
+the hidden layer's fields. SRAMs 2 and 3 stand at the east end and hold the
+output layer's fields, both shifts and the target. The two vectors keep the
+names north and south from the plan, which laid the SRAMs along those edges
+(Floorplan).
 
 The north vector is the 512 bits {slice 3, slice 2, slice 1, slice 0} and the
 south vector {slice 7, slice 6, slice 5, slice 4}, slice 0 in the lowest bits.
@@ -304,11 +338,11 @@ Clocks, resets and modes
      - 8 ps
 
 943 ps is 1.06 GHz and 714 ps is 1.40 GHz, each rounded down to a whole
-picosecond. From release 3.0 one layout is signed off at both periods (see
-Speed grades), and releases up to 2.1 have the 943 ps grade only. The two clocks are
-asynchronous in both modes. Timing is signed off at SS (0.63 V, 100 C) with
-5% on-chip variation, and hold also at FF. The SRAM has only a typical view,
-so its arcs carry a 10% derate.
+picosecond. Each product's layout is signed off at both periods (see Speed
+grades). The two clocks are asynchronous in both modes, capture included.
+Timing is signed off at SS (0.63 V, 100 C) with 5% on-chip variation, and
+hold also at FF. The SRAM has only a typical view, so its arcs carry a 10%
+derate.
 
 Only the coefficient store crosses between the clocks. The APB side and the
 core exchange each command with a four-phase request and acknowledge through
@@ -325,15 +359,15 @@ leave it at least two core_clk periods (1,428 ps at 714 ps).
 
 Resets are synchronous and active low, and each resets only its own domain
 (see :doc:`interface`). There are two modes, ``func`` and ``shift``. In sign-off
-``func`` holds scan_en at 0 by case analysis. From release 3.0 ``shift`` times
-scan_en as an input like any other, with 0 to 3 ns of the 10 ns cycle as its
-budget in both domains, so its rising and falling edges are checked for setup
-and hold at SS and FF, and the capture paths are timed at the shift clocks
-with it. Up to release 2.1 ``shift`` held scan_en at 1. The layout flow's own
-constraints leave scan_en free with no input delay, because a clock gate whose
-test enable is held at 1 passes no clock edge in the timer and its registers
-would go unrepaired, and because half of 714 ps as its budget made the scan_en
-tree the worst path at placement.
+``func`` holds scan_en at 0 by case analysis. ``shift`` times scan_en as an
+input like any other, with 0 to 3 ns of the 10 ns cycle as its budget in
+each domain, after that domain's own clock edge, so its rising and falling
+edges are checked for setup and hold at SS and FF, and the capture paths are
+timed at the shift clocks with it. The
+layout flow's own constraints leave scan_en free with no input delay, because
+a clock gate whose test enable is held at 1 passes no clock edge in the timer
+and its registers would go unrepaired, and because half of 714 ps as its
+budget made the scan_en tree the worst path at placement.
 
 Scan is full scan with muxed scan flops (ASAP7 SDFH), 16 chains. Chain 15
 holds the apb_clk flops and chains 0 to 14 the core_clk flops, so no chain
@@ -341,14 +375,15 @@ mixes clocks. Clock gates are ICG cells whose test enable is scan_en. The
 scan ports stand in the RTL with scan_out tied low, and the layout flow swaps
 the flops for their scan twins after the floorplan, stitches the chains by
 location after global placement and stitches them again by clock leaf once
-the clock tree stands (see Scan order and hold cells).
+the clock tree stands (see Scan order and hold cells). The chains of each
+product, and the files that describe them, are in :doc:`interface`, Scan.
 
 Load status
 -----------
 
-Release 1.1 adds the read-only APB register LOAD_STATUS at offset 0x018, so
-that firmware can see which coefficient set the detector runs with and count
-the loads that the servo sequencer makes. Release 1.0 has no such register.
+The read-only APB register LOAD_STATUS at offset 0x018 lets firmware see
+which coefficient set the detector runs with and count the loads that the
+servo sequencer makes.
 
 .. list-table::
    :header-rows: 1
@@ -368,11 +403,11 @@ the loads that the servo sequencer makes. Release 1.0 has no such register.
      - Loads completed since the last core reset, modulo 256
    * - 16
      - CANCELLED
-     - Release 2.1 and later. A strobe has cancelled the write of an earlier
-       strobe since the last core reset (see Cancelled loads)
+     - A strobe has cancelled the write of an earlier strobe since the last
+       core reset (see Cancelled loads)
    * - 31:17
      -
-     - Read 0 (bits 31:16 in releases 1.1 to 2.0)
+     - Read 0
 
 A load is completed at the edge where it writes the coefficient flops, edge
 c + 10 for a strobe in cycle c. At that edge three core_clk registers take
@@ -386,9 +421,8 @@ apb_pslverr low, and a write changes nothing.
 
 Strobes 9 cycles apart each complete a load, so the status can change every
 9 core_clk cycles, faster than any synchronizer into apb_clk can follow, and
-its three fields must stay together. It therefore crosses as a 16-bit
-snapshot (17 bits in release 2.1 and later) under a free-running two-phase
-handshake:
+its fields must stay together. It therefore crosses as a 17-bit snapshot
+under a free-running two-phase handshake:
 
 * The APB side owns a request bit. The core passes it through a two-stage
   synchronizer, and a third core flop, the acknowledge, follows the
@@ -414,11 +448,10 @@ two clocks are not declared asynchronous, so timing sign-off checks each
 bound. 943 ps fits inside both windows, which are at least 1,428 ps long at
 the 1.40 GHz grade and 1,886 ps at the 1.06 GHz grade.
 
-A read therefore returns SET, LOADED and LOADS (and CANCELLED in release 2.1
-and later) of one state of the core. The
-core takes its snapshots at increasing edges, and each one replaces the
-previous one in the APB register, so two reads return states in the order the
-core held them. A read may skip states, because a round takes 3 apb_clk
+A read therefore returns SET, LOADED, LOADS and CANCELLED of one state of
+the core. The core takes its snapshots at increasing edges, and each one
+replaces the previous one in the APB register, so two reads return states in
+the order the core held them. A read may skip states, because a round takes 3 apb_clk
 cycles at the specified clocks (4 when a synchronizer resolves late) and
 loads can complete every 9 core_clk cycles.
 
@@ -477,20 +510,19 @@ stale acknowledge in the synchronizer. The handshake then runs one transition
 out of step until a pair cancels, and several snapshots can be taken while
 they change, so reads can mix two states for a while.
 
-The change adds 35 core_clk flops (the three registers, the synchronizer, the
-acknowledge and the snapshot) and 20 apb_clk flops (the request, the first-round
-flag, the synchronizer and the APB register). It changes no other register,
-port or latency.
+The register takes 37 core_clk flops (SET, LOADED, LOADS and CANCELLED, the
+synchronizer, the acknowledge and the snapshot) and 21 apb_clk flops (the
+request, the first-round flag, the synchronizer and the APB register). It
+touches no other register, port or latency.
 
 Cancelled loads
 ~~~~~~~~~~~~~~~
 
-Release 2.1 adds the flag CANCELLED in bit 16 of LOAD_STATUS. LOADS does not
-count a load that a later strobe cancels, so without the flag firmware sees a
-strobe sent too soon after another only as a missing load (:doc:`interface`,
-Cancelled loads). Nothing else changes at the ports. The decisions stay bit
-for bit those of release 2.0, 39 cycles after their samples, one a cycle, with
-the 12-stage loop.
+CANCELLED, bit 16 of LOAD_STATUS, tells a cancelled load from a missing one.
+LOADS does not count a load that a later strobe cancels, so without the flag
+firmware would see a strobe sent too soon after another only as a missing load
+(:doc:`interface`, Cancelled loads). The flag changes nothing else at the
+ports or in the decisions.
 
 The core follows a load with a step count. A strobe in cycle c is captured at
 edge c + 1, and the count then runs from 2 in cycle c + 2 to 10 in cycle
@@ -513,14 +545,15 @@ completed load. An APB reset clears only the APB register, and the first
 snapshot after it carries the flag again. After a core reset every field,
 the flag included, reads 0 once the cleared state has crossed.
 
-The change adds 2 core_clk flops (the flag and its bit of the snapshot) and
-1 apb_clk flop (its bit of the APB register).
+The flag takes 2 of the register's core_clk flops (the flag and its bit of
+the snapshot) and 1 of its apb_clk flops (its bit of the APB register).
 
 Power, hold and spare cells
 ---------------------------
 
-Release 2.0 keeps the function of release 1.1 and the abstract of release
-1.0, and changes three things in the base layout.
+Every product clocks its SRAMs through clock gates, orders its scan chains
+by clock leaf and carries spare cells over its rows. Release 2.0 brought the
+three into the base layout.
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
@@ -529,8 +562,9 @@ In release 1.1 each SRAM clock pin takes every core_clk edge, and each edge
 charges about 2.7 pJ of internal energy in the pin (1.345 pJ a transition in
 the SRAM's Liberty), 2.85 mW per SRAM at 1.06 GHz. An SRAM only acts at an
 edge where its chip enable is high, which happens during set loads and
-commands. Release 2.0 therefore clocks each SRAM through its own clock gate
-(``u_coef.u_gate_sram0`` to ``u_gate_sram3``, the kit's ICG):
+commands. From release 2.0 each SRAM is therefore clocked through its own
+clock gate (``u_coef.u_gate_sram0`` to ``u_gate_sram3``, the kit's ICG), and
+each macro of the wide derivative through one of its own (Wide derivative):
 
 .. list-table::
    :header-rows: 1
@@ -541,6 +575,7 @@ commands. Release 2.0 therefore clocks each SRAM through its own clock gate
      - core_clk
    * - ENA
      - the SRAM's chip enable, sram_select & core_rst_n & !scan_en
+       (sram_select & !scan_en in the wide derivative)
    * - SE
      - scan_en
    * - GCLK
@@ -552,19 +587,22 @@ reads or writes. Decisions, latency and loop are unchanged. Between enabled
 edges the SRAM's read data holds its last value, where a free clock left it
 undefined in the kit's model. Nothing reads it there: the hold register, the
 coefficient flops and the command read each take it one cycle after an
-enabled edge. A core reset closes the gate with the chip enable. In scan shift
-the test enable opens the gate while the chip enable stays low, so shift never
-writes an SRAM. A scan capture can, and the SRAM contents are undefined after
-a scan test.
+enabled edge. A core reset closes the gate with the chip enable, in the wide
+derivative after the reset's first edge (Release 4.1 of the wide derivative).
+In scan shift the test enable opens the gate while the chip enable stays low,
+so shift never writes an SRAM. A scan capture can, and the SRAM contents are
+undefined after a scan test.
 
 Each gate stands at its SRAM's clock pin and drives the pin through a BUFx12f.
 A BUFx12f beside a buffer of the register tree drives the wire to the gate.
 The layout flow tries that driver on the nearest leaf and on each buffer above
 it, and keeps the one that brings the SRAM clock closest to 20 ps ahead of the
-registers' mean arrival at SS and FF. The SRAM inputs need 50 ps of hold, and
-an earlier SRAM clock saves hold cells there, but it costs the same amount of
-setup on the gate's enable, whose path starts at core_rst_n with half the
-period as its budget. A 50 ps lead left that path at +76.8 ps before routing.
+registers' mean arrival at SS and FF. The compact derivative aims at 18 ps and
+also tries the tree's smaller buffers (Compact derivative). The SRAM inputs
+need 50 ps of hold, and an earlier SRAM clock saves hold cells there, but it
+costs the same amount of setup on the gate's enable, whose path starts at
+core_rst_n with half the period as its budget. In release 2.0's layout a
+50 ps lead left that path at +76.8 ps before routing (``runs/release20.rst``).
 
 Scan order and hold cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -576,16 +614,49 @@ east. The core_clk flops, leaf after leaf, are cut into 15 chains of equal
 length (287 or 288 flops), so that each cut splits at most one leaf. Within a
 chain the leaves run north along the western half and back south along the
 eastern half, and the flops of one leaf follow the shortest next step. Chain
-15 takes the 203 apb_clk flops the same way. The last flop of each chain must
-be a reset flop that captures from its own clock alone, as before, and a chain
-without one trades its last flop for the nearest such flop of another core
-chain. Neighbours on one leaf see the same clock edge, so most links need no
-hold cell. In the release 2.0 layout the flop-to-flop scan wire fell from
-10,514 um to 9,073 um, and 933 hold cells remain (2,330 in release 1.0).
+15 takes the 204 apb_clk flops the same way. The last flop of each chain must
+be a reset flop that captures from its own clock alone, and a chain without
+one trades its last flop for the nearest such flop of another core chain.
+Neighbours on one leaf see the same clock edge, so most links need no hold
+cell. The compact derivative takes the leaves from the latest clock arrival
+at FF to the earliest instead (Compact derivative).
 
 Where a path still misses hold, repair may use the kit's hold cells (HB1xp67
 to HB4xp67), which the flow's cell list used to bar with the other weak xp
-cells. One of them replaces a chain of two or three BUFx2.
+cells. One of them replaces a chain of two or three BUFx2. The hold cells of
+each product's layout, against the limit of 1,165:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold cells
+     - Base
+     - Wide derivative
+     - Compact derivative
+   * - On scan links
+     - 357
+     - 232
+     - 251
+   * - At the SRAMs
+     - 61
+     - 21
+     - 50
+   * - At ports
+     - 89
+     - 140
+     - 132
+   * - Elsewhere
+     - 517
+     - 256
+     - 530
+   * - Total
+     - 1,024
+     - 649
+     - 963
+   * - Run
+     - ``runs/release30.rst``
+     - ``runs/release40.rst``, unchanged in ``runs/release41.rst``
+     - ``runs/release50.rst``
 
 Spare cells
 ~~~~~~~~~~~
@@ -625,53 +696,24 @@ placement, so the rest places around them. Their names follow
 ``spare_c<cluster>_<kind>_<n>`` (``spare_c3_nand2_1``, ``spare_c3_tie_0``).
 They take 91.0 um², about 2% of the standard-cell area.
 
-Release 2.1 builds its flag on 14 spares of cluster c5, which stands 2 to
-10 um from the load step logic and 10 to 25 um from the LOAD_STATUS flops.
-The RTL of the flag was mapped by hand onto the gates at hand, with the nets
-of release 2.0 that already carry the terms it needs:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - Spare
-     - Function
-   * - ``spare_c5_sdfh_0``
-     - CANCELLED (core_clk, clknet_leaf_43_core_clk). D =
-       AOI21(QN, OR2(not load_strobe, NAND2(step <= 9, step != 0)),
-       not core_rst_n)
-   * - ``spare_c5_sdfh_1``
-     - Snapshot bit 16 (core_clk, same leaf). D = OAI21(hold, QN of the
-       flag, OR2(take, QN)), with hold and take from XNOR2 and XOR2 of the
-       request synchronizer and the acknowledge
-   * - ``spare_c5_sdfh_2``
-     - LOAD_STATUS bit 16 (apb_clk, clknet_leaf_3_apb_clk). D = AOI21(hold,
-       QN, AO21(INV(hold), QN of the snapshot bit, not apb_presetn))
-   * - ``spare_c5_oai21_1``
-     - apb_prdata[16] D = OAI21(word 6 not read, QN of bit 16, old term), in
-       place of the old inverter's output
-
-The new flops join the chain of their own clock: the two core flops between
-load_step[2] and load_step[3] in chain 5, the APB flop ahead of apb_state[0]
-in chain 15, with scan enable from a scan_en leaf that runs on M2 to M4 only.
-Only V1, M2, V2, M3, V3 and M4 change. ``eco/eco2_map.tcl`` lists every pin
-that changes, ``flow/metal_eco.tcl`` makes the change on the routed 2.0
-database and ``runs/release21.rst`` records it.
+The base and the compact derivative use no spare cell. Release 4.1 of the
+wide derivative uses one, the OR2 ``spare_c10_or2_1``, and ties an input that
+it cuts from core_rst_n to the tie-low net of cluster c1, which leaves 809
+spares (``eco/wide41_map.tcl``, ``runs/release41.rst``).
 
 Speed grades
 ------------
 
-From release 3.0 one layout serves two speed grades. The 1.40 GHz grade runs
+Each product's layout serves two speed grades. The 1.40 GHz grade runs
 core_clk at 714 ps and the 1.06 GHz grade at 943 ps, the longest period that
-the limits accept. Both are signed off on the same GDS, with the same
-abstract and the same pair of Liberty models, because the models' arcs do
-not depend on the period. Only the constraints differ: ``core_period_value``
-in the constraints, or the environment variable ``CORE_PERIOD_VALUE``,
-picks the period, and the default is 714 ps. Everything else is as the
-requirements state for 943 ps, at SS with 5% OCV and 28 ps uncertainty for
-setup, at SS and FF with 8 ps for hold. The function, the latency of 39
-cycles, one decision a cycle and the loop of 12 cycles are those of release
-2.1 at both grades.
+the limits accept. Both are signed off on the product's one GDS, with the same
+abstract and the same pair of Liberty models, because the models' arcs do not
+depend on the period. Only the constraints differ: ``core_period_value`` in
+the constraints, or the environment variable ``CORE_PERIOD_VALUE``, picks the
+period, and the default is 714 ps. Everything else is as the requirements
+state for 943 ps, at SS with 5% OCV and 28 ps uncertainty for setup, at SS and
+FF with 8 ps for hold. The function, the latency of 39 cycles, one decision a
+cycle and the loop of 12 cycles are the same at both grades.
 
 The neighbours' budgets do not shrink with this block's clock, so the ports
 keep them in absolute time: eq_* 380 ps in, ldpc_* 425 ps out, hz_* 470 ps
@@ -681,37 +723,43 @@ At 714 ps every register path and the fixed port budgets lose 229 ps against
 the 943 ps grade, and paths from and to half-period ports lose 114.5 ps.
 
 Synthesis maps the logic at 943 ps. At 714 ps its netlist, with the flops
-counted as their scan twins, takes 4,747 um², 55.2% of the fixed core, and
-the outline of release 1.0 allows a start at 53% at most. The 943 ps netlist
-takes 4,258.5 um², 52.6%. The layout closes 714 ps from placement on: repair
-sizes the cells and uses SLVT where a path needs it, with 25 ps of setup in
-hand at the placement's estimate. No RTL register was moved. The loop's 12
-cycles could in principle be rebalanced, but a register moved across the
-loop can change the edge at which the coefficients are read relative to a
-load step, and any such change must keep that edge.
+counted as their scan twins, takes 4,747 um², 55.2% of the fixed core, and the
+base's outline, fixed since release 1.0, allows a start at 53% at most. The
+943 ps netlist takes 4,258.5 um², 52.6%. The layout closes 714 ps from
+placement on: repair sizes the cells and uses SLVT where a path needs it, with
+25 ps of setup in hand at the placement's estimate. No RTL register was moved.
+The loop's 12 cycles could in principle be rebalanced, but a register moved
+across the loop can change the edge at which the coefficients are read
+relative to a load step, and any such change must keep that edge.
 
 The power goals are 23.5 mW at 714 ps and 19.0 mW at 943 ps, both at the
 workload and leakage included. Release 2.0 took 16.95 mW at 943 ps, 16.0 pJ a
 decision. At 1.40 GHz the same energy is 22.4 mW, and 23.5 mW allows 16.8 pJ,
-5% more, for the sizing and SLVT that the fast grade needs. SLVT stays at
-most 25% of the cells at both grades, since it is one layout.
+5% more, for the sizing and SLVT that the fast grade needs. The wide
+derivative's goal at 943 ps is 17.5 mW (Wide derivative). SLVT stays at most
+25% of the cells at both grades, since it is one layout.
 
 The static drop check counts each SRAM at the 1.2 mW of the limits, a figure
 for 1.06 GHz. Scaled with the clock it is 1.585 mW at 1.40 GHz, so the drop is
-analysed a second time with that figure (``runs/release30.rst``).
+analysed a second time with that figure (``runs/release30.rst``). The
+derivatives are analysed a second time with their own SRAM figures
+(``runs/release40.rst`` for the wide macros, ``runs/release50.rst``).
 
 Wide derivative
 ---------------
 
-Release 4.0 adds a second product, the wide derivative, for chips that take
-the kit's 256x256 SRAM (fakeram7_256x256, 33.25 x 84 um, 256-bit words, no
-write mask). It holds the coefficients in two of them in place of the four
-256x128, and keeps the function, the register map, the ports, the pins and
-the abstract of the base, so a chip's floorplan and firmware take either
-product unchanged. The derivative is the same RTL built with the define
-``NPD_WIDE_SRAM``, which its design files (``design_wide.json`` and
-``design_wide_standard.json``) give. Only the coefficient store and its SRAM
-wrapper change.
+The wide derivative is a second product for chips that take the kit's 256x256
+SRAM (fakeram7_256x256, 33.25 x 84 um, 256-bit words, no write mask). It holds
+the coefficients in two of them in place of the four 256x128, and keeps the
+function, the register map, the ports, the pins and the abstract of the base,
+so a chip's floorplan and firmware take either product unchanged. The
+derivative is the same RTL built with the define ``NPD_WIDE_SRAM``, which its
+design files (``design_wide.json`` and ``design_wide_standard.json``) give.
+Only the coefficient store and its SRAM wrapper change. Release 4.0 introduced
+the derivative. The product delivered is release 4.1, whose patch
+(``eco/wide41.patch``) takes core_rst_n out of the macros' chip enables and
+whose layout is a metal-only ECO of release 4.0's (Release 4.1 of the wide
+derivative).
 
 Word map
 ~~~~~~~~
@@ -801,14 +849,15 @@ first, a command that arrives during a load waits) hold as written.
 LOAD_STATUS. The snapshot handshake does not touch the command logic, so K is
 still derived from D + 4 T\ :sub:`c` and stays 8 at both grades.
 
-A core reset or CORE_READY falling. The chip enables are gated by core_rst_n
-and the enable register is reset, so no macro edge happens while core_rst_n is
-low. A reset before the write edge leaves the word as it was, and a reset after
-it leaves the new half. The other half is written only with its own value,
-read by the same command. CORE_READY falls with the reset, and the APB side
-ends the command with apb_pslverr, as the base does, and the addressed SRAM
-word then holds its old or its new value. Release 4.1 completes the write
-whose edge is the reset's first (Release 4.1 of the wide derivative).
+A core reset or CORE_READY falling. The enable register is reset
+synchronously, so after the first edge that samples core_rst_n low (edge R)
+no macro edge happens while core_rst_n is low. The access selected for edge R
+itself completes (Release 4.1 of the wide derivative). A reset whose edge R
+comes before the write edge leaves the word as it was, and a reset whose edge
+R is the write edge or a later one leaves the new half. The other half is
+written only with its own value, read by the same command. CORE_READY falls
+with the reset, and the APB side ends the command with apb_pslverr, as the
+base does, and the addressed SRAM word then holds its old or its new value.
 
 An APB reset. The core completes every step it has started, the write
 included. A new request must not reach the CAPTURE of the old command. After
@@ -836,17 +885,18 @@ Layout
 ~~~~~~
 
 The derivative has its own layout in the same outline (197.1 x 98.55 um), with
-the pins of release 1.0, and its abstract equals ``views/calicut_npd.lef``
-byte for byte. ``u_sram01`` stands upright at the west end of the core,
-mirrored so that its pins face east, and ``u_sram23`` at the east end with its
-pins facing west. Each keeps a 3 um pin channel. The two macros take
-5,586 um² against 5,618 um² for the four, and the band between them is
-122.5 um wide against 102.1 um. All 523 signal pins of a macro lie on its
-inner edge, 267 more than on one 256x128, which makes pin escape and the
-channel in front of each macro the floorplan's main risk. The grid, the clock
-gates at the macros' clock pins, the spare cells (15 clusters over the wider
-band) and the scan chains (stitched afresh) follow the base. Both grades are
-signed off on this one layout, with the port budgets of release 3.0.
+the base's pins, and its abstract equals ``views/calicut_npd.lef`` byte for
+byte. ``u_sram01`` stands upright at the west end of the core, mirrored so
+that its pins face east, and ``u_sram23`` at the east end with its pins facing
+west. Each keeps a 3 um pin channel. The two macros take 5,586 um² against
+5,618 um² for the four, and the band between them is 122.5 um wide against
+102.1 um. All 523 signal pins of a macro lie on its inner edge, 267 more than
+on one 256x128, which makes pin escape and the channel in front of each macro
+the floorplan's main risk. The grid, the clock gates at the macros' clock
+pins, the spare cells (15 clusters over the wider band) and the scan chains
+(stitched afresh) follow the base. Both grades are signed off on this one
+layout, with the port budgets of the base. Release 4.1 changes only its V1 to
+M4 wiring.
 
 The write data of each macro comes from the command flops and the hold
 register through the merge multiplexer, all of which stand beside the pins.
@@ -878,8 +928,9 @@ figure for a macro that the layout lacks, so the derivative's configurations
 include the locked limits without their 256x128 entry
 (``signoff/calicut_npd_wide.limits.toml``, written and checked by
 ``scripts/wide_limits.py``). The power goals are
-23.5 mW at 714 ps, that of release 3.0, and 17.5 mW at 943 ps, where release
-3.0 took 17.06 mW with the same SRAM allowance of 4.8 mW.
+23.5 mW at 714 ps, that of the base, and 17.5 mW at 943 ps, where the base
+(release 3.0) took 17.06 mW with the same SRAM allowance of 4.8 mW
+(``runs/release30.rst``).
 
 Release 4.1 of the wide derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -910,7 +961,8 @@ at edge R: the word then takes its new value, where release 4.0 kept the old
 one (:doc:`interface`, Core reset in release 4.1). Every other step reads or
 does nothing at edge R, and a read at edge R is never captured, because the
 command and any load end there. The base and the compact derivative keep the
-term.
+term. With the term gone, the worst input hold of core_rst_n with no driver
+at FF is +28.8 ps, into ``u_acs.survivor[24]`` (``runs/release41.rst``).
 
 The scan enable term stays, so no macro is enabled in shift, and the rule
 behind the write-data hold exception still holds: ``sram_write`` is high only
@@ -920,19 +972,21 @@ reset cycles too.
 
 At power-up the enable register is unknown until edge R, so one access of
 unknown kind can happen there. The SRAM contents are undefined at power-up,
-and no firmware write can come before the reset ends, the clock gates are
-closed from edge R to the end of the reset, and
-the coefficient flops and ideal values are reset through their own gates, so
-no unknown SRAM output reaches them.
+and no firmware write can come before the reset ends, provided core_rst_n
+is low from power-up with core_clk running and no APB command comes before
+both resets are high (:doc:`integration`, Firmware and sequencer rules).
+The clock gates are closed from edge R to the end of the reset, and the
+coefficient flops and ideal values are reset through their own gates, so no
+unknown SRAM output reaches them.
 
 Compact derivative
 ------------------
 
-Release 5.0 adds a third product for chips that are costed on die area: the
-base, with its RTL, netlist, four 256x128 SRAMs, register map and both speed
-grades, in an outline of 172.8 x 98.55 um. That is 17,029 um² against
-19,424 um², 12.3% less an instance and 4,790 um² less on a chip that carries
-two. The design files ``design_compact.json`` and
+The compact derivative, from release 5.0, is a third product for chips that
+are costed on die area: the base, with its RTL, netlist, four 256x128 SRAMs,
+register map and both speed grades, in an outline of 172.8 x 98.55 um. That is
+17,029 um² against 19,424 um², 12.3% less an instance and 4,790 um² less on a
+chip that carries two. The design files ``design_compact.json`` and
 ``design_compact_standard.json`` name the base's sources without a define, so
 synthesis gives the base's netlist byte for byte, and ``make compact-netlist``
 compares the two.
@@ -999,12 +1053,12 @@ The post-route repair of the compact times the shift mode as sign-off does,
 with scan_en an input under the 3 ns budget. The base's repair keeps the case
 analysis that func sets on scan_en when it reads shift, so it times shift
 with scan_en held at 0. Both grades are signed off on the one layout with the
-port budgets of release 3.0.
+base's port budgets.
 
 The targets are those of the base: 23.5 mW at 714 ps, 19.0 mW and at least
 +100 ps of setup at SS at 943 ps, and the locked limits with a die area of at
-most 17,030 um². Hold cells stay at most 1,024, the count of release 3.0, and
-the own checks pass at both grades.
+most 17,030 um². Hold cells stay at most 1,024, the base's count, and the own
+checks pass at both grades.
 
 Verification
 ------------
@@ -1026,40 +1080,42 @@ Its runs are listed in ``tb/README.rst``.
 Floorplan
 ---------
 
-calicut_npd is one flat macro with a 2:1 outline, wide east-west. The
-outline was derived once from the frozen netlist and is now fixed. The rule
-takes the cell area, with every flop counted as its scan twin, plus the four
-SRAMs, over a starting utilization of 53%, makes the core twice as wide as it
-is high, rounds it to whole rows and sites and adds a margin of 1.08 um on
-each side. For the N = 8 netlist (26,390 cells) the cells come to 4,217.5 um²
-and the SRAMs to 5,617.9 um², so the core needs 18,556 um². Whole rows and
-sites give a core of 194.94 x 96.39 um (357 rows) and a die of 197.1 x
-98.55 um, 19,424 um², at a starting utilization of 52.3%.
+calicut_npd is one flat macro with a 2:1 outline, wide east-west. The outline
+was derived once from the frozen netlist and is now fixed. The wide derivative
+keeps it, and the compact derivative departs from it by the choice of its own
+(Compact derivative). The rule takes the cell area, with every flop counted as
+its scan twin, plus the four SRAMs, over a starting utilization of 53%, makes
+the core twice as wide as it is high, rounds it to whole rows and sites and
+adds a margin of 1.08 um on each side. For the N = 8 netlist (26,390 cells)
+the cells come to 4,217.5 um² and the SRAMs to 5,617.9 um², so the core needs
+18,556 um². Whole rows and sites give a core of 194.94 x 96.39 um (357 rows)
+and a die of 197.1 x 98.55 um, 19,424 um², at a starting utilization of 52.3%.
 
 The layout flow takes the die and the core from ``DIE_AREA`` and
 ``CORE_AREA`` in ``flow/config.mk``. ``flow/floorplan.tcl`` stops with an
-error if the netlist it is given fills more than 53% of that core, and the
-floorplan check in CI fails on any other die. A larger netlist therefore
-breaks the build instead of moving the outline that the hand-off carries. Up
-to release 2.1 the script stopped when the rule's die for the netlist came out
-larger than the fixed one. The release 2.1 function adds three flops and a few
-gates, the cells then come to 4,258.5 um², and the rule's die rounds up by
-one row and a few sites to 197.64 x 98.82 um although the netlist fills only
-52.6% of the fixed core. From release 3.0 the script therefore tests the
-starting utilization itself and prints the rule's die for information.
+error if the netlist it is given fills more than 53% of that core (61% for
+the compact derivative), and the floorplan check in CI fails on any other
+die. A larger netlist therefore breaks the build instead of moving the
+outline that the hand-off carries. The script tests the starting utilization
+itself and prints the rule's die only for information, because the rule can
+round up a netlist that fits. The cells of the function as it stands come to
+4,258.5 um² (synthesized at 943 ps, Speed grades), and the rule's die for
+them rounds up by one row and a few sites to 197.64 x 98.82 um although the
+netlist fills only 52.6% of the fixed core.
 
 The SRAMs stand upright in pairs, SRAMs 0 and 1 at the west end and 2 and 3 at
 the east end, each pair with a 10 um channel between its two SRAMs and with
 every pin edge facing the band in the middle. The plan laid them on their
-sides along the north and south edges, but the floorplan trial showed that
-the router can't reach the pins of a turned SRAM: every via onto a turned M4
-pin reaches into the abstract's M4 obstruction (``runs/floorplan_trial.rst``).
-The datapath band runs west to east between the pairs, with the window at the
-west end, the two layers and the branch metrics in the middle and the
-detector at the east end beside the decision outputs. The sample pins stand
-on the west edge and the decision pins on the east edge, in the strips above
-the SRAM pairs. The APB and head/zone pins stand on the north edge, and the
-clocks, the core reset and the scan ports on the south edge.
+sides along the north and south edges, but the floorplan trial showed that the
+router can't reach the pins of a turned SRAM: every via onto a turned M4 pin
+reaches into the abstract's M4 obstruction (``runs/floorplan_trial.rst``). The
+wide derivative stands one macro at each end in place of each pair (Wide
+derivative, Layout). The datapath band runs west to east between the pairs,
+with the window at the west end, the two layers and the branch metrics in the
+middle and the detector at the east end beside the decision outputs. The
+sample pins stand on the west edge and the decision pins on the east edge, in
+the strips above the SRAM pairs. The APB and head/zone pins stand on the north
+edge, and the clocks, the core reset and the scan ports on the south edge.
 
 Signals route on M2 to M7. The grid has M1 and M2 rails, M5, M6 and M7 straps
 and an M8 and M9 mesh whose M9 straps are the block's supply pins, and every
@@ -1078,3 +1134,26 @@ nearest. After the coefficient-only rows were rebuilt as carry-save trees the
 N = 8 netlist has 26,390 cells, and the routed block of release 1.0 has
 29,948 standard cells and the four SRAMs (``runs/closure.rst``). The planned
 size is corrected to that figure. Nothing was padded or cut.
+
+The layouts delivered have these standard cells, with the SRAMs of each
+product:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Wide derivative
+     - Compact derivative
+   * - Placed standard cells
+     - 29,946
+     - 29,716
+     - 29,910
+   * - Standard-cell area
+     - 4,579.4 um²
+     - 4,592.7 um²
+     - 4,569.6 um²
+   * - Run
+     - ``runs/release30.rst``
+     - ``runs/release41.rst``
+     - ``runs/release50.rst``
