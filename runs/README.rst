@@ -637,6 +637,20 @@ the fix.
      - the three products and the ECO rebuilt byte for byte; SIGNOFF PASS
        with ``--release`` for all six configurations; own checks 9 of 9 for
        each; exit status 0 after 101 minutes
+   * - Release 5.1, fresh clone of efac4b0, ``make signoff``
+       (``release51.rst``)
+     - 8
+     - GDS, sign-off
+     - +19.1
+     - 0
+     - +9.1
+     -
+     - 0
+     - 4,579
+     - the three products rebuilt byte for byte with their scan chain files
+       and manifests; SIGNOFF PASS for all six configurations; own checks 9
+       of 9 for each; exit status 0 after 40 minutes; figures of the base
+       (wide 4.1 +25.1 and +13.7, compact +23.1 and +11.5)
 
 The ECO rows and the release 2.0 rows give the stage's own figures after its
 repair, and sign-off's where it ran. The ECO 1 rows are the functional ECO of release 1.1 on the
