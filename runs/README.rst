@@ -651,6 +651,18 @@ the fix.
        and manifests; SIGNOFF PASS for all six configurations; own checks 9
        of 9 for each; exit status 0 after 40 minutes; figures of the base
        (wide 4.1 +25.1 and +13.7, compact +23.1 and +11.5)
+   * - Release 5.1, fresh clone of 715a956, ``make signoff
+       SIGNOFF_FLAGS=--release`` (``release51.rst``)
+     - 8
+     - GDS, sign-off
+     - +19.1
+     - 0
+     - +9.1
+     -
+     - 0
+     - 4,579
+     - as the row above, with the release bars: SIGNOFF PASS for all six
+       configurations, own checks 9 of 9, exit status 0 after 52 minutes
 
 The ECO rows and the release 2.0 rows give the stage's own figures after its
 repair, and sign-off's where it ran. The ECO 1 rows are the functional ECO of release 1.1 on the

@@ -124,6 +124,15 @@ while the flow's own GDS differed in its dates::
   GDS undated: build/compact/views/calicut_npd.gds, 164 dates set to zero
   GDS compare: equal, 4304204 records, 164 dates left out
 
+``make signoff SIGNOFF_FLAGS=--release`` then ran in a fresh clone of
+commit 715a956, which adds the documents and this record's first version,
+with an empty build folder and CI beside it for its first 8 minutes. It ran
+from 15:13 to 16:06 UTC and ended with exit status 0, all six
+configurations SIGNOFF PASS under the release bars (``rebuilt`` and
+``record`` passed in each) and the own checks 9 of 9 for every product and
+grade. Its final DEFs had the same four SHA-256, and its hand-off GDS files
+and manifests equalled those of the run above byte for byte.
+
 Figures of the rebuild, each equal to the one that the documents give from
 the product's release runs:
 

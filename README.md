@@ -85,7 +85,9 @@ and own checks (`runs/signoff.csv`). Release 5.1's rebuild was `make signoff` in
 clone of commit efac4b0, whose build inputs equal the release commit's (later
 commits change only documents and records). It ran 40 minutes and exited 0,
 with SIGNOFF PASS for all six configurations, 9 of 9 own checks per product
-and grade, and every figure above (`runs/release51.rst`).
+and grade, and every figure above. `make signoff SIGNOFF_FLAGS=--release` in
+a fresh clone of 715a956 passed the same way under the release bars, in 52
+minutes (`runs/release51.rst`).
 
 Closed: every target above on all three products at both grades, the wide
 derivative's input hold with no driver (release 4.1), and a machine-readable
