@@ -45,6 +45,8 @@ endif
 FLOW_CONFIG := $(CURDIR)/$(PRODUCT_CONFIG)
 SIGNOFF_CONFIG := signoff/$(PRODUCT_NAME).toml
 SIGNOFF_STANDARD := signoff/$(PRODUCT_NAME)_standard.toml
+SIGNOFF_SS := signoff/$(PRODUCT_NAME)_ss.toml
+CORNERS_DIR := build/corners
 SYNTH_DIR := $(PRODUCT_BUILD)/synth
 FLOW_WORK := $(CURDIR)/$(PRODUCT_BUILD)/flow
 FLOW_NETLIST := $(CURDIR)/$(SYNTH_DIR)/calicut_npd.v
@@ -74,7 +76,8 @@ endif
 
 .PHONY: all model-test cases bench bench-standard function floorplan-check placed-check early ci \
 	signoff layout-base layout-wide layout-compact checks wide-limits abstract-pins compact-netlist function-wide congestion picture reset-paths \
-	release11 release21 release30 release40 release40-compare clean
+	release11 release21 release30 release40 release40-compare clean \
+	corner-configs power-corners
 
 all: bench
 
@@ -104,6 +107,24 @@ bench-standard: $(PRODUCT_SOURCES)
 # power (scripts/wide_limits.py).
 wide-limits:
 	$(PYTHON) scripts/wide_limits.py check
+
+# Each product's configurations at SS and FF are its TT ones with only the
+# power corner added (scripts/corner_configs.py).
+corner-configs:
+	$(PYTHON) scripts/corner_configs.py check
+
+# Power and drop of the 943 ps grade at SS, and leakage at FF, as partial
+# runs with their own output folders, then the leakage of the TT, SS and FF
+# runs by part (scripts/leakage_split.py). The whole runs of the first two
+# come before this step in `checks`.
+power-corners: corner-configs
+	signoff run signoff/$(PRODUCT_NAME)_standard_ss.toml $(SIGNOFF_JOBS) --only power,ir \
+	  --out $(CORNERS_DIR)/$(PRODUCT_NAME)_standard_ss
+	signoff run signoff/$(PRODUCT_NAME)_ff.toml $(SIGNOFF_JOBS) --only power \
+	  --out $(CORNERS_DIR)/$(PRODUCT_NAME)_ff
+	$(PYTHON) scripts/leakage_split.py TT=build/signoff/$(PRODUCT_NAME) SS=build/signoff/$(PRODUCT_NAME)_ss \
+	  FF=$(CORNERS_DIR)/$(PRODUCT_NAME)_ff | tee $(CORNERS_DIR)/$(PRODUCT_NAME)_leakage.txt; \
+	  exit $${PIPESTATUS[0]}
 
 # The compact derivative is the base's netlist, byte for byte.
 compact-netlist:
@@ -138,7 +159,7 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def
 
 # every CI step runs, and the summary line counts them
-CI_STEPS := model-test wide-limits abstract-pins function bench-standard function-wide write-bench write-bench-41 synth flow-place floorplan-check placed-check equivalence early
+CI_STEPS := model-test wide-limits corner-configs abstract-pins function bench-standard function-wide write-bench write-bench-41 synth flow-place floorplan-check placed-check equivalence early
 
 ci:
 	@passed=0; failed=0; failures=; \
@@ -155,7 +176,9 @@ ci:
 	[ $$failed -eq 0 ]
 
 # The three products from the RTL to GDS with their hand-off views, then
-# sign-off and the own checks at both grades on each layout. Two layouts run
+# sign-off and the own checks at both grades on each layout, sign-off of the
+# 714 ps grade again with power, leakage and drop at SS, and the partial
+# power runs of make power-corners. Two layouts run
 # side by side and the third follows; then each product's checks run beside
 # the others', SIGNOFF_CORES cores a sign-off, with each product's output
 # kept together and in build/checks_PRODUCT.log. Sign-off compares the
@@ -199,6 +222,8 @@ checks: $(PRODUCT_SOURCES) wide-limits abstract-pins
 	signoff run $(SIGNOFF_STANDARD) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failures="$$failures sign-off-standard"; \
 	$(MAKE) --no-print-directory own-checks-standard || failures="$$failures own-checks-standard"; \
 	$(MAKE) --no-print-directory port-paths-standard || failures="$$failures port-paths-standard"; \
+	signoff run $(SIGNOFF_SS) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failures="$$failures sign-off-ss"; \
+	$(MAKE) --no-print-directory power-corners || failures="$$failures power-corners"; \
 	for step in $(PRODUCT_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failures="$$failures $$step"; \
 	done; \
@@ -323,4 +348,4 @@ picture:
 clean:
 	rm -rf build/synth build/flow build/signoff build/equivalence build/own build/own_standard \
 	  build/views build/release11 build/release21 build/release30 build/release40 build/wide \
-	  build/compact build/wide41 build/checks_*.log
+	  build/compact build/wide41 build/corners build/checks_*.log
