@@ -31,6 +31,22 @@ calicut_npd_compact,setup_slack_ns,0.023068
 calicut_npd_compact,synth_cells,26639
 calicut_npd_compact,timed_endpoints,23848
 calicut_npd_compact,wire_length_um,215771
+calicut_npd_compact_ss,bench_decisions_per_cycle,1
+calicut_npd_compact_ss,bench_latency_cycles,39
+calicut_npd_compact_ss,bench_loop_cycles,12
+calicut_npd_compact_ss,cell_area_um2,4569.65
+calicut_npd_compact_ss,core_area_um2,16448
+calicut_npd_compact_ss,die_area_um2,17029.4
+calicut_npd_compact_ss,excepted_endpoints,10248
+calicut_npd_compact_ss,exceptions,21
+calicut_npd_compact_ss,hold_slack_ns,0.011506
+calicut_npd_compact_ss,max_delays_ns,10.943
+calicut_npd_compact_ss,period_ns,0.714
+calicut_npd_compact_ss,power_mw,18.6823
+calicut_npd_compact_ss,setup_slack_ns,0.023068
+calicut_npd_compact_ss,synth_cells,26639
+calicut_npd_compact_ss,timed_endpoints,23848
+calicut_npd_compact_ss,wire_length_um,215771
 calicut_npd_compact_standard,bench_decisions_per_cycle,1
 calicut_npd_compact_standard,bench_latency_cycles,39
 calicut_npd_compact_standard,bench_loop_cycles,12
@@ -79,6 +95,22 @@ calicut_npd_eco2,setup_slack_ns,0.136005
 calicut_npd_eco2,synth_cells,26588
 calicut_npd_eco2,timed_endpoints,18246
 calicut_npd_eco2,wire_length_um,204668
+calicut_npd_ss,bench_decisions_per_cycle,1
+calicut_npd_ss,bench_latency_cycles,39
+calicut_npd_ss,bench_loop_cycles,12
+calicut_npd_ss,cell_area_um2,4579.37
+calicut_npd_ss,core_area_um2,18790.3
+calicut_npd_ss,die_area_um2,19424.2
+calicut_npd_ss,excepted_endpoints,10248
+calicut_npd_ss,exceptions,21
+calicut_npd_ss,hold_slack_ns,0.00905
+calicut_npd_ss,max_delays_ns,10.943
+calicut_npd_ss,period_ns,0.714
+calicut_npd_ss,power_mw,18.5273
+calicut_npd_ss,setup_slack_ns,0.019107
+calicut_npd_ss,synth_cells,26639
+calicut_npd_ss,timed_endpoints,23848
+calicut_npd_ss,wire_length_um,210733
 calicut_npd_standard,bench_decisions_per_cycle,1
 calicut_npd_standard,bench_latency_cycles,39
 calicut_npd_standard,bench_loop_cycles,12
@@ -127,6 +159,22 @@ calicut_npd_wide41,setup_slack_ns,0.025109
 calicut_npd_wide41,synth_cells,26832
 calicut_npd_wide41,timed_endpoints,23797
 calicut_npd_wide41,wire_length_um,213449
+calicut_npd_wide41_ss,bench_decisions_per_cycle,1
+calicut_npd_wide41_ss,bench_latency_cycles,39
+calicut_npd_wide41_ss,bench_loop_cycles,12
+calicut_npd_wide41_ss,cell_area_um2,4592.67
+calicut_npd_wide41_ss,core_area_um2,18790.3
+calicut_npd_wide41_ss,die_area_um2,19424.2
+calicut_npd_wide41_ss,excepted_endpoints,11258
+calicut_npd_wide41_ss,exceptions,22
+calicut_npd_wide41_ss,hold_slack_ns,0.013684
+calicut_npd_wide41_ss,max_delays_ns,10.943
+calicut_npd_wide41_ss,period_ns,0.714
+calicut_npd_wide41_ss,power_mw,20.1224
+calicut_npd_wide41_ss,setup_slack_ns,0.025109
+calicut_npd_wide41_ss,synth_cells,26832
+calicut_npd_wide41_ss,timed_endpoints,23797
+calicut_npd_wide41_ss,wire_length_um,213449
 calicut_npd_wide41_standard,bench_decisions_per_cycle,1
 calicut_npd_wide41_standard,bench_latency_cycles,39
 calicut_npd_wide41_standard,bench_loop_cycles,12
