@@ -31,8 +31,10 @@ simulation of their own. Row R9-9 closes R7-10. The hand-off documents of
 release 5.1 (rows R10) were reviewed after they were written, by a reviewer
 with only the requirements, the README and the documents, who opened a cited
 record or view only to check a cited figure, and worked integration cases
-through them. Each finding below came
-with a failing case. The fixes are in :doc:`specification`
+through them. Rows R11-1 and R11-2 (release 5.2) come from reading release
+5.1's power figures against the corners of the specification's targets and
+of the kit's libraries, and row R11-3 from release 5.2's own FF run. Each
+finding below came with a failing case. The fixes are in :doc:`specification`
 and :doc:`interface`, and the last column names the test or run that covers
 each one. Test names are the testbench runs (``+test=NAME``) and the cases of
 ``tests/cases``.
@@ -1036,3 +1038,42 @@ each one. Test names are the testbench runs (``+test=NAME``) and the cases of
      - The documents say that power and leakage are at TT, that no other
        corner was run, and list it as open.
      - Sign-off ``power`` at TT; other corners not run.
+   * - R11-1
+     - Release 5.2, power corners. The integration notes said that TT is
+       sign-off's only power corner, so every static drop of record was at
+       TT, while the specification states its targets, the 3% drop among
+       them, at SS (0.63 V, 100 C). A configuration's ``[power]`` table
+       takes a corner.
+     - moderate
+     - Each product is signed off whole at 714 ps with power, leakage and
+       drop at SS (``signoff/*_ss.toml``, made from the TT configurations by
+       ``scripts/corner_configs.py`` and held to them by ``make
+       corner-configs`` in CI). The 943 ps grade at SS ran as a partial
+       run, and the documents give the bound of 714 ps over 943 ps with its
+       reason. Drop at SS: 0.39%, 0.31% and 0.35% on VDD at 714 ps.
+     - Three whole SS runs, SIGNOFF PASS, and the partial ``power,ir`` runs
+       of ``make power-corners`` (``runs/release52.rst``).
+   * - R11-2
+     - Release 5.2, standby leakage. The SLVT cap serves the SoC's
+       spin-standby leakage budget, but leakage was handed off at TT only.
+       In the kit's libraries an INVx2 leaks 7.7 (SLVT), 12.7 (LVT) and
+       19.6 (RVT) times more at SS 100 C than at TT, so the figure a chip
+       needs was several times the one given. Closes R10-20.
+     - moderate
+     - Leakage at TT, SS 100 C and FF 0 C for each product, split into
+       standard cells by threshold voltage and the SRAMs' typical-only
+       part, with the two instances of the SoC (``scripts/leakage_split.py``,
+       seen to fail on four bad inputs). The cells leak 7.5 to 7.8 times
+       more at SS than at TT. The SRAMs' leakage at SS stays unknown.
+     - The SS and FF runs of ``make power-corners`` (``runs/release52.rst``);
+       :doc:`integration`, Leakage for the standby budget.
+   * - R11-3
+     - Release 5.2, FF run. At FF (0.77 V, 0 C) each product takes 25.61,
+       27.12 and 25.75 mW at 714 ps on the workload, above the 23.5 mW that
+       the goal sets at TT. No goal is set at FF, and no document said so.
+     - minor
+     - The specification states that the power goals are TT figures and
+       that none is set at FF; the integration notes and the README give
+       the FF figures for a chip that budgets peak power there. No design
+       change.
+     - Partial FF runs of ``make power-corners`` (``runs/release52.rst``).

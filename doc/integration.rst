@@ -39,6 +39,10 @@ GDS, abstract and Liberty models it takes.
      - ``signoff/calicut_npd_standard.toml``
      - ``signoff/calicut_npd_wide41_standard.toml``
      - ``signoff/calicut_npd_compact_standard.toml``
+   * - Sign-off at 714 ps, power, leakage and drop at SS
+     - ``signoff/calicut_npd_ss.toml``
+     - ``signoff/calicut_npd_wide41_ss.toml``
+     - ``signoff/calicut_npd_compact_ss.toml``
    * - GDS
      - ``build/views/calicut_npd.gds``
      - ``build/wide41/views/calicut_npd.gds``
@@ -639,16 +643,33 @@ They serve the chip's timing, not pattern generation.
 Power and IR drop
 -----------------
 
-Power at TT on the workload, from sign-off's ``power`` on the final netlist
-with the workload's activity at each period, in mW. TT is sign-off's only
-power corner, so every power and leakage figure of this note is a TT figure.
-No leakage was run at SS, FF or 100 C, so a standby budget sized at a hot
-or fast corner cannot take the leakage column as it stands.
+Sign-off's ``power`` gives the power on the final netlist with the workload's
+activity at each period, and ``ir`` the static drop at that power. Each
+configuration names the corner of its cell libraries: the kit's TT (0.70 V,
+25 C) in the six configurations of the table at the top, SS (0.63 V, 100 C),
+the corner at which :doc:`specification` states its targets, in the
+``_ss`` configurations, and FF (0.77 V, 0 C) in the ``_ff`` ones. Each
+product is signed off whole at 714 ps with power, leakage and drop at SS
+(``signoff/calicut_npd_ss.toml``, ``signoff/calicut_npd_wide41_ss.toml``,
+``signoff/calicut_npd_compact_ss.toml``). The 943 ps grade at SS and the FF
+corner ran as partial runs, ``--only power,ir`` and ``--only power`` (``make
+power-corners``). Each of these configurations is its TT one with one line
+added, the corner (``scripts/corner_configs.py``). The kit has no fast and
+hot corner, so SS at 100 C is its hottest.
+
+The SRAM views of the kit are typical-only, so at every corner the SRAMs'
+part is their typical Liberty figure (nearly all leakage, below) plus the
+fixed allowance per SRAM, which does not scale with the supply.
+
+Figures in mW. TT is from release 5.1's rebuild (``runs/release51.rst``),
+equal in release 5.2's (``runs/release52.rst``). SS at 714 ps is from the
+whole SS runs and SS at 943 ps and FF from the partial runs of release 5.2
+(``runs/release52.rst``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Product, grade
+   * - Product, grade, corner
      - Power
      - Goal
      - SRAMs
@@ -656,7 +677,7 @@ or fast corner cannot take the leakage column as it stands.
      - Sequential
      - Combinational
      - Leakage
-   * - Base, 714 ps
+   * - Base, 714 ps, TT
      - 20.72
      - at most 23.5
      - 5.32
@@ -664,7 +685,23 @@ or fast corner cannot take the leakage column as it stands.
      - 5.95
      - 7.25
      - 0.58
-   * - Base, 943 ps
+   * - Base, 714 ps, SS
+     - 18.53
+     - at most 23.5
+     - 5.32
+     - 1.77
+     - 4.97
+     - 6.46
+     - 1.04
+   * - Base, 714 ps, FF
+     - 25.61
+     - none at FF
+     - 5.32
+     - 2.93
+     - 7.71
+     - 9.64
+     - 0.56
+   * - Base, 943 ps, TT
      - 17.06
      - at most 19.0
      - 5.32
@@ -672,7 +709,15 @@ or fast corner cannot take the leakage column as it stands.
      - 4.52
      - 5.54
      - 0.58
-   * - Wide derivative, 714 ps
+   * - Base, 943 ps, SS
+     - 15.50
+     - not judged (partial run)
+     - 5.32
+     - 1.35
+     - 3.81
+     - 5.02
+     - 1.04
+   * - Wide derivative, 714 ps, TT
      - 22.18
      - at most 23.5
      - 6.61
@@ -680,7 +725,23 @@ or fast corner cannot take the leakage column as it stands.
      - 5.93
      - 7.45
      - 0.34
-   * - Wide derivative, 943 ps
+   * - Wide derivative, 714 ps, SS
+     - 20.12
+     - at most 23.5
+     - 6.61
+     - 1.76
+     - 4.96
+     - 6.80
+     - 0.85
+   * - Wide derivative, 714 ps, FF
+     - 27.12
+     - none at FF
+     - 6.61
+     - 2.93
+     - 7.68
+     - 9.90
+     - 0.31
+   * - Wide derivative, 943 ps, TT
      - 16.95
      - at most 17.5
      - 5.07
@@ -688,7 +749,15 @@ or fast corner cannot take the leakage column as it stands.
      - 4.51
      - 5.71
      - 0.34
-   * - Compact derivative, 714 ps
+   * - Wide derivative, 943 ps, SS
+     - 15.50
+     - not judged (partial run)
+     - 5.07
+     - 1.34
+     - 3.80
+     - 5.30
+     - 0.85
+   * - Compact derivative, 714 ps, TT
      - 20.85
      - at most 23.5
      - 5.32
@@ -696,7 +765,23 @@ or fast corner cannot take the leakage column as it stands.
      - 5.98
      - 7.42
      - 0.59
-   * - Compact derivative, 943 ps
+   * - Compact derivative, 714 ps, SS
+     - 18.68
+     - at most 23.5
+     - 5.32
+     - 1.70
+     - 5.00
+     - 6.66
+     - 1.06
+   * - Compact derivative, 714 ps, FF
+     - 25.75
+     - none at FF
+     - 5.32
+     - 2.81
+     - 7.75
+     - 9.87
+     - 0.56
+   * - Compact derivative, 943 ps, TT
      - 17.16
      - at most 19.0
      - 5.32
@@ -704,12 +789,31 @@ or fast corner cannot take the leakage column as it stands.
      - 4.55
      - 5.68
      - 0.59
+   * - Compact derivative, 943 ps, SS
+     - 15.63
+     - not judged (partial run)
+     - 5.32
+     - 1.30
+     - 3.83
+     - 5.18
+     - 1.06
+
+The power goals were set on TT figures (:doc:`specification`, Speed
+grades), so the TT configurations hold them, and the SS configurations hold
+the same goals with more room, since the lower supply takes less switching
+and internal power than the higher leakage adds. At FF the supply is 10%
+above TT and each product takes 22% to 24% more power at 714 ps: 25.61,
+27.12 and 25.75 mW, above the 23.5 mW that the goal sets at TT. No goal is
+set at FF, and FF was run for its leakage; a chip that budgets its peak
+power at FF takes these figures, which count the SRAMs at the same
+allowance as TT. The 943 ps grade was not run at FF.
 
 Leakage is included in the other columns. The SRAM column is mostly an
 allowance. Each SRAM is clocked through its own gate and sees only the edges
 at which it is enabled, 0.047% of core_clk's edges on the workload for each
 256x128 and 0.117% for each 256x256 (``make sram-clock``), so its Liberty
-power is nearly all leakage. Sign-off adds to it a fixed power per SRAM:
+power is nearly all leakage. Sign-off adds to it a fixed power per SRAM, at
+every corner:
 
 - 1.2 mW per 256x128 at both grades, the figure of the specification's IR
   limit, which stands for a read in every cycle at 1.06 GHz. The four take
@@ -722,56 +826,156 @@ At 714 ps the base and the compact therefore count their SRAMs at the
 1.06 GHz rate. A read every 714 ps cycle takes 1.585 mW a 256x128
 (:doc:`specification`, Speed grades), and counting the four at that figure
 adds 4 x 0.385 = 1.54 mW an instance. The base then takes about 22.26 mW
-and the compact 22.39 mW at 714 ps, still within 23.5 mW. These two figures
-are arithmetic on the table, not runs. The wide derivative's 22.18 mW
-already counts its SRAMs at the 714 ps rate, so it compares with them and
-not with the base's 20.72 mW.
+and the compact 22.39 mW at 714 ps and TT, still within 23.5 mW. These two
+figures are arithmetic on the table, not runs. The wide derivative's
+22.18 mW already counts its SRAMs at the 714 ps rate, so it compares with
+them and not with the base's 20.72 mW.
 
-The kit's models give the 256x256 the leakage of the 256x128, 128.9 uW, so
-the wide derivative's two SRAMs leak half of what the four of the base do.
-That is 0.26 mW less, which more than covers the wide derivative's 0.24 mW
-less leakage in all (``runs/release40.rst``).
+Leakage for the standby budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Static IR drop is measured from the block's own M9 straps, with the supplies
-ideal there. The specification's 3% per rail is the limit for the block and
-the chip's grid together, because the chip's grid adds its own drop above
-the straps. The block's share is its measured drop below, and the chip's
-grid has the rest, for example 3% - 0.39% = 2.61% for the base at 714 ps.
-Sign-off's ``ir`` gives these drops, the percentages from the three records
-named at the top and the millivolts from release 5.1's rebuild
-(``runs/release51.rst``).
+Leakage in mW at each corner, split by ``scripts/leakage_split.py`` from
+each run's instance table (``make power-corners``; TT and SS from the whole
+714 ps runs, FF from the partial run; ``runs/release52.rst``). Leakage does
+not depend on the grade: the 943 ps runs give the same figures. The SoC
+carries two instances of one product.
 
 .. list-table::
    :header-rows: 1
 
-   * - Product
-     - 714 ps
-     - 943 ps
-     - Left to the chip's grid, 714 ps (943 ps)
-     - At 714 ps with more SRAM power
-   * - Base
+   * - Product, corner
+     - Block
+     - Standard cells (SLVT, LVT)
+     - SRAMs, typical-only
+     - Two instances
+   * - Base, TT
+     - 0.583
+     - 0.067 (0.036, 0.031)
+     - 0.516
+     - 1.17
+   * - Base, SS 100 C
+     - 1.038
+     - 0.523 (0.225, 0.297)
+     - 0.516
+     - 2.08
+   * - Base, FF 0 C
+     - 0.556
+     - 0.040 (0.023, 0.017)
+     - 0.516
+     - 1.11
+   * - Wide derivative, TT
+     - 0.337
+     - 0.079 (0.049, 0.030)
+     - 0.258
+     - 0.67
+   * - Wide derivative, SS 100 C
+     - 0.850
+     - 0.593 (0.303, 0.289)
+     - 0.258
+     - 1.70
+   * - Wide derivative, FF 0 C
+     - 0.305
+     - 0.048 (0.031, 0.016)
+     - 0.258
+     - 0.61
+   * - Compact derivative, TT
+     - 0.586
+     - 0.071 (0.040, 0.031)
+     - 0.516
+     - 1.17
+   * - Compact derivative, SS 100 C
+     - 1.059
+     - 0.543 (0.245, 0.298)
+     - 0.516
+     - 2.12
+   * - Compact derivative, FF 0 C
+     - 0.558
+     - 0.042 (0.025, 0.017)
+     - 0.516
+     - 1.12
+
+No product has RVT cells. From TT to SS at 100 C the standard cells leak
+7.5 to 7.8 times more (SLVT 6.2 times, LVT 9.6 times on the base), and at FF
+0 C about 0.6 times. The SRAMs' part is the kit's typical figure, 128.9 uW
+a macro, at every corner, because the kit has no other SRAM view; their
+real leakage at SS 100 C is not known here. As arithmetic only, not a run:
+if the SRAMs rose by the standard cells' factor of about 7.8, the base and
+the compact would leak about 4.6 mW at SS 100 C (9.1 mW for two
+instances) and the wide derivative about 2.6 mW (5.2 mW). A standby budget
+set hot takes the SS figures, and the SRAMs' part with its own margin.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+Static IR drop is measured from the block's own M9 straps, with the supplies
+ideal there. The specification's 3% per rail, at SS, is the limit for the
+block and the chip's grid together, because the chip's grid adds its own
+drop above the straps. The block's share is its measured drop below, and the
+chip's grid has the rest, for example 3% - 0.39% = 2.61% for the base at
+714 ps. Each figure is sign-off's ``ir`` at the power of the table above,
+in percent of the corner's supply (630 mV at SS, 700 mV at TT): TT from
+release 5.1's rebuild (``runs/release51.rst``), SS from release 5.2's runs
+(``runs/release52.rst``; 714 ps whole, 943 ps partial).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product, rail
+     - SS, 714 ps
+     - SS, 943 ps
+     - TT, 714 ps
+     - TT, 943 ps
+   * - Base, VDD
+     - 0.39% (2.45 mV)
+     - 0.30% (1.87 mV)
      - 0.39% (2.74 mV)
      - 0.30% (2.08 mV)
-     - 2.61% (2.70%)
-     - 0.39% with 1.585 mW per SRAM (``signoff/calicut_npd_ir.toml``)
-   * - Wide derivative
+   * - Base, VSS
+     - 0.32% (1.99 mV)
+     - 0.24% (1.52 mV)
+     - 0.31% (2.20 mV)
+     - 0.24% (1.67 mV)
+   * - Wide derivative, VDD
+     - 0.31% (1.93 mV)
+     - 0.23% (1.48 mV)
      - 0.29% (2.06 mV)
      - 0.22% (1.56 mV)
-     - 2.71% (2.78%)
-     - 0.29% with 3.77 mW per macro (``signoff/calicut_npd_wide_ir.toml``,
-       release 4.0's layout, ``runs/release40.rst``)
-   * - Compact derivative
+   * - Wide derivative, VSS
+     - 0.27% (1.70 mV)
+     - 0.21% (1.30 mV)
+     - 0.26% (1.85 mV)
+     - 0.20% (1.40 mV)
+   * - Compact derivative, VDD
+     - 0.35% (2.19 mV)
+     - 0.27% (1.67 mV)
      - 0.34% (2.41 mV)
      - 0.26% (1.83 mV)
-     - 2.66% (2.74%)
-     - 0.34% with 1.585 mW per SRAM
-       (``signoff/calicut_npd_compact_ir.toml``)
+   * - Compact derivative, VSS
+     - 0.27% (1.72 mV)
+     - 0.21% (1.32 mV)
+     - 0.27% (1.89 mV)
+     - 0.21% (1.44 mV)
 
-The first two columns count the SRAMs as the power table does. 1.585 mW is
+At SS the drop in millivolts is lower than at TT, because the block draws
+less current, and as a share of the lower supply it stays within
+0.005 points of TT on the base and the compact and rises by up to
+0.013 points on the wide derivative. The 714 ps grade bounds the 943 ps one at the same
+corner: on the same layout and workload every instance draws at most its
+714 ps current at 943 ps (the same energy a cycle over a longer cycle, the
+same leakage, an SRAM allowance equal or lower), and in the grid, a network
+of resistors fed at fixed voltages, the drop at every node does not fall
+when any current rises. The 943 ps runs agree.
+
+Release 5.1's ``ir`` runs alone with more SRAM power, at TT: 0.39% on the
+base with 1.585 mW per SRAM (``signoff/calicut_npd_ir.toml``), 0.29% on the
+wide derivative with 3.77 mW per macro (``signoff/calicut_npd_wide_ir.toml``,
+release 4.0's layout, ``runs/release40.rst``) and 0.34% on the compact with
+1.585 mW per SRAM (``signoff/calicut_npd_compact_ir.toml``). 1.585 mW is
 the 1.2 mW allowance scaled to 1.40 GHz, and 3.77 mW is the kit's energy for
 a read in every 714 ps cycle. The drop does not move with them, because the
 lowest point of each product lies in the logic, away from the SRAMs' grid
-(on the base the clock buffer ``clkbuf_leaf_0_core_clk`` at (101.4, 34.3) um).
+(on the base the clock buffer ``clkbuf_leaf_0_core_clk`` at (101.4, 34.3) um,
+at SS too). These were not run at SS.
 
 Firmware and sequencer rules
 ----------------------------
@@ -838,9 +1042,14 @@ Estimates and what the views leave out
   stands for a read in every cycle at 943 ps on every product, but at 714 ps
   only on the wide derivative. The base and the compact count the 943 ps
   rate at 714 ps too.
-- Every power and leakage figure is at TT, sign-off's power corner, and the
-  SRAMs' part comes from a typical-only view. No leakage at SS, FF or 100 C
-  was run.
+- Power, leakage and drop are signed off at TT and, at 714 ps, at SS; the
+  943 ps grade at SS and the FF corner are partial runs, and the 943 ps
+  grade was not run at FF. The SRAMs' part is the typical-only view and the
+  fixed allowance at every corner, so at SS 100 C it understates their
+  leakage by an unknown factor (Leakage for the standby budget). The kit has
+  no fast and hot corner. The allowance does not scale with the supply.
+- At FF each product takes more power at 714 ps than the 23.5 mW goal that
+  the specification sets at TT (Power and IR drop).
 - Power comes from the workload's activity without cell delays
   (``runs/release30.rst``).
 - Equivalence proves each final netlist, spare cells included, equal to its

@@ -1893,3 +1893,83 @@ are those of the current products:
    * - Constraints
      - Nothing changes. The shift and 943 ps constraints come from
        ``constraints/`` of the release commit, outside the manifest
+
+Release 5.2
+-----------
+
+Release 5.2 (build inputs of commit 169ff89, ``runs/release52.rst``) changes
+no layout, RTL, constraint, flow setting, ECO map, view or locked file. It
+adds sign-off of power, leakage and static drop at SS (0.63 V, 100 C), the
+corner of the specification's targets, and the leakage at SS and FF that
+the SoC's standby budget needs. Before it every power, leakage and drop
+figure of record was at TT (0.70 V, 25 C), sign-off's default power corner.
+
+- Each product gains a whole sign-off configuration at 714 ps with power at
+  SS (``signoff/calicut_npd_ss.toml``, ``signoff/calicut_npd_wide41_ss.toml``,
+  ``signoff/calicut_npd_compact_ss.toml``), run by ``make signoff`` with the
+  six TT configurations and recorded in ``runs/signoff.csv``. Each holds the
+  same limits and goals as its TT configuration; the wide derivative's keeps
+  its ``[frozen]`` table and SRAM allowance.
+- ``make power-corners`` runs the 943 ps grade at SS with ``--only
+  power,ir`` and the 714 ps grade at FF (0.77 V, 0 C) with ``--only power``,
+  each into its own folder under ``build/corners``, and splits the leakage
+  of the TT, SS and FF runs into standard cells and SRAMs
+  (``scripts/leakage_split.py``).
+- These configurations are made from the TT ones by
+  ``scripts/corner_configs.py``, which adds only the corner, and ``make
+  corner-configs`` (a CI step) fails on any other difference.
+- :doc:`integration`, Power and IR drop, gives power, leakage and drop per
+  rail at TT and SS for both grades, FF power and leakage at 714 ps, and
+  leakage by part for two instances. :doc:`specification` names the corner
+  of the power goals and of the drop limit.
+
+``make signoff`` in a fresh clone of commit 169ff89 with an empty build
+folder ran for 67 minutes and exited 0, with SIGNOFF PASS for all nine whole
+configurations, the partial runs passed, the own checks 9 of 9 per product
+and grade, and every layout and view equal to release 5.1's byte for byte
+(``runs/release52.rst``). Figures (TT from release 5.1's rebuild, equal in
+this one):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Wide 4.1
+     - Compact
+   * - Drop, VDD, 714 ps, SS (TT)
+     - 0.39%, 2.45 mV (0.39%, 2.74 mV)
+     - 0.31%, 1.93 mV (0.29%, 2.06 mV)
+     - 0.35%, 2.19 mV (0.34%, 2.41 mV)
+   * - Power, 714 ps, SS (TT, FF)
+     - 18.53 mW (20.72, 25.61)
+     - 20.12 mW (22.18, 27.12)
+     - 18.68 mW (20.85, 25.75)
+   * - Leakage, SS 100 C (TT, FF)
+     - 1.038 mW (0.583, 0.556)
+     - 0.850 mW (0.337, 0.305)
+     - 1.059 mW (0.586, 0.558)
+   * - SRAMs' part of the leakage, typical-only
+     - 0.516 mW
+     - 0.258 mW
+     - 0.516 mW
+
+.. list-table:: Taking release 5.2
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Masks, GDS, Liberty, abstract, scan chains, manifest
+     - Nothing, on every product
+   * - Standby budget
+     - Leakage of two instances at SS 100 C: 2.08 mW (base), 1.70 mW
+       (wide), 2.12 mW (compact), against 1.17, 0.67 and 1.17 mW at TT, with
+       the SRAMs at their typical figure; their leakage at SS is not known
+       from the kit (:doc:`integration`, Leakage for the standby budget)
+   * - Supply grid
+     - The block's share of the 3% drop at SS is 0.39%, 0.31% or 0.35% at
+       714 ps, so the chip's grid keeps 2.61%, 2.69% or 2.65%
+   * - Peak power
+     - At FF each product takes 25.6 to 27.1 mW at 714 ps, above the TT goal
+       of 23.5 mW; no goal is set at FF

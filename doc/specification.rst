@@ -733,15 +733,21 @@ across the loop can change the edge at which the coefficients are read
 relative to a load step, and any such change must keep that edge.
 
 The power goals are 23.5 mW at 714 ps and 19.0 mW at 943 ps, both at the
-workload and leakage included. Release 2.0 took 16.95 mW at 943 ps, 16.0 pJ a
-decision. At 1.40 GHz the same energy is 22.4 mW, and 23.5 mW allows 16.8 pJ,
+workload and leakage included, at TT (0.70 V, 25 C), the corner of the
+figures they were set on. Each product's 714 ps sign-off at SS holds the same
+goal, and at SS the lower supply leaves it more room. No goal is set at FF.
+Release 2.0 took 16.95 mW at 943 ps, 16.0 pJ a decision. At 1.40 GHz the same energy is 22.4 mW, and 23.5 mW allows 16.8 pJ,
 5% more, for the sizing and SLVT that the fast grade needs. The wide
 derivative's goal at 943 ps is 17.5 mW (Wide derivative). SLVT stays at most
 25% of the cells at both grades, since it is one layout.
 
-The static drop check counts each SRAM at the 1.2 mW of the limits, a figure
-for 1.06 GHz. Scaled with the clock it is 1.585 mW at 1.40 GHz, so the drop is
-analysed a second time with that figure (``runs/release30.rst``). The
+The static drop limit, 3% per rail, holds at SS (0.63 V, 100 C), the corner
+of the targets, and sign-off checks it at SS at 714 ps and at TT at both
+grades; the 714 ps grade bounds the 943 ps one at each corner
+(:doc:`integration`, Power and IR drop). The check counts each SRAM at the
+1.2 mW of the limits, a figure for 1.06 GHz, at every corner. Scaled with
+the clock it is 1.585 mW at 1.40 GHz, so the drop is analysed a second time
+with that figure, at TT (``runs/release30.rst``). The
 derivatives are analysed a second time with their own SRAM figures
 (``runs/release40.rst`` for the wide macros, ``runs/release50.rst``).
 

@@ -663,6 +663,33 @@ the fix.
      - 4,579
      - as the row above, with the release bars: SIGNOFF PASS for all six
        configurations, own checks 9 of 9, exit status 0 after 52 minutes
+   * - Release 5.2, sign-off at SS of the three products' 714 ps layouts,
+       and ``make power-corners`` (``release52.rst``)
+     - 8
+     - sign-off
+     - +19.1
+     - 0
+     - +9.1
+     -
+     - 0
+     - 4,579
+     - SIGNOFF PASS for the three SS configurations; drop at SS 0.39%,
+       0.31% and 0.35% (VDD), leakage at SS 1.04, 0.85 and 1.06 mW; FF
+       power 25.6 to 27.1 mW; figures of the base
+   * - Release 5.2, fresh clone of 169ff89, ``make signoff``
+       (``release52.rst``)
+     - 8
+     - GDS, sign-off
+     - +19.1
+     - 0
+     - +9.1
+     -
+     - 0
+     - 4,579
+     - the three products rebuilt byte for byte, views and manifests equal;
+       SIGNOFF PASS for all nine whole configurations, the six partial
+       power runs with every check passed; own checks 9 of 9 for each; exit status 0 after
+       67 minutes
 
 The ECO rows and the release 2.0 rows give the stage's own figures after its
 repair, and sign-off's where it ran. The ECO 1 rows are the functional ECO of release 1.1 on the

@@ -28,7 +28,9 @@ figures from release 4.1's (`runs/release41.rst`) and compact figures from
 release 5.0's (`runs/release50.rst`). Each is at 714 ps, with the 943 ps
 figure added where it differs. Slack is at SS unless a corner is named.
 Both port-register skews of each product are from release 5.1's rebuild of
-the same layouts (`runs/release51.rst`).
+the same layouts (`runs/release51.rst`). Power is at TT, where its goals were
+set; power, leakage and drop at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) are
+from release 5.2's runs (`runs/release52.rst`), drop on the worse rail, VDD.
 
 | Target | Limit or goal | Base | Wide 4.1 | Compact | From |
 | --- | --- | --- | --- | --- | --- |
@@ -39,15 +41,15 @@ the same layouts (`runs/release51.rst`).
 | apb_clk | 5 ns, 150 ps uncertainty | met | met | met | sign-off `slack` |
 | Port budgets | eq 380 ps in, ldpc 425 ps out, hz 470 ps in, APB 2.5 ns, at both grades | met, core_clk port-register skew 4.6 ps (functional, SS), 5.4 ps (worst of both modes and all corners) | met, 5.8 and 6.7 ps | met, 7.6 and 7.6 ps | sign-off `sdc`, `slack`, `clocks` |
 | Scan shift | 100 MHz, 3 ns ports, scan_en timed | setup +709.2 ps, hold +9.1 ps FF, 16 chains flushed | setup +793.8 ps, hold +13.7 ps FF, 16 chains flushed with both SRAMs disabled | setup +716.2 ps, 16 chains flushed | sign-off, `make scan-sim` |
-| Power at the workload | 23.5 mW at 714 ps, 19.0 mW at 943 ps (wide 17.5 mW), SRAMs at 1.2 mW each (wide 3.17 and 2.4 mW) | 20.72 mW, 14.8 pJ a decision of 16.8 allowed (943 ps: 17.06 mW) | 22.18 mW (943 ps: 16.95) | 20.85 mW (943 ps: 17.16) | sign-off `power`, `goals` |
-| Leakage at TT | recorded | 0.58 mW | 0.34 mW | 0.59 mW | sign-off `power` |
+| Power at the workload | 23.5 mW at 714 ps, 19.0 mW at 943 ps (wide 17.5 mW), SRAMs at 1.2 mW each (wide 3.17 and 2.4 mW) | 20.72 mW, 14.8 pJ a decision of 16.8 allowed, SS 18.53 (943 ps: 17.06, SS 15.50) | 22.18 mW, SS 20.12 (943 ps: 16.95, SS 15.50) | 20.85 mW, SS 18.68 (943 ps: 17.16, SS 15.63) | sign-off `power`, `goals` |
+| Leakage | recorded, for the SoC's standby budget | 1.04 mW at SS 100 C, 0.58 at TT, 0.56 at FF; SRAMs 0.52 of each, typical-only | 0.85 mW at SS, 0.34 at TT, 0.31 at FF; SRAMs 0.26 | 1.06 mW at SS, 0.59 at TT, 0.56 at FF; SRAMs 0.52 | sign-off `power`, `make power-corners` |
 | SLVT share | at most 25% of cells | 13.95% (4,178 of 29,946) | 18.82% (5,593 of 29,716) | 15.70% (4,695 of 29,910) | `make slvt-share` |
 | Starting utilization | 53% in a 2:1 outline | 52.6% at the floorplan, 54.5% routed | 52.6%, 54.4% routed | 60.1%, 62.2% routed, in its own outline | flow log, sign-off `placement` |
 | Outline | die area at most 19,425 um² (compact 17,030 um²) | 197.1 x 98.55 um, 19,424 um², fixed | the base's | 172.8 x 98.55 um, 17,029 um² | sign-off `goals` |
 | Pin edges | eq west, ldpc east, APB and hz north | as required, release 1.0's pins | the base's | the base's west pins and east rows, north and south pins in place | `scripts/check_floorplan.tcl`, `make abstract-pins` |
 | Abstract | unchanged from release 1.0 | equal byte for byte | the base's, byte for byte | its own, held to the base's by pin, strap and obstruction | sign-off `rebuilt`, `make abstract-pins` |
 | Layers | signals up to M7, M8 and M9 for power | nothing above M7 | nothing above M7 | nothing above M7 | sign-off `routing` |
-| Static IR drop | 3% per rail, block and chip grid together | 0.39% (943 ps: 0.30%), 0.39% with SRAMs at 1.585 mW | 0.29% (943 ps: 0.22%) | 0.34% (943 ps: 0.26%), 0.34% with SRAMs at 1.585 mW | sign-off `ir` |
+| Static IR drop | 3% per rail at SS, block and chip grid together | 0.39%, 2.45 mV at SS (TT 0.39%, 2.74 mV; 943 ps: SS 0.30%, TT 0.30%); TT 0.39% with SRAMs at 1.585 mW | 0.31%, 1.93 mV at SS (TT 0.29%, 2.06 mV; 943 ps: SS 0.23%, TT 0.22%) | 0.35%, 2.19 mV at SS (TT 0.34%, 2.41 mV; 943 ps: SS 0.27%, TT 0.26%); TT 0.34% with SRAMs at 1.585 mW | sign-off `ir` |
 | Throughput, latency, loop | 1 decision a cycle, at most 40 cycles and constant, at most 12 cycles | 1.0, 39, 12 | 1.0, 39, 12 | 1.0, 39, 12 | testbench `workload` |
 | Size | about 48,000 placed cells | 29,946 with 810 spare cells, N = 8 | 29,716 | 29,910 | `runs/size.rst`, sign-off `placement` |
 | DRC, LVS | no marker | 0 markers on the 40 of the die's 200 windows that sign-off's deck ran on, LVS clean (SRAMs as black boxes) | the same | the same | sign-off `drc`, `lvs` |
@@ -61,15 +63,16 @@ from 4 to 8 comes near 48,000 cells (`doc/releases.rst`, Release 1.0).
 At 714 ps the base and compact power counts each 256x128 at 1.2 mW, the rate
 of a read every 943 ps cycle. At the 1.585 mW of a read every 714 ps cycle
 they would take about 22.26 and 22.39 mW, an estimate by arithmetic, not a
-run.
+run. At FF, where no goal is set, each product takes more than 23.5 mW at
+714 ps: 25.61, 27.12 and 25.75 mW (`runs/release52.rst`).
 
 ## Products
 
-| Product | SRAMs | Outline | Sign-off configurations (714 ps, 943 ps) | Hand-off files |
+| Product | SRAMs | Outline | Sign-off configurations (714 ps, 943 ps, 714 ps with power at SS) | Hand-off files |
 | --- | --- | --- | --- | --- |
-| Base (release 3.0's layout) | four 256x128 | 197.1 x 98.55 um | `signoff/calicut_npd.toml`, `signoff/calicut_npd_standard.toml` | `build/views/calicut_npd.gds`, `.v`, `.spef`, `.sdc`, `views/calicut_npd.lef`, `views/calicut_npd_ss.lib`, `_ff.lib`, `views/calicut_npd_scan.def`, `views/calicut_npd.sha256` |
-| Wide derivative, release 4.1 | two 256x256 | 197.1 x 98.55 um | `signoff/calicut_npd_wide41.toml`, `signoff/calicut_npd_wide41_standard.toml` | `build/wide41/views/calicut_npd.gds`, `.v`, `.spef`, `.sdc`, `views/wide/calicut_npd.lef` (the base's), `views/wide41/calicut_npd_ss.lib`, `_ff.lib`, `views/wide41/calicut_npd_scan.def`, `views/wide41/calicut_npd.sha256` |
-| Compact derivative (release 5.0) | four 256x128 | 172.8 x 98.55 um | `signoff/calicut_npd_compact.toml`, `signoff/calicut_npd_compact_standard.toml` | `build/compact/views/calicut_npd.gds`, `.v`, `.spef`, `.sdc`, `views/compact/calicut_npd.lef`, `views/compact/calicut_npd_ss.lib`, `_ff.lib`, `views/compact/calicut_npd_scan.def`, `views/compact/calicut_npd.sha256` |
+| Base (release 3.0's layout) | four 256x128 | 197.1 x 98.55 um | `signoff/calicut_npd.toml`, `signoff/calicut_npd_standard.toml`, at SS `signoff/calicut_npd_ss.toml` | `build/views/calicut_npd.gds`, `.v`, `.spef`, `.sdc`, `views/calicut_npd.lef`, `views/calicut_npd_ss.lib`, `_ff.lib`, `views/calicut_npd_scan.def`, `views/calicut_npd.sha256` |
+| Wide derivative, release 4.1 | two 256x256 | 197.1 x 98.55 um | `signoff/calicut_npd_wide41.toml`, `signoff/calicut_npd_wide41_standard.toml`, at SS `signoff/calicut_npd_wide41_ss.toml` | `build/wide41/views/calicut_npd.gds`, `.v`, `.spef`, `.sdc`, `views/wide/calicut_npd.lef` (the base's), `views/wide41/calicut_npd_ss.lib`, `_ff.lib`, `views/wide41/calicut_npd_scan.def`, `views/wide41/calicut_npd.sha256` |
+| Compact derivative (release 5.0) | four 256x128 | 172.8 x 98.55 um | `signoff/calicut_npd_compact.toml`, `signoff/calicut_npd_compact_standard.toml`, at SS `signoff/calicut_npd_compact_ss.toml` | `build/compact/views/calicut_npd.gds`, `.v`, `.spef`, `.sdc`, `views/compact/calicut_npd.lef`, `views/compact/calicut_npd_ss.lib`, `_ff.lib`, `views/compact/calicut_npd_scan.def`, `views/compact/calicut_npd.sha256` |
 
 Wide 4.1 is a metal-only ECO of the release 4.0 wide layout, whose
 configurations (`signoff/calicut_npd_wide.toml`, `_standard.toml`) and
@@ -77,21 +80,23 @@ configurations (`signoff/calicut_npd_wide.toml`, `_standard.toml`) and
 
 ## Status
 
-This is release 5.1, which adds to each product a
-scan chain description and a manifest of its hand-off files. The layouts are
-those that the sources of commits 7967d91 (base), c8bb2bd (wide 4.1) and
-df2d575 (compact) build, and the figures come from their whole sign-off runs
-and own checks (`runs/signoff.csv`). Release 5.1's rebuild was `make signoff` in a fresh
-clone of commit efac4b0, whose build inputs equal the release commit's (later
-commits change only documents and records). It ran 40 minutes and exited 0,
-with SIGNOFF PASS for all six configurations, 9 of 9 own checks per product
-and grade, and every figure above. `make signoff SIGNOFF_FLAGS=--release` in
-a fresh clone of 715a956 passed the same way under the release bars, in 52
-minutes (`runs/release51.rst`).
+This is release 5.2, which signs off each product's power, leakage and
+static drop at SS, the specification's corner, and records leakage at FF,
+with no change to any layout or view. The layouts are those that the sources
+of commits 7967d91 (base), c8bb2bd (wide 4.1) and df2d575 (compact) build,
+and the figures come from their whole sign-off runs and own checks
+(`runs/signoff.csv`). Release 5.2's rebuild was `make signoff` in a fresh
+clone of commit 169ff89, whose build inputs equal the release commit's
+(later commits change only documents and records). It ran 67 minutes and
+exited 0, with SIGNOFF PASS for all nine whole configurations, the partial
+SS and FF power runs passed, 9 of 9 own checks per product and grade, every
+view equal to the committed one, and every figure above
+(`runs/release52.rst`).
 
 Closed: every target above on all three products at both grades, the wide
-derivative's input hold with no driver (release 4.1), and a machine-readable
-scan chain description of each product. Open:
+derivative's input hold with no driver (release 4.1), a machine-readable
+scan chain description of each product, and the static drop at SS.
+Open:
 
 - No test patterns are generated at block level, because no ATPG tool
   installed here handles a block of this size. Chip-level pattern generation
@@ -107,8 +112,15 @@ scan chain description of each product. Open:
   view. Sign-off counts each 256x128 at 1.2 mW, a 1.06 GHz figure, at both
   grades, and each 256x256 at twice the 256x128's figure for its grade, below
   the kit's 3.77 mW. The `ir` check alone at 1.585 and 3.77 mW gave the same
-  drops. Power and leakage are at TT only; no leakage figure at SS, FF or
-  100 C was run.
+  drops at TT; it was not run at SS.
+- Power corners: power, leakage and drop are signed off at TT (six
+  configurations) and at SS for 714 ps (three whole runs); SS at 943 ps
+  (power and drop) and FF at 714 ps (power and leakage) are partial runs,
+  and FF at 943 ps was not run. The kit has SS, TT and FF only, no fast and
+  hot corner. The SRAMs' part is the typical view and the fixed allowance at
+  every corner, so their leakage at SS 100 C is unknown (an estimate by
+  arithmetic is in `doc/integration.rst`). FF power at 714 ps exceeds the
+  23.5 mW that the goal sets at TT.
 - SRAM contents are undefined after a scan capture. No simulation shows an
   access with an unknown chip enable, which the kit's model takes as none.
 - Input hold with no driver has only +1.2, +0.3 and +1.6 ps at FF (table).
@@ -130,7 +142,8 @@ scan chain description of each product. Open:
 ## Building and testing
 
 `make ci` is the test command, and CI runs it through `.ci/run`. It runs the
-model's tests, the wide limits and compact abstract checks, the testbench (with
+model's tests, the wide limits, corner configuration and compact abstract
+checks, the testbench (with
 coverage and mutants at 714 ps and on the wide patched RTL, alone at 943 ps),
 the wide unit testbench, and the base's synthesis, placement, placed checks,
 equivalence and early sign-off check, and ends with `N passed, M failed`
@@ -139,7 +152,9 @@ within 20 minutes.
 `make signoff` builds the three products from the RTL to GDS with their
 hand-off views (`build/views`, `build/wide41/views`, `build/compact/views`),
 then runs each product's whole sign-off at both grades (which compares the
-views with the committed ones), its own checks and port path reports, with
+views with the committed ones), its own checks and port path reports, its
+whole sign-off at 714 ps with power at SS, and the partial power runs at SS
+(943 ps) and FF with the leakage split (`make power-corners`), with
 each product's log in `build/checks_PRODUCT.log`. A failed step fails the
 target. `SIGNOFF_FLAGS=--release` applies the release bars, `sha256sum -c
 calicut_npd.sha256` in a views folder checks its manifest, and `PRODUCT=wide`
