@@ -236,3 +236,10 @@ build folder ran for 67 minutes on the shared 15-core machine and exited 0:
   byte, ``rebuilt`` passed in the nine whole runs, and ``sha256sum -c
   calicut_npd.sha256`` passed in ``build/views``, ``build/wide41/views`` and
   ``build/compact/views``.
+
+CI
+--
+
+``.ci/run`` in a clone of df18f44 without the lock beside it, with an empty
+HOME: 15 passed, 0 failed (the new step ``corner-configs`` among them), in
+444 seconds.
