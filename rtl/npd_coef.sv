@@ -1,6 +1,7 @@
 // Coefficient store of calicut_npd. Firmware reaches the four SRAMs over APB,
 // and each SRAM command crosses to core_clk as a four-phase request that the
-// core carries out between set loads. A strobe on hz_load reads the two words
+// core carries out between set loads. A tag bit that toggles with each new
+// request names the command that an acknowledge belongs to. A strobe on hz_load reads the two words
 // of one set from every SRAM into the coefficient flops at fixed edges, and the
 // 16 ideal branch values are registered one edge later from the new taps.
 // LOAD_STATUS counts the completed loads in the core, flags a cancelled load
@@ -63,9 +64,11 @@ module npd_coef
   logic                           cmd_write;
   logic                           cmd_clear;
   logic                           request;
+  logic                           request_tag;
 
   // core side registers read by the APB side
   logic                           acknowledge;
+  logic                           acknowledge_tag;
   logic                           core_ready;
   logic                           load_overlap;
   logic [SRAM_BITS-1:0]           core_read_data;
@@ -110,7 +113,11 @@ module npd_coef
   assign hold_capture = load_step == STEP_HOLD;
   assign coef_write = load_step == STEP_WRITE && !load_strobe;
   assign ideal_write = load_step == STEP_IDEAL;
-  assign load_pending = load_strobe || (load_step != '0 && load_step <= STEP_WRITE);
+  // A command waits while a load is pending, from the strobe's capture edge
+  // c + 1 to edge c + 9, at which the load has read both words. A command
+  // accepted at edge c + 10 or later reaches an SRAM after the coefficient
+  // write of edge c + 10, so strobes 9 cycles apart leave it one cycle each.
+  assign load_pending = load_strobe || (load_step != '0 && load_step < STEP_WRITE);
 
   // command handshake (core_clk)
   typedef enum logic [2:0] {
@@ -129,9 +136,12 @@ module npd_coef
 
   core_state_t core_state;
   logic        request_seen;
+  logic        request_tag_seen;
+  logic        request_own;
   logic        accept;
 
   logic                      command_clk;
+  logic                      core_tag;
   logic                      core_write;
   logic                      core_clear;
   logic [1:0]                core_sram;
@@ -140,14 +150,23 @@ module npd_coef
 
   // The request synchronizer is kept out of core reset, so that after a core
   // reset the ready flag stays low for as long as a command is really pending.
-  npd_sync u_sync_request (
+  npd_sync #(.WIDTH(2)) u_sync_request (
     .clk   (core_clk),
     .rst_n (1'b1),
-    .d     (request),
-    .q     (request_seen)
+    .d     ({request_tag, request}),
+    .q     ({request_tag_seen, request_seen})
   );
 
   assign accept = core_ready && core_state == CORE_IDLE && request_seen && !load_pending;
+
+  // The command in hand is the one requested while the synchronized tag still
+  // equals the tag taken at accept. A request that the core has seen high
+  // throughout may belong to a later command than the one it carries out, when
+  // the low gap between two requests never reached it (a core reset cut the
+  // first, or core_clk stopped); the tag then tells them apart. The tag is
+  // taken from the synchronizer, so a tag that has passed it names command
+  // fields that have settled.
+  assign request_own = request_seen && request_tag_seen == core_tag;
 
 `ifdef NPD_WIDE_SRAM
   // A write runs five cycles to CAPTURE, long enough at a slow core_clk for an
@@ -191,21 +210,25 @@ module npd_coef
         CORE_ACCESS:
           core_state <= CORE_CAPTURE;
 `endif
-        // A request dropped by an APB reset gets no acknowledge, so that a late
-        // one cannot end the next command.
+        // A request dropped by an APB reset, or one that now belongs to a
+        // later command, gets no acknowledge, so that a late one cannot end
+        // the next command.
         CORE_CAPTURE:
 `ifdef NPD_WIDE_SRAM
-          if (request_seen && !request_lost) begin
+          if (request_own && !request_lost) begin
 `else
-          if (request_seen) begin
+          if (request_own) begin
 `endif
             acknowledge <= 1'b1;
             core_state <= CORE_ACK;
           end else begin
             core_state <= CORE_IDLE;
           end
+        // The acknowledge falls with the request, or when the request's tag
+        // changes under it, which the APB side's next command does while it
+        // waits for an acknowledge of its own.
         CORE_ACK:
-          if (!request_seen) begin
+          if (!request_own) begin
             acknowledge <= 1'b0;
             core_state <= CORE_IDLE;
           end
@@ -213,6 +236,16 @@ module npd_coef
           core_state <= CORE_IDLE;
       endcase
     end
+  end
+
+  // The acknowledge carries the tag of its command. The tag is set at the
+  // edge that ends ISSUE, two core_clk edges after the acknowledge of the
+  // previous command can have fallen and two before this one rises, so that
+  // a synchronized acknowledge is never seen with the other command's tag.
+  // Like the read data, it is kept through core reset.
+  always_ff @(posedge core_clk) begin
+    if (core_state == CORE_ISSUE)
+      acknowledge_tag <= core_tag;
   end
 
   // command capture
@@ -224,6 +257,7 @@ module npd_coef
   );
 
   always_ff @(posedge command_clk) begin
+    core_tag <= request_tag_seen;
     core_write <= cmd_write;
     core_clear <= cmd_clear;
     core_sram <= cmd_sram;
@@ -272,7 +306,11 @@ module npd_coef
   assign sram_write_data[0] = core_sram[0] ? {core_data, hold_north[0]} : {hold_north[1], core_data};
   assign sram_write_data[1] = core_sram[0] ? {core_data, hold_south[0]} : {hold_south[1], core_data};
 
-  assign sram_enable = sram_select & {MACROS{core_rst_n && !scan_en}};
+  // The enable takes no core_rst_n: sram_select is reset synchronously, and
+  // the reset pin's short path into the chip enable could not hold against
+  // the SRAM clock. An access already selected at the first reset edge
+  // completes.
+  assign sram_enable = sram_select & {MACROS{!scan_en}};
 
   logic [MACROS-1:0] sram_clk;
 
@@ -696,6 +734,8 @@ module npd_coef
 
   apb_state_t  apb_state;
   logic        ack_seen;
+  logic        ack_tag_seen;
+  logic        ack_own;
   logic        ready_seen;
   logic        overlap_seen;
   logic [9:0]  apb_word;
@@ -710,12 +750,15 @@ module npd_coef
   logic        snapshot_primed;
   logic [LOAD_STATUS_BITS-1:0] load_status;
 
-  npd_sync u_sync_acknowledge (
+  npd_sync #(.WIDTH(2)) u_sync_acknowledge (
     .clk   (apb_clk),
     .rst_n (apb_presetn),
-    .d     (acknowledge),
-    .q     (ack_seen)
+    .d     ({acknowledge_tag, acknowledge}),
+    .q     ({ack_tag_seen, ack_seen})
   );
+
+  // A command ends only on an acknowledge with its own tag.
+  assign ack_own = ack_seen && ack_tag_seen == request_tag;
 
   npd_sync #(.WIDTH(2)) u_sync_status (
     .clk   (apb_clk),
@@ -748,6 +791,7 @@ module npd_coef
     if (!apb_presetn) begin
       apb_state <= APB_IDLE;
       request <= 1'b0;
+      request_tag <= 1'b0;
       cmd_clear <= 1'b0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
@@ -767,6 +811,7 @@ module npd_coef
                 apb_pslverr <= 1'b1;
               end else if (!ack_seen) begin
                 request <= 1'b1;
+                request_tag <= !request_tag;
                 apb_state <= APB_REQUEST;
               end else begin
                 apb_state <= APB_START;
@@ -784,10 +829,11 @@ module npd_coef
             apb_state <= APB_IDLE;
           end else if (!ack_seen) begin
             request <= 1'b1;
+            request_tag <= !request_tag;
             apb_state <= APB_REQUEST;
           end
         APB_REQUEST:
-          if (ack_seen) begin
+          if (ack_own) begin
             request <= 1'b0;
             apb_pready <= 1'b1;
             apb_state <= APB_IDLE;
@@ -822,7 +868,7 @@ module npd_coef
   end
 
   // staging word, from APB writes and from read commands
-  assign staging_fill = apb_state == APB_REQUEST && ack_seen && !cmd_write && !cmd_clear;
+  assign staging_fill = apb_state == APB_REQUEST && ack_own && !cmd_write && !cmd_clear;
 
   for (genvar word = 0; word < STAGING_WORDS; word++) begin : g_staging
     logic        staging_clk;
