@@ -7,10 +7,8 @@ OPENROAD ?= openroad
 # Products: the base, with four 256x128 SRAMs, the wide derivative, with
 # two 256x256 (PRODUCT=wide), and the compact derivative, the base's netlist
 # in a narrower outline (PRODUCT=compact). Each has its design file, flow
-# settings, sign-off configurations, committed views and build folder. The
-# wide derivative's layout is release 4.0's, and its product is release 4.1,
-# the metal-only ECO on that layout (tools/wide41.mk), which its sign-off
-# configurations, own checks and patched sources belong to.
+# settings, sign-off configurations, committed views and build folder, and
+# each is laid out from the RTL by the same flow.
 PRODUCT ?= base
 ifeq ($(PRODUCT),base)
 PRODUCT_NAME := calicut_npd
@@ -20,14 +18,12 @@ SYNTH_DESIGN := design.json
 PRODUCT_CONFIG := flow/config.mk
 FLOW_SRAM := fakeram_256x128
 else ifeq ($(PRODUCT),wide)
-PRODUCT_NAME := calicut_npd_wide41
+PRODUCT_NAME := calicut_npd_wide
 PRODUCT_BUILD := build/wide
 PRODUCT_VIEWS := views/wide
 SYNTH_DESIGN := design_wide.json
 PRODUCT_CONFIG := flow/config_wide.mk
 FLOW_SRAM := fakeram7_256x256
-PRODUCT_SOURCES := wide41-src
-PRODUCT_STEPS := wide41-masks
 else ifeq ($(PRODUCT),compact)
 PRODUCT_NAME := calicut_npd_compact
 PRODUCT_BUILD := build/compact
@@ -65,14 +61,6 @@ OWN_RESULTS := $(VIEWS_RESULTS)
 OWN_SIGNOFF_DIR := build/signoff/$(PRODUCT_NAME)
 OWN_SIGNOFF_STANDARD_DIR := build/signoff/$(PRODUCT_NAME)_standard
 OWN_SRAM := $(FLOW_SRAM)
-ifeq ($(PRODUCT),wide)
-OWN_WORK := build/wide41/own
-OWN_STANDARD_WORK := build/wide41/own_standard
-OWN_RESULTS := build/wide/flow/results/asap7/calicut_npd/wide41
-OWN_SPARE_USED := eco/wide41_map.tcl
-OWN_SCAN_DEF := build/wide41/views/calicut_npd_scan.def
-VIEWS_PRODUCT := wide40
-endif
 
 .PHONY: all model-test cases bench bench-standard function floorplan-check placed-check early ci \
 	signoff layout-base layout-wide layout-compact checks wide-limits abstract-pins compact-netlist function-wide congestion picture reset-paths \
@@ -87,7 +75,6 @@ include tools/flow.mk
 -include tools/own.mk
 -include tools/views.mk
 -include tools/bench.mk
--include tools/wide41.mk
 
 # reference model and its cases
 model-test:
@@ -97,10 +84,10 @@ cases:
 	$(PYTHON) model/npd_channel.py --cases tests/cases
 
 # testbench on the RTL, at 714 ps and at 943 ps
-bench: $(PRODUCT_SOURCES)
+bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-bench-standard: $(PRODUCT_SOURCES)
+bench-standard:
 	signoff run $(SIGNOFF_STANDARD) --only lock,design,bench
 
 # The derivative's limits are the locked limits without the base's SRAM
@@ -140,7 +127,7 @@ abstract-pins:
 function-wide:
 	$(MAKE) --no-print-directory function PRODUCT=wide
 
-function: $(PRODUCT_SOURCES)
+function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # placed design against the floorplan and scan targets
@@ -159,7 +146,7 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def
 
 # every CI step runs, and the summary line counts them
-CI_STEPS := model-test wide-limits corner-configs abstract-pins function bench-standard function-wide write-bench write-bench-41 synth flow-place floorplan-check placed-check equivalence early
+CI_STEPS := model-test wide-limits corner-configs abstract-pins function bench-standard function-wide write-bench synth flow-place floorplan-check placed-check equivalence early
 
 ci:
 	@passed=0; failed=0; failures=; \
@@ -200,21 +187,18 @@ signoff:
 	[ -z "$$failures" ] || { echo "make signoff failed in:$$failures"; exit 1; }
 
 # ORFS's makefile is not safe to run in parallel, so each layout runs its
-# steps one at a time. The wide layout goes on to its ECO.
-PRODUCT_ECO_wide := wide41-synth flow-wide41 wide41-views
-
+# steps one at a time.
 layout-base layout-wide layout-compact: layout-%:
 	$(MAKE) --no-print-directory -j1 PRODUCT=$* synth
 	$(MAKE) --no-print-directory -j1 PRODUCT=$* flow-final
 	$(MAKE) --no-print-directory -j1 PRODUCT=$* views
-	$(if $(PRODUCT_ECO_$*),$(MAKE) --no-print-directory -j1 $(PRODUCT_ECO_$*))
 
 checks-base checks-wide checks-compact: checks-%:
 	@set -o pipefail; $(MAKE) --no-print-directory checks PRODUCT=$* SIGNOFF_JOBS=-j$(SIGNOFF_CORES) \
 	  2>&1 | tee build/checks_$*.log
 
 # Every step runs, and a failed one fails the target at the end.
-checks: $(PRODUCT_SOURCES) wide-limits abstract-pins
+checks: wide-limits abstract-pins
 	@failures=; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failures="$$failures sign-off"; \
 	$(MAKE) --no-print-directory own-checks || failures="$$failures own-checks"; \

@@ -21,7 +21,7 @@ import argparse
 import sys
 import tomllib
 
-PRODUCTS = ["calicut_npd", "calicut_npd_wide41", "calicut_npd_compact"]
+PRODUCTS = ["calicut_npd", "calicut_npd_wide", "calicut_npd_compact"]
 
 # (suffix of the made file, suffix of its source, corner, how it is run)
 VARIANTS = [

@@ -38,6 +38,14 @@ built = "build/wide/views/calicut_npd_ss.lib"
 committed = "views/wide/calicut_npd_ff.lib"
 built = "build/wide/views/calicut_npd_ff.lib"
 
+[[rebuilt]]
+committed = "views/wide/calicut_npd_scan.def"
+built = "build/wide/views/calicut_npd_scan.def"
+
+[[rebuilt]]
+committed = "views/wide/calicut_npd.sha256"
+built = "build/wide/views/calicut_npd.sha256"
+
 # Each mode file sets scan_en_value ahead of the constraints that the layout
 # flow reads alone, with scan_en free. func is the main mode.
 [[mode]]
@@ -102,7 +110,7 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "byte address of word registers, whose low bits APB ignores"
 
-# Release 4.0 targets of the derivative at the 1.40 GHz grade
+# Targets of the derivative at the 1.40 GHz grade
 # (doc/specification.rst, Wide derivative). The abstract is held byte for
 # byte by the [[rebuilt]] entry of views/calicut_npd.lef.
 [[goal]]
