@@ -32,7 +32,10 @@ WRITE_BENCH_RUNS ?= \
 	all_714:kit:test=all,core_period_ps=714 \
 	all_943:kit:test=all,core_period_ps=943 \
 	all_3300:kit:test=all,core_period_ps=3300 \
-	all_714_overwrite:overwrite:test=all,core_period_ps=714,sram_write=overwrite
+	all_714_overwrite:overwrite:test=all,core_period_ps=714,sram_write=overwrite \
+	states_714:kit:test=reset_states,core_period_ps=714 \
+	states_943:kit:test=reset_states,core_period_ps=943 \
+	states_714_overwrite:overwrite:test=reset_states,core_period_ps=714,sram_write=overwrite
 
 BENCH_SIM = timeout $(BENCH_SECONDS) $(POPPY) sim --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) \
 	--timescale 1ps/1ps $(BENCH_DEFINES) --top $(BENCH_TOP) --seed $(BENCH_SEED) +seed=$(BENCH_SEED)

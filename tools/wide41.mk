@@ -2,8 +2,10 @@
 # testbench, its synthesis, and the metal-only ECO on the routed release 4.0
 # wide database, with gatesyn and laypnr through ORFS's run target
 #
-# Included from the top Makefile after tools/flow.mk and tools/synth.mk. The
-# release 4.0 wide layout that it starts from is `make layout-wide`.
+# The top Makefile included it after tools/flow.mk and tools/synth.mk up to
+# commit fd8ef1b (release 5.2), where the release 4.0 wide layout that it
+# starts from is `make layout-wide`. From release 6.0 the wide derivative is
+# laid out from the RTL and this file is not included.
 
 WIDE41_DIR := build/wide41
 WIDE41_SRC := $(WIDE41_DIR)/src
