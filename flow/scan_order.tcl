@@ -22,9 +22,10 @@ proc is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
-# Repair may have put buffers or inverter pairs on a link.
+# Repair may have put buffers or inverter pairs on a link, clock inverters
+# (CKINVDC) among them.
 proc is_repeater {inst} {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 proc touches_port {net} {
@@ -56,12 +57,36 @@ proc scan_wire {orders} {
 set old_orders {}
 set scan_buffers {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$port getNet]
+  set net $port_net
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [is_buffer $inst]} {
       set net [[$inst findITerm Y] getNet]
     }
+  }
+
+  # Placement can take a scan input's port buffer into the first flop. The
+  # port net is then left as it is by the repair after the tree, which could
+  # not pad the link behind it for hold, so the port gets its buffer again.
+  if {$net eq $port_net} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
+    set net [odb::dbNet_create $block "scan_in_buffer_${chain}_net"]
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    set box [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    global_connect
+    puts "Scan: scan_in\[$chain\] had no port buffer, [$buffer getName] added"
   }
   set start($chain) $net
 
