@@ -1,9 +1,9 @@
 // Coefficient store of calicut_npd. Firmware reaches the four SRAMs over APB,
-// and each SRAM command crosses to core_clk as a four-phase request that the
-// core carries out between set loads. A tag bit that toggles with each new
-// request names the command that an acknowledge belongs to. A strobe on hz_load reads the two words
-// of one set from every SRAM into the coefficient flops at fixed edges, and the
-// 16 ideal branch values are registered one edge later from the new taps.
+// and each SRAM command crosses to core_clk as a four-phase request, with a
+// tag that tells one command from the next, which the core carries out
+// between set loads. A strobe on hz_load reads the two words of one set from
+// every SRAM into the coefficient flops at fixed edges, and the 16 ideal
+// branch values are registered one edge later from the new taps.
 // LOAD_STATUS counts the completed loads in the core, flags a cancelled load
 // and crosses to apb_clk as a snapshot that a free-running toggle handshake
 // carries. The wide derivative (NPD_WIDE_SRAM) keeps SRAMs 0 and 1, and 2 and
@@ -63,6 +63,7 @@ module npd_coef
   logic [1:0]                     cmd_sram;
   logic                           cmd_write;
   logic                           cmd_clear;
+  logic [1:0]                     request_code;
   logic                           request;
   logic                           request_tag;
 
@@ -135,6 +136,7 @@ module npd_coef
   } core_state_t;
 
   core_state_t core_state;
+  logic [1:0]  request_code_seen;
   logic        request_seen;
   logic        request_tag_seen;
   logic        request_own;
@@ -153,19 +155,20 @@ module npd_coef
   npd_sync #(.WIDTH(2)) u_sync_request (
     .clk   (core_clk),
     .rst_n (1'b1),
-    .d     ({request_tag, request}),
-    .q     ({request_tag_seen, request_seen})
+    .d     (request_code),
+    .q     (request_code_seen)
   );
+
+  assign request_seen = ^request_code_seen;
+  assign request_tag_seen = request_code_seen[1];
 
   assign accept = core_ready && core_state == CORE_IDLE && request_seen && !load_pending;
 
   // The command in hand is the one requested while the synchronized tag still
-  // equals the tag taken at accept. A request that the core has seen high
-  // throughout may belong to a later command than the one it carries out, when
-  // the low gap between two requests never reached it (a core reset cut the
-  // first, or core_clk stopped); the tag then tells them apart. The tag is
-  // taken from the synchronizer, so a tag that has passed it names command
-  // fields that have settled.
+  // equals the tag taken at accept. The request may belong to a later command
+  // than the one the core carries out when the low gap between two requests
+  // never reached the core (a core reset cut the first, or core_clk stopped),
+  // and the tag then tells them apart.
   assign request_own = request_seen && request_tag_seen == core_tag;
 
 `ifdef NPD_WIDE_SRAM
@@ -224,9 +227,8 @@ module npd_coef
           end else begin
             core_state <= CORE_IDLE;
           end
-        // The acknowledge falls with the request, or when the request's tag
-        // changes under it, which the APB side's next command does while it
-        // waits for an acknowledge of its own.
+        // The acknowledge falls with the request, or when a later request
+        // has taken its place unseen.
         CORE_ACK:
           if (!request_own) begin
             acknowledge <= 1'b0;
@@ -726,6 +728,12 @@ module npd_coef
   end
 
   // APB slave (apb_clk)
+  //
+  // The request and its tag cross as a two-bit Gray code: a new request flips
+  // bit 0 and its end flips bit 1, which is then the tag of the next request.
+  // Each step changes one bit, so the core never sees a request with a tag
+  // that is only half way across, and a gap that the core misses still
+  // leaves the new tag.
   typedef enum logic [1:0] {
     APB_IDLE,
     APB_START,
@@ -767,6 +775,9 @@ module npd_coef
     .q     ({overlap_seen, ready_seen})
   );
 
+  assign request = ^request_code;
+  assign request_tag = request_code[1];
+
   // decode in the setup phase
   assign apb_word = apb_paddr[11:2];
   assign apb_setup = apb_psel && !apb_penable && apb_state == APB_IDLE;
@@ -790,8 +801,7 @@ module npd_coef
   always_ff @(posedge apb_clk) begin
     if (!apb_presetn) begin
       apb_state <= APB_IDLE;
-      request <= 1'b0;
-      request_tag <= 1'b0;
+      request_code <= '0;
       cmd_clear <= 1'b0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
@@ -810,8 +820,7 @@ module npd_coef
                 apb_pready <= 1'b1;
                 apb_pslverr <= 1'b1;
               end else if (!ack_seen) begin
-                request <= 1'b1;
-                request_tag <= !request_tag;
+                request_code[0] <= !request_code[0];
                 apb_state <= APB_REQUEST;
               end else begin
                 apb_state <= APB_START;
@@ -828,17 +837,16 @@ module npd_coef
             apb_pslverr <= 1'b1;
             apb_state <= APB_IDLE;
           end else if (!ack_seen) begin
-            request <= 1'b1;
-            request_tag <= !request_tag;
+            request_code[0] <= !request_code[0];
             apb_state <= APB_REQUEST;
           end
         APB_REQUEST:
           if (ack_own) begin
-            request <= 1'b0;
+            request_code[1] <= !request_code[1];
             apb_pready <= 1'b1;
             apb_state <= APB_IDLE;
           end else if (!ready_seen) begin
-            request <= 1'b0;
+            request_code[1] <= !request_code[1];
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_state <= APB_IDLE;
