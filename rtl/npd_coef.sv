@@ -63,9 +63,9 @@ module npd_coef
   logic [1:0]                     cmd_sram;
   logic                           cmd_write;
   logic                           cmd_clear;
-  logic [1:0]                     request_code;
   logic                           request;
   logic                           request_tag;
+  logic                           tag_toggle;
 
   // core side registers read by the APB side
   logic                           acknowledge;
@@ -136,7 +136,6 @@ module npd_coef
   } core_state_t;
 
   core_state_t core_state;
-  logic [1:0]  request_code_seen;
   logic        request_seen;
   logic        request_tag_seen;
   logic        request_own;
@@ -155,12 +154,9 @@ module npd_coef
   npd_sync #(.WIDTH(2)) u_sync_request (
     .clk   (core_clk),
     .rst_n (1'b1),
-    .d     (request_code),
-    .q     (request_code_seen)
+    .d     ({request_tag, request}),
+    .q     ({request_tag_seen, request_seen})
   );
-
-  assign request_seen = ^request_code_seen;
-  assign request_tag_seen = request_code_seen[1];
 
   assign accept = core_ready && core_state == CORE_IDLE && request_seen && !load_pending;
 
@@ -729,11 +725,11 @@ module npd_coef
 
   // APB slave (apb_clk)
   //
-  // The request and its tag cross as a two-bit Gray code: a new request flips
-  // bit 0 and its end flips bit 1, which is then the tag of the next request.
-  // Each step changes one bit, so the core never sees a request with a tag
-  // that is only half way across, and a gap that the core misses still
-  // leaves the new tag.
+  // The tag toggles one edge after a request falls, so the request and its
+  // tag never change at the same edge and a request reaches the core with a
+  // tag that settled before it. The core sees the new tag even where it
+  // misses the gap. An APB reset drops the request first and clears the tag
+  // only once the request is low.
   typedef enum logic [1:0] {
     APB_IDLE,
     APB_START,
@@ -775,9 +771,6 @@ module npd_coef
     .q     ({overlap_seen, ready_seen})
   );
 
-  assign request = ^request_code;
-  assign request_tag = request_code[1];
-
   // decode in the setup phase
   assign apb_word = apb_paddr[11:2];
   assign apb_setup = apb_psel && !apb_penable && apb_state == APB_IDLE;
@@ -801,7 +794,10 @@ module npd_coef
   always_ff @(posedge apb_clk) begin
     if (!apb_presetn) begin
       apb_state <= APB_IDLE;
-      request_code <= '0;
+      request <= 1'b0;
+      tag_toggle <= 1'b0;
+      if (!request)
+        request_tag <= 1'b0;
       cmd_clear <= 1'b0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
@@ -810,6 +806,9 @@ module npd_coef
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
+      tag_toggle <= 1'b0;
+      if (tag_toggle)
+        request_tag <= !request_tag;
 
       case (apb_state)
         APB_IDLE:
@@ -820,7 +819,7 @@ module npd_coef
                 apb_pready <= 1'b1;
                 apb_pslverr <= 1'b1;
               end else if (!ack_seen) begin
-                request_code[0] <= !request_code[0];
+                request <= 1'b1;
                 apb_state <= APB_REQUEST;
               end else begin
                 apb_state <= APB_START;
@@ -837,16 +836,18 @@ module npd_coef
             apb_pslverr <= 1'b1;
             apb_state <= APB_IDLE;
           end else if (!ack_seen) begin
-            request_code[0] <= !request_code[0];
+            request <= 1'b1;
             apb_state <= APB_REQUEST;
           end
         APB_REQUEST:
           if (ack_own) begin
-            request_code[1] <= !request_code[1];
+            request <= 1'b0;
+            tag_toggle <= 1'b1;
             apb_pready <= 1'b1;
             apb_state <= APB_IDLE;
           end else if (!ready_seen) begin
-            request_code[1] <= !request_code[1];
+            request <= 1'b0;
+            tag_toggle <= 1'b1;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_state <= APB_IDLE;

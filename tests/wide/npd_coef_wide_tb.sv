@@ -126,28 +126,22 @@ module npd_coef_wide_tb;
 
   // crossing model
   //
-  // Only test_apb_reset_slow forces these onto the two synchronizer inputs,
-  // the request's Gray code and the acknowledge's level bit; the
-  // acknowledge's tag crosses at once. A rise crosses at once and a fall
-  // crossing_fall ps late, which is the worst case of the crossing bound for
-  // an APB reset that meets a command: the old request leaves the core late
-  // and the new one arrives early.
-  logic [1:0] request_at_core;
-  logic       acknowledge_at_apb;
-  longint     accept_at;
+  // Only test_apb_reset_slow forces these onto the request and acknowledge
+  // bits of the two synchronizer inputs; their tag bits cross at once.
+  // A rise crosses at once and a fall crossing_fall ps late, which is the
+  // worst case of the crossing bound for an APB reset that meets a command:
+  // the old request leaves the core late and the new one arrives early.
+  logic   request_at_core;
+  logic   acknowledge_at_apb;
+  longint accept_at;
 
-  always @(dut.request_code) begin
-    automatic logic [1:0] code = dut.request_code;
-    if (^code)
-      request_at_core = code;
-    else
-      fork
-        begin
-          #(crossing_fall);
-          if (dut.request_code === code)
-            request_at_core = code;
-        end
-      join_none
+  always @(posedge dut.request)
+    request_at_core = 1'b1;
+
+  always @(negedge dut.request) begin
+    #(crossing_fall);
+    if (!dut.request)
+      request_at_core = 1'b0;
   end
 
   always @(posedge dut.acknowledge)
@@ -972,7 +966,7 @@ module npd_coef_wide_tb;
     int tally [5];
     longint offsets [2];
 
-    force dut.u_sync_request.d = request_at_core;
+    force dut.u_sync_request.d[0] = request_at_core;
     force dut.u_sync_acknowledge.d[0] = acknowledge_at_apb;
 
     // crossing model in place
@@ -982,11 +976,11 @@ module npd_coef_wide_tb;
         @(negedge dut.request);
         if (crossing_fall > 0) begin
           #(crossing_fall - 1);
-          if (^dut.u_sync_request.d !== 1'b1)
+          if (dut.u_sync_request.d[0] !== 1'b1)
             fail("apb_reset_slow: the request falls at the core ahead of the crossing delay");
         end
         #(crossing_fall > 0 ? 2 : 1);
-        if (^dut.u_sync_request.d !== 1'b0)
+        if (dut.u_sync_request.d[0] !== 1'b0)
           fail("apb_reset_slow: the request does not fall at the core after the crossing delay");
       end
       begin
@@ -1018,7 +1012,7 @@ module npd_coef_wide_tb;
                  reset_at, slot, offsets[0], offsets[1], tally[0], tally[1], tally[2], tally[3], tally[4]);
       end
     end
-    release dut.u_sync_request.d;
+    release dut.u_sync_request.d[0];
     release dut.u_sync_acknowledge.d[0];
 
     // later commands and a load
