@@ -276,9 +276,10 @@ release40:
 	[ $$status -eq 0 ] || { [ "$$steps" = 'failed steps of wide: own-checks own-checks-standard;' ] \
 	  && [ "$$checks" = ' 2 failed checks: input-hold;' ]; }
 
-# The base and the wide derivative of this checkout's build against release
+# The base and the wide derivative of a checkout's build against release
 # 4.0's, as `make release40` builds them (or `make layout-base layout-wide` in
-# another copy of dd9d603, named by RELEASE40_BUILD): the synthesized
+# another copy of dd9d603, named by RELEASE40_BUILD). It holds for commits up
+# to fd8ef1b (release 5.2); later ones lay both out from other RTL. The synthesized
 # netlists, the final DEFs and the views byte for byte, and the GDS record by
 # record but for its dates (scripts/gds_compare.py). Fails on the first
 # difference or missing file.

@@ -83,6 +83,13 @@ export CLOCK_SINK_SLEW = 60
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 
+# Scan chains after the tree run from the latest leaf to the earliest, so
+# that no link between two leaves needs a hold cell. In the U-turn order the
+# base's links took 390 hold cells, 1,188 in all against the limit of 1,165
+# (runs/release60.rst); the compact derivative's took 385 and 251 in this
+# order, for 6.4 mm more scan wire (runs/release50.rst).
+export SCAN_LEAF_ORDER = latency
+
 # Timing is repaired in POST_CTS_TCL, once the port delays count from the
 # built tree. SDC_FILE is gone by then, so the hooks read the constraints
 # from PROJECT_SDC. The hold margin is in ps.

@@ -52,8 +52,15 @@ export ECO_MODE_CLEAR = 1
 export SRAM_CLOCK_DRIVERS = $(CTS_BUF_LIST)
 export SRAM_CLOCK_LEAD = 18
 
-# Scan chains after the tree run from the latest leaf to the earliest, so
-# that no link between two leaves needs a hold cell. In the U-turn order of
-# the base the links took 385 hold cells, and 251 in this order, for 6.4 mm
-# more scan wire.
-export SCAN_LEAF_ORDER = latency
+# The hold registers and the coefficient flops hang on gated branches of
+# their own, and on the compact's first release 6.0 layout the coefficient
+# branch came 26 ps later at FF than the hold register's, so that 524 of its
+# 1,166 hold cells padded the load paths into the coefficient flops, against
+# the limit of 1,024. The tree's skew is therefore held to 20 ps, not the
+# base's 30 ps, and hold is repaired to 10 ps in hand, not 15 ps, because
+# those paths ended routed at +24 to +27 ps with two hold cells each.
+# Alone, the lower margin left 1,115 hold cells and the skew bound 1,092
+# (runs/release60.rst).
+export CLOCK_SKEW_LIMIT = 20
+export HOLD_SLACK_MARGIN = 10
+

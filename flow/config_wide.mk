@@ -11,3 +11,8 @@ export SRAM_ARRANGEMENT = wide
 
 # The floorplan's timing repair keeps to the flow's cell list.
 export FLOORPLAN_DONT_USE = 1
+
+# The wide derivative keeps the U-turn scan order of flow/scan_order.tcl.
+# Its layout took 620 hold cells in that order, 262 of them on scan links,
+# against the limit of 1,165 (runs/release60.rst).
+export SCAN_LEAF_ORDER = uturn
