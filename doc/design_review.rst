@@ -33,7 +33,14 @@ with only the requirements, the README and the documents, who opened a cited
 record or view only to check a cited figure, and worked integration cases
 through them. Rows R11-1 and R11-2 (release 5.2) come from reading release
 5.1's power figures against the corners of the specification's targets and
-of the kit's libraries, and row R11-3 from release 5.2's own FF run. Each
+of the kit's libraries, and row R11-3 from release 5.2's own FF run. Rows
+R12-1 and R12-2 (release 6.0) are two faults of the command handshake, each
+with a failing case that the testbench now holds as a check, and row R12-3
+two faults of the first mends, found by reading their RTL and shown in
+simulations with skew between the synchronized bits. Row R12-5 is a fault found by the same reading and left open. Row R12-4 gathers
+thirteen statements of the interface document and the integration notes
+that a reader with only those documents could not verify, each checked
+against the RTL. Each
 finding below came with a failing case. The fixes are in :doc:`specification`
 and :doc:`interface`, and the last column names the test or run that covers
 each one. Test names are the testbench runs (``+test=NAME``) and the cases of
@@ -803,8 +810,8 @@ each one. Test names are the testbench runs (``+test=NAME``) and the cases of
        write whose WRITE step ends at the reset's first edge now completes,
        and a load strobed right after that reset loads the new half.
      - minor
-     - :doc:`interface`, Core reset in release 4.1, and :doc:`specification`,
-       Release 4.1 of the wide derivative.
+     - :doc:`interface`, Wide derivative, Core reset, and :doc:`specification`,
+       Wide derivative, Macro chip enables.
      - ``+test=reset_states`` of the unit testbench (``make
        write-bench-41``), which fails on the release 4.0 RTL in the 16
        cases of a reset in WRITE.
@@ -1077,3 +1084,81 @@ each one. Test names are the testbench runs (``+test=NAME``) and the cases of
        the FF figures for a chip that budgets peak power there. No design
        change.
      - Partial FF runs of ``make power-corners`` (``runs/release52.rst``).
+   * - R12-1
+     - Release 6.0, strobe trains. A command that reached the core while a
+       load was pending waited until no load was pending, and a load stayed
+       pending from its strobe's capture edge c + 1 to edge c + 10. Strobes
+       9 cycles apart, which the firmware rules allow, capture the next
+       strobe at edge c + 10, so no edge was ever free: a command waited 93
+       apb_clk cycles in a train of 80 strobes and held the APB bus. A write
+       could also miss the load of its own set 9 cycles later.
+     - serious
+     - A load is pending to edge c + 9, at which it has read both words. A
+       command accepted at edge c + 10 reaches an SRAM after that edge's
+       coefficient write, so the load edges, the hold register and the
+       write-data assertion stay as they were. :doc:`interface`, Head and
+       zone select.
+     - Testbench check ``command_in_strobe_train`` in ``+test=loads`` (93
+       wait states against a bound of 11 before the mend, seen to fail).
+   * - R12-2
+     - Release 6.0, a command cut by a core reset. With core_rst_n low for
+       one core_clk cycle just before the core's synchronizer passed the
+       request, the APB side ended the command with apb_pslverr, while the
+       core went on to carry it out. When the low gap before the next
+       request never reached the core (a slow core_clk, or core_clk stopped
+       for 20 to 30 ns), its acknowledge ended the next command, and a read
+       of word B returned the cut command's data.
+     - serious
+     - A tag bit names each request. The core takes it with the command,
+       acknowledges only while the request still carries it and drops the
+       acknowledge when it changes, and the APB side ends a command only on
+       an acknowledge with its own tag. :doc:`interface`, Commands.
+     - Testbench check ``command_behind_cut_command`` in ``+test=resets``
+       (a read behind a cut command returned another word before the mend,
+       seen to fail), on the base and the wide derivative at both grades.
+   * - R12-3
+     - Release 6.0, the first two forms of the tag. Toggled at the
+       request's rise, the tag changed at the same apb_clk edge as the
+       request, and a core that took the request one edge before the tag
+       carried the command out twice, four core_clk cycles late (255 of 400
+       commands with 600 ps of skew between the bits). As a two-bit Gray
+       code the request and tag had one step with two changes, an APB reset
+       from an idle code, which could show the core a request that no one
+       made and write DATA0 to DATA3 into the word that CMD names.
+     - serious
+     - The tag toggles one apb_clk edge after the request falls, and an APB
+       reset clears it only once the request is low, so each step changes
+       one bit at least one apb_clk cycle after the last.
+     - By construction in the RTL (``tag_toggle`` in ``npd_coef``). The
+       locked testbench and the unit testbench pass on it; no committed
+       simulation puts skew between the request and tag bits
+       (``runs/release60.rst``).
+   * - R12-4
+     - Release 6.0, the documents for a reader of the ports: ldpc_sync with
+       eq_valid low, the LOAD_STATUS window after an APB reset, the command
+       length, CMD and DATA0 to DATA3 after apb_pslverr or an APB reset,
+       LOAD_OVERLAP against a core reset and after a clear, apb_clk stopped,
+       the first command after a core reset, apb_pready in the first cycle
+       of an APB reset, which load sees a command's data, and the supported
+       core_clk periods.
+     - minor
+     - One sentence each where a reader of that port or register looks,
+       written from the RTL. :doc:`interface`, :doc:`integration`.
+     - Document change; the statements were checked against
+       ``rtl/npd_coef.sv`` and ``rtl/calicut_npd.sv``.
+   * - R12-5
+     - Release 6.0, a clear command cut by an APB reset. The reset clears
+       the clear flag at once, while the core can still accept the cut
+       request for up to about 943 ps + 2 T\ :sub:`core` after the reset's
+       first edge. It then carries out the read or write that CMD names, so
+       a clear set up after a write command, with new data in DATA0 to
+       DATA3, can write that data into CMD's word (a scratch simulation
+       with 3-cycle APB resets: 50 of 100 cases at core_clk 3.3 ns, 15 of
+       200 at 714 ps with a load pending). The same holds in releases 5.2
+       and earlier.
+     - serious
+     - Open: not mended in this release, whose RTL change was limited to
+       the command handshake. Firmware that cuts a clear command with an
+       APB reset writes CMD's word again afterwards.
+     - None: no check of the testbench covers it, and the scratch
+       simulation was not kept.

@@ -19,9 +19,9 @@ GDS, abstract and Liberty models it takes.
      - Wide derivative
      - Compact derivative
    * - Layout
-     - release 3.0
-     - release 4.0's layout with the metal-only ECO of release 4.1
-     - release 5.0, the base's synthesized netlist byte for byte in a
+     - release 6.0
+     - release 6.0, its own, from the RTL by the same flow as the base
+     - release 6.0, the base's synthesized netlist byte for byte in a
        narrower outline
    * - SRAMs
      - four fakeram_256x128
@@ -33,19 +33,19 @@ GDS, abstract and Liberty models it takes.
      - 172.8 x 98.55 um
    * - Sign-off at 714 ps
      - ``signoff/calicut_npd.toml``
-     - ``signoff/calicut_npd_wide41.toml``
+     - ``signoff/calicut_npd_wide.toml``
      - ``signoff/calicut_npd_compact.toml``
    * - Sign-off at 943 ps
      - ``signoff/calicut_npd_standard.toml``
-     - ``signoff/calicut_npd_wide41_standard.toml``
+     - ``signoff/calicut_npd_wide_standard.toml``
      - ``signoff/calicut_npd_compact_standard.toml``
    * - Sign-off at 714 ps, power, leakage and drop at SS
      - ``signoff/calicut_npd_ss.toml``
-     - ``signoff/calicut_npd_wide41_ss.toml``
+     - ``signoff/calicut_npd_wide_ss.toml``
      - ``signoff/calicut_npd_compact_ss.toml``
    * - GDS
      - ``build/views/calicut_npd.gds``
-     - ``build/wide41/views/calicut_npd.gds``
+     - ``build/wide/views/calicut_npd.gds``
      - ``build/compact/views/calicut_npd.gds``
    * - Abstract
      - ``views/calicut_npd.lef``
@@ -53,37 +53,43 @@ GDS, abstract and Liberty models it takes.
      - ``views/compact/calicut_npd.lef``
    * - Liberty, SS and FF
      - ``views/calicut_npd_ss.lib``, ``views/calicut_npd_ff.lib``
-     - ``views/wide41/calicut_npd_ss.lib``, ``views/wide41/calicut_npd_ff.lib``
+     - ``views/wide/calicut_npd_ss.lib``, ``views/wide/calicut_npd_ff.lib``
      - ``views/compact/calicut_npd_ss.lib``, ``views/compact/calicut_npd_ff.lib``
    * - Netlist, SPEF, SDC
      - ``calicut_npd.v``, ``.spef``, ``.sdc`` in ``build/views/``
-     - the same names in ``build/wide41/views/``
+     - the same names in ``build/wide/views/``
      - the same names in ``build/compact/views/``
    * - Scan chains
      - ``views/calicut_npd_scan.def``
-     - ``views/wide41/calicut_npd_scan.def``
+     - ``views/wide/calicut_npd_scan.def``
      - ``views/compact/calicut_npd_scan.def``
    * - Manifest
      - ``views/calicut_npd.sha256``
-     - ``views/wide41/calicut_npd.sha256``
+     - ``views/wide/calicut_npd.sha256``
      - ``views/compact/calicut_npd.sha256``
    * - Figures from
-     - release 3.0's base runs (``runs/release30.rst``)
-     - release 4.1's wide runs (``runs/release41.rst``)
-     - release 5.0's compact runs (``runs/release50.rst``)
+     - release 6.0 (``runs/release60.rst``)
+     - release 6.0 (``runs/release60.rst``)
+     - release 6.0 (``runs/release60.rst``)
 
-The last row names the record behind each product's figures in this note.
-Each record covers the layout built from the sources of one commit (7967d91
-for the base, c8bb2bd for the wide derivative, df2d575 for the compact), its
-whole sign-off runs at both grades and the own checks on each run's
-parasitics. Where a figure comes from another run, that run is named beside
-it. The history of the releases, with what each one
-changed, is in :doc:`releases`.
+The last row names the record behind the figures in this note. It covers
+the three layouts built from the sources of commit 635fe19, whose views are
+committed in d348835, the whole sign-off runs of each at both grades and the
+own checks at each grade. The own checks that read parasitics take
+sign-off's in the 714 ps runs and the layout flow's in the 943 ps runs.
+Where a figure comes from another run, that run is named beside it. The
+history of the releases, with what each one changed, is in :doc:`releases`.
+
+Every whole sign-off run passed its 29 checks. Of the nine own checks, eight
+pass on each product at each grade. The ninth is open, input hold with no
+driver on the base and the wide derivative (Input hold with no driver,
+below) and the hold-cell count on the compact, 1,047 against its limit of
+1,024 (:doc:`specification`, Scan order and hold cells).
 
 The compact shares the base's synthesized netlist, but each product's
 hand-off netlist is its own. It is written after that product's clock tree,
 repair and scan stitching, so the compact's has other buffers, hold cells and
-chain order than the base's, and 29,910 cells against 29,946.
+chain order than the base's, and 30,188 cells against 29,966.
 
 On every product the detector takes one decision per cycle, 39 cycles after
 its sample, with a decision-to-metric loop of 12 cycles, at both grades
@@ -93,18 +99,17 @@ at each grade.
 
 .. figure:: ../runs/layout.png
 
-   Base, release 3.0 (``make picture``, ``runs/release30.rst``).
+   Base, release 6.0 (``make picture``, ``runs/release60.rst``).
 
 .. figure:: ../runs/layout_wide.png
 
-   Wide derivative, release 4.0's layout before the ECO, which moved no
-   cell and rerouted seven nets on M2 to M4 (``make picture PRODUCT=wide``,
-   ``runs/release40.rst``).
+   Wide derivative, release 6.0 (``make picture PRODUCT=wide``,
+   ``runs/release60.rst``).
 
 .. figure:: ../runs/layout_compact.png
 
-   Compact derivative (``make picture PRODUCT=compact``,
-   ``runs/release50.rst``).
+   Compact derivative, release 6.0 (``make picture PRODUCT=compact``,
+   ``runs/release60.rst``).
 
 Outline, pins and supplies
 --------------------------
@@ -139,7 +144,7 @@ flow stops on a netlist that would need more.
      - as the base
    * - Logic band between the SRAMs
      - 102.1 um
-     - 122.5 um
+     - 122.4 um
      - 77.8 um
    * - East pins (ldpc_*)
      - on the edge at x 197.1 um
@@ -150,13 +155,15 @@ flow stops on a netlist that would need more.
      - as the base
      - the base's 16 a net that lie within 172.8 um, at the same places
    * - Placed standard cells, area
-     - 29,946, 4,579.4 um²
-     - 29,716, 4,592.7 um²
-     - 29,910, 4,569.6 um²
+     - 29,966, 4,568.3 um²
+     - 30,038, 4,627.1 um²
+     - 30,188, 4,594.9 um²
 
-The band widths of the base and the compact are from ``runs/release50.rst``
-and that of the wide derivative from release 4.0's wide runs
-(``runs/release40.rst``), whose placement the ECO kept.
+The logic band is the space between the 3 um pin channels in front of the
+SRAMs, taken from the macros' places in each final DEF and their widths in
+the kit's abstracts (x 47.5 to 149.6 um on the base, 37.3 to 159.8 um on the
+wide derivative and 47.5 to 125.3 um on the compact). The cell figures are
+from ``runs/release60.rst``.
 
 Signal pins lie on M4 to M7, on these edges of every product:
 
@@ -200,7 +207,7 @@ Placement rules for the top:
   routes to the north and south edges stay as they were.
 - Sign-off's DRC deck ran on the block alone and on 40 of the die's 200
   windows, as sign-off chooses them in every run of the project
-  (``runs/release51.rst``). Its 0 markers say nothing of the other 160. The
+  (``runs/release60.rst``). Its 0 markers say nothing of the other 160. The
   chip must run DRC over the whole merged GDS of every instance, not only at
   the abutments, and that run also checks the spacing to the neighbours.
 - The top routes both clocks, the resets, the APB, the head and zone select,
@@ -257,10 +264,13 @@ arrival at the block's registers.
 
 Every output comes straight from a flip-flop, and no path runs from an input
 to an output. Setup at the inputs was closed behind a BUFx2 driver. Hold at
-every data input was closed with no driver at all and the input delay at 0,
-so the inputs meet hold however strongly the top drives them.
+the data inputs was closed with no driver at all and the input delay at 0,
+so that they meet hold however strongly the top drives them. This is open on
+hz_* of the base and the wide derivative, which miss by up to 2.2 ps (Input
+hold with no driver, below).
 
-Sign-off figures of each product, from the three records named at the top:
+Sign-off figures of each product, from release 6.0's runs
+(``runs/release60.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -271,36 +281,38 @@ Sign-off figures of each product, from the three records named at the top:
      - Wide derivative
      - Compact derivative
    * - Setup, SS, 714 ps (FF)
-     - +19.1 ps (+110.6)
-     - +25.1 ps (+111.7)
-     - +23.1 ps (+120.4)
+     - +27.8 ps (+108.2)
+     - +35.4 ps (+114.2)
+     - +25.4 ps (+119.0)
    * - Setup, SS, 943 ps (FF)
-     - +141.2 ps (+251.2)
-     - +141.3 ps (+272.7)
-     - +137.6 ps (+250.4)
+     - +142.3 ps (+252.9)
+     - +152.2 ps (+276.1)
+     - +139.9 ps (+247.4)
    * - Worst setup path at 714 ps
-     - hz_zone into the coefficient store
-     - hz_load into ``load_set[5]``
-     - core_rst_n into the chip enable of ``u_sram0``
+     - core_rst_n into the clock gate of ``u_sram0``
+     - hz_zone[1] into ``load_set[1]``
+     - core_rst_n into the clock gate of ``u_sram0``
    * - Hold, FF (SS), both grades
-     - +9.1 ps (+34.3)
-     - +13.7 ps (+36.7)
-     - +11.5 ps (+35.1)
+     - +9.8 ps (+34.5)
+     - +10.9 ps (+23.1)
+     - +11.7 ps (+32.2)
    * - Scan shift setup, SS, both grades
-     - +709.2 ps
-     - +793.8 ps
-     - +716.2 ps
+     - +747.0 ps
+     - +786.4 ps
+     - +768.4 ps
    * - Worst ACS loop path, SS, 714 ps and 943 ps (``make acs-path``)
-     - +51 ps, +280 ps
-     - +48 ps, +277 ps
-     - +43 ps, +272 ps
+     - +56 ps, +280 ps
+     - +56 ps, +279 ps
+     - +47 ps, +269 ps
    * - SLVT share of the cells, at most 25% (``make slvt-share``)
-     - 13.95% (4,178 of 29,946)
-     - 18.82% (5,593 of 29,716)
-     - 15.70% (4,695 of 29,910)
+     - 15.21% (4,557 of 29,966)
+     - 20.36% (6,116 of 30,038)
+     - 17.77% (5,364 of 30,188)
 
 At 714 ps the hz_* budget of 470 ps leaves 244 ps inside the block, which is
-why the head and zone select paths lead the base's list.
+why the head and zone select paths lead the wide derivative's list. On the
+base and the compact the worst path runs from core_rst_n, whose budget is
+half the period, into the enable of an SRAM clock gate.
 
 Port paths
 ~~~~~~~~~~
@@ -309,7 +321,8 @@ On every product the SRAMs stand at the west and east ends of the core, so
 the sample inputs cross the west SRAMs before their first register and the
 decisions cross the east SRAMs after their last one. ``make port-paths`` and
 ``make port-paths-standard`` report the worst path of each group with
-sign-off's parasitics and a BUFx2 on the inputs. Worst setup slack at SS:
+sign-off's parasitics (the layout flow's in the 943 ps runs) and a BUFx2 on
+the inputs. Worst setup slack at SS:
 
 .. list-table::
    :header-rows: 1
@@ -319,35 +332,33 @@ sign-off's parasitics and a BUFx2 on the inputs. Worst setup slack at SS:
      - Wide derivative
      - Compact derivative
    * - eq_*, 714 ps
-     - +82 ps
-     - +67 ps
-     - +60 ps
+     - +86 ps
+     - +62 ps
+     - +54 ps
    * - eq_*, 943 ps
-     - +311 ps
-     - +296 ps
-     - +289 ps
+     - +310 ps
+     - +285 ps
+     - +282 ps
    * - hz_*, 714 ps
-     - +19 ps
-     - +25 ps
+     - +28 ps
      - +35 ps
+     - +32 ps
    * - hz_*, 943 ps
-     - +248 ps
-     - +254 ps
-     - +264 ps
+     - +256 ps
+     - +262 ps
+     - +263 ps
    * - ldpc_*, 714 ps
-     - +93 ps
-     - +93 ps
-     - +74 ps
+     - +94 ps
+     - +105 ps
+     - +114 ps
    * - ldpc_*, 943 ps
-     - +322 ps
-     - +322 ps
-     - +303 ps
+     - +321 ps
+     - +333 ps
+     - +340 ps
 
-The wide derivative's figures are from release 4.0's wide runs
-(``runs/release40.rst``), on the layout that release 4.1 rewired in seven
-nets, none of them on these paths. On the base the same report gives hold
-slacks at FF of +29 ps (eq_*), +20 ps (hz_*) and +69 ps (ldpc_*) at either
-grade.
+The figures are from ``runs/release60.rst``. On the base the same report
+gives hold slacks at FF of +34 ps (eq_*), +19 ps (hz_*) and +70 ps (ldpc_*)
+in the 714 ps run, and the 943 ps run is within 1 ps of these.
 
 Liberty models
 ~~~~~~~~~~~~~~
@@ -387,41 +398,39 @@ parasitics):
      - Wide derivative
      - Compact derivative
    * - core_clk, mean arrival at SS (FF)
-     - 215.3 ps (121.3)
-     - 215.1 ps (120.9)
-     - 214.9 ps (121.3)
+     - 199.2 ps (110.3)
+     - 216.8 ps (121.8)
+     - 259.6 ps (147.0)
    * - apb_clk, mean arrival at SS (FF)
-     - 168.3 ps (96.4)
-     - 151.4 ps (85.4)
-     - 173.0 ps (98.5)
+     - 179.0 ps (101.2)
+     - 159.2 ps (89.1)
+     - 157.8 ps (88.4)
    * - core_clk port-register skew, functional mode at SS (limit 35.7 ps at
        714 ps)
-     - 4.6 ps
-     - 5.8 ps
-     - 7.6 ps
+     - 7.1 ps
+     - 8.3 ps
+     - 3.3 ps
    * - core_clk port-register skew, worst of both modes and all corners
-     - 5.4 ps
-     - 6.7 ps
-     - 7.6 ps
+     - 7.1 ps
+     - 8.3 ps
+     - 3.4 ps
    * - SRAM clocks ahead of the core_clk mean, SS
-     - +14.9 to +22.9 ps
-     - +25.8 and +27.6 ps
-     - +18.0 to +27.5 ps
+     - +15.4 to +22.9 ps
+     - +19.4 and +23.4 ps
+     - +18.4 to +24.9 ps
    * - The same at FF
-     - +5.6 to +13.2 ps
-     - +13.7 and +15.4 ps
-     - +12.3 to +16.7 ps
+     - +6.7 to +13.0 ps
+     - +11.2 and +14.0 ps
+     - +11.9 to +15.7 ps
 
-The mean arrivals and the two skews were measured again on the same layouts
-in release 5.1's rebuild (``runs/release51.rst``), whose figures equal those
-of the three records where those give them. The first skew is sign-off's
-``clocks`` item for the functional mode at SS, which ``make clock-arrival``
-also gives as the port registers' distance from the mean, and the second is
-sign-off's port-skew figure over both modes and every corner. The wide
-derivative's SRAM leads at FF are from release 4.0's wide runs
-(``runs/release40.rst``). Release 4.1 changed no net of the clock trees. The
-SRAM leads stay inside the 0 to 35 ps window that ``make clock-arrival``
-allows on every product.
+The figures are from the 714 ps runs (``runs/release60.rst``), where
+``make clock-arrival`` and sign-off's ``clocks`` give the same mean arrivals.
+The first skew is sign-off's ``clocks`` item for the functional mode at SS,
+which ``make clock-arrival`` also gives as the port registers' distance from
+the mean, and the second is sign-off's port-skew figure over both modes and
+every corner. In the 943 ps runs, on the layout flow's parasitics, the SRAM
+leads come out up to 2.7 ps larger. They stay inside the 0 to 35 ps window
+that ``make clock-arrival`` allows on every product at both grades.
 
 Input hold with no driver
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,10 +439,10 @@ Input hold with no driver
 and no driver, on the routed layout with sign-off's parasitics. Wire and
 buffers that the top puts ahead of a pin add to the margin. A top whose data
 arrives earlier than that edge, by clock skew between its launching register
-and the block or by a faster launch, takes the difference from it. The
-figures are the same at both grades, because hold does not depend on the
-period. Worst margin of each input group at FF, with SS in parentheses, from
-release 5.1's rebuild of the three layouts (``runs/release51.rst``):
+and the block or by a faster launch, takes the difference from it. Hold does
+not depend on the period, so the margins serve both grades. Worst margin of
+each input group at FF, with SS in parentheses, from the 714 ps runs
+(``runs/release60.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -443,36 +452,48 @@ release 5.1's rebuild of the three layouts (``runs/release51.rst``):
      - Wide derivative
      - Compact derivative
    * - eq_*
-     - +12.6 ps (+29.9), eq_sample[4]
-     - +15.3 ps (+28.7), eq_valid
-     - +15.9 ps (+38.6), eq_sample[0]
+     - +13.2 ps (+30.9), eq_sample[1]
+     - +13.0 ps (+27.0), eq_sample[2]
+     - +17.2 ps (+33.7), eq_sync
    * - hz_*
-     - +1.2 ps (+7.7), hz_head[0]
-     - +0.3 ps (+11.6), hz_head[2] into ``load_set[6]``
-     - +1.6 ps (+19.3), hz_zone[2]
+     - +0.5 ps (-1.6), hz_zone[1] (hz_zone[2] at SS)
+     - -0.2 ps (+1.8), hz_zone[3] (hz_load at SS) into ``load_set[3]``
+     - +2.0 ps (+15.5), hz_head[0] into ``load_set[4]``
    * - apb_p*
-     - +15.6 ps (+33.9)
-     - +15.4 ps (+40.5)
-     - +14.9 ps (+30.4)
+     - +13.9 ps (+29.0)
+     - +14.2 ps (+38.9)
+     - +13.7 ps (+35.1)
    * - core_rst_n
-     - +11.3 ps (+52.7), into ``u_coef.u_sram0.u_macro/ce_in``
-     - +28.8 ps (+46.1), into ``u_acs.survivor[24]``
-     - +8.5 ps (+44.1), into ``u_coef.u_sram3.u_macro/ce_in``
+     - +17.2 ps (+56.1), into ``u_coef.u_sram3.u_macro/ce_in``
+     - +28.7 ps (+51.1), into ``u_coef.ideal[89]``
+     - +10.1 ps (+47.8), into ``u_coef.u_sram3.u_macro/ce_in``
    * - scan_*
-     - +20.0 ps (+46.8)
-     - +14.5 ps (+33.3)
-     - +26.4 ps (+61.9)
+     - +15.7 ps (+45.7)
+     - +22.0 ps (+51.6)
+     - +15.7 ps (+40.9)
    * - All 84 data inputs
-     - +1.2 ps (+7.7)
-     - +0.3 ps (+11.6)
-     - +1.6 ps (+19.3)
+     - +0.5 ps (-1.6)
+     - -0.2 ps (+1.8)
+     - +2.0 ps (+15.5)
+
+The 943 ps runs of the same check read the layout flow's parasitics in place
+of sign-off's and give a worst margin of -1.4 ps (-2.2) on the base, at
+hz_zone[1] (hz_zone[2] at SS), -0.6 ps (+0.7) on the wide derivative, at
+hz_zone[3] (hz_load at SS), and +2.0 ps (+18.0) on the compact, at
+hz_head[0]. Every other group holds at least +11.4 ps at FF and +26.2 ps at
+SS there.
 
 The hz_* inputs are the tightest on every product. Each ends at a
 ``load_set`` flop whose D pin also takes the setup-critical hz_load path, so
-the layout could not pad their hold (:doc:`design_review`, row R7-10). A top
-whose hz_* data can change sooner after the block's clock edge at its pins
-than these margins allow must add delay ahead of them. No buffer is needed
-at the top for hold at the other inputs.
+the layout could not pad their hold (:doc:`design_review`, row R7-10). On
+the base and the wide derivative they miss hold with no driver, by up to
+2.2 ps at SS and 1.4 ps at FF on the base and 0.6 ps at FF on the wide
+derivative, so ``make input-hold`` fails on those two products at both
+grades. This check is open. A top must put at least that much delay, in
+wire or buffers, ahead of those pins, and more where its hz_* data can
+change sooner after the block's clock edge at its pins. The eq_* inputs,
+which the equalizer abuts, hold +13.0 ps or more at FF on every product, and
+no buffer is needed at the top for hold at the inputs other than hz_*.
 
 Clocks, resets and scan
 -----------------------
@@ -497,15 +518,15 @@ sequencer rules, below). The four-state reset simulation (``make
 reset-sim``) leaves none of the 21 outputs unknown on any product.
 
 The base and the compact hold every SRAM chip enable low while core_rst_n is
-low, so no SRAM edge happens in a core reset. Release 4.1 of the wide
-derivative takes core_rst_n out of its macros' chip enables, whose enable
-register is reset synchronously. The one difference is at the first edge
-that samples core_rst_n low, which we call edge R: an access that the core
-had selected for edge R completes there, where the base and the compact drop
-it. Firmware sees this only for a write cut in its WRITE step, whose
-addressed half then reads back new (:doc:`interface`, Core reset in release
-4.1). The change removed the short path from core_rst_n into a macro's chip
-enable, and core_rst_n now meets hold with no driver by +28.8 ps at FF.
+low, so no SRAM edge happens in a core reset. The wide derivative leaves
+core_rst_n out of its macros' chip enables, whose enable register is reset
+synchronously. The one difference is at the first edge that samples
+core_rst_n low, which we call edge R: an access that the core had selected
+for edge R completes there, where the base and the compact drop it.
+Firmware sees this only for a write cut in its WRITE step, whose addressed
+half then reads back new (:doc:`interface`, Wide derivative, Core reset).
+With no short path from core_rst_n into a macro's chip enable, core_rst_n
+meets hold with no driver by +28.7 ps at FF (``runs/release60.rst``).
 
 Scan is full scan with muxed scan flops (SDFH) in 16 chains. Chains 0 to 14
 hold the core_clk flops and chain 15 the apb_clk flops, so no chain mixes
@@ -517,9 +538,8 @@ data it shifts.
 
 The chains are stitched on each layout, so every product has its own order
 of flops, and test patterns of one product do not fit another. Lengths and
-inversion, as ``make scan-sim`` traced them on each final netlist (release
-4.0's wide runs for the wide derivative, ``runs/release40.rst``, whose
-chains ``runs/release41.rst`` found unchanged on the 4.1 netlist):
+inversion, as ``make scan-sim`` traced them on each final netlist
+(``runs/release60.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -533,17 +553,17 @@ chains ``runs/release41.rst`` found unchanged on the 4.1 netlist):
    * - core_clk
      - 287
      - inverted
-     - 0, 2, 5, 7, 10, 12
-     - 0, 2, 4, 6, 8, 10, 12
-     - 0, 2, 5, 7, 10, 12
+     - 0, 7
+     - 0, 5, 10
+     - 0, 7
    * - core_clk
      - 288
      - not inverted
-     - 1, 3, 4, 6, 8, 9, 11, 13, 14
-     - 1, 3, 5, 7, 9, 11, 13, 14
-     - 1, 3, 4, 6, 8, 9, 11, 13, 14
+     - 1 to 6, 8 to 14
+     - 1 to 4, 6 to 9, 11 to 14
+     - 1 to 6, 8 to 14
    * - apb_clk
-     - 204
+     - 208
      - not inverted
      - 15
      - 15
@@ -551,14 +571,12 @@ chains ``runs/release41.rst`` found unchanged on the 4.1 netlist):
    * - All
      -
      -
-     - 4,518 flops
-     - 4,517 flops
-     - 4,518 flops
+     - 4,526 flops
+     - 4,525 flops
+     - 4,526 flops
 
 The wide derivative has one flop fewer than the base, with two SRAM enables
-fewer and one more, ``request_lost`` (``runs/release40.rst``). The spare
-flops are in no chain. Release 4.1 used no spare flop, so its chains are
-release 4.0's.
+fewer and one more, ``request_lost``. The spare flops are in no chain.
 
 Test protocol
 -------------
@@ -589,9 +607,10 @@ LOAD_STATUS snapshot from the other clock (the crossing endpoints in
 
 In shift the SRAM chip enables are held low, so shift neither reads nor
 writes an SRAM. ``make scan-sim`` flushes all 16 chains of each final netlist
-(27,648 bits) and watches every SRAM chip enable through the shift. On the
-wide derivative both macros stayed disabled at all 4,042 shift edges
-(``runs/release41.rst``).
+(27,648 bits) and watches every SRAM chip enable through the shift. The
+SRAMs stayed disabled at all their shift edges, 8,084 over the four SRAMs of
+the base and of the compact and 4,042 over the two macros of the wide
+derivative (``runs/release60.rst``).
 
 What a block-level test cannot cover:
 
@@ -619,9 +638,7 @@ line per chain gives its clock, length and whether scan_out inverts.
 ``scripts/scan_chains.py`` writes the file from the final netlist and the
 routed DEF. ``make signoff`` builds it with the other views, and the
 sign-off's ``rebuilt`` check compares it with the committed copy in
-``views/``. For the wide derivative it is written from the release 4.1
-netlist, with the spare cells that the ECO used as ``eco/wide41_map.tcl``
-names them.
+``views/``.
 
 No test patterns are generated at block level. The project's tools include
 no pattern generator that handles a block of this size, so the chip's
@@ -650,7 +667,7 @@ configuration names the corner of its cell libraries: the kit's TT (0.70 V,
 the corner at which :doc:`specification` states its targets, in the
 ``_ss`` configurations, and FF (0.77 V, 0 C) in the ``_ff`` ones. Each
 product is signed off whole at 714 ps with power, leakage and drop at SS
-(``signoff/calicut_npd_ss.toml``, ``signoff/calicut_npd_wide41_ss.toml``,
+(``signoff/calicut_npd_ss.toml``, ``signoff/calicut_npd_wide_ss.toml``,
 ``signoff/calicut_npd_compact_ss.toml``). The 943 ps grade at SS and the FF
 corner ran as partial runs, ``--only power,ir`` and ``--only power`` (``make
 power-corners``). Each of these configurations is its TT one with one line
@@ -661,10 +678,9 @@ The SRAM views of the kit are typical-only, so at every corner the SRAMs'
 part is their typical Liberty figure (nearly all leakage, below) plus the
 fixed allowance per SRAM, which does not scale with the supply.
 
-Figures in mW. TT is from release 5.1's rebuild (``runs/release51.rst``),
-equal in release 5.2's (``runs/release52.rst``). SS at 714 ps is from the
-whole SS runs and SS at 943 ps and FF from the partial runs of release 5.2
-(``runs/release52.rst``).
+Figures in mW, from release 6.0's runs (``runs/release60.rst``). TT is from
+the whole runs at each grade, SS at 714 ps from the whole SS runs, and SS at
+943 ps and FF from the partial runs.
 
 .. list-table::
    :header-rows: 1
@@ -678,132 +694,132 @@ whole SS runs and SS at 943 ps and FF from the partial runs of release 5.2
      - Combinational
      - Leakage
    * - Base, 714 ps, TT
-     - 20.72
+     - 20.78
      - at most 23.5
      - 5.32
-     - 2.20
-     - 5.95
-     - 7.25
-     - 0.58
+     - 2.21
+     - 5.98
+     - 7.26
+     - 0.59
    * - Base, 714 ps, SS
-     - 18.53
+     - 18.63
      - at most 23.5
      - 5.32
-     - 1.77
-     - 4.97
-     - 6.46
-     - 1.04
+     - 1.78
+     - 5.01
+     - 6.52
+     - 1.06
    * - Base, 714 ps, FF
-     - 25.61
+     - 25.67
      - none at FF
      - 5.32
-     - 2.93
-     - 7.71
-     - 9.64
+     - 2.95
+     - 7.75
+     - 9.66
      - 0.56
    * - Base, 943 ps, TT
-     - 17.06
+     - 17.11
      - at most 19.0
      - 5.32
-     - 1.67
-     - 4.52
-     - 5.54
-     - 0.58
+     - 1.68
+     - 4.55
+     - 5.56
+     - 0.59
    * - Base, 943 ps, SS
-     - 15.50
+     - 15.59
      - not judged (partial run)
      - 5.32
      - 1.35
-     - 3.81
-     - 5.02
-     - 1.04
+     - 3.84
+     - 5.07
+     - 1.06
    * - Wide derivative, 714 ps, TT
-     - 22.18
+     - 22.21
      - at most 23.5
      - 6.61
      - 2.19
-     - 5.93
-     - 7.45
+     - 5.95
+     - 7.46
      - 0.34
    * - Wide derivative, 714 ps, SS
-     - 20.12
+     - 20.18
      - at most 23.5
      - 6.61
      - 1.76
-     - 4.96
-     - 6.80
-     - 0.85
+     - 4.97
+     - 6.85
+     - 0.87
    * - Wide derivative, 714 ps, FF
-     - 27.12
+     - 27.14
      - none at FF
      - 6.61
-     - 2.93
-     - 7.68
-     - 9.90
+     - 2.91
+     - 7.71
+     - 9.91
      - 0.31
    * - Wide derivative, 943 ps, TT
-     - 16.95
+     - 16.97
      - at most 17.5
      - 5.07
-     - 1.67
-     - 4.51
+     - 1.66
+     - 4.53
      - 5.71
      - 0.34
    * - Wide derivative, 943 ps, SS
-     - 15.50
+     - 15.55
      - not judged (partial run)
      - 5.07
      - 1.34
-     - 3.80
-     - 5.30
-     - 0.85
+     - 3.81
+     - 5.35
+     - 0.87
    * - Compact derivative, 714 ps, TT
-     - 20.85
+     - 21.17
      - at most 23.5
      - 5.32
-     - 2.13
-     - 5.98
-     - 7.42
+     - 2.34
+     - 6.00
+     - 7.51
      - 0.59
    * - Compact derivative, 714 ps, SS
-     - 18.68
+     - 19.00
      - at most 23.5
      - 5.32
-     - 1.70
-     - 5.00
-     - 6.66
-     - 1.06
+     - 1.87
+     - 5.01
+     - 6.80
+     - 1.10
    * - Compact derivative, 714 ps, FF
-     - 25.75
+     - 26.15
      - none at FF
      - 5.32
-     - 2.81
-     - 7.75
-     - 9.87
+     - 3.09
+     - 7.76
+     - 9.97
      - 0.56
    * - Compact derivative, 943 ps, TT
-     - 17.16
+     - 17.40
      - at most 19.0
      - 5.32
-     - 1.62
-     - 4.55
-     - 5.68
+     - 1.78
+     - 4.56
+     - 5.74
      - 0.59
    * - Compact derivative, 943 ps, SS
-     - 15.63
+     - 15.88
      - not judged (partial run)
      - 5.32
-     - 1.30
-     - 3.83
-     - 5.18
-     - 1.06
+     - 1.43
+     - 3.84
+     - 5.29
+     - 1.10
 
 The power goals were set on TT figures (:doc:`specification`, Speed
 grades), so the TT configurations hold them, and the SS configurations hold
 the same goals with more room, since the lower supply takes less switching
 and internal power than the higher leakage adds. At FF the supply is 10%
-above TT and each product takes 22% to 24% more power at 714 ps: 25.61,
-27.12 and 25.75 mW, above the 23.5 mW that the goal sets at TT. No goal is
+above TT and each product takes 22% to 24% more power at 714 ps: 25.67,
+27.14 and 26.15 mW, above the 23.5 mW that the goal sets at TT. No goal is
 set at FF, and FF was run for its leakage; a chip that budgets its peak
 power at FF takes these figures, which count the SRAMs at the same
 allowance as TT. The 943 ps grade was not run at FF.
@@ -811,9 +827,9 @@ allowance as TT. The 943 ps grade was not run at FF.
 Leakage is included in the other columns. The SRAM column is mostly an
 allowance. Each SRAM is clocked through its own gate and sees only the edges
 at which it is enabled, 0.047% of core_clk's edges on the workload for each
-256x128 and 0.117% for each 256x256 (``make sram-clock``), so its Liberty
-power is nearly all leakage. Sign-off adds to it a fixed power per SRAM, at
-every corner:
+256x128 and 0.117% to 0.118% for each 256x256 (``make sram-clock``,
+``runs/release60.rst``), so its Liberty power is nearly all leakage.
+Sign-off adds to it a fixed power per SRAM, at every corner:
 
 - 1.2 mW per 256x128 at both grades, the figure of the specification's IR
   limit, which stands for a read in every cycle at 1.06 GHz. The four take
@@ -825,20 +841,20 @@ every corner:
 At 714 ps the base and the compact therefore count their SRAMs at the
 1.06 GHz rate. A read every 714 ps cycle takes 1.585 mW a 256x128
 (:doc:`specification`, Speed grades), and counting the four at that figure
-adds 4 x 0.385 = 1.54 mW an instance. The base then takes about 22.26 mW
-and the compact 22.39 mW at 714 ps and TT, still within 23.5 mW. These two
+adds 4 x 0.385 = 1.54 mW an instance. The base then takes about 22.32 mW
+and the compact 22.71 mW at 714 ps and TT, still within 23.5 mW. These two
 figures are arithmetic on the table, not runs. The wide derivative's
-22.18 mW already counts its SRAMs at the 714 ps rate, so it compares with
-them and not with the base's 20.72 mW.
+22.21 mW already counts its SRAMs at the 714 ps rate, so it compares with
+them and not with the base's 20.78 mW.
 
 Leakage for the standby budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Leakage in mW at each corner, split by ``scripts/leakage_split.py`` from
-each run's instance table (``make power-corners``; TT and SS from the whole
-714 ps runs, FF from the partial run; ``runs/release52.rst``). Leakage does
-not depend on the grade: the 943 ps runs give the same figures. The SoC
-carries two instances of one product.
+each run's instance table (``make power-corners``, ``runs/release60.rst``).
+TT and SS come from the whole 714 ps runs and FF from the partial run.
+Leakage does not depend on the grade, and the 943 ps runs give the same
+figures within 0.001 mW. The SoC carries two instances of one product.
 
 .. list-table::
    :header-rows: 1
@@ -849,60 +865,61 @@ carries two instances of one product.
      - SRAMs, typical-only
      - Two instances
    * - Base, TT
-     - 0.583
-     - 0.067 (0.036, 0.031)
+     - 0.586
+     - 0.071 (0.040, 0.030)
      - 0.516
      - 1.17
    * - Base, SS 100 C
-     - 1.038
-     - 0.523 (0.225, 0.297)
+     - 1.056
+     - 0.541 (0.248, 0.292)
      - 0.516
-     - 2.08
+     - 2.11
    * - Base, FF 0 C
-     - 0.556
-     - 0.040 (0.023, 0.017)
-     - 0.516
-     - 1.11
-   * - Wide derivative, TT
-     - 0.337
-     - 0.079 (0.049, 0.030)
-     - 0.258
-     - 0.67
-   * - Wide derivative, SS 100 C
-     - 0.850
-     - 0.593 (0.303, 0.289)
-     - 0.258
-     - 1.70
-   * - Wide derivative, FF 0 C
-     - 0.305
-     - 0.048 (0.031, 0.016)
-     - 0.258
-     - 0.61
-   * - Compact derivative, TT
-     - 0.586
-     - 0.071 (0.040, 0.031)
-     - 0.516
-     - 1.17
-   * - Compact derivative, SS 100 C
-     - 1.059
-     - 0.543 (0.245, 0.298)
-     - 0.516
-     - 2.12
-   * - Compact derivative, FF 0 C
      - 0.558
-     - 0.042 (0.025, 0.017)
+     - 0.042 (0.026, 0.017)
+     - 0.516
+     - 1.12
+   * - Wide derivative, TT
+     - 0.340
+     - 0.083 (0.052, 0.030)
+     - 0.258
+     - 0.68
+   * - Wide derivative, SS 100 C
+     - 0.871
+     - 0.614 (0.323, 0.291)
+     - 0.258
+     - 1.74
+   * - Wide derivative, FF 0 C
+     - 0.308
+     - 0.050 (0.033, 0.017)
+     - 0.258
+     - 0.62
+   * - Compact derivative, TT
+     - 0.593
+     - 0.077 (0.046, 0.031)
+     - 0.516
+     - 1.19
+   * - Compact derivative, SS 100 C
+     - 1.099
+     - 0.583 (0.287, 0.297)
+     - 0.516
+     - 2.20
+   * - Compact derivative, FF 0 C
+     - 0.562
+     - 0.046 (0.030, 0.017)
      - 0.516
      - 1.12
 
 No product has RVT cells. From TT to SS at 100 C the standard cells leak
-7.5 to 7.8 times more (SLVT 6.2 times, LVT 9.6 times on the base), and at FF
+7.4 to 7.7 times more (SLVT 6.2 times, LVT 9.6 times on the base), and at FF
 0 C about 0.6 times. The SRAMs' part is the kit's typical figure, 128.9 uW
-a macro, at every corner, because the kit has no other SRAM view; their
+a macro, at every corner, because the kit has no other SRAM view, and their
 real leakage at SS 100 C is not known here. As arithmetic only, not a run:
-if the SRAMs rose by the standard cells' factor of about 7.8, the base and
-the compact would leak about 4.6 mW at SS 100 C (9.1 mW for two
-instances) and the wide derivative about 2.6 mW (5.2 mW). A standby budget
-set hot takes the SS figures, and the SRAMs' part with its own margin.
+if the SRAMs rose by the standard cells' factor of about 7.5, the base and
+the compact would leak about 4.4 to 4.5 mW at SS 100 C (8.8 to 8.9 mW for
+two instances) and the wide derivative about 2.5 mW (5.1 mW). A standby
+budget set hot takes the SS figures, and the SRAMs' part with its own
+margin.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -911,11 +928,11 @@ Static IR drop is measured from the block's own M9 straps, with the supplies
 ideal there. The specification's 3% per rail, at SS, is the limit for the
 block and the chip's grid together, because the chip's grid adds its own
 drop above the straps. The block's share is its measured drop below, and the
-chip's grid has the rest, for example 3% - 0.39% = 2.61% for the base at
+chip's grid has the rest, for example 3% - 0.31% = 2.69% for the base at
 714 ps. Each figure is sign-off's ``ir`` at the power of the table above,
-in percent of the corner's supply (630 mV at SS, 700 mV at TT): TT from
-release 5.1's rebuild (``runs/release51.rst``), SS from release 5.2's runs
-(``runs/release52.rst``; 714 ps whole, 943 ps partial).
+in percent of the corner's supply (630 mV at SS, 700 mV at TT), from release
+6.0's runs (``runs/release60.rst``). SS at 714 ps comes from the whole runs
+and SS at 943 ps from the partial ones.
 
 .. list-table::
    :header-rows: 1
@@ -926,56 +943,60 @@ release 5.1's rebuild (``runs/release51.rst``), SS from release 5.2's runs
      - TT, 714 ps
      - TT, 943 ps
    * - Base, VDD
-     - 0.39% (2.45 mV)
-     - 0.30% (1.87 mV)
-     - 0.39% (2.74 mV)
-     - 0.30% (2.08 mV)
+     - 0.29% (1.84 mV)
+     - 0.22% (1.41 mV)
+     - 0.29% (2.00 mV)
+     - 0.22% (1.52 mV)
    * - Base, VSS
-     - 0.32% (1.99 mV)
-     - 0.24% (1.52 mV)
-     - 0.31% (2.20 mV)
-     - 0.24% (1.67 mV)
-   * - Wide derivative, VDD
      - 0.31% (1.93 mV)
      - 0.23% (1.48 mV)
-     - 0.29% (2.06 mV)
-     - 0.22% (1.56 mV)
+     - 0.30% (2.12 mV)
+     - 0.23% (1.61 mV)
+   * - Wide derivative, VDD
+     - 0.41% (2.58 mV)
+     - 0.31% (1.96 mV)
+     - 0.41% (2.87 mV)
+     - 0.31% (2.18 mV)
    * - Wide derivative, VSS
-     - 0.27% (1.70 mV)
-     - 0.21% (1.30 mV)
-     - 0.26% (1.85 mV)
-     - 0.20% (1.40 mV)
+     - 0.25% (1.60 mV)
+     - 0.19% (1.22 mV)
+     - 0.25% (1.75 mV)
+     - 0.19% (1.32 mV)
    * - Compact derivative, VDD
-     - 0.35% (2.19 mV)
-     - 0.27% (1.67 mV)
-     - 0.34% (2.41 mV)
-     - 0.26% (1.83 mV)
+     - 0.29% (1.81 mV)
+     - 0.22% (1.38 mV)
+     - 0.28% (1.95 mV)
+     - 0.21% (1.48 mV)
    * - Compact derivative, VSS
-     - 0.27% (1.72 mV)
-     - 0.21% (1.32 mV)
-     - 0.27% (1.89 mV)
-     - 0.21% (1.44 mV)
+     - 0.27% (1.69 mV)
+     - 0.21% (1.29 mV)
+     - 0.26% (1.83 mV)
+     - 0.20% (1.39 mV)
 
 At SS the drop in millivolts is lower than at TT, because the block draws
-less current, and as a share of the lower supply it stays within
-0.005 points of TT on the base and the compact and rises by up to
-0.013 points on the wide derivative. The 714 ps grade bounds the 943 ps one at the same
+less current, and as a share of the lower supply it stays within 0.01 points
+of TT on every product. The 714 ps grade bounds the 943 ps one at the same
 corner: on the same layout and workload every instance draws at most its
 714 ps current at 943 ps (the same energy a cycle over a longer cycle, the
 same leakage, an SRAM allowance equal or lower), and in the grid, a network
 of resistors fed at fixed voltages, the drop at every node does not fall
-when any current rises. The 943 ps runs agree.
+when any current rises. The 943 ps runs agree. The lowest point of each
+product lies in the logic band, away from the SRAMs' grid: on the base the
+clock buffer ``clkbuf_0_core_clk`` at (98.8, 21.9) um on VDD and the SRAM
+clock driver ``sram_clock_driver_3`` at (98.8, 21.1) um on VSS, at TT.
 
-Release 5.1's ``ir`` runs alone with more SRAM power, at TT: 0.39% on the
-base with 1.585 mW per SRAM (``signoff/calicut_npd_ir.toml``), 0.29% on the
-wide derivative with 3.77 mW per macro (``signoff/calicut_npd_wide_ir.toml``,
-release 4.0's layout, ``runs/release40.rst``) and 0.34% on the compact with
-1.585 mW per SRAM (``signoff/calicut_npd_compact_ir.toml``). 1.585 mW is
-the 1.2 mW allowance scaled to 1.40 GHz, and 3.77 mW is the kit's energy for
-a read in every 714 ps cycle. The drop does not move with them, because the
-lowest point of each product lies in the logic, away from the SRAMs' grid
-(on the base the clock buffer ``clkbuf_leaf_0_core_clk`` at (101.4, 34.3) um,
-at SS too). These were not run at SS.
+The ``ir`` check was also run alone with more SRAM power, at TT, on the
+earlier layouts: 0.39% on the base with 1.585 mW per SRAM
+(``signoff/calicut_npd_ir.toml``, release 3.0's layout,
+``runs/release30.rst``), 0.29% on the wide derivative with 3.77 mW per macro
+(``signoff/calicut_npd_wide_ir.toml``, release 4.0's layout,
+``runs/release40.rst``) and 0.34% on the compact with 1.585 mW per SRAM
+(``signoff/calicut_npd_compact_ir.toml``, release 5.0's layout,
+``runs/release50.rst``). 1.585 mW is the 1.2 mW allowance scaled to
+1.40 GHz, and 3.77 mW is the kit's energy for a read in every 714 ps cycle.
+The drop did not move with them, because the lowest point of each layout lay
+in the logic. These runs were not repeated at SS or on the layouts of
+release 6.0.
 
 Firmware and sequencer rules
 ----------------------------
@@ -987,7 +1008,7 @@ These hold for every product at both grades unless a product is named.
   least the APB reset length below. Send no APB command, hz_load or valid
   sample before both are high. The wide derivative's case that the unknown
   access at edge R after power-up does no harm rests on this order
-  (:doc:`interface`, Core reset in release 4.1).
+  (:doc:`interface`, Wide derivative, Core reset).
 - Write the coefficient sets over APB before the first load. SRAM contents
   are kept through either reset, but they are undefined at power-up and
   after a scan test, so write them again after either one and then load a
@@ -1004,14 +1025,19 @@ These hold for every product at both grades unless a product is named.
   higher by the number of loads. If LOADS is short, CANCELLED newly set means
   a strobe came too soon after another, and CANCELLED still clear means a
   strobe went missing (:doc:`interface`, Load status).
-- Hold apb_presetn low with core_clk running for at least
-  ceil((3 T\ :sub:`core` + 1,886 ps) / T\ :sub:`apb`) apb_clk cycles
+- Hold apb_presetn low for at least ceil((3 T\ :sub:`core` + 1,886 ps) /
+  T\ :sub:`apb`) apb_clk cycles, with core_clk running from the reset's first
+  apb_clk edge until at least 943 ps + 6 T\ :sub:`core` after it
   (:doc:`interface`, Resets). That is one cycle at the functional clocks of
-  either grade, and four if both clocks still run at the 10 ns of shift. A
-  shorter reset can leave a stale acknowledge, and reads can then mix two
-  states. A command set up in the first two cycles after an APB reset ends
-  with apb_pslverr, and LOAD_STATUS reads 0 or the first new snapshot for
-  five cycles after it (:doc:`specification`, Load status).
+  either grade, and four if both clocks still run at the 10 ns of shift. The
+  base and the compact need a longer reset only with core_clk slower than
+  10.9 ns, so that a command that the reset cuts cannot end the first command
+  after it. A reset shorter than the first bound can leave a stale
+  acknowledge, and reads of LOAD_STATUS can then mix two states. With R as the
+  last cycle of the reset, a command set up in cycle R + 1 or R + 2 ends with
+  apb_pslverr, and a read of LOAD_STATUS set up in cycles R + 1 to R + K - 3,
+  which is R + 5 at the specified clocks, returns 0 or the first new snapshot
+  (K as in :doc:`specification`, Load status).
 - After a scan test, end the shift, bring both clocks to their functional
   frequencies and then apply both resets, core_rst_n and apb_presetn, before
   any APB command or hz_load. Every flop holds scan data until then.
@@ -1033,11 +1059,12 @@ Estimates and what the views leave out
 - The kit has no layout for fakeram_256x128 or fakeram7_256x256, so the GDS
   holds the SRAMs as empty cells with their abstract's pins. Sign-off's DRC
   and LVS take them as black boxes, and DRC ran on 40 of the die's 200
-  windows (``runs/release41.rst``), so the chip runs DRC over the whole
+  windows (``runs/release60.rst``), so the chip runs DRC over the whole
   block (Outline, pins and supplies).
 - The SRAM timing views are typical only, so paths to and from the SRAMs
-  carry a 10% derate in the constraints and are estimates. The compact's
-  worst setup path at 714 ps ends at an SRAM chip enable.
+  carry a 10% derate in the constraints and are estimates. The worst setup
+  path at 714 ps of the base and the compact ends at the enable of an SRAM
+  clock gate, whose enable is the SRAM's chip enable.
 - The SRAM power in the power and drop figures is the allowance above. It
   stands for a read in every cycle at 943 ps on every product, but at 714 ps
   only on the wide derivative. The base and the compact count the 943 ps
@@ -1051,14 +1078,14 @@ Estimates and what the views leave out
 - At FF each product takes more power at 714 ps than the 23.5 mW goal that
   the specification sets at TT (Power and IR drop).
 - Power comes from the workload's activity without cell delays
-  (``runs/release30.rst``).
+  (``runs/release60.rst``).
 - Equivalence proves each final netlist, spare cells included, equal to its
   RTL with scan_en held at 0 and the SRAMs compared at their pins. The scan
   paths are covered by the scan flush simulation instead.
 - On the wide derivative no simulation can show an SRAM access with an
   unknown chip enable, because the kit's model takes it as none. The one
   such access that can happen, at edge R after power-up, rests on the
-  argument in :doc:`specification`, Release 4.1 of the wide derivative, and
+  argument in :doc:`specification`, Wide derivative, Macro chip enables, and
   on the power-up rule of Firmware and sequencer rules.
 - Throughput, latency and the loop depth were measured by the testbench on
   the RTL, and the final netlists passed sign-off's gate-level simulation.
@@ -1069,12 +1096,12 @@ Views
 
 Each product's hand-off set is eight hand-off files and the manifest, the
 nine files of the table below in its build's views folder (``build/views``,
-``build/wide41/views``, ``build/compact/views``). The folder's ``logs`` and
+``build/wide/views``, ``build/compact/views``). The folder's ``logs`` and
 ``work`` subfolders belong to the build and are not handed off. The
 abstract, the two Liberty models, the scan chain file and the manifest are
-also committed in ``views/``, ``views/wide41/`` and ``views/compact/``, each
+also committed in ``views/``, ``views/wide/`` and ``views/compact/``, each
 with a first line that says how it was made. The wide derivative's abstract
-is committed as ``views/wide/calicut_npd.lef`` and equals the base's.
+equals the base's.
 
 .. list-table::
    :header-rows: 1
@@ -1115,14 +1142,12 @@ is committed as ``views/wide/calicut_npd.lef`` and equals the base's.
      -
 
 ``make signoff`` builds all three products from the RTL, with the views of
-each, and the wide derivative's release 4.1 ECO on its release 4.0 layout.
-One product alone is built by ``make layout-base``, ``make layout-wide``
-(the release 4.0 layout, then the ECO and its views in
-``build/wide41/views``) or ``make layout-compact``. ``make views`` reads the
+each. One product alone is built by ``make layout-base``,
+``make layout-wide`` or ``make layout-compact``. ``make views`` reads the
 abstract and the models back against the layout, and every whole sign-off
 run compares the committed files with the fresh build (``rebuilt``).
-``make views-update`` (with ``PRODUCT=compact`` for the compact) and
-``make wide41-views-update`` copy a new build into ``views/``.
+``make views-update`` (with ``PRODUCT=wide`` or ``PRODUCT=compact`` for a
+derivative) copies a new build into the product's folder in ``views/``.
 
 The manifest lists the SHA-256 of every hand-off file in ``sha256sum``
 format, by its name in the views folder. The build writes it into that
@@ -1145,8 +1170,7 @@ Every product carries 810 spare cells in 15 clusters of 54, with every
 input tied low and every output open, named ``spare_c<cluster>_<kind>_<n>``
 (:doc:`specification`, Spare cells). They are in the GDS, the netlist and
 the power and cell figures above, they are in no scan chain and they need
-nothing from the chip. Release 4.1 of the wide derivative uses one of them
-(``spare_c10_or2_1``), and 809 are left.
+nothing from the chip. No product uses one.
 
 Constraints
 ~~~~~~~~~~~

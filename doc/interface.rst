@@ -58,7 +58,8 @@ Ports
    * - ldpc_sync
      - out
      - core_clk
-     - eq_sync delayed by 39 cycles.
+     - eq_sync delayed by 39 cycles, also with eq_valid low, so it is
+       meaningful only with ldpc_valid.
    * - hz_load
      - in
      - core_clk
@@ -98,7 +99,8 @@ Ports
    * - apb_pready
      - out
      - apb_clk
-     - Ends the access phase. Low while apb_presetn is low.
+     - Ends the access phase. Low from the first apb_clk edge that samples
+       apb_presetn low until the reset ends.
    * - apb_pslverr
      - out
      - apb_clk
@@ -119,6 +121,13 @@ Ports
 Every output is driven straight from a flip-flop, so no path runs from an input
 port to an output port inside a cycle.
 
+The function is the same at any core_clk period of 714 ps or more and with
+either clock stopped, provided that every APB reset meets the length and the
+running core_clk that Resets gives for the period. Only the figures given as
+formulas of T\ :sub:`core` change. While apb_clk is stopped the core runs on
+and takes hz_load, and a command in flight ends once apb_clk runs again. A
+command set up while core_clk is stopped ends once core_clk runs again.
+
 Samples and decisions
 ---------------------
 
@@ -128,11 +137,11 @@ so the trellis keeps running through gaps. Sectors of 4,096 samples follow each
 other with no gap, and the trellis runs on across the boundary. eq_sync does
 not reset anything inside the block.
 
-For a sample on the pins in cycle k, ldpc_valid and ldpc_sync are high in
-cycle k + 39 exactly when eq_valid and eq_sync were high in cycle k, and
-ldpc_dec is the decision for that sample. The latency does not depend on gaps,
-loads or APB traffic. The decisions are defined bit for bit in
-:doc:`specification` and by the reference model ``model/npd_model.py``.
+In cycle k + 39, ldpc_valid follows eq_valid and ldpc_sync follows eq_sync
+of cycle k, each on its own, and ldpc_dec is the decision for the sample of
+cycle k. The latency does not depend on gaps, loads or APB traffic. The
+decisions are defined bit for bit in :doc:`specification` and by the
+reference model ``model/npd_model.py``.
 
 Head and zone select
 --------------------
@@ -198,11 +207,23 @@ cycle c + 9 lets the first write happen at edge c + 10 and writes again at
 edge c + 19. A strobe that cancels a write also sets the flag CANCELLED in
 LOAD_STATUS (see Cancelled loads).
 
-A load has priority over SRAM commands from APB. A command that reaches the
-core while a load is pending (from edge c + 1 to edge c + 10) waits until the
-load has read the SRAMs, and apb_pready stays low meanwhile. A command that the
-core accepted before the strobe was captured completes first, so a load reads
-the data that such a command wrote.
+A load has priority over SRAM commands from APB. The core accepts no command
+at edges c + 2 to c + 9, while the load reads the SRAMs, so a command whose
+request arrives then waits for that load with apb_pready low. It is accepted
+at edge c + 10 at the earliest, and reaches an SRAM after the coefficient
+write of that edge. A strobe in cycle c' = c + 1 to c + 8 restarts the load
+and moves that edge to c' + 10, but a strobe in cycle c + 9 does not hold the
+command back. Strobes 9 cycles apart therefore leave one accept edge each,
+and a command waits only for the load in progress.
+
+The request of a command leaves the APB side at the apb_clk edge that ends
+the setup phase (later when the previous command's acknowledge has not yet
+fallen, see Commands) and reaches the core within 943 ps. The core accepts
+the command at the third core_clk edge after its request arrives (the fourth
+when the synchronizer resolves late), unless a load is pending. A load whose
+strobe is captured at or after that edge reads the data that the command
+writes, and a load captured earlier reads the old word. This holds for the
+wide derivative too, whose write reaches the macro two edges later.
 
 hz_load is accepted in every cycle in which core_rst_n is high, whatever the
 state of the APB side.
@@ -242,7 +263,8 @@ core and hold apb_pready low until the command ends.
      - CMD
      - RW
      - Bits 7:0 ADDRESS (SRAM word), bits 9:8 SRAM (0 to 3), bit 16 WRITE.
-       Other bits read 0. A write starts the command.
+       Other bits read 0. A write starts the command. A write updates the
+       register even when its command ends with apb_pslverr.
    * - 0x014
      - STATUS
      - RO, bit 1 W1C
@@ -264,8 +286,12 @@ A write to CMD with WRITE set copies the staging word into the addressed SRAM
 word. With WRITE clear it reads the SRAM word into the staging word, and DATA0
 to DATA3 then return it. A write of 1 to STATUS bit 1 clears LOAD_OVERLAP in the
 core. Each command takes a four-phase request and acknowledge handshake with
-the core, through two-stage synchronizers, and lasts about four apb_clk cycles
-when no load is pending.
+the core, through two-stage synchronizers. With no load pending, the access
+phase of a command lasts 4 to 6 apb_clk cycles at either grade, and a write
+of the wide derivative can take one more at 943 ps. A command set up right
+after the previous one ends first waits for the previous acknowledge to
+fall, which can add up to two cycles at 714 ps and three at 943 ps. The
+bounds are derived in :doc:`specification`, Clocks, resets and modes.
 
 A command ends with apb_pslverr high, and is not carried out, when CORE_READY is
 low at the edge that ends its setup phase, as the APB side sees it through its
@@ -273,7 +299,19 @@ synchronizer. A command that has started ends with apb_pslverr high
 if CORE_READY falls before the core acknowledges it. In that case it may or may
 not have been carried out: the SRAM word holds its old or its new value, and
 firmware writes it again. A read that ends without error always returns the
-stored word.
+stored word. A read command that ends with apb_pslverr leaves DATA0 to DATA3
+unchanged.
+
+The request crosses to the core with a tag bit. A new request leaves the tag
+as it is. The end of the request, with or without apb_pslverr, drops the
+request, and the tag toggles one apb_clk edge later, before the next request
+can rise. Each request thus carries the opposite tag to the one before it,
+except across an APB reset (Resets). The core returns the tag of the command
+it carried out with its acknowledge, and the APB side ends a command only on
+an acknowledge with the command's own tag. A command that a core reset cut,
+and that the core carries out later anyway, therefore cannot end the next
+command or load its read data into DATA0 to DATA3, and the next command waits
+for its own acknowledge.
 
 The write data and address of a command are taken from DATA0 to DATA3 and CMD,
 which no APB transfer can change while the command runs, because apb_pready is
@@ -291,7 +329,12 @@ crossed can go unseen, and the command is then carried out normally.
 
 LOAD_OVERLAP is set in the core by a valid sample in cycles c + 1 to c + 16 of
 a strobe in cycle c, at edge k + 2 for a sample in cycle k, and stays set until
-a clear command or a core reset. It is read through a two-stage synchronizer.
+a clear command or a core reset. A core reset clears it at every edge at which
+core_rst_n is low, ahead of a sample at that edge. It is read through a
+two-stage synchronizer. The core clears the flag two core_clk edges before it
+acknowledges the clear command, so a STATUS read set up after a clear command
+has ended returns LOAD_OVERLAP 0 unless a valid sample in a load window has
+set it since.
 
 Load status
 -----------
@@ -334,8 +377,8 @@ every 3 or 4 apb_clk cycles, so:
 * Two reads return states in the order the core held them. A read may skip
   loads, since loads can complete every 9 core_clk cycles.
 * A load that completed 8 or more apb_clk cycles before the setup phase of a
-  read is always seen by that read, as long as core_clk runs. With a slower
-  core_clk the bound is 7 + ceil((943 ps + 4 T\ :sub:`core`) / T\ :sub:`apb`)
+  read is always seen by that read, as long as core_clk runs. In general
+  the bound is K = 7 + ceil((943 ps + 4 T\ :sub:`core`) / T\ :sub:`apb`)
   cycles, 943 ps being the bound of the crossing paths.
 
 For example, firmware that expects the sequencer to have made three loads
@@ -420,34 +463,50 @@ that starts from the cleared state. The core's SRAM read-data register is not
 reset and changes only when a read command completes.
 
 An APB reset clears the command state, the request, the APB sides of the
-synchronizers and the response registers. apb_pready is low while apb_presetn
-is low. Take cycle R as the last apb_clk cycle with apb_presetn low. A transfer
-whose setup phase is in cycle R + 1 is served with no wait state, but
-CORE_READY reads 0 until the synchronizer has filled, so a command set up in
-cycle R + 1 or R + 2 ends with apb_pslverr. Commands set up in cycle R + 3 or
-later are carried out when the core is ready. If the core had already accepted
-a command when the APB reset came, it completes the SRAM access but sends no
-acknowledge.
+synchronizers and the response registers. It clears the tag at each edge that
+finds the request already low, so a reset of two or more cycles leaves tag 0,
+and a one-cycle reset that cuts a command leaves the tag as it was. No step of
+a reset raises a request. apb_pready is low from the first apb_clk edge that
+samples apb_presetn low until the reset ends. Take cycle R as the last apb_clk
+cycle with apb_presetn low. A transfer whose setup phase is in cycle R + 1 is
+served with no wait state, but CORE_READY reads 0 until the synchronizer has
+filled, so a command set up in cycle R + 1 or R + 2 ends with apb_pslverr.
+Commands set up in cycle R + 3 or later are carried out when the core is
+ready. If the core had already accepted a command when the APB reset came, it
+completes the SRAM access, and with a reset as long as given below no command
+after the reset ends on its acknowledge. A read command that an APB reset cuts
+leaves DATA0 to DATA3 with their old value or the word read.
 
 An APB reset also clears LOAD_STATUS, which then reads 0 until the first new
 copy of the core's state arrives. That copy carries CANCELLED as the core
 holds it, since an APB reset does not reach the flag. A read set up in cycles
-R + 1 to R + 5 returns 0 or that copy, and later reads follow the rules of
-Load status. Either value is one whole state, and the copy is newer than any
-state read before the reset. The order rule and the 8-cycle bound do not
-reach across an APB reset, and a read of 0 there does not mean that no load
-has completed. For this, core_clk must run while apb_presetn is low, and
-apb_presetn must stay low for at least
-ceil((3 T\ :sub:`core` + 1,886 ps) / T\ :sub:`apb`) apb_clk cycles, which is
-one cycle at the specified clocks, three with core_clk at 3.3 ns and four
-with both clocks at the 10 ns of scan shift.
+R + 1 to R + K - 3, which is R + 5 at the specified clocks, returns 0 or that
+copy, and later reads follow the rules of Load status. Either value is one
+whole state, and the copy is newer than any state read before the reset. The
+order rule and the bound K do not reach across an APB reset, and a read of 0
+there does not mean that no load has completed. For this, and for the command
+rule below, core_clk must run from the first apb_clk edge that samples
+apb_presetn low until at least 943 ps + 6 T\ :sub:`core` after it, and
+apb_presetn must stay low for at least ceil((3 T\ :sub:`core` + 1,886 ps) /
+T\ :sub:`apb`) apb_clk cycles, which is one cycle at the specified clocks,
+three with core_clk at 3.3 ns and four with both clocks at the 10 ns of scan
+shift. In the base and the compact derivative a command that the core accepted
+as the reset came must also have finished before the first request after the
+reset reaches the core, because the two carry the same tag when the old
+command's tag is 0 (every odd request after a reset that left tag 0) or a
+one-cycle reset cut it. That needs at least ceil((943 ps + 4 T\ :sub:`core`) /
+T\ :sub:`apb`) - 2 cycles, longer than the bound above only with core_clk
+slower than 943 ps + 2 T\ :sub:`apb` (10.9 ns).
 
 The core's side of the request synchronizer is not reset by core_rst_n, and
 neither is the core's side of the LOAD_STATUS handshake. A command that is
 pending at a core reset therefore keeps the ready flag low until the APB side
 has ended it with apb_pslverr. With no command pending, the ready flag is set
-again at the end of the first core_clk cycle with core_rst_n high, and
-commands set up from the third apb_clk cycle after that are carried out.
+again at the core_clk edge that ends the first cycle with core_rst_n high.
+Commands whose setup phase starts at the third apb_clk edge after that
+core_clk edge or later (the fourth when the synchronizer resolves late) are
+carried out. The flag crosses within 943 ps, so one edge earlier is enough
+when the first apb_clk edge comes 943 ps or more after the core_clk edge.
 Commands set up earlier either succeed or end with apb_pslverr.
 
 If a valid sample sets LOAD_OVERLAP in the same cycle in which a clear command
@@ -468,7 +527,7 @@ the SRAM chip enable is held low while scan_en is high or core_rst_n is low.
 The wide derivative holds its macros' chip enables low while scan_en is high,
 and at a core reset it completes the access selected for the first edge that
 samples core_rst_n low and enables no macro after that edge until core_rst_n
-is high again (Wide derivative, Core reset in release 4.1).
+is high again (Wide derivative, Core reset).
 
 Scan
 ----
@@ -511,10 +570,8 @@ product do not fit another. The compact derivative has the base's lengths and
 inversions in another order of flops. The scan shift simulation (``make
 scan-sim``, with ``PRODUCT=wide`` or ``PRODUCT=compact`` for a derivative)
 traced the chains from each product's final netlist, as recorded in
-``runs/release30.rst`` (base), ``runs/release40.rst`` and
-``runs/release41.rst`` (wide derivative, the same chains on release 4.1's
-netlist) and ``runs/release50.rst`` (compact derivative). Each cell gives the
-chain's flops, and "inv." marks a chain whose scan_out inverts:
+``runs/release60.rst``. Each cell gives the chain's flops, and "inv." marks a
+chain whose scan_out inverts:
 
 .. list-table::
    :header-rows: 1
@@ -536,9 +593,9 @@ chain's flops, and "inv." marks a chain whose scan_out inverts:
      - 288
    * - 2
      - core_clk
-     - 287, inv.
-     - 287, inv.
-     - 287, inv.
+     - 288
+     - 288
+     - 288
    * - 3
      - core_clk
      - 288
@@ -547,17 +604,17 @@ chain's flops, and "inv." marks a chain whose scan_out inverts:
    * - 4
      - core_clk
      - 288
-     - 287, inv.
+     - 288
      - 288
    * - 5
      - core_clk
-     - 287, inv.
      - 288
      - 287, inv.
+     - 288
    * - 6
      - core_clk
      - 288
-     - 287, inv.
+     - 288
      - 288
    * - 7
      - core_clk
@@ -567,7 +624,7 @@ chain's flops, and "inv." marks a chain whose scan_out inverts:
    * - 8
      - core_clk
      - 288
-     - 287, inv.
+     - 288
      - 288
    * - 9
      - core_clk
@@ -576,9 +633,9 @@ chain's flops, and "inv." marks a chain whose scan_out inverts:
      - 288
    * - 10
      - core_clk
+     - 288
      - 287, inv.
-     - 287, inv.
-     - 287, inv.
+     - 288
    * - 11
      - core_clk
      - 288
@@ -586,9 +643,9 @@ chain's flops, and "inv." marks a chain whose scan_out inverts:
      - 288
    * - 12
      - core_clk
-     - 287, inv.
-     - 287, inv.
-     - 287, inv.
+     - 288
+     - 288
+     - 288
    * - 13
      - core_clk
      - 288
@@ -601,14 +658,14 @@ chain's flops, and "inv." marks a chain whose scan_out inverts:
      - 288
    * - 15
      - apb_clk
-     - 204
-     - 204
-     - 204
+     - 208
+     - 208
+     - 208
    * - All
      -
-     - 4,518
-     - 4,517
-     - 4,518
+     - 4,526
+     - 4,525
+     - 4,526
 
 The chain description of each product lists every chain's flops in shift
 order, from scan_in to scan_out, in the SCANCHAINS syntax of DEF, with the
@@ -627,11 +684,11 @@ every chain in comment lines ahead of the SCANCHAINS section.
      - Compact derivative
    * - Chain description
      - ``views/calicut_npd_scan.def``
-     - ``views/wide41/calicut_npd_scan.def``
+     - ``views/wide/calicut_npd_scan.def``
      - ``views/compact/calicut_npd_scan.def``
    * - Netlist
      - ``build/views/calicut_npd.v``
-     - ``build/wide41/views/calicut_npd.v``
+     - ``build/wide/views/calicut_npd.v``
      - ``build/compact/views/calicut_npd.v``
    * - SRAM black box
      - fakeram_256x128
@@ -652,12 +709,11 @@ Wide derivative
 ---------------
 
 The wide derivative holds the coefficients in two 256x256 SRAMs in place of
-four 256x128 (:doc:`specification`, Wide derivative). Release 4.0 introduced
-it, and the product delivered is release 4.1. Its ports, pins, abstract,
-registers, load timing and decisions are those above, so firmware and the
-chip's floorplan take either product unchanged. Firmware still addresses
-SRAMs 0 to 3 with 128-bit words, and each pair of them shares the words of
-one macro, one half each.
+four 256x128 (:doc:`specification`, Wide derivative). Its ports, pins,
+abstract, registers, load timing and decisions are those above, so firmware
+and the chip's floorplan take either product unchanged. Firmware still
+addresses SRAMs 0 to 3 with 128-bit words, and each pair of them shares the
+words of one macro, one half each.
 
 A read command and a clear take as long as in the base. A write command
 reads the macro word, merges the staging word into its half and writes the
@@ -670,16 +726,16 @@ addressed half holds its old or its new value.
 
 A command that the core had accepted when an APB reset came completes its SRAM
 access, and its acknowledge is withheld if the core has seen the request low
-at any time after accepting it. The minimum length of apb_presetn given above
-therefore applies unchanged at every core_clk period. Without that rule the
-write's two extra cycles would need a longer reset once core_clk is slower
-than about 3.65 ns.
+at any time after accepting it. The first of the two APB reset lengths in
+Resets therefore applies unchanged at every core_clk period. Without that
+rule the write's two extra cycles would need a longer reset once core_clk is
+slower than about 3.65 ns.
 
-Core reset in release 4.1
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Core reset
+~~~~~~~~~~
 
 The wide derivative's macro chip enables do not take core_rst_n
-(:doc:`specification`, Release 4.1 of the wide derivative). The enable
+(:doc:`specification`, Wide derivative, Macro chip enables). The enable
 register is reset synchronously, so the derivative differs from the base and
 the compact derivative only at the first core_clk edge that samples
 core_rst_n low, which we call edge R. An access that the core had selected

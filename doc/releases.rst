@@ -1289,8 +1289,8 @@ Release 4.1
 
 Release 4.1 changes the wide derivative only, by a metal-only ECO on its
 routed release 4.0 layout (``runs/release41.rst``; :doc:`specification`,
-Release 4.1 of the wide derivative; :doc:`interface`, Core reset in release
-4.1; review rows R9 in :doc:`design_review`). It came after release 5.0, and
+Wide derivative, Macro chip enables; :doc:`interface`, Wide derivative, Core
+reset; review rows R9 in :doc:`design_review`). It came after release 5.0, and
 the base and the compact derivative are unchanged. Its release commit is
 d3eb314, and its figures come from the ECO layout that ``make layout-wide``
 builds from the sources of commit c8bb2bd (later commits change no RTL, flow
@@ -1417,7 +1417,7 @@ until core_rst_n is high again. At power-up the registers are unknown until
 edge R, the enable register included, so one access with an unknown write
 enable, address and data can happen at edge R, where release 4.0 made none
 while core_rst_n was low. This does no harm, for the reasons given in
-:doc:`interface`, Core reset in release 4.1.
+:doc:`interface`, Wide derivative, Core reset.
 
 For firmware, the one difference is a write command that a core reset cuts
 at its WRITE step, the last cycle before its macro write. That write now
@@ -1427,7 +1427,7 @@ command ends as in release 4.0. CORE_READY falls, and the APB side ends the
 command with apb_pslverr unless the acknowledge got through in ACK. A firmware
 that repeats a write after apb_pslverr writes the same word in either
 release. Every other step, a load in flight and the power-up sequence are as
-before (:doc:`interface`, Core reset in release 4.1).
+before (:doc:`interface`, Wide derivative, Core reset).
 
 Status: both release 4.1 configurations gave SIGNOFF PASS in a whole run with
 ``--record`` (30 passed each, ``frozen`` 19 of 19, goals of no cell added,
@@ -1973,3 +1973,96 @@ this one):
    * - Peak power
      - At FF each product takes 25.6 to 27.1 mW at 714 ps, above the TT goal
        of 23.5 mW; no goal is set at FF
+
+Release 6.0
+-----------
+
+Release 6.0 (build inputs of commit d348835, ``runs/release60.rst``) mends
+two faults of the command handshake in ``npd_coef`` and lays out every
+product again from the mended RTL. Firmware sees the same register map,
+command lengths and load edges.
+
+- A load is pending to edge c + 9, not c + 10. A command that reaches the
+  core during strobes 9 cycles apart waits for the load in progress, where
+  it waited for the whole train before (93 wait states in a train of 80
+  strobes), and a write is no longer held behind the next load of its own
+  set (review row R12-1).
+- A tag names each command request. The core acknowledges a command only
+  while the request carries the command's own tag, and the APB side ends a
+  command only on an acknowledge with its tag. A command that a one-cycle
+  core reset cut, and that the core carried out later, can no longer end the
+  next command or load its read data into DATA0 to DATA3 (row R12-2). The
+  tag toggles one apb_clk edge after the request falls, so that the request
+  and the tag never change at one edge (row R12-3).
+- The wide derivative is laid out from ``rtl/`` with ``NPD_WIDE_SRAM``, with
+  release 4.1's SRAM enables folded into the RTL, as ``calicut_npd_wide``
+  (``signoff/calicut_npd_wide*.toml``, ``views/wide/``). Release 4.1's ECO
+  is not built any more and stays in the tree for commit fd8ef1b.
+- Layout flow: the scan reorder after the tree traces chains through clock
+  inverters and gives a scan input its port buffer again where placement
+  took it. The base takes its scan chains by clock leaf latency, and the
+  compact bounds the tree's skew to 20 ps and repairs hold to 10 ps in hand.
+- :doc:`interface` and :doc:`integration` state thirteen points for readers
+  of the ports (row R12-4): among them the command length, DATA0 to DATA3
+  and CMD after apb_pslverr and after an APB reset, the LOAD_STATUS window
+  after an APB reset, which load sees a command's data, and the supported
+  core_clk periods.
+
+Every product gave SIGNOFF PASS in its whole sign-off at both grades and at
+714 ps with power at SS. Two own checks miss: the compact's hold cells
+(1,047 against 1,024) and the input hold with no driver at hz_* inputs of the
+base and the wide derivative, which is not a limit. Figures (714 ps, SS
+unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Wide
+     - Compact
+   * - Setup (943 ps)
+     - +27.8 ps (+142.3)
+     - +35.4 ps (+152.2)
+     - +25.4 ps (+139.9)
+   * - Hold, FF
+     - +9.8 ps
+     - +10.9 ps
+     - +11.7 ps
+   * - Power, TT (SS, FF)
+     - 20.78 mW (18.63, 25.67)
+     - 22.21 mW (20.18, 27.14)
+     - 21.17 mW (19.00, 26.15)
+   * - Leakage, SS 100 C (TT)
+     - 1.056 mW (0.586)
+     - 0.871 mW (0.340)
+     - 1.099 mW (0.593)
+   * - Drop, SS
+     - 0.31%, 1.93 mV
+     - 0.41%, 2.58 mV
+     - 0.29%, 1.81 mV
+   * - Placed cells, hold cells
+     - 29,966, 1,041
+     - 30,038, 777
+     - 30,188, 1,047
+
+.. list-table:: Taking release 6.0
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Abstract
+     - Unchanged on every product, byte for byte
+   * - GDS, netlist, SPEF, Liberty, scan chains, manifest
+     - New on every product: new layouts from new RTL. The scan chain
+       order and lengths change (chain 15 holds 208 apb_clk flops)
+   * - Firmware
+     - No change is needed for these mends. Commands during strobe trains
+       end sooner, and a command after one that a core reset cut returns
+       its own data or ends with apb_pslverr. A clear command cut by an APB
+       reset can still write DATA0 to DATA3 into CMD's word, as in earlier
+       releases (:doc:`design_review`, R12-5)
+   * - Wide derivative's configurations and views
+     - ``calicut_npd_wide*`` and ``views/wide/`` in place of
+       ``calicut_npd_wide41*`` and ``views/wide41/``

@@ -23,9 +23,9 @@ and ports. Each has a layout of its own, signed off at both speed grades
      - Wide derivative
      - Compact derivative
    * - Layout
-     - release 3.0
-     - release 4.1, a metal-only ECO of release 4.0's layout
-     - release 5.0
+     - release 6.0
+     - release 6.0, its own, from the RTL by the same flow as the base
+     - release 6.0
    * - SRAMs
      - four 256x128
      - two 256x256
@@ -36,7 +36,7 @@ and ports. Each has a layout of its own, signed off at both speed grades
      - 172.8 x 98.55 um
    * - RTL
      - ``rtl/``
-     - ``rtl/`` with ``NPD_WIDE_SRAM``, patched by ``eco/wide41.patch``
+     - ``rtl/`` with ``NPD_WIDE_SRAM``
      - ``rtl/``, giving the base's netlist byte for byte
    * - Described in
      - this document
@@ -357,6 +357,63 @@ the bound stays visible to timing sign-off. The bound stays 943 ps at the
 1.40 GHz grade, because it limits wires and gates and the handshakes below
 leave it at least two core_clk periods (1,428 ps at 714 ps).
 
+A tag bit tells which command an acknowledge belongs to. The APB side keeps
+the request and its tag (``request_tag``) in two flops, which cross together
+through the two-bit synchronizer ``u_sync_request``. A new request raises the
+request alone. Its end, normal or with apb_pslverr, drops the request alone
+and sets ``tag_toggle``, and the tag toggles at the next apb_clk edge, the one
+that ends the access phase. The next request rises at the edge that ends the
+next setup phase at the earliest, one edge later again. Each change is thus
+one bit, at least one apb_clk cycle after the previous one, and with the
+943 ps bound the core never sees two changes out of order. A request therefore
+reaches the core with a tag that has settled, and skew between the bits cannot
+make the core take a command twice. The core takes the synchronized tag at
+accept, acknowledges only while the synchronized request is high with that
+tag, and drops the acknowledge when the request falls or the tag changes. The
+acknowledge carries the tag back. The core sets that tag at the edge that ends
+ISSUE, two core_clk edges before the acknowledge rises, and keeps it through
+core reset, so the APB side never sees an acknowledge with the other command's
+tag. The APB side ends a command, and fills the staging word for a read, only
+on an acknowledge with its own tag. A command that a core reset cut (it ends
+with apb_pslverr) and that the core carries out later anyway, because it never
+saw the low gap of its request (with core_clk slow or stopped), finds the next
+request with the other tag. It thus ends no later command and loads no read
+data into the staging word.
+
+The length of a command follows from the same bounds. Take e as the apb_clk
+edge that raises the request, the edge that ends the setup phase unless the
+previous acknowledge is still seen. The request reaches the core within D
+(943 ps), the core accepts at the third core_clk edge after it arrives (the
+fourth when its synchronizer resolves late) and raises the acknowledge three
+edges later, five for a write of the wide derivative. The acknowledge thus
+reaches the APB side within 2D + 7 T\ :sub:`c` of e (2D + 9 T\ :sub:`c` for
+that write). It passes two stages there, three when late, apb_pready rises at
+the next edge and the access phase ends at the one after. With no load
+pending the access phase thus lasts at most
+4 + ceil((2D + 7 T\ :sub:`c`) / T\ :sub:`a`) apb_clk cycles, and never less
+than 4. That is 6 at either grade and 9 at 3.3 ns, and with 9 T\ :sub:`c` for
+a write of the wide derivative 6 at 714 ps and 7 at 943 ps. A command set up
+right after the previous one ended first waits for that acknowledge to fall,
+which takes up to 2D + 4 T\ :sub:`c` to come back from the edge that dropped
+the request, and raises its request at the second apb_clk edge after the one
+that takes the fall (the third when late). That adds up to
+1 + ceil((2D + 4 T\ :sub:`c`) / T\ :sub:`a`) cycles, 2 at 714 ps and 3 at
+943 ps. The two 943 ps figures, 7 for the write and 3 more, need the
+synchronizers on both sides to resolve late, and with either one on time
+they are 6 and 2. The tag adds nothing to these bounds. A rise leaves it as
+it is, and it toggles at the edge that ends the previous access phase, before
+any setup phase of the next command has ended.
+
+An APB reset drops the request and clears ``tag_toggle`` at each of its edges,
+and clears the tag at each edge that finds the request already low. When a
+request is up, the tag thus changes one edge after the request falls, and no
+step of a reset raises a request. A reset of two or more cycles leaves tag 0,
+and so does a one-cycle reset that finds no request up. A one-cycle reset that
+cuts a request leaves the tag as it was. A command that the core still carries
+out after an APB reset can therefore share its tag with the first request
+after it, and Wide derivative, Meetings, gives the reset length and the
+core_clk that keep its acknowledge from ending that request.
+
 Resets are synchronous and active low, and each resets only its own domain
 (see :doc:`interface`). There are two modes, ``func`` and ``shift``. In sign-off
 ``func`` holds scan_en at 0 by case analysis. ``shift`` times scan_en as an
@@ -489,12 +546,14 @@ An APB reset clears the request, the APB stages of the acknowledge
 synchronizer and the APB register, which then reads 0, the state that a core
 reset gives. Take R as the last apb_clk cycle with apb_presetn low. At the
 edge that ends cycle R + 1 the APB side toggles the request without taking a
-snapshot, and it takes the first snapshot at the latest at the edge that ends
-cycle R + 5. A read set up in cycles R + 1 to R + 5 returns 0 or that
-snapshot, and from cycle R + 6 on the rules above apply. Either value is a
-whole state, and the first snapshot is newer than every state read before the
-reset. The order rule and the bound K do not reach across an APB reset: a read
-of 0 there does not mean that no load has completed.
+snapshot. That toggle stands where a\ :sub:`4` stands above, so the APB side
+takes the first snapshot at the latest at the edge that ends cycle R + K - 3,
+R + 5 at the specified clocks. A read set up in cycles R + 1 to R + K - 3
+returns 0 or that snapshot, and from cycle R + K - 2 on the rules above
+apply. Either value is a whole state, and the first snapshot is newer than
+every state read before the reset. The order rule and the bound K do not
+reach across an APB reset: a read of 0 there does not mean that no load has
+completed.
 
 This needs the acknowledge that answers the cleared request to have reached
 the first APB stage by the edge that ends cycle R + 1, where that stage samples
@@ -588,7 +647,8 @@ edges the SRAM's read data holds its last value, where a free clock left it
 undefined in the kit's model. Nothing reads it there: the hold register, the
 coefficient flops and the command read each take it one cycle after an
 enabled edge. A core reset closes the gate with the chip enable, in the wide
-derivative after the reset's first edge (Release 4.1 of the wide derivative).
+derivative after the reset's first edge (Wide derivative, Macro chip
+enables).
 In scan shift the test enable opens the gate while the chip enable stays low,
 so shift never writes an SRAM. A scan capture can, and the SRAM contents are
 undefined after a scan test.
@@ -611,20 +671,43 @@ The chains are stitched by location after the first placement, and stitched
 again once the clock tree stands. The reorder groups the flops of each clock
 by clock leaf (the net at the flop's CLK pin) and takes the leaves west to
 east. The core_clk flops, leaf after leaf, are cut into 15 chains of equal
-length (287 or 288 flops), so that each cut splits at most one leaf. Within a
-chain the leaves run north along the western half and back south along the
-eastern half, and the flops of one leaf follow the shortest next step. Chain
-15 takes the 204 apb_clk flops the same way. The last flop of each chain must
-be a reset flop that captures from its own clock alone, and a chain without
-one trades its last flop for the nearest such flop of another core chain.
-Neighbours on one leaf see the same clock edge, so most links need no hold
-cell. The compact derivative takes the leaves from the latest clock arrival
-at FF to the earliest instead (Compact derivative).
+length (287 or 288 flops), so that each cut splits at most one leaf, and
+chain 15 takes the 208 apb_clk flops. Within a chain the flops of one leaf
+follow the shortest next step, and ``SCAN_LEAF_ORDER`` sets the order of the
+leaves:
+
+- ``latency`` (``flow/config.mk``, so the base and the compact derivative)
+  takes the leaves from the latest clock arrival at FF to the earliest, so
+  that a link between two leaves launches no earlier than it captures and
+  needs no hold cell.
+- ``uturn`` (``flow/config_wide.mk``, the wide derivative) runs the leaves
+  north along the western half of the chain and back south along the
+  eastern half.
+
+The last flop of each chain must be a reset flop that captures from its own
+clock alone, and a chain without one trades its last flop for the nearest
+such flop of another core chain. Neighbours on one leaf see the same clock
+edge, so most links need no hold cell. The base takes the latency order
+because in the U-turn order its scan links took 390 hold cells, 1,188 in all
+against the limit of 1,165, on the first netlist of release 6.0
+(``runs/release60.rst``). The wide derivative keeps the U-turn order.
 
 Where a path still misses hold, repair may use the kit's hold cells (HB1xp67
 to HB4xp67), which the flow's cell list used to bar with the other weak xp
-cells. One of them replaces a chain of two or three BUFx2. The hold cells of
-each product's layout, against the limit of 1,165:
+cells. One of them replaces a chain of two or three BUFx2. The flow repairs
+hold to 15 ps in hand and builds the clock tree to a skew bound of 30 ps.
+
+The compact derivative holds the tree's skew to 20 ps and repairs hold to
+10 ps in hand (``CLOCK_SKEW_LIMIT = 20`` and ``HOLD_SLACK_MARGIN = 10`` in
+``flow/config_compact.mk``). Its coefficient flops and hold registers hang on
+gated branches of their own, and on its first layout of release 6.0 the
+coefficient branch came 26 ps later at FF than the hold register's, so hold
+cells padded the load paths from the hold registers and the SRAMs into the
+coefficient flops. With both settings it took 1,047 hold cells, and with
+the skew bound alone 1,092 (``runs/release60.rst``).
+
+The hold cells of each product's layout, against the limit of 1,165 (1,024
+for the compact derivative, see Compact derivative):
 
 .. list-table::
    :header-rows: 1
@@ -634,29 +717,32 @@ each product's layout, against the limit of 1,165:
      - Wide derivative
      - Compact derivative
    * - On scan links
-     - 357
-     - 232
-     - 251
+     - 313
+     - 287
+     - 171
    * - At the SRAMs
-     - 61
-     - 21
-     - 50
+     - 91
+     - 6
+     - 38
    * - At ports
-     - 89
-     - 140
+     - 93
+     - 112
      - 132
    * - Elsewhere
-     - 517
-     - 256
-     - 530
+     - 544
+     - 372
+     - 706
    * - Total
-     - 1,024
-     - 649
-     - 963
+     - 1,041
+     - 777
+     - 1,047, over its limit
    * - Run
-     - ``runs/release30.rst``
-     - ``runs/release40.rst``, unchanged in ``runs/release41.rst``
-     - ``runs/release50.rst``
+     - ``runs/release60.rst``
+     - ``runs/release60.rst``
+     - ``runs/release60.rst``
+
+The compact derivative's 1,047 hold cells are 23 over its limit of 1,024,
+and that limit is open.
 
 Spare cells
 ~~~~~~~~~~~
@@ -696,10 +782,7 @@ placement, so the rest places around them. Their names follow
 ``spare_c<cluster>_<kind>_<n>`` (``spare_c3_nand2_1``, ``spare_c3_tie_0``).
 They take 91.0 um², about 2% of the standard-cell area.
 
-The base and the compact derivative use no spare cell. Release 4.1 of the
-wide derivative uses one, the OR2 ``spare_c10_or2_1``, and ties an input that
-it cuts from core_rst_n to the tie-low net of cluster c1, which leaves 809
-spares (``eco/wide41_map.tcl``, ``runs/release41.rst``).
+No product uses a spare cell.
 
 Speed grades
 ------------
@@ -722,12 +805,14 @@ in, APB 2.5 ns. The other functional ports keep half the period, which at
 At 714 ps every register path and the fixed port budgets lose 229 ps against
 the 943 ps grade, and paths from and to half-period ports lose 114.5 ps.
 
-Synthesis maps the logic at 943 ps. At 714 ps its netlist, with the flops
-counted as their scan twins, takes 4,747 um², 55.2% of the fixed core, and the
-base's outline, fixed since release 1.0, allows a start at 53% at most. The
-943 ps netlist takes 4,258.5 um², 52.6%. The layout closes 714 ps from
-placement on: repair sizes the cells and uses SLVT where a path needs it, with
-25 ps of setup in hand at the placement's estimate. No RTL register was moved.
+Synthesis maps the logic at 943 ps. Mapped at 714 ps in release 3.0, the
+netlist, with the flops counted as their scan twins, took 4,747 um², 55.2% of
+the fixed core (``runs/release30.rst``), and the base's outline, fixed since
+release 1.0, allows a start at 53% at most. The 943 ps netlist of release 6.0
+takes 4,246.7 um², 52.5% (``runs/release60.rst``). The layout closes 714 ps
+from placement on: repair sizes the cells and uses SLVT where a path needs it,
+with 25 ps of setup in hand at the placement's estimate. No RTL register was
+moved.
 The loop's 12 cycles could in principle be rebalanced, but a register moved
 across the loop can change the edge at which the coefficients are read
 relative to a load step, and any such change must keep that edge.
@@ -743,13 +828,17 @@ derivative's goal at 943 ps is 17.5 mW (Wide derivative). SLVT stays at most
 
 The static drop limit, 3% per rail, holds at SS (0.63 V, 100 C), the corner
 of the targets, and sign-off checks it at SS at 714 ps and at TT at both
-grades; the 714 ps grade bounds the 943 ps one at each corner
-(:doc:`integration`, Power and IR drop). The check counts each SRAM at the
+grades. The 714 ps grade bounds the 943 ps one at each corner
+(:doc:`integration`, Power and IR drop). At SS and 714 ps the worse rail drops
+0.31% on the base, 0.41% on the wide derivative and 0.29% on the compact
+derivative (``runs/release60.rst``). The check counts each SRAM at the
 1.2 mW of the limits, a figure for 1.06 GHz, at every corner. Scaled with
-the clock it is 1.585 mW at 1.40 GHz, so the drop is analysed a second time
-with that figure, at TT (``runs/release30.rst``). The
-derivatives are analysed a second time with their own SRAM figures
-(``runs/release40.rst`` for the wide macros, ``runs/release50.rst``).
+the clock it is 1.585 mW at 1.40 GHz, so the drop was analysed a second time
+with that figure, at TT, on release 3.0's layout (``runs/release30.rst``),
+and the derivatives with their own SRAM figures on release 4.0's wide layout
+(``runs/release40.rst``) and release 5.0's compact layout
+(``runs/release50.rst``). These analyses were not repeated on the layouts of
+release 6.0.
 
 Wide derivative
 ---------------
@@ -761,11 +850,10 @@ function, the register map, the ports, the pins and the abstract of the base,
 so a chip's floorplan and firmware take either product unchanged. The
 derivative is the same RTL built with the define ``NPD_WIDE_SRAM``, which its
 design files (``design_wide.json`` and ``design_wide_standard.json``) give.
-Only the coefficient store and its SRAM wrapper change. Release 4.0 introduced
-the derivative. The product delivered is release 4.1, whose patch
-(``eco/wide41.patch``) takes core_rst_n out of the macros' chip enables and
-whose layout is a metal-only ECO of release 4.0's (Release 4.1 of the wide
-derivative).
+Only the coefficient store and its SRAM wrapper change, and the macros' chip
+enables do not take core_rst_n (Macro chip enables). The product is built and
+signed off as calicut_npd_wide (``PRODUCT=wide``), laid out from the RTL by
+the same flow as the base.
 
 Word map
 ~~~~~~~~
@@ -844,13 +932,17 @@ edge and a write one macro at two.
 Meetings
 ~~~~~~~~
 
-A load strobe. A command is accepted only while no load is pending. The
-latest command that the core accepts ahead of a strobe in cycle c is accepted
-at edge c + 1, reads at edge c + 3 and writes at edge c + 5. The load reads at
-edges c + 8 and c + 9 and fills the hold register at edge c + 9, so the load
-sees the written word and the merge is done before the load needs the hold
-register. The interface rules (a command accepted before the strobe completes
-first, a command that arrives during a load waits) hold as written.
+A load strobe. The core accepts no command at edges c + 2 to c + 9 of a
+strobe in cycle c. A command accepted at edge c + 1, the strobe's capture
+edge, reads at edge c + 3 and writes at edge c + 5. The load reads at edges
+c + 8 and c + 9 and fills the hold register at edge c + 9, so it sees the
+written word, and the merge is done before the load needs the hold register.
+A command accepted after that is accepted at edge c + 10 at the earliest,
+after the load has filled the hold register and at the edge of its
+coefficient write. It reads at edge c + 12, fills the hold register at edge
+c + 13 and writes at edge c + 14, so a strobe in cycle c + 9, whose reads are
+at edges c + 17 and c + 18, sees the written word. The interface rules
+(:doc:`interface`, Head and zone select) hold as written.
 
 LOAD_STATUS. The snapshot handshake does not touch the command logic, so K is
 still derived from D + 4 T\ :sub:`c` and stays 8 at both grades.
@@ -858,7 +950,7 @@ still derived from D + 4 T\ :sub:`c` and stays 8 at both grades.
 A core reset or CORE_READY falling. The enable register is reset
 synchronously, so after the first edge that samples core_rst_n low (edge R)
 no macro edge happens while core_rst_n is low. The access selected for edge R
-itself completes (Release 4.1 of the wide derivative). A reset whose edge R
+itself completes (Macro chip enables). A reset whose edge R
 comes before the write edge leaves the word as it was, and a reset whose edge
 R is the write edge or a later one leaves the new half. The other half is
 written only with its own value, read by the same command. CORE_READY falls
@@ -874,14 +966,25 @@ request can only be raised L + 2 apb_clk edges after that first edge, L being
 the length of the reset in cycles, because CORE_READY must pass its
 synchronizer again first. Timing alone would therefore need L of at least
 ceil((D + 6 T\ :sub:`c`) / T\ :sub:`a`) - 2, more than the LOAD_STATUS term
-ceil((3 T\ :sub:`c` + 2 D) / T\ :sub:`a`) once core_clk is slower than
-3.65 ns. The derivative adds one core flop instead, ``request_lost``, which is
-set when the core sees the request low after accepting a command and makes
-CAPTURE withhold the acknowledge. An old command then never answers a new
-request, and the minimum APB reset stays the LOAD_STATUS term at every period.
-An old command that reached CAPTURE before the drop reached the core still
-acknowledges, as in the base, and that acknowledge has reached the APB side
-by cycle R + 3 when the reset meets the LOAD_STATUS term.
+ceil((3 T\ :sub:`c` + 2 D) / T\ :sub:`a`) once core_clk is slower than 3.65 ns.
+The derivative adds one core flop instead, ``request_lost``, which is set when
+the core sees the request low after accepting a command and makes CAPTURE
+withhold the acknowledge. An old command then never answers a new request,
+provided that core_clk runs until the drop has left the synchronizer, and the
+minimum APB reset stays the LOAD_STATUS term at every period. An old command
+that reached CAPTURE before the drop reached the core still acknowledges, as
+in the base, and that acknowledge has reached the APB side by cycle R + 3 when
+the reset meets the LOAD_STATUS term. The base and the compact derivative have
+no such flop, and their CAPTURE comes 3 T\ :sub:`c` after accept. They need L
+of at least ceil((D + 4 T\ :sub:`c`) / T\ :sub:`a`) - 2, which exceeds the
+LOAD_STATUS term only with core_clk slower than D + 2 T\ :sub:`a` (10.9 ns),
+and core_clk running until that CAPTURE, at most D + 6 T\ :sub:`c` after the
+first edge that samples apb_presetn low. The tag covers only part of this
+case. The old command shares its tag with the first new request when its own
+tag is 0, which every odd request after a reset that left tag 0 carries, and
+when a one-cycle reset cut it, since that reset leaves the tag as it was
+(Clocks, resets and modes). Otherwise the tags differ and its acknowledge
+cannot end the new command.
 
 Scan. In shift the chip enables are held low by scan_en and the clock gates
 pass the clock, as in the base, so shift neither reads nor writes a macro. A
@@ -895,14 +998,14 @@ the base's pins, and its abstract equals ``views/calicut_npd.lef`` byte for
 byte. ``u_sram01`` stands upright at the west end of the core, mirrored so
 that its pins face east, and ``u_sram23`` at the east end with its pins facing
 west. Each keeps a 3 um pin channel. The two macros take 5,586 um² against
-5,618 um² for the four, and the band between them is 122.5 um wide against
-102.1 um. All 523 signal pins of a macro lie on its inner edge, 267 more than
-on one 256x128, which makes pin escape and the channel in front of each macro
-the floorplan's main risk. The grid, the clock gates at the macros' clock
-pins, the spare cells (15 clusters over the wider band) and the scan chains
-(stitched afresh) follow the base. Both grades are signed off on this one
-layout, with the port budgets of the base. Release 4.1 changes only its V1 to
-M4 wiring.
+5,618 um² for the four, and the band between their pin channels is 122.4 um
+wide against 102.1 um (``runs/release60.rst``). All 523 signal pins of a
+macro lie on its inner edge, 267 more than on one 256x128, which makes pin
+escape and the channel in front of each macro the floorplan's main risk. The
+grid, the clock gates at the macros' clock pins and the spare cells
+(15 clusters over the wider band) follow the base, and the scan chains are
+stitched in the U-turn order (Scan order and hold cells). Both grades are
+signed off on this one layout, with the port budgets of the base.
 
 The write data of each macro comes from the command flops and the hold
 register through the merge multiplexer, all of which stand beside the pins.
@@ -916,12 +1019,12 @@ neither hold register's clock gate nor the command gate may be enabled. The
 exception rests on functional operation. A scan capture edge can write a
 macro from a scan-loaded state while a hold register takes a new value, which
 does no harm, since the SRAM contents are undefined after a scan test.
-Without the exception, the first layout took 470 hold cells at wd_in and
-1,212 in all, over the limit of 1,165. The floorplan's setup repair of the
-derivative also keeps to the flow's cell list (``FLOORPLAN_DONT_USE``), which
-the base's repair does not. Without it, that repair sized cells down to weak
-xp cells, whose light loads speed up clock-to-Q on scan links and cost hold
-cells there.
+Without the exception, the first layout of release 4.0 took 470 hold cells at
+wd_in and 1,212 in all, over the limit of 1,165 (``runs/release40.rst``). The
+floorplan's setup repair of the derivative also keeps to the flow's cell list
+(``FLOORPLAN_DONT_USE``), which the base's repair does not. Without it, that
+repair sized cells down to weak xp cells, whose light loads speed up
+clock-to-Q on scan links and cost hold cells there.
 
 In the kit's models the 256x256 has the same leakage as the 256x128,
 128.9 uW, and the same internal energy at a clock edge, so two macros leak half
@@ -938,43 +1041,41 @@ include the locked limits without their 256x128 entry
 (release 3.0) took 17.06 mW with the same SRAM allowance of 4.8 mW
 (``runs/release30.rst``).
 
-Release 4.1 of the wide derivative
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Macro chip enables
+~~~~~~~~~~~~~~~~~~
 
-Release 4.0's wide layout missed input hold with no driver by 3.0 ps at FF,
-from core_rst_n into the chip enable of ``u_sram23``. In ``npd_coef`` the
-macros' chip enables were ``sram_select & core_rst_n & !scan_en``, and the same
-net drives each macro's chip enable and its clock gate's enable. The reset pin
-thus had a short path of a few gates into a pin that must hold past the
-macro's clock, which arrives after the whole tree and the gate. Release 4.0's
-post-route repair raised that hold by 7.3 ps but took 14.2 ps from the mode's
-worst setup, and was refused (:doc:`design_review`, R7-10).
-
-The reset term does nothing that the enable register does not already do.
-``sram_select`` has a synchronous reset, so it is 0 from the first edge that
-samples core_rst_n low (edge R) until the reset ends. The term only drops
-the access selected for edge R itself. Release 4.1 therefore takes it out:
+The macros' chip enables take no core_rst_n term, where the base's SRAMs
+have ``sram_select & core_rst_n & !scan_en``:
 
 .. code-block:: systemverilog
 
    assign sram_enable = sram_select & {MACROS{!scan_en}};
 
-The change is a patch of the wide branch (``eco/wide41.patch``) and is built
-as a metal-only ECO on the routed release 4.0 layout (``eco/wide41_map.tcl``,
-``runs/release41.rst``). Only V1 to M4 change. The access selected for edge R
-now completes, which makes a difference only to a write whose WRITE step ends
-at edge R: the word then takes its new value, where release 4.0 kept the old
-one (:doc:`interface`, Core reset in release 4.1). Every other step reads or
-does nothing at edge R, and a read at edge R is never captured, because the
-command and any load end there. The base and the compact derivative keep the
-term. With the term gone, the worst input hold of core_rst_n with no driver
-at FF is +28.8 ps, into ``u_acs.survivor[24]`` (``runs/release41.rst``).
+The same net drives each macro's chip enable and its clock gate's enable, so
+a reset term gives the reset pin a short path of a few gates into a pin that
+must hold past the macro's clock, which arrives after the whole tree and the
+gate. In release 4.0's wide layout that path missed input hold with no
+driver by 3.0 ps at FF, into the chip enable of ``u_sram23``, and the
+post-route repair that raised it by 7.3 ps took 14.2 ps from the mode's worst
+setup (``runs/release40.rst``, :doc:`design_review`, R7-10).
+
+A reset term would do nothing that the enable register does not already do.
+``sram_select`` has a synchronous reset, so it is 0 from the first edge that
+samples core_rst_n low (edge R) until the reset ends, and the term would only
+drop the access selected for edge R itself. Without it that access
+completes, which makes a difference only to a write whose WRITE step ends at
+edge R: the word then takes its new value (:doc:`interface`, Wide derivative,
+Core reset). Every other step reads or does nothing at edge R, and a read at
+edge R is never captured, because the command and any load end there. The
+base and the compact derivative keep the term. With no reset term, the worst
+input hold of core_rst_n with no driver at FF is +28.7 ps, into
+``u_coef.ideal[89]`` (``runs/release60.rst``).
 
 The scan enable term stays, so no macro is enabled in shift, and the rule
-behind the write-data hold exception still holds: ``sram_write`` is high only
-in WRITE, in which neither hold register's gate nor the command gate is
-enabled. The assertion in ``npd_coef`` checks it in every simulation, now in
-reset cycles too.
+behind the write-data hold exception holds: ``sram_write`` is high only in
+WRITE, in which neither hold register's gate nor the command gate is
+enabled. The assertion in ``npd_coef`` checks it in every simulation, reset
+cycles included.
 
 At power-up the enable register is unknown until edge R, so one access of
 unknown kind can happen there. The SRAM contents are undefined at power-up,
@@ -1004,11 +1105,11 @@ The height stays 98.55 um, so the west and east pins keep their rows: the
 equalizer abuts the west edge as before, and the LDPC front end's channel
 keeps its rows on the east edge. The core keeps the margin of 1.08 um, which
 gives 170.64 x 96.39 um (357 rows of 3,160 sites). The base's netlist, with
-the flops counted as their scan twins, and the four SRAMs take 9,876.4 um²,
-60.1% of this core against 52.6% in the base. The compact thus departs from
-the 53% start and the 2:1 outline of the floorplan rule above, by the choice
-of its outline. ``flow/floorplan.tcl`` stops above 61%, and the floorplan
-check holds the compact to 172.8 x 98.55 um and 60%.
+the flops counted as their scan twins, and the four SRAMs take 9,864.6 um²,
+60.0% of this core against 52.5% in the base (``runs/release60.rst``). The
+compact thus departs from the 53% start and the 2:1 outline of the floorplan
+rule above, by the choice of its outline. ``flow/floorplan.tcl`` stops above
+61%, and the floorplan check holds the compact to 172.8 x 98.55 um and 60%.
 
 Every signal pin keeps the layer and the shape of ``views/calicut_npd.lef``.
 The west pins keep their place, and the three east pins (ldpc_*) move with the
@@ -1040,8 +1141,8 @@ columns over the narrower band at three heights and three clusters over the
 top strip, so that no point of a row is farther than 30 um from a cluster.
 
 Three settings of the compact's layout follow from its first route
-(``runs/release50.rst``), and the base and the wide derivative do not use
-them:
+(``runs/release50.rst``). The wide derivative uses none of them, and the base
+takes the third as well:
 
 - The eight registers that capture from hz_* are held in a 10 x 5 um box on
   the north edge, under their pins. Placed freely they went 80 um south, and
@@ -1055,6 +1156,10 @@ them:
   from the latest arrival at FF to the earliest, so that a link between two
   leaves launches no earlier than it captures and needs no hold cell.
 
+Its first layout of release 6.0 added two settings of its own, a clock tree
+skew bound of 20 ps and a hold margin of 10 ps in the repair after the tree
+(Scan order and hold cells).
+
 The post-route repair of the compact times the shift mode as sign-off does,
 with scan_en an input under the 3 ns budget. The base's repair keeps the case
 analysis that func sets on scan_en when it reads shift, so it times shift
@@ -1063,8 +1168,10 @@ base's port budgets.
 
 The targets are those of the base: 23.5 mW at 714 ps, 19.0 mW and at least
 +100 ps of setup at SS at 943 ps, and the locked limits with a die area of at
-most 17,030 um². Hold cells stay at most 1,024, the base's count, and the own
-checks pass at both grades.
+most 17,030 um². Hold cells stay at most 1,024, the base's count in release
+3.0, and the own checks pass at both grades. Both targets are open. The
+layout of release 6.0 has 1,047 hold cells, so the hold-cell check fails and
+8 of the 9 own checks pass at each grade (``runs/release60.rst``).
 
 Verification
 ------------
@@ -1104,10 +1211,11 @@ the compact derivative), and the floorplan check in CI fails on any other
 die. A larger netlist therefore breaks the build instead of moving the
 outline that the hand-off carries. The script tests the starting utilization
 itself and prints the rule's die only for information, because the rule can
-round up a netlist that fits. The cells of the function as it stands come to
-4,258.5 um² (synthesized at 943 ps, Speed grades), and the rule's die for
-them rounds up by one row and a few sites to 197.64 x 98.82 um although the
-netlist fills only 52.6% of the fixed core.
+round up a netlist that fits. The base's cells as they stand come to
+4,246.7 um² (synthesized at 943 ps, Speed grades), and with the four SRAMs
+they fill 52.5% of the fixed core. The wide derivative's come to 4,322.5 um²
+and fill 52.7% with its two macros, and the rule's die for them rounds up by
+one row and a few sites to 197.64 x 98.82 um (``runs/release60.rst``).
 
 The SRAMs stand upright in pairs, SRAMs 0 and 1 at the west end and 2 and 3 at
 the east end, each pair with a 10 um channel between its two SRAMs and with
@@ -1137,7 +1245,7 @@ The hidden-neuron count N sets the size. Synthesis gave 18,951, 25,552 and
 32,315 cells at N = 4, 6 and 8 (``runs/size.rst``), so no N in the allowed
 range comes within 10% of the planned 48,000 placed cells, and N = 8 comes
 nearest. After the coefficient-only rows were rebuilt as carry-save trees the
-N = 8 netlist has 26,390 cells, and the routed block of release 1.0 has
+N = 8 netlist had 26,390 cells, and the routed block of release 1.0 had
 29,948 standard cells and the four SRAMs (``runs/closure.rst``). The planned
 size is corrected to that figure. Nothing was padded or cut.
 
@@ -1152,14 +1260,14 @@ product:
      - Wide derivative
      - Compact derivative
    * - Placed standard cells
-     - 29,946
-     - 29,716
-     - 29,910
+     - 29,966
+     - 30,038
+     - 30,188
    * - Standard-cell area
-     - 4,579.4 um²
-     - 4,592.7 um²
-     - 4,569.6 um²
+     - 4,568.3 um²
+     - 4,627.1 um²
+     - 4,594.9 um²
    * - Run
-     - ``runs/release30.rst``
-     - ``runs/release41.rst``
-     - ``runs/release50.rst``
+     - ``runs/release60.rst``
+     - ``runs/release60.rst``
+     - ``runs/release60.rst``
