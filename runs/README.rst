@@ -690,6 +690,33 @@ the fix.
        SIGNOFF PASS for all nine whole configurations, the six partial
        power runs with every check passed; own checks 9 of 9 for each; exit status 0 after
        67 minutes
+   * - Release 6.0, first layouts of the new RTL (``release60.rst``)
+     - 8
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     - compact: scan reorder stopped at a CKINVDC pair on a link; wide:
+       post-route ECO stopped at -32.7 ps hold behind ``scan_in[4]``, which
+       had lost its port buffer; base: 1,188 hold cells; the reorder and the
+       base's scan order mended
+   * - Release 6.0, final RTL, whole sign-off of the three products with
+       ``--record`` (``release60.rst``)
+     - 8
+     - GDS, sign-off
+     - +27.8
+     - 0
+     - +9.8
+     -
+     - 0
+     - 4,568
+     - SIGNOFF PASS for all nine whole configurations; own checks 8 of 9 for
+       each: input hold with no driver at hz_* of the base (-1.6 ps SS) and
+       the wide (-0.2 ps FF), compact hold cells 1,047 against 1,024; figures
+       of the base (wide +35.4 and +10.9, compact +25.4 and +11.7)
 
 The ECO rows and the release 2.0 rows give the stage's own figures after its
 repair, and sign-off's where it ran. The ECO 1 rows are the functional ECO of release 1.1 on the
