@@ -75,12 +75,12 @@ GDS, abstract and Liberty models it takes.
 The last row names the record behind the figures in this note. It covers
 the three layouts built from the sources of commit 635fe19, whose views are
 committed in d348835, the whole sign-off runs of each at both grades and the
-own checks at each grade. The own checks that read parasitics take
-sign-off's in the 714 ps runs and the layout flow's in the 943 ps runs.
-Where a figure comes from another run, that run is named beside it. The
+own checks at each grade, as ``make signoff`` ran them in a fresh clone of
+d348835. The own checks that read parasitics take the sign-off run's of
+their grade. Where a figure comes from another run, that run is named beside it. The
 history of the releases, with what each one changed, is in :doc:`releases`.
 
-Every whole sign-off run passed its 29 checks. Of the nine own checks, eight
+Every whole sign-off run passed its 30 checks, the record among them. Of the nine own checks, eight
 pass on each product at each grade. The ninth is open, input hold with no
 driver on the base and the wide derivative (Input hold with no driver,
 below) and the hold-cell count on the compact, 1,047 against its limit of
@@ -301,9 +301,9 @@ Sign-off figures of each product, from release 6.0's runs
      - +786.4 ps
      - +768.4 ps
    * - Worst ACS loop path, SS, 714 ps and 943 ps (``make acs-path``)
-     - +56 ps, +280 ps
-     - +56 ps, +279 ps
-     - +47 ps, +269 ps
+     - +56 ps, +285 ps
+     - +56 ps, +285 ps
+     - +47 ps, +276 ps
    * - SLVT share of the cells, at most 25% (``make slvt-share``)
      - 15.21% (4,557 of 29,966)
      - 20.36% (6,116 of 30,038)
@@ -321,7 +321,7 @@ On every product the SRAMs stand at the west and east ends of the core, so
 the sample inputs cross the west SRAMs before their first register and the
 decisions cross the east SRAMs after their last one. ``make port-paths`` and
 ``make port-paths-standard`` report the worst path of each group with
-sign-off's parasitics (the layout flow's in the 943 ps runs) and a BUFx2 on
+sign-off's parasitics and a BUFx2 on
 the inputs. Worst setup slack at SS:
 
 .. list-table::
@@ -336,25 +336,25 @@ the inputs. Worst setup slack at SS:
      - +62 ps
      - +54 ps
    * - eq_*, 943 ps
-     - +310 ps
-     - +285 ps
-     - +282 ps
+     - +315 ps
+     - +291 ps
+     - +283 ps
    * - hz_*, 714 ps
      - +28 ps
      - +35 ps
      - +32 ps
    * - hz_*, 943 ps
-     - +256 ps
-     - +262 ps
-     - +263 ps
+     - +257 ps
+     - +264 ps
+     - +261 ps
    * - ldpc_*, 714 ps
      - +94 ps
      - +105 ps
      - +114 ps
    * - ldpc_*, 943 ps
-     - +321 ps
-     - +333 ps
-     - +340 ps
+     - +323 ps
+     - +334 ps
+     - +343 ps
 
 The figures are from ``runs/release60.rst``. On the base the same report
 gives hold slacks at FF of +34 ps (eq_*), +19 ps (hz_*) and +70 ps (ldpc_*)
@@ -428,9 +428,8 @@ The figures are from the 714 ps runs (``runs/release60.rst``), where
 The first skew is sign-off's ``clocks`` item for the functional mode at SS,
 which ``make clock-arrival`` also gives as the port registers' distance from
 the mean, and the second is sign-off's port-skew figure over both modes and
-every corner. In the 943 ps runs, on the layout flow's parasitics, the SRAM
-leads come out up to 2.7 ps larger. They stay inside the 0 to 35 ps window
-that ``make clock-arrival`` allows on every product at both grades.
+every corner. The 943 ps runs give the same arrivals and leads, inside the
+0 to 35 ps window that ``make clock-arrival`` allows.
 
 Input hold with no driver
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -476,19 +475,14 @@ each input group at FF, with SS in parentheses, from the 714 ps runs
      - -0.2 ps (+1.8)
      - +2.0 ps (+15.5)
 
-The 943 ps runs of the same check read the layout flow's parasitics in place
-of sign-off's and give a worst margin of -1.4 ps (-2.2) on the base, at
-hz_zone[1] (hz_zone[2] at SS), -0.6 ps (+0.7) on the wide derivative, at
-hz_zone[3] (hz_load at SS), and +2.0 ps (+18.0) on the compact, at
-hz_head[0]. Every other group holds at least +11.4 ps at FF and +26.2 ps at
-SS there.
+The 943 ps runs of the same check, on the same layouts and the 943 ps
+sign-off runs' parasitics, give the same figures.
 
 The hz_* inputs are the tightest on every product. Each ends at a
 ``load_set`` flop whose D pin also takes the setup-critical hz_load path, so
 the layout could not pad their hold (:doc:`design_review`, row R7-10). On
-the base and the wide derivative they miss hold with no driver, by up to
-2.2 ps at SS and 1.4 ps at FF on the base and 0.6 ps at FF on the wide
-derivative, so ``make input-hold`` fails on those two products at both
+the base and the wide derivative they miss hold with no driver, by 1.6 ps
+at SS on the base and 0.2 ps at FF on the wide derivative, so ``make input-hold`` fails on those two products at both
 grades. This check is open. A top must put at least that much delay, in
 wire or buffers, ahead of those pins, and more where its hz_* data can
 change sooner after the block's clock edge at its pins. The eq_* inputs,

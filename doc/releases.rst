@@ -2009,7 +2009,8 @@ command lengths and load edges.
   core_clk periods.
 
 Every product gave SIGNOFF PASS in its whole sign-off at both grades and at
-714 ps with power at SS. Two own checks miss: the compact's hold cells
+714 ps with power at SS, and ``make signoff`` in a fresh clone of d348835
+rebuilt every layout and view byte for byte in 64 minutes. Two own checks miss: the compact's hold cells
 (1,047 against 1,024) and the input hold with no driver at hz_* inputs of the
 base and the wide derivative, which is not a limit. Figures (714 ps, SS
 unless named):

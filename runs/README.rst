@@ -717,6 +717,20 @@ the fix.
        each: input hold with no driver at hz_* of the base (-1.6 ps SS) and
        the wide (-0.2 ps FF), compact hold cells 1,047 against 1,024; figures
        of the base (wide +35.4 and +10.9, compact +25.4 and +11.7)
+   * - Release 6.0, fresh clone of d348835, ``make signoff``
+       (``release60.rst``)
+     - 8
+     - GDS, sign-off
+     - +27.8
+     - 0
+     - +9.8
+     -
+     - 0
+     - 4,568
+     - the three products rebuilt byte for byte, views and manifests equal;
+       SIGNOFF PASS for all nine whole configurations (30 checks each), the
+       six partial power runs passed; own checks 8 of 9 for each, as above;
+       exit status 2 after 64 minutes
 
 The ECO rows and the release 2.0 rows give the stage's own figures after its
 repair, and sign-off's where it ran. The ECO 1 rows are the functional ECO of release 1.1 on the

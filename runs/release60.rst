@@ -278,10 +278,10 @@ not applicable, ``record`` written)::
      - 18.8 to 22.9 ps
      - 19.4, 23.4 ps
      - 18.4 to 24.9 ps
-   * - Worst ACS loop path, 714 ps (943 ps)
-     - +56 ps (+280)
-     - +56 ps (+279)
-     - +47 ps (+269)
+   * - Worst ACS loop path, 714 ps (943 ps, from the rebuild)
+     - +56 ps (+285)
+     - +56 ps (+285)
+     - +47 ps (+276)
    * - Scan chains, flushed
      - 4,526 flops in 16
      - 4,525 in 16, both SRAMs disabled
@@ -295,15 +295,15 @@ Own checks passed 8 of 9 at each grade on each product. The one miss of each:
    * - Product
      - Check
      - 714 ps
-     - 943 ps
+     - 943 ps (rebuild)
    * - Base
      - input hold with no driver
      - hz_zone[2] -1.6 ps SS, +0.5 ps FF
-     - -2.2 ps SS, -1.4 ps FF
+     - the same
    * - Wide
      - input hold with no driver
      - hz_zone[3] +1.8 ps SS, -0.2 ps FF
-     - +0.7 ps SS, -0.6 ps FF
+     - the same
    * - Compact
      - hold cells
      - 1,047 against 1,024
@@ -352,4 +352,32 @@ Other figures of the documents
 
 The own checks at 943 ps of this build read the layout flow's parasitics,
 because the layouts were written again (unchanged) after the 943 ps
-sign-off runs had extracted theirs; the rebuild below reads sign-off's.
+sign-off runs had extracted theirs, and gave -2.2 ps SS and -1.4 ps FF on
+the base's hz_* inputs, -0.6 ps FF on the wide's, and ACS loop slacks of
++280, +279 and +269 ps. The 943 ps figures given here come from the rebuild
+below, which reads sign-off's parasitics.
+
+Rebuild and CI
+--------------
+
+``make signoff`` in a fresh clone of d348835 with an empty build folder ran
+for 64 minutes and ended with make's exit status 2, because the three own
+checks above miss; nothing else failed::
+
+   make signoff: 64 minutes
+   make signoff failed in: checks
+   failed steps of base: own-checks own-checks-standard
+   failed steps of compact: own-checks own-checks-standard
+   failed steps of wide: own-checks own-checks-standard
+
+All nine whole configurations gave SIGNOFF PASS with 30 checks passed, the
+record among them, and the six partial power runs passed every check they
+ran. Each product's final DEF equals this build's byte for byte (SHA-256
+747bd143713536a1, cea6a7ff7c534947 and 0d95277ef539ceff for the base, wide
+and compact), every manifest equals the committed one and ``sha256sum -c``
+passes on all eight files of each views folder. The partial runs repeat the
+figures above (943 ps at SS: 15.59, 15.55 and 15.88 mW; FF: 25.67, 27.14
+and 26.15 mW).
+
+CI (``.ci/run`` in a fresh clone of d348835 with an empty HOME, beside the
+rebuild) ran 14 steps in 9 minutes: ``14 passed, 0 failed``.

@@ -34,8 +34,8 @@ sign-off runs and `make power-corners`, drop on the worse rail.
 | --- | --- | --- | --- | --- | --- |
 | core_clk setup | 5% OCV, 28 ps uncertainty, at least +100 ps at 943 ps | +27.8 ps, FF +108.2 (943 ps: +142.3, FF +252.9) | +35.4 ps, FF +114.2 (943 ps: +152.2, FF +276.1) | +25.4 ps, FF +119.0 (943 ps: +139.9, FF +247.4) | sign-off `slack`, `goals` |
 | Hold | 8 ps uncertainty, SS and FF | +9.8 ps FF, +34.5 ps SS | +10.9 ps FF, +23.1 ps SS | +11.7 ps FF, +32.2 ps SS | sign-off `slack` |
-| Input hold without a driver | not a limit, for the equalizer abutting | **missed**: -1.6 ps SS at hz_zone[2] (943 ps: -2.2 SS, -1.4 FF); eq_* +13.2 ps FF | **missed**: -0.2 ps FF at hz_zone[3] (943 ps: -0.6 FF); eq_* +13.0 ps FF | +2.0 ps FF (hz_head[0]), +15.5 ps SS; eq_* +17.2 ps FF | `make input-hold` |
-| Worst ACS loop path | reported | +56 ps (943 ps: +280) | +56 ps (943 ps: +279) | +47 ps (943 ps: +269) | `make acs-path` |
+| Input hold without a driver | not a limit, for the equalizer abutting | **missed**: -1.6 ps SS at hz_zone[2], +0.5 ps FF; eq_* +13.2 ps FF | **missed**: -0.2 ps FF at hz_zone[3], +1.8 ps SS; eq_* +13.0 ps FF | +2.0 ps FF (hz_head[0]), +15.5 ps SS; eq_* +17.2 ps FF | `make input-hold` |
+| Worst ACS loop path | reported | +56 ps (943 ps: +285) | +56 ps (943 ps: +285) | +47 ps (943 ps: +276) | `make acs-path` |
 | apb_clk | 5 ns, 150 ps uncertainty | met | met | met | sign-off `slack` |
 | Port budgets | eq 380 ps in, ldpc 425 ps out, hz 470 ps in, APB 2.5 ns, at both grades | met, core_clk port-register skew 7.1 ps | met, 8.3 ps | met, 3.4 ps | sign-off `sdc`, `slack`, `clocks` |
 | Scan shift | 100 MHz, 3 ns ports, scan_en timed | setup +747.0 ps, 16 chains flushed | setup +786.4 ps, 16 chains flushed with both SRAMs disabled | setup +768.4 ps, 16 chains flushed | sign-off, `make scan-sim` |
@@ -84,7 +84,12 @@ This is release 6.0. It mends two faults of the command handshake in
 the acknowledge of a command cut by a core reset), on every product, and
 lays out all three products again from the mended RTL (`doc/releases.rst`,
 Release 6.0; `runs/release60.rst`). The figures above come from the whole
-sign-off runs and own checks of the layouts that commit d348835 builds.
+sign-off runs and own checks of the layouts that commit d348835 builds. Its
+`make signoff` in a fresh clone ran 64 minutes and rebuilt every layout and
+view byte for byte, with SIGNOFF PASS for all nine whole configurations (30
+checks each) and the six partial power runs passed; it ended with exit
+status 2 because of the three own-check misses below. CI on d348835: 14
+passed, 0 failed.
 
 Closed: every sign-off item of the three products at both grades and at
 714 ps with power at SS (SIGNOFF PASS in all nine whole runs), every target
