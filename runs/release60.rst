@@ -380,4 +380,6 @@ figures above (943 ps at SS: 15.59, 15.55 and 15.88 mW; FF: 25.67, 27.14
 and 26.15 mW).
 
 CI (``.ci/run`` in a fresh clone of d348835 with an empty HOME, beside the
-rebuild) ran 14 steps in 9 minutes: ``14 passed, 0 failed``.
+rebuild) ran 14 steps in 9 minutes: ``14 passed, 0 failed``. CI on
+992e08f, whose later commits change only documents and records, ran alone
+in 408 s with the same result.

@@ -88,8 +88,8 @@ sign-off runs and own checks of the layouts that commit d348835 builds. Its
 `make signoff` in a fresh clone ran 64 minutes and rebuilt every layout and
 view byte for byte, with SIGNOFF PASS for all nine whole configurations (30
 checks each) and the six partial power runs passed; it ended with exit
-status 2 because of the three own-check misses below. CI on d348835: 14
-passed, 0 failed.
+status 2 because of the three own-check misses below. CI on d348835 and
+on 992e08f: 14 passed, 0 failed (408 s).
 
 Closed: every sign-off item of the three products at both grades and at
 714 ps with power at SS (SIGNOFF PASS in all nine whole runs), every target
