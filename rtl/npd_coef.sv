@@ -167,6 +167,23 @@ module npd_coef
   // and the tag then tells them apart.
   assign request_own = request_seen && request_tag_seen == core_tag;
 
+  // The fields are taken at the accept edge, but the request seen there is
+  // the one sampled two edges earlier. The APB side may have ended the
+  // command without an acknowledge since (CORE_READY low or an APB reset),
+  // and may then change the fields. The synchronizer shows the request as
+  // it stood one edge before the accept edge in ISSUE, and as it stood at
+  // the accept edge in ACCESS; the command goes on only where both show its
+  // own request, so that the fields taken are those of a request still up.
+  // Otherwise the core returns to IDLE and the command changes nothing: an
+  // ISSUE that does not see the request selects no SRAM, an ACCESS that does
+  // not see it turns the base's SRAM write of that edge into a read, and the
+  // LOAD_OVERLAP clear, made at the edge that ends ACCESS, is withheld. The
+  // wide derivative reads in ACCESS and writes two edges later, so the
+  // return to IDLE is enough there.
+  logic command_cut;
+
+  assign command_cut = core_state == CORE_ACCESS && !request_own;
+
 `ifdef NPD_WIDE_SRAM
   // A write runs five cycles to CAPTURE, long enough at a slow core_clk for an
   // APB reset to drop the request and a new command to raise it again before
@@ -195,19 +212,24 @@ module npd_coef
         CORE_IDLE:
           if (accept)
             core_state <= CORE_ISSUE;
+        // The command goes on only while the core still sees its own
+        // request (see command_cut below).
         CORE_ISSUE:
-          core_state <= CORE_ACCESS;
+          core_state <= request_own ? CORE_ACCESS : CORE_IDLE;
 `ifdef NPD_WIDE_SRAM
         // a write reads the whole word first and writes it back merged
         CORE_ACCESS:
-          core_state <= core_write && !core_clear ? CORE_MERGE : CORE_CAPTURE;
+          if (command_cut)
+            core_state <= CORE_IDLE;
+          else
+            core_state <= core_write && !core_clear ? CORE_MERGE : CORE_CAPTURE;
         CORE_MERGE:
           core_state <= CORE_WRITE;
         CORE_WRITE:
           core_state <= CORE_CAPTURE;
 `else
         CORE_ACCESS:
-          core_state <= CORE_CAPTURE;
+          core_state <= command_cut ? CORE_IDLE : CORE_CAPTURE;
 `endif
         // A request dropped by an APB reset, or one that now belongs to a
         // later command, gets no acknowledge, so that a late one cannot end
@@ -283,7 +305,7 @@ module npd_coef
       sram_select <= '0;
     else if (read_even || read_odd)
       sram_select <= '1;
-    else if ((core_state == CORE_ISSUE || core_state == CORE_MERGE) && !core_clear)
+    else if (((core_state == CORE_ISSUE && request_own) || core_state == CORE_MERGE) && !core_clear)
       sram_select <= MACROS'(1) << core_sram[1];
     else
       sram_select <= '0;
@@ -359,7 +381,7 @@ module npd_coef
       sram_select <= '0;
     else if (read_even || read_odd)
       sram_select <= '1;
-    else if (core_state == CORE_ISSUE && !core_clear)
+    else if (core_state == CORE_ISSUE && request_own && !core_clear)
       sram_select <= SRAMS'(1) << core_sram;
     else
       sram_select <= '0;
@@ -378,6 +400,12 @@ module npd_coef
   // SRAM contents are undefined after scan anyway, and gating the enable keeps
   // scan shift and core reset from writing them
   assign sram_enable = sram_select & {SRAMS{core_rst_n && !scan_en}};
+
+  // A command write goes through only while the core still sees its
+  // request (command_cut); the SRAM then reads the word instead.
+  logic sram_write_enable;
+
+  assign sram_write_enable = sram_write && !command_cut;
 
   // Each SRAM is clocked only at the edges where it is enabled, which are
   // the only edges at which it does anything. The gate takes the chip enable
@@ -418,7 +446,7 @@ module npd_coef
   npd_sram u_sram0 (
     .clk          (sram_clk[0]),
     .chip_enable  (sram_enable[0]),
-    .write_enable (sram_write),
+    .write_enable (sram_write_enable),
     .address      (sram_address),
     .write_data   (core_data),
     .read_data    (sram_read_data[0])
@@ -427,7 +455,7 @@ module npd_coef
   npd_sram u_sram1 (
     .clk          (sram_clk[1]),
     .chip_enable  (sram_enable[1]),
-    .write_enable (sram_write),
+    .write_enable (sram_write_enable),
     .address      (sram_address),
     .write_data   (core_data),
     .read_data    (sram_read_data[1])
@@ -436,7 +464,7 @@ module npd_coef
   npd_sram u_sram2 (
     .clk          (sram_clk[2]),
     .chip_enable  (sram_enable[2]),
-    .write_enable (sram_write),
+    .write_enable (sram_write_enable),
     .address      (sram_address),
     .write_data   (core_data),
     .read_data    (sram_read_data[2])
@@ -445,7 +473,7 @@ module npd_coef
   npd_sram u_sram3 (
     .clk          (sram_clk[3]),
     .chip_enable  (sram_enable[3]),
-    .write_enable (sram_write),
+    .write_enable (sram_write_enable),
     .address      (sram_address),
     .write_data   (core_data),
     .read_data    (sram_read_data[3])
@@ -485,7 +513,7 @@ module npd_coef
 
       if (sample_valid && guard_count != '0)
         load_overlap <= 1'b1;
-      else if (core_state == CORE_ISSUE && core_clear)
+      else if (core_state == CORE_ACCESS && core_clear && !command_cut)
         load_overlap <= 1'b0;
     end
   end
@@ -796,9 +824,10 @@ module npd_coef
       apb_state <= APB_IDLE;
       request <= 1'b0;
       tag_toggle <= 1'b0;
-      if (!request)
+      if (!request) begin
         request_tag <= 1'b0;
-      cmd_clear <= 1'b0;
+        cmd_clear <= 1'b0;
+      end
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
