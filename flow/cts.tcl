@@ -173,6 +173,46 @@ global_connect
 detailed_placement
 
 source [file join [file dirname [info script]] scan_order.tcl]
+
+# Placement can also take the port buffer of another input into a gate
+# (scan_en into an OR2 of the compact's SRAM enables at its first layout of
+# release 6.1), which sign-off refuses: every input that switches must meet a
+# buffer or an inverter first. Such a port gets a buffer again at its pin,
+# before the port nets are held below, and the placement after the repair
+# legalizes it.
+foreach bterm [$block getBTerms] {
+  set port_net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $port_net eq "NULL"
+      || [$port_net getSigType] in {CLOCK POWER GROUND}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && ![is_repeater [$iterm getInst]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set name [regsub -all {[][]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "port_buffer_$name"]
+  set net [odb::dbNet_create $block "port_buffer_${name}_net"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  global_connect
+  puts "Ports: [$bterm getName] had no port buffer, [$buffer getName] added"
+}
 estimate_parasitics -placement
 
 # Port delays now count from the mean arrival of the built tree.
