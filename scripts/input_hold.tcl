@@ -96,16 +96,24 @@ foreach group {eq_* hz_* apb_p* core_rst_n scan_*} {
   if {[llength $ports] == 0} {
     fail "no input matches $group"
   }
+  # one path for each path group that the ports reach, the worst of them
   set paths [find_timing_paths -from $ports -path_delay min -group_path_count 1]
   if {[llength $paths] == 0} {
     fail "no hold path from $group"
   }
-  set worst [lindex $paths 0]
-  set slack [get_property $worst slack]
-  if {![string is double -strict $slack]} {
-    fail "the worst hold path from $group has no slack ($slack)"
+  set worst ""
+  set slack_ps ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack]} {
+      fail "a hold path from $group has no slack ($slack)"
+    }
+    set value [expr {[sta::time_ui_sta $slack] * 1e12}]
+    if {$slack_ps eq "" || $value < $slack_ps} {
+      set slack_ps $value
+      set worst $path
+    }
   }
-  set slack_ps [expr {[sta::time_ui_sta $slack] * 1e12}]
   set ok [expr {$slack_ps >= 0}]
   if {!$ok} {
     incr failures
