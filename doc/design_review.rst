@@ -37,7 +37,9 @@ of the kit's libraries, and row R11-3 from release 5.2's own FF run. Rows
 R12-1 and R12-2 (release 6.0) are two faults of the command handshake, each
 with a failing case that the testbench now holds as a check, and row R12-3
 two faults of the first mends, found by reading their RTL and shown in
-simulations with skew between the synchronized bits. Row R12-5 is a fault found by the same reading and left open. Row R12-4 gathers
+simulations with skew between the synchronized bits. Row R12-5 is a fault
+found by the same reading, mended in release 6.1 together with row R13-1, a
+second case of the same cause. Row R12-4 gathers
 thirteen statements of the interface document and the integration notes
 that a reader with only those documents could not verify, each checked
 against the RTL. Each
@@ -1157,8 +1159,39 @@ each one. Test names are the testbench runs (``+test=NAME``) and the cases of
        200 at 714 ps with a load pending). The same holds in releases 5.2
        and earlier.
      - serious
-     - Open: not mended in this release, whose RTL change was limited to
-       the command handshake. Firmware that cuts a clear command with an
-       APB reset writes CMD's word again afterwards.
-     - None: no check of the testbench covers it, and the scratch
-       simulation was not kept.
+     - Release 6.1: the core goes on from ISSUE and from ACCESS only while
+       its synchronizer still shows the command's own request, which in
+       ACCESS is the request as it stood at the accept edge, and returns to
+       IDLE otherwise, with no SRAM write and no LOAD_OVERLAP clear. An APB
+       reset clears the clear flag, like the tag, only at an edge that
+       finds the request already low. :doc:`specification`, Clocks, resets
+       and modes; :doc:`interface`, Commands and Resets.
+     - Testbench check ``clear_cut_by_apb_reset`` in ``+test=resets``
+       (before the mend 11 and 5 errors on the base, 11 and 10 on the wide
+       derivative, at 714 and 943 ps, with R13-1's check), on the base and
+       the wide derivative at both grades. The clear flag's reset rule
+       guards a request that falls at the core's accept edge itself, which
+       a simulation with no skew between the clocks' paths cannot show; it
+       rests on the RTL's construction, and the testbench passes with it
+       taken out (``runs/release61.rst``).
+   * - R13-1
+     - Release 6.1, a write cut by a core reset with new data staged after
+       it. With core_rst_n low for one core_clk cycle just before the write's
+       request reached the core, and core_clk stopped after the edge that
+       took the request into the synchronizer's first stage, the APB side
+       ended the write with apb_pslverr and firmware staged data for a later
+       command. When core_clk ran again the core accepted the request that
+       its synchronizer still held and wrote that later data into the cut
+       write's word, which then held neither its old nor its new value. With
+       core_clk at 10 ns and no stop, the word mixed the later DATA0 with the
+       cut write's DATA1 to DATA3.
+     - serious
+     - The mend of R12-5, which has the same cause: the core took the
+       fields at accept from a request that the APB side had already
+       dropped.
+     - Testbench check ``write_cut_then_new_data`` in ``+test=resets``
+       (failed before the mend, with R12-5's check; see there), on the base
+       and the wide derivative at both grades. The check at the end of
+       ISSUE adds nothing that the check at the end of ACCESS misses under
+       the reset rules of :doc:`interface`, Resets, and the testbench also
+       passes without it (``runs/release61.rst``).

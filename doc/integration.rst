@@ -1038,7 +1038,9 @@ These hold for every product at both grades unless a product is named.
 - A command that ends with apb_pslverr after a core reset may or may not
   have been carried out. Write the word again. The repeated write gives the
   same word on every product, although on the wide derivative a write cut in
-  its WRITE step has already completed.
+  its WRITE step has already completed. DATA0 to DATA3 and CMD may be written
+  for the next command straight away, after apb_pslverr or an APB reset: a
+  cut command runs, if at all, with its own fields.
 - On the wide derivative apb_pready of a write can come one apb_clk cycle
   later than on the base, at either grade, because the write reads the macro
   word and merges the staging word into its half. Reads, clears and loads

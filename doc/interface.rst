@@ -315,7 +315,13 @@ for its own acknowledge.
 
 The write data and address of a command are taken from DATA0 to DATA3 and CMD,
 which no APB transfer can change while the command runs, because apb_pready is
-low.
+low. Once a command has ended with apb_pslverr, or an APB reset has cut it,
+firmware may write them at once. The core takes them at the core_clk edge at
+which it accepts the command and goes on only if the request was still up at
+that edge, which its synchronizer shows before the SRAM access. A command that
+the APB side has already ended is therefore carried out with its own fields or
+not at all: it never writes data staged after it, and a cut clear writes no
+SRAM word.
 
 Status
 ------
@@ -331,7 +337,7 @@ LOAD_OVERLAP is set in the core by a valid sample in cycles c + 1 to c + 16 of
 a strobe in cycle c, at edge k + 2 for a sample in cycle k, and stays set until
 a clear command or a core reset. A core reset clears it at every edge at which
 core_rst_n is low, ahead of a sample at that edge. It is read through a
-two-stage synchronizer. The core clears the flag two core_clk edges before it
+two-stage synchronizer. The core clears the flag one core_clk edge before it
 acknowledges the clear command, so a STATUS read set up after a clear command
 has ended returns LOAD_OVERLAP 0 unless a valid sample in a load window has
 set it since.
@@ -463,10 +469,10 @@ that starts from the cleared state. The core's SRAM read-data register is not
 reset and changes only when a read command completes.
 
 An APB reset clears the command state, the request, the APB sides of the
-synchronizers and the response registers. It clears the tag at each edge that
-finds the request already low, so a reset of two or more cycles leaves tag 0,
-and a one-cycle reset that cuts a command leaves the tag as it was. No step of
-a reset raises a request. apb_pready is low from the first apb_clk edge that
+synchronizers and the response registers. It clears the tag, and the flag that
+marks a command as a clear, at each edge that finds the request already low,
+so a reset of two or more cycles leaves tag 0, and a one-cycle reset that cuts
+a command leaves both as they were. No step of a reset raises a request. apb_pready is low from the first apb_clk edge that
 samples apb_presetn low until the reset ends. Take cycle R as the last apb_clk
 cycle with apb_presetn low. A transfer whose setup phase is in cycle R + 1 is
 served with no wait state, but CORE_READY reads 0 until the synchronizer has
@@ -474,8 +480,11 @@ filled, so a command set up in cycle R + 1 or R + 2 ends with apb_pslverr.
 Commands set up in cycle R + 3 or later are carried out when the core is
 ready. If the core had already accepted a command when the APB reset came, it
 completes the SRAM access, and with a reset as long as given below no command
-after the reset ends on its acknowledge. A read command that an APB reset cuts
-leaves DATA0 to DATA3 with their old value or the word read.
+after the reset ends on its acknowledge. A command that the core accepts after
+the first apb_clk edge that samples apb_presetn low is not carried out, or,
+where the two edges nearly meet, carried out as it was set up. A read command
+that an APB reset cuts leaves DATA0 to DATA3 with their old value or the word
+read.
 
 An APB reset also clears LOAD_STATUS, which then reads 0 until the first new
 copy of the core's state arrives. That copy carries CANCELLED as the core

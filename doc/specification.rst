@@ -380,6 +380,28 @@ saw the low gap of its request (with core_clk slow or stopped), finds the next
 request with the other tag. It thus ends no later command and loads no read
 data into the staging word.
 
+The core takes the command's fields (CMD, the clear flag and the staging
+word) at the accept edge, but the request it sees there was sampled two
+edges earlier. A command that the APB side ends without an acknowledge,
+because CORE_READY fell or an APB reset came, may have lost its request in
+between, and firmware may then change the fields at once. The core therefore
+looks at the synchronized request and tag again. At the edge that ends ISSUE
+they show the request as it stood one edge before the accept edge, and at
+the edge that ends ACCESS as it stood at the accept edge. Where either no
+longer shows the command's own request (``command_cut`` in ACCESS), the core
+returns to IDLE. From ISSUE it then selects no SRAM; from ACCESS the base's
+SRAM write of that edge becomes a read, and the LOAD_OVERLAP clear is not
+made. The wide derivative only reads in ACCESS and writes two edges later, so
+its return to IDLE is enough. The APB side changes no field while the request
+is up, and an APB reset clears the clear flag, like the tag, only at an edge
+that finds the request already low, so the fields of a command that goes on
+are those it was set up with. The check adds no cycle: the SRAM access stays
+at the edge that ends ACCESS, and the LOAD_OVERLAP clear is made at that
+edge, one edge before the acknowledge. The base and the compact gate the SRAM
+write enable, not the chip enable, whose cone core_rst_n enters late: with
+the check in that cone the compact's first layout missed setup by 8.1 ps at
+the SRAM clock gates.
+
 The length of a command follows from the same bounds. Take e as the apb_clk
 edge that raises the request, the edge that ends the setup phase unless the
 previous acknowledge is still seen. The request reaches the core within D
@@ -405,11 +427,12 @@ it is, and it toggles at the edge that ends the previous access phase, before
 any setup phase of the next command has ended.
 
 An APB reset drops the request and clears ``tag_toggle`` at each of its edges,
-and clears the tag at each edge that finds the request already low. When a
-request is up, the tag thus changes one edge after the request falls, and no
-step of a reset raises a request. A reset of two or more cycles leaves tag 0,
-and so does a one-cycle reset that finds no request up. A one-cycle reset that
-cuts a request leaves the tag as it was. A command that the core still carries
+and clears the tag and the clear flag at each edge that finds the request
+already low. When a request is up, the tag thus changes one edge after the
+request falls, and no step of a reset raises a request. A reset of two or
+more cycles leaves tag 0, and so does a one-cycle reset that finds no request
+up. A one-cycle reset that cuts a request leaves the tag, and the clear flag,
+as they were. A command that the core still carries
 out after an APB reset can therefore share its tag with the first request
 after it, and Wide derivative, Meetings, gives the reset length and the
 core_clk that keep its acknowledge from ending that request.
@@ -957,8 +980,10 @@ written only with its own value, read by the same command. CORE_READY falls
 with the reset, and the APB side ends the command with apb_pslverr, as the
 base does, and the addressed SRAM word then holds its old or its new value.
 
-An APB reset. The core completes every step it has started, the write
-included. A new request must not reach the CAPTURE of the old command. After
+An APB reset. The core completes every step of a command that it accepted
+before the reset's first edge, the write included, and none of one that it
+accepts after that edge, unless the two edges nearly meet (Clocks, resets and
+modes). A new request must not reach the CAPTURE of the old command. After
 the first apb_clk edge that samples apb_presetn low, the old request needs up
 to D + 3 T\ :sub:`c` to leave the core's synchronizer, and a write can still
 reach CAPTURE 5 T\ :sub:`c` later (3 T\ :sub:`c` for a base command). A new
