@@ -2,67 +2,67 @@ name,figure,value
 calicut_npd,bench_decisions_per_cycle,1
 calicut_npd,bench_latency_cycles,39
 calicut_npd,bench_loop_cycles,12
-calicut_npd,cell_area_um2,4568.29
+calicut_npd,cell_area_um2,4560.26
 calicut_npd,core_area_um2,18790.3
 calicut_npd,die_area_um2,19424.2
 calicut_npd,excepted_endpoints,10272
 calicut_npd,exceptions,21
-calicut_npd,hold_slack_ns,0.009753
+calicut_npd,hold_slack_ns,0.01336
 calicut_npd,max_delays_ns,10.943
 calicut_npd,period_ns,0.714
-calicut_npd,power_mw,20.7792
-calicut_npd,setup_slack_ns,0.027806
-calicut_npd,synth_cells,26620
+calicut_npd,power_mw,20.7875
+calicut_npd,setup_slack_ns,0.024877
+calicut_npd,synth_cells,26599
 calicut_npd,timed_endpoints,23888
-calicut_npd,wire_length_um,218806
+calicut_npd,wire_length_um,214974
 calicut_npd_compact,bench_decisions_per_cycle,1
 calicut_npd_compact,bench_latency_cycles,39
 calicut_npd_compact,bench_loop_cycles,12
-calicut_npd_compact,cell_area_um2,4594.9
+calicut_npd_compact,cell_area_um2,4575.87
 calicut_npd_compact,core_area_um2,16448
 calicut_npd_compact,die_area_um2,17029.4
 calicut_npd_compact,excepted_endpoints,10272
 calicut_npd_compact,exceptions,21
-calicut_npd_compact,hold_slack_ns,0.011685
+calicut_npd_compact,hold_slack_ns,0.010724
 calicut_npd_compact,max_delays_ns,10.943
 calicut_npd_compact,period_ns,0.714
-calicut_npd_compact,power_mw,21.1692
-calicut_npd_compact,setup_slack_ns,0.025364
-calicut_npd_compact,synth_cells,26620
+calicut_npd_compact,power_mw,21.177
+calicut_npd_compact,setup_slack_ns,0.023743
+calicut_npd_compact,synth_cells,26599
 calicut_npd_compact,timed_endpoints,23888
-calicut_npd_compact,wire_length_um,223145
+calicut_npd_compact,wire_length_um,217177
 calicut_npd_compact_ss,bench_decisions_per_cycle,1
 calicut_npd_compact_ss,bench_latency_cycles,39
 calicut_npd_compact_ss,bench_loop_cycles,12
-calicut_npd_compact_ss,cell_area_um2,4594.9
+calicut_npd_compact_ss,cell_area_um2,4575.87
 calicut_npd_compact_ss,core_area_um2,16448
 calicut_npd_compact_ss,die_area_um2,17029.4
 calicut_npd_compact_ss,excepted_endpoints,10272
 calicut_npd_compact_ss,exceptions,21
-calicut_npd_compact_ss,hold_slack_ns,0.011685
+calicut_npd_compact_ss,hold_slack_ns,0.010724
 calicut_npd_compact_ss,max_delays_ns,10.943
 calicut_npd_compact_ss,period_ns,0.714
-calicut_npd_compact_ss,power_mw,19.0033
-calicut_npd_compact_ss,setup_slack_ns,0.025364
-calicut_npd_compact_ss,synth_cells,26620
+calicut_npd_compact_ss,power_mw,18.9983
+calicut_npd_compact_ss,setup_slack_ns,0.023743
+calicut_npd_compact_ss,synth_cells,26599
 calicut_npd_compact_ss,timed_endpoints,23888
-calicut_npd_compact_ss,wire_length_um,223145
+calicut_npd_compact_ss,wire_length_um,217177
 calicut_npd_compact_standard,bench_decisions_per_cycle,1
 calicut_npd_compact_standard,bench_latency_cycles,39
 calicut_npd_compact_standard,bench_loop_cycles,12
-calicut_npd_compact_standard,cell_area_um2,4594.9
+calicut_npd_compact_standard,cell_area_um2,4575.87
 calicut_npd_compact_standard,core_area_um2,16448
 calicut_npd_compact_standard,die_area_um2,17029.4
 calicut_npd_compact_standard,excepted_endpoints,10272
 calicut_npd_compact_standard,exceptions,21
-calicut_npd_compact_standard,hold_slack_ns,0.011685
+calicut_npd_compact_standard,hold_slack_ns,0.010724
 calicut_npd_compact_standard,max_delays_ns,10.943
 calicut_npd_compact_standard,period_ns,0.943
-calicut_npd_compact_standard,power_mw,17.4048
-calicut_npd_compact_standard,setup_slack_ns,0.139864
-calicut_npd_compact_standard,synth_cells,26620
+calicut_npd_compact_standard,power_mw,17.4116
+calicut_npd_compact_standard,setup_slack_ns,0.139142
+calicut_npd_compact_standard,synth_cells,26599
 calicut_npd_compact_standard,timed_endpoints,23888
-calicut_npd_compact_standard,wire_length_um,223145
+calicut_npd_compact_standard,wire_length_um,217177
 calicut_npd_eco1,bench_decisions_per_cycle,1
 calicut_npd_eco1,bench_latency_cycles,39
 calicut_npd_eco1,bench_loop_cycles,12
@@ -98,51 +98,51 @@ calicut_npd_eco2,wire_length_um,204668
 calicut_npd_ss,bench_decisions_per_cycle,1
 calicut_npd_ss,bench_latency_cycles,39
 calicut_npd_ss,bench_loop_cycles,12
-calicut_npd_ss,cell_area_um2,4568.29
+calicut_npd_ss,cell_area_um2,4560.26
 calicut_npd_ss,core_area_um2,18790.3
 calicut_npd_ss,die_area_um2,19424.2
 calicut_npd_ss,excepted_endpoints,10272
 calicut_npd_ss,exceptions,21
-calicut_npd_ss,hold_slack_ns,0.009753
+calicut_npd_ss,hold_slack_ns,0.01336
 calicut_npd_ss,max_delays_ns,10.943
 calicut_npd_ss,period_ns,0.714
-calicut_npd_ss,power_mw,18.6336
-calicut_npd_ss,setup_slack_ns,0.027806
-calicut_npd_ss,synth_cells,26620
+calicut_npd_ss,power_mw,18.6971
+calicut_npd_ss,setup_slack_ns,0.024877
+calicut_npd_ss,synth_cells,26599
 calicut_npd_ss,timed_endpoints,23888
-calicut_npd_ss,wire_length_um,218806
+calicut_npd_ss,wire_length_um,214974
 calicut_npd_standard,bench_decisions_per_cycle,1
 calicut_npd_standard,bench_latency_cycles,39
 calicut_npd_standard,bench_loop_cycles,12
-calicut_npd_standard,cell_area_um2,4568.29
+calicut_npd_standard,cell_area_um2,4560.26
 calicut_npd_standard,core_area_um2,18790.3
 calicut_npd_standard,die_area_um2,19424.2
 calicut_npd_standard,excepted_endpoints,10272
 calicut_npd_standard,exceptions,21
-calicut_npd_standard,hold_slack_ns,0.009753
+calicut_npd_standard,hold_slack_ns,0.01336
 calicut_npd_standard,max_delays_ns,10.943
 calicut_npd_standard,period_ns,0.943
-calicut_npd_standard,power_mw,17.1072
-calicut_npd_standard,setup_slack_ns,0.142306
-calicut_npd_standard,synth_cells,26620
+calicut_npd_standard,power_mw,17.1151
+calicut_npd_standard,setup_slack_ns,0.140308
+calicut_npd_standard,synth_cells,26599
 calicut_npd_standard,timed_endpoints,23888
-calicut_npd_standard,wire_length_um,218806
+calicut_npd_standard,wire_length_um,214974
 calicut_npd_wide,bench_decisions_per_cycle,1
 calicut_npd_wide,bench_latency_cycles,39
 calicut_npd_wide,bench_loop_cycles,12
-calicut_npd_wide,cell_area_um2,4627.07
+calicut_npd_wide,cell_area_um2,4612.88
 calicut_npd_wide,core_area_um2,18790.3
 calicut_npd_wide,die_area_um2,19424.2
 calicut_npd_wide,excepted_endpoints,11282
 calicut_npd_wide,exceptions,22
-calicut_npd_wide,hold_slack_ns,0.010854
+calicut_npd_wide,hold_slack_ns,0.012833
 calicut_npd_wide,max_delays_ns,10.943
 calicut_npd_wide,period_ns,0.714
-calicut_npd_wide,power_mw,22.2056
-calicut_npd_wide,setup_slack_ns,0.035406
-calicut_npd_wide,synth_cells,27001
+calicut_npd_wide,power_mw,22.2275
+calicut_npd_wide,setup_slack_ns,0.029577
+calicut_npd_wide,synth_cells,26901
 calicut_npd_wide,timed_endpoints,23837
-calicut_npd_wide,wire_length_um,217642
+calicut_npd_wide,wire_length_um,215715
 calicut_npd_wide41,bench_decisions_per_cycle,1
 calicut_npd_wide41,bench_latency_cycles,39
 calicut_npd_wide41,bench_loop_cycles,12
@@ -194,32 +194,32 @@ calicut_npd_wide41_standard,wire_length_um,213449
 calicut_npd_wide_ss,bench_decisions_per_cycle,1
 calicut_npd_wide_ss,bench_latency_cycles,39
 calicut_npd_wide_ss,bench_loop_cycles,12
-calicut_npd_wide_ss,cell_area_um2,4627.07
+calicut_npd_wide_ss,cell_area_um2,4612.88
 calicut_npd_wide_ss,core_area_um2,18790.3
 calicut_npd_wide_ss,die_area_um2,19424.2
 calicut_npd_wide_ss,excepted_endpoints,11282
 calicut_npd_wide_ss,exceptions,22
-calicut_npd_wide_ss,hold_slack_ns,0.010854
+calicut_npd_wide_ss,hold_slack_ns,0.012833
 calicut_npd_wide_ss,max_delays_ns,10.943
 calicut_npd_wide_ss,period_ns,0.714
-calicut_npd_wide_ss,power_mw,20.1825
-calicut_npd_wide_ss,setup_slack_ns,0.035406
-calicut_npd_wide_ss,synth_cells,27001
+calicut_npd_wide_ss,power_mw,20.2684
+calicut_npd_wide_ss,setup_slack_ns,0.029577
+calicut_npd_wide_ss,synth_cells,26901
 calicut_npd_wide_ss,timed_endpoints,23837
-calicut_npd_wide_ss,wire_length_um,217642
+calicut_npd_wide_ss,wire_length_um,215715
 calicut_npd_wide_standard,bench_decisions_per_cycle,1
 calicut_npd_wide_standard,bench_latency_cycles,39
 calicut_npd_wide_standard,bench_loop_cycles,12
-calicut_npd_wide_standard,cell_area_um2,4627.07
+calicut_npd_wide_standard,cell_area_um2,4612.88
 calicut_npd_wide_standard,core_area_um2,18790.3
 calicut_npd_wide_standard,die_area_um2,19424.2
 calicut_npd_wide_standard,excepted_endpoints,11282
 calicut_npd_wide_standard,exceptions,22
-calicut_npd_wide_standard,hold_slack_ns,0.010854
+calicut_npd_wide_standard,hold_slack_ns,0.012833
 calicut_npd_wide_standard,max_delays_ns,10.943
 calicut_npd_wide_standard,period_ns,0.943
-calicut_npd_wide_standard,power_mw,16.9673
-calicut_npd_wide_standard,setup_slack_ns,0.152203
-calicut_npd_wide_standard,synth_cells,27001
+calicut_npd_wide_standard,power_mw,16.9851
+calicut_npd_wide_standard,setup_slack_ns,0.145082
+calicut_npd_wide_standard,synth_cells,26901
 calicut_npd_wide_standard,timed_endpoints,23837
-calicut_npd_wide_standard,wire_length_um,217642
+calicut_npd_wide_standard,wire_length_um,215715
