@@ -19,9 +19,9 @@ GDS, abstract and Liberty models it takes.
      - Wide derivative
      - Compact derivative
    * - Layout
-     - release 6.0
-     - release 6.0, its own, from the RTL by the same flow as the base
-     - release 6.0, the base's synthesized netlist byte for byte in a
+     - release 6.1
+     - release 6.1, its own, from the RTL by the same flow as the base
+     - release 6.1, the base's synthesized netlist byte for byte in a
        narrower outline
    * - SRAMs
      - four fakeram_256x128
@@ -68,28 +68,30 @@ GDS, abstract and Liberty models it takes.
      - ``views/wide/calicut_npd.sha256``
      - ``views/compact/calicut_npd.sha256``
    * - Figures from
-     - release 6.0 (``runs/release60.rst``)
-     - release 6.0 (``runs/release60.rst``)
-     - release 6.0 (``runs/release60.rst``)
+     - release 6.1 (``runs/release61.rst``)
+     - release 6.1 (``runs/release61.rst``)
+     - release 6.1 (``runs/release61.rst``)
 
 The last row names the record behind the figures in this note. It covers
-the three layouts built from the sources of commit 635fe19, whose views are
-committed in d348835, the whole sign-off runs of each at both grades and the
-own checks at each grade, as ``make signoff`` ran them in a fresh clone of
-d348835. The own checks that read parasitics take the sign-off run's of
-their grade. Where a figure comes from another run, that run is named beside it. The
-history of the releases, with what each one changed, is in :doc:`releases`.
+the three layouts built from the sources of commit 349997e, whose views are
+committed there, and the runs that ``make checks-base``, ``checks-wide`` and
+``checks-compact`` made on them: the whole sign-off at 714 ps, at 943 ps and
+at 714 ps with power at SS, the own checks and port paths at each grade, and
+``make power-corners``. The own checks that read parasitics take the
+sign-off run's of their grade. Where a figure comes from another run, that
+run is named beside it. The history of the releases, with what each one
+changed, is in :doc:`releases`.
 
-Every whole sign-off run passed its 30 checks, the record among them. Of the nine own checks, eight
-pass on each product at each grade. The ninth is open, input hold with no
-driver on the base and the wide derivative (Input hold with no driver,
-below) and the hold-cell count on the compact, 1,047 against its limit of
-1,024 (:doc:`specification`, Scan order and hold cells).
+Every whole sign-off run passed its 29 checks. These runs wrote
+``runs/signoff.csv``, so their record check did not apply. The base and the
+compact pass all nine own checks at each grade. The wide derivative passes
+eight, and the ninth, input hold with no driver, misses by 0.3 ps at FF on
+one hz_* input (Input hold with no driver, below).
 
 The compact shares the base's synthesized netlist, but each product's
 hand-off netlist is its own. It is written after that product's clock tree,
 repair and scan stitching, so the compact's has other buffers, hold cells and
-chain order than the base's, and 30,188 cells against 29,966.
+chain order than the base's, and 29,966 cells against 29,772.
 
 On every product the detector takes one decision per cycle, 39 cycles after
 its sample, with a decision-to-metric loop of 12 cycles, at both grades
@@ -99,17 +101,17 @@ at each grade.
 
 .. figure:: ../runs/layout.png
 
-   Base, release 6.0 (``make picture``, ``runs/release60.rst``).
+   Base, release 6.1 (``make picture``, ``runs/release61.rst``).
 
 .. figure:: ../runs/layout_wide.png
 
-   Wide derivative, release 6.0 (``make picture PRODUCT=wide``,
-   ``runs/release60.rst``).
+   Wide derivative, release 6.1 (``make picture PRODUCT=wide``,
+   ``runs/release61.rst``).
 
 .. figure:: ../runs/layout_compact.png
 
-   Compact derivative, release 6.0 (``make picture PRODUCT=compact``,
-   ``runs/release60.rst``).
+   Compact derivative, release 6.1 (``make picture PRODUCT=compact``,
+   ``runs/release61.rst``).
 
 Outline, pins and supplies
 --------------------------
@@ -155,15 +157,15 @@ flow stops on a netlist that would need more.
      - as the base
      - the base's 16 a net that lie within 172.8 um, at the same places
    * - Placed standard cells, area
-     - 29,966, 4,568.3 um²
-     - 30,038, 4,627.1 um²
-     - 30,188, 4,594.9 um²
+     - 29,772, 4,560.3 um²
+     - 29,740, 4,612.9 um²
+     - 29,966, 4,575.9 um²
 
 The logic band is the space between the 3 um pin channels in front of the
 SRAMs, taken from the macros' places in each final DEF and their widths in
 the kit's abstracts (x 47.5 to 149.6 um on the base, 37.3 to 159.8 um on the
-wide derivative and 47.5 to 125.3 um on the compact). The cell figures are
-from ``runs/release60.rst``.
+wide derivative and 47.5 to 125.3 um on the compact). These and the cell
+figures are from ``runs/release61.rst``.
 
 Signal pins lie on M4 to M7, on these edges of every product:
 
@@ -206,10 +208,11 @@ Placement rules for the top:
   place of the base, the chip moves the east neighbour 24.3 um west, and the
   routes to the north and south edges stay as they were.
 - Sign-off's DRC deck ran on the block alone and on 40 of the die's 200
-  windows, as sign-off chooses them in every run of the project
-  (``runs/release60.rst``). Its 0 markers say nothing of the other 160. The
-  chip must run DRC over the whole merged GDS of every instance, not only at
-  the abutments, and that run also checks the spacing to the neighbours.
+  windows (36 of 180 on the compact), as sign-off chooses them in every run
+  of the project (``runs/release61.rst``). Its 0 markers say nothing of the
+  other windows. The chip must run DRC over the whole merged GDS of every
+  instance, not only at the abutments, and that run also checks the spacing
+  to the neighbours.
 - The top routes both clocks, the resets, the APB, the head and zone select,
   the scan ports and the data ports to the pins, and balances its clock tree
   to the block's insertion delay (Clock arrival, below).
@@ -266,11 +269,11 @@ Every output comes straight from a flip-flop, and no path runs from an input
 to an output. Setup at the inputs was closed behind a BUFx2 driver. Hold at
 the data inputs was closed with no driver at all and the input delay at 0,
 so that they meet hold however strongly the top drives them. This is open on
-hz_* of the base and the wide derivative, which miss by up to 2.2 ps (Input
-hold with no driver, below).
+hz_* of the wide derivative, which misses by 0.3 ps at FF (Input hold with no
+driver, below).
 
-Sign-off figures of each product, from release 6.0's runs
-(``runs/release60.rst``):
+Sign-off figures of each product, from release 6.1's runs
+(``runs/release61.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -281,38 +284,38 @@ Sign-off figures of each product, from release 6.0's runs
      - Wide derivative
      - Compact derivative
    * - Setup, SS, 714 ps (FF)
-     - +27.8 ps (+108.2)
-     - +35.4 ps (+114.2)
-     - +25.4 ps (+119.0)
+     - +24.9 ps (+114.6)
+     - +29.6 ps (+116.4)
+     - +23.7 ps (+113.3)
    * - Setup, SS, 943 ps (FF)
-     - +142.3 ps (+252.9)
-     - +152.2 ps (+276.1)
-     - +139.9 ps (+247.4)
+     - +140.3 ps (+253.8)
+     - +145.1 ps (+271.6)
+     - +139.1 ps (+255.4)
    * - Worst setup path at 714 ps
-     - core_rst_n into the clock gate of ``u_sram0``
-     - hz_zone[1] into ``load_set[1]``
-     - core_rst_n into the clock gate of ``u_sram0``
+     - hz_load into ``load_strobe``
+     - hz_load into ``load_strobe``
+     - hz_load into ``load_set[0]``
    * - Hold, FF (SS), both grades
-     - +9.8 ps (+34.5)
-     - +10.9 ps (+23.1)
-     - +11.7 ps (+32.2)
+     - +13.4 ps (+34.7)
+     - +12.8 ps (+34.6)
+     - +10.7 ps (+28.5)
    * - Scan shift setup, SS, both grades
-     - +747.0 ps
-     - +786.4 ps
-     - +768.4 ps
+     - +734.6 ps
+     - +793.9 ps
+     - +757.8 ps
    * - Worst ACS loop path, SS, 714 ps and 943 ps (``make acs-path``)
-     - +56 ps, +285 ps
-     - +56 ps, +285 ps
-     - +47 ps, +276 ps
+     - +55 ps, +284 ps
+     - +65 ps, +294 ps
+     - +60 ps, +289 ps
    * - SLVT share of the cells, at most 25% (``make slvt-share``)
-     - 15.21% (4,557 of 29,966)
-     - 20.36% (6,116 of 30,038)
-     - 17.77% (5,364 of 30,188)
+     - 18.45% (5,492 of 29,772)
+     - 22.36% (6,651 of 29,740)
+     - 17.94% (5,375 of 29,966)
 
 At 714 ps the hz_* budget of 470 ps leaves 244 ps inside the block, which is
-why the head and zone select paths lead the wide derivative's list. On the
-base and the compact the worst path runs from core_rst_n, whose budget is
-half the period, into the enable of an SRAM clock gate.
+why the head and zone select paths lead every product's list. At 943 ps the
+worst path of each product starts at core_rst_n, whose budget is half the
+period. On the base it ends at the enable of an SRAM clock gate.
 
 Port paths
 ~~~~~~~~~~
@@ -332,33 +335,33 @@ the inputs. Worst setup slack at SS:
      - Wide derivative
      - Compact derivative
    * - eq_*, 714 ps
-     - +86 ps
      - +62 ps
-     - +54 ps
+     - +65 ps
+     - +53 ps
    * - eq_*, 943 ps
-     - +315 ps
      - +291 ps
-     - +283 ps
+     - +294 ps
+     - +282 ps
    * - hz_*, 714 ps
-     - +28 ps
-     - +35 ps
-     - +32 ps
+     - +25 ps
+     - +30 ps
+     - +24 ps
    * - hz_*, 943 ps
-     - +257 ps
-     - +264 ps
-     - +261 ps
+     - +254 ps
+     - +259 ps
+     - +253 ps
    * - ldpc_*, 714 ps
-     - +94 ps
-     - +105 ps
-     - +114 ps
+     - +97 ps
+     - +104 ps
+     - +96 ps
    * - ldpc_*, 943 ps
-     - +323 ps
-     - +334 ps
-     - +343 ps
+     - +326 ps
+     - +333 ps
+     - +325 ps
 
-The figures are from ``runs/release60.rst``. On the base the same report
-gives hold slacks at FF of +34 ps (eq_*), +19 ps (hz_*) and +70 ps (ldpc_*)
-in the 714 ps run, and the 943 ps run is within 1 ps of these.
+The figures are from ``runs/release61.rst``. On the base the same report
+gives hold slacks at FF of +37 ps (eq_*), +18 ps (hz_*) and +67 ps (ldpc_*),
+the same in the 714 ps and the 943 ps run.
 
 Liberty models
 ~~~~~~~~~~~~~~
@@ -398,32 +401,32 @@ parasitics):
      - Wide derivative
      - Compact derivative
    * - core_clk, mean arrival at SS (FF)
-     - 199.2 ps (110.3)
-     - 216.8 ps (121.8)
-     - 259.6 ps (147.0)
+     - 209.5 ps (118.2)
+     - 206.2 ps (116.2)
+     - 265.5 ps (147.9)
    * - apb_clk, mean arrival at SS (FF)
-     - 179.0 ps (101.2)
-     - 159.2 ps (89.1)
-     - 157.8 ps (88.4)
+     - 159.8 ps (90.3)
+     - 151.7 ps (85.3)
+     - 185.6 ps (105.5)
    * - core_clk port-register skew, functional mode at SS (limit 35.7 ps at
        714 ps)
-     - 7.1 ps
-     - 8.3 ps
-     - 3.3 ps
+     - 8.8 ps
+     - 6.4 ps
+     - 4.1 ps
    * - core_clk port-register skew, worst of both modes and all corners
-     - 7.1 ps
-     - 8.3 ps
-     - 3.4 ps
+     - 8.8 ps
+     - 13.1 ps
+     - 5.5 ps
    * - SRAM clocks ahead of the core_clk mean, SS
-     - +15.4 to +22.9 ps
-     - +19.4 and +23.4 ps
-     - +18.4 to +24.9 ps
+     - +19.1 to +26.6 ps
+     - +20.1 and +24.1 ps
+     - +19.9 to +24.8 ps
    * - The same at FF
-     - +6.7 to +13.0 ps
-     - +11.2 and +14.0 ps
-     - +11.9 to +15.7 ps
+     - +8.8 to +14.9 ps
+     - +9.6 and +14.1 ps
+     - +13.4 to +15.4 ps
 
-The figures are from the 714 ps runs (``runs/release60.rst``), where
+The figures are from the 714 ps runs (``runs/release61.rst``), where
 ``make clock-arrival`` and sign-off's ``clocks`` give the same mean arrivals.
 The first skew is sign-off's ``clocks`` item for the functional mode at SS,
 which ``make clock-arrival`` also gives as the port registers' distance from
@@ -441,7 +444,7 @@ arrives earlier than that edge, by clock skew between its launching register
 and the block or by a faster launch, takes the difference from it. Hold does
 not depend on the period, so the margins serve both grades. Worst margin of
 each input group at FF, with SS in parentheses, from the 714 ps runs
-(``runs/release60.rst``):
+(``runs/release61.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -451,29 +454,29 @@ each input group at FF, with SS in parentheses, from the 714 ps runs
      - Wide derivative
      - Compact derivative
    * - eq_*
-     - +13.2 ps (+30.9), eq_sample[1]
-     - +13.0 ps (+27.0), eq_sample[2]
-     - +17.2 ps (+33.7), eq_sync
+     - +17.9 ps (+36.5), eq_sample[7] (eq_sample[6] at SS)
+     - +13.0 ps (+21.7), eq_sample[7] (eq_sample[0] at SS)
+     - +15.5 ps (+28.9), eq_sample[2]
    * - hz_*
-     - +0.5 ps (-1.6), hz_zone[1] (hz_zone[2] at SS)
-     - -0.2 ps (+1.8), hz_zone[3] (hz_load at SS) into ``load_set[3]``
-     - +2.0 ps (+15.5), hz_head[0] into ``load_set[4]``
+     - +3.7 ps (+19.8), hz_zone[2] into ``load_set[2]``
+     - -0.3 ps (+5.1), hz_head[2] into ``load_set[6]``
+     - +5.1 ps (+24.0), hz_zone[2] into ``load_set[2]``
    * - apb_p*
-     - +13.9 ps (+29.0)
-     - +14.2 ps (+38.9)
-     - +13.7 ps (+35.1)
+     - +14.1 ps (+30.2)
+     - +11.6 ps (+30.8)
+     - +16.9 ps (+34.9)
    * - core_rst_n
-     - +17.2 ps (+56.1), into ``u_coef.u_sram3.u_macro/ce_in``
-     - +28.7 ps (+51.1), into ``u_coef.ideal[89]``
-     - +10.1 ps (+47.8), into ``u_coef.u_sram3.u_macro/ce_in``
+     - +10.5 ps (+48.4), into ``u_coef.u_sram3.u_macro/ce_in`` at FF
+     - +26.8 ps (+47.9), into ``u_coef.sample_weight[210]``
+     - +9.3 ps (+43.9), into ``u_coef.u_sram3.u_macro/ce_in``
    * - scan_*
-     - +15.7 ps (+45.7)
-     - +22.0 ps (+51.6)
-     - +15.7 ps (+40.9)
+     - +17.0 ps (+39.2)
+     - +23.4 ps (+52.6)
+     - +18.8 ps (+36.9)
    * - All 84 data inputs
-     - +0.5 ps (-1.6)
-     - -0.2 ps (+1.8)
-     - +2.0 ps (+15.5)
+     - +3.7 ps (+19.8)
+     - -0.3 ps (+5.1)
+     - +5.1 ps (+24.0)
 
 The 943 ps runs of the same check, on the same layouts and the 943 ps
 sign-off runs' parasitics, give the same figures.
@@ -481,13 +484,15 @@ sign-off runs' parasitics, give the same figures.
 The hz_* inputs are the tightest on every product. Each ends at a
 ``load_set`` flop whose D pin also takes the setup-critical hz_load path, so
 the layout could not pad their hold (:doc:`design_review`, row R7-10). On
-the base and the wide derivative they miss hold with no driver, by 1.6 ps
-at SS on the base and 0.2 ps at FF on the wide derivative, so ``make input-hold`` fails on those two products at both
-grades. This check is open. A top must put at least that much delay, in
-wire or buffers, ahead of those pins, and more where its hz_* data can
-change sooner after the block's clock edge at its pins. The eq_* inputs,
-which the equalizer abuts, hold +13.0 ps or more at FF on every product, and
-no buffer is needed at the top for hold at the inputs other than hz_*.
+the wide derivative hz_head[2] misses hold with no driver by 0.3 ps at FF,
+so ``make input-hold`` fails on that product at both grades. The check is
+not one of the limits, and it stays open there. A top that takes the wide
+derivative must put at least that much delay, in wire or buffers, ahead of
+the hz_* pins, and more where its hz_* data can change sooner after the
+block's clock edge at its pins. The base and the compact meet it, by
++3.7 ps and +5.1 ps at FF on hz_zone[2]. The eq_* inputs, which the
+equalizer abuts, hold +13.0 ps or more at FF on every product, and no buffer
+is needed at the top for hold at the inputs other than hz_*.
 
 Clocks, resets and scan
 -----------------------
@@ -520,7 +525,7 @@ for edge R completes there, where the base and the compact drop it.
 Firmware sees this only for a write cut in its WRITE step, whose addressed
 half then reads back new (:doc:`interface`, Wide derivative, Core reset).
 With no short path from core_rst_n into a macro's chip enable, core_rst_n
-meets hold with no driver by +28.7 ps at FF (``runs/release60.rst``).
+meets hold with no driver by +26.8 ps at FF (``runs/release61.rst``).
 
 Scan is full scan with muxed scan flops (SDFH) in 16 chains. Chains 0 to 14
 hold the core_clk flops and chain 15 the apb_clk flops, so no chain mixes
@@ -533,7 +538,7 @@ data it shifts.
 The chains are stitched on each layout, so every product has its own order
 of flops, and test patterns of one product do not fit another. Lengths and
 inversion, as ``make scan-sim`` traced them on each final netlist
-(``runs/release60.rst``):
+(``runs/release61.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -604,7 +609,7 @@ writes an SRAM. ``make scan-sim`` flushes all 16 chains of each final netlist
 (27,648 bits) and watches every SRAM chip enable through the shift. The
 SRAMs stayed disabled at all their shift edges, 8,084 over the four SRAMs of
 the base and of the compact and 4,042 over the two macros of the wide
-derivative (``runs/release60.rst``).
+derivative (``runs/release61.rst``).
 
 What a block-level test cannot cover:
 
@@ -672,7 +677,7 @@ The SRAM views of the kit are typical-only, so at every corner the SRAMs'
 part is their typical Liberty figure (nearly all leakage, below) plus the
 fixed allowance per SRAM, which does not scale with the supply.
 
-Figures in mW, from release 6.0's runs (``runs/release60.rst``). TT is from
+Figures in mW, from release 6.1's runs (``runs/release61.rst``). TT is from
 the whole runs at each grade, SS at 714 ps from the whole SS runs, and SS at
 943 ps and FF from the partial runs.
 
@@ -688,132 +693,132 @@ the whole runs at each grade, SS at 714 ps from the whole SS runs, and SS at
      - Combinational
      - Leakage
    * - Base, 714 ps, TT
-     - 20.78
+     - 20.79
      - at most 23.5
      - 5.32
      - 2.21
-     - 5.98
-     - 7.26
+     - 5.95
+     - 7.31
      - 0.59
    * - Base, 714 ps, SS
-     - 18.63
+     - 18.70
      - at most 23.5
      - 5.32
-     - 1.78
-     - 5.01
-     - 6.52
-     - 1.06
+     - 1.77
+     - 4.97
+     - 6.63
+     - 1.10
    * - Base, 714 ps, FF
-     - 25.67
+     - 25.68
      - none at FF
      - 5.32
-     - 2.95
-     - 7.75
-     - 9.66
+     - 2.94
+     - 7.71
+     - 9.71
      - 0.56
    * - Base, 943 ps, TT
-     - 17.11
+     - 17.12
      - at most 19.0
      - 5.32
      - 1.68
-     - 4.55
-     - 5.56
+     - 4.52
+     - 5.59
      - 0.59
    * - Base, 943 ps, SS
-     - 15.59
+     - 15.64
      - not judged (partial run)
      - 5.32
      - 1.35
-     - 3.84
-     - 5.07
-     - 1.06
+     - 3.81
+     - 5.16
+     - 1.10
    * - Wide derivative, 714 ps, TT
-     - 22.21
+     - 22.23
      - at most 23.5
      - 6.61
-     - 2.19
+     - 2.20
      - 5.95
      - 7.46
-     - 0.34
+     - 0.35
    * - Wide derivative, 714 ps, SS
-     - 20.18
+     - 20.27
      - at most 23.5
      - 6.61
-     - 1.76
+     - 1.77
      - 4.97
-     - 6.85
-     - 0.87
+     - 6.92
+     - 0.90
    * - Wide derivative, 714 ps, FF
-     - 27.14
+     - 27.17
      - none at FF
      - 6.61
-     - 2.91
-     - 7.71
+     - 2.93
+     - 7.72
      - 9.91
      - 0.31
    * - Wide derivative, 943 ps, TT
-     - 16.97
+     - 16.99
      - at most 17.5
      - 5.07
-     - 1.66
+     - 1.67
      - 4.53
-     - 5.71
-     - 0.34
+     - 5.72
+     - 0.35
    * - Wide derivative, 943 ps, SS
-     - 15.55
+     - 15.63
      - not judged (partial run)
      - 5.07
-     - 1.34
+     - 1.35
      - 3.81
-     - 5.35
-     - 0.87
+     - 5.41
+     - 0.90
    * - Compact derivative, 714 ps, TT
-     - 21.17
+     - 21.18
      - at most 23.5
      - 5.32
-     - 2.34
-     - 6.00
-     - 7.51
+     - 2.44
+     - 5.97
+     - 7.45
      - 0.59
    * - Compact derivative, 714 ps, SS
      - 19.00
      - at most 23.5
      - 5.32
-     - 1.87
-     - 5.01
-     - 6.80
-     - 1.10
+     - 1.96
+     - 4.99
+     - 6.73
+     - 1.09
    * - Compact derivative, 714 ps, FF
-     - 26.15
+     - 26.19
      - none at FF
      - 5.32
-     - 3.09
-     - 7.76
-     - 9.97
+     - 3.24
+     - 7.73
+     - 9.90
      - 0.56
    * - Compact derivative, 943 ps, TT
-     - 17.40
+     - 17.41
      - at most 19.0
      - 5.32
-     - 1.78
-     - 4.56
-     - 5.74
+     - 1.85
+     - 4.54
+     - 5.70
      - 0.59
    * - Compact derivative, 943 ps, SS
-     - 15.88
+     - 15.87
      - not judged (partial run)
      - 5.32
-     - 1.43
-     - 3.84
-     - 5.29
-     - 1.10
+     - 1.49
+     - 3.82
+     - 5.24
+     - 1.09
 
 The power goals were set on TT figures (:doc:`specification`, Speed
 grades), so the TT configurations hold them, and the SS configurations hold
 the same goals with more room, since the lower supply takes less switching
 and internal power than the higher leakage adds. At FF the supply is 10%
-above TT and each product takes 22% to 24% more power at 714 ps: 25.67,
-27.14 and 26.15 mW, above the 23.5 mW that the goal sets at TT. No goal is
+above TT and each product takes 22% to 24% more power at 714 ps: 25.68,
+27.17 and 26.19 mW, above the 23.5 mW that the goal sets at TT. No goal is
 set at FF, and FF was run for its leakage; a chip that budgets its peak
 power at FF takes these figures, which count the SRAMs at the same
 allowance as TT. The 943 ps grade was not run at FF.
@@ -822,7 +827,7 @@ Leakage is included in the other columns. The SRAM column is mostly an
 allowance. Each SRAM is clocked through its own gate and sees only the edges
 at which it is enabled, 0.047% of core_clk's edges on the workload for each
 256x128 and 0.117% to 0.118% for each 256x256 (``make sram-clock``,
-``runs/release60.rst``), so its Liberty power is nearly all leakage.
+``runs/release61.rst``), so its Liberty power is nearly all leakage.
 Sign-off adds to it a fixed power per SRAM, at every corner:
 
 - 1.2 mW per 256x128 at both grades, the figure of the specification's IR
@@ -835,17 +840,17 @@ Sign-off adds to it a fixed power per SRAM, at every corner:
 At 714 ps the base and the compact therefore count their SRAMs at the
 1.06 GHz rate. A read every 714 ps cycle takes 1.585 mW a 256x128
 (:doc:`specification`, Speed grades), and counting the four at that figure
-adds 4 x 0.385 = 1.54 mW an instance. The base then takes about 22.32 mW
-and the compact 22.71 mW at 714 ps and TT, still within 23.5 mW. These two
+adds 4 x 0.385 = 1.54 mW an instance. The base then takes about 22.33 mW
+and the compact 22.72 mW at 714 ps and TT, still within 23.5 mW. These two
 figures are arithmetic on the table, not runs. The wide derivative's
-22.21 mW already counts its SRAMs at the 714 ps rate, so it compares with
-them and not with the base's 20.78 mW.
+22.23 mW already counts its SRAMs at the 714 ps rate, so it compares with
+them and not with the base's 20.79 mW.
 
 Leakage for the standby budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Leakage in mW at each corner, split by ``scripts/leakage_split.py`` from
-each run's instance table (``make power-corners``, ``runs/release60.rst``).
+each run's instance table (``make power-corners``, ``runs/release61.rst``).
 TT and SS come from the whole 714 ps runs and FF from the partial run.
 Leakage does not depend on the grade, and the 943 ps runs give the same
 figures within 0.001 mW. The SoC carries two instances of one product.
@@ -859,61 +864,60 @@ figures within 0.001 mW. The SoC carries two instances of one product.
      - SRAMs, typical-only
      - Two instances
    * - Base, TT
-     - 0.586
-     - 0.071 (0.040, 0.030)
+     - 0.593
+     - 0.078 (0.048, 0.030)
      - 0.516
-     - 1.17
+     - 1.19
    * - Base, SS 100 C
-     - 1.056
-     - 0.541 (0.248, 0.292)
+     - 1.095
+     - 0.580 (0.296, 0.283)
      - 0.516
-     - 2.11
+     - 2.19
    * - Base, FF 0 C
-     - 0.558
-     - 0.042 (0.026, 0.017)
+     - 0.562
+     - 0.047 (0.031, 0.016)
      - 0.516
      - 1.12
    * - Wide derivative, TT
-     - 0.340
-     - 0.083 (0.052, 0.030)
+     - 0.345
+     - 0.088 (0.058, 0.030)
      - 0.258
-     - 0.68
+     - 0.69
    * - Wide derivative, SS 100 C
-     - 0.871
-     - 0.614 (0.323, 0.291)
+     - 0.902
+     - 0.644 (0.358, 0.286)
      - 0.258
-     - 1.74
+     - 1.80
    * - Wide derivative, FF 0 C
-     - 0.308
-     - 0.050 (0.033, 0.017)
+     - 0.311
+     - 0.053 (0.037, 0.016)
      - 0.258
      - 0.62
    * - Compact derivative, TT
-     - 0.593
-     - 0.077 (0.046, 0.031)
+     - 0.592
+     - 0.077 (0.046, 0.030)
      - 0.516
-     - 1.19
+     - 1.18
    * - Compact derivative, SS 100 C
-     - 1.099
-     - 0.583 (0.287, 0.297)
+     - 1.092
+     - 0.577 (0.285, 0.292)
      - 0.516
-     - 2.20
+     - 2.18
    * - Compact derivative, FF 0 C
      - 0.562
-     - 0.046 (0.030, 0.017)
+     - 0.046 (0.029, 0.017)
      - 0.516
      - 1.12
 
 No product has RVT cells. From TT to SS at 100 C the standard cells leak
-7.4 to 7.7 times more (SLVT 6.2 times, LVT 9.6 times on the base), and at FF
+7.3 to 7.5 times more (SLVT 6.2 times, LVT 9.6 times on the base), and at FF
 0 C about 0.6 times. The SRAMs' part is the kit's typical figure, 128.9 uW
 a macro, at every corner, because the kit has no other SRAM view, and their
 real leakage at SS 100 C is not known here. As arithmetic only, not a run:
 if the SRAMs rose by the standard cells' factor of about 7.5, the base and
-the compact would leak about 4.4 to 4.5 mW at SS 100 C (8.8 to 8.9 mW for
-two instances) and the wide derivative about 2.5 mW (5.1 mW). A standby
-budget set hot takes the SS figures, and the SRAMs' part with its own
-margin.
+the compact would leak about 4.4 mW at SS 100 C (8.9 mW for two instances)
+and the wide derivative about 2.6 mW (5.2 mW). A standby budget set hot
+takes the SS figures, and the SRAMs' part with its own margin.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -922,10 +926,10 @@ Static IR drop is measured from the block's own M9 straps, with the supplies
 ideal there. The specification's 3% per rail, at SS, is the limit for the
 block and the chip's grid together, because the chip's grid adds its own
 drop above the straps. The block's share is its measured drop below, and the
-chip's grid has the rest, for example 3% - 0.31% = 2.69% for the base at
+chip's grid has the rest, for example 3% - 0.33% = 2.67% for the base at
 714 ps. Each figure is sign-off's ``ir`` at the power of the table above,
 in percent of the corner's supply (630 mV at SS, 700 mV at TT), from release
-6.0's runs (``runs/release60.rst``). SS at 714 ps comes from the whole runs
+6.1's runs (``runs/release61.rst``). SS at 714 ps comes from the whole runs
 and SS at 943 ps from the partial ones.
 
 .. list-table::
@@ -937,47 +941,47 @@ and SS at 943 ps from the partial ones.
      - TT, 714 ps
      - TT, 943 ps
    * - Base, VDD
-     - 0.29% (1.84 mV)
-     - 0.22% (1.41 mV)
-     - 0.29% (2.00 mV)
-     - 0.22% (1.52 mV)
+     - 0.32% (2.04 mV)
+     - 0.25% (1.56 mV)
+     - 0.32% (2.23 mV)
+     - 0.24% (1.69 mV)
    * - Base, VSS
-     - 0.31% (1.93 mV)
+     - 0.33% (2.09 mV)
+     - 0.25% (1.59 mV)
+     - 0.33% (2.33 mV)
+     - 0.25% (1.77 mV)
+   * - Wide derivative, VDD
+     - 0.29% (1.83 mV)
+     - 0.22% (1.40 mV)
+     - 0.28% (1.96 mV)
+     - 0.21% (1.49 mV)
+   * - Wide derivative, VSS
+     - 0.26% (1.66 mV)
+     - 0.20% (1.27 mV)
+     - 0.26% (1.79 mV)
+     - 0.19% (1.36 mV)
+   * - Compact derivative, VDD
+     - 0.31% (1.94 mV)
      - 0.23% (1.48 mV)
      - 0.30% (2.12 mV)
      - 0.23% (1.61 mV)
-   * - Wide derivative, VDD
-     - 0.41% (2.58 mV)
-     - 0.31% (1.96 mV)
-     - 0.41% (2.87 mV)
-     - 0.31% (2.18 mV)
-   * - Wide derivative, VSS
-     - 0.25% (1.60 mV)
-     - 0.19% (1.22 mV)
-     - 0.25% (1.75 mV)
-     - 0.19% (1.32 mV)
-   * - Compact derivative, VDD
-     - 0.29% (1.81 mV)
-     - 0.22% (1.38 mV)
-     - 0.28% (1.95 mV)
-     - 0.21% (1.48 mV)
    * - Compact derivative, VSS
      - 0.27% (1.69 mV)
      - 0.21% (1.29 mV)
-     - 0.26% (1.83 mV)
-     - 0.20% (1.39 mV)
+     - 0.26% (1.81 mV)
+     - 0.20% (1.38 mV)
 
 At SS the drop in millivolts is lower than at TT, because the block draws
-less current, and as a share of the lower supply it stays within 0.01 points
-of TT on every product. The 714 ps grade bounds the 943 ps one at the same
-corner: on the same layout and workload every instance draws at most its
-714 ps current at 943 ps (the same energy a cycle over a longer cycle, the
-same leakage, an SRAM allowance equal or lower), and in the grid, a network
-of resistors fed at fixed voltages, the drop at every node does not fall
-when any current rises. The 943 ps runs agree. The lowest point of each
+less current, and as a share of the lower supply it stays within about
+0.01 points of TT on every product. The 714 ps grade bounds the 943 ps one
+at the same corner: on the same layout and workload every instance draws at
+most its 714 ps current at 943 ps (the same energy a cycle over a longer
+cycle, the same leakage, an SRAM allowance equal or lower), and in the grid,
+a network of resistors fed at fixed voltages, the drop at every node does
+not fall when any current rises. The 943 ps runs agree. The lowest point of each
 product lies in the logic band, away from the SRAMs' grid: on the base the
-clock buffer ``clkbuf_0_core_clk`` at (98.8, 21.9) um on VDD and the SRAM
-clock driver ``sram_clock_driver_3`` at (98.8, 21.1) um on VSS, at TT.
+SRAM clock driver ``sram_clock_driver_1`` at (99.1, 37.5) um on VDD and the
+clock buffer ``clkbuf_leaf_0_core_clk`` at (99.1, 37.3) um on VSS, at TT.
 
 The ``ir`` check was also run alone with more SRAM power, at TT, on the
 earlier layouts: 0.39% on the base with 1.585 mW per SRAM
@@ -990,7 +994,7 @@ earlier layouts: 0.39% on the base with 1.585 mW per SRAM
 1.40 GHz, and 3.77 mW is the kit's energy for a read in every 714 ps cycle.
 The drop did not move with them, because the lowest point of each layout lay
 in the logic. These runs were not repeated at SS or on the layouts of
-release 6.0.
+release 6.0 or 6.1.
 
 Firmware and sequencer rules
 ----------------------------
@@ -1055,12 +1059,12 @@ Estimates and what the views leave out
 - The kit has no layout for fakeram_256x128 or fakeram7_256x256, so the GDS
   holds the SRAMs as empty cells with their abstract's pins. Sign-off's DRC
   and LVS take them as black boxes, and DRC ran on 40 of the die's 200
-  windows (``runs/release60.rst``), so the chip runs DRC over the whole
-  block (Outline, pins and supplies).
+  windows, 36 of 180 on the compact (``runs/release61.rst``), so the chip
+  runs DRC over the whole block (Outline, pins and supplies).
 - The SRAM timing views are typical only, so paths to and from the SRAMs
-  carry a 10% derate in the constraints and are estimates. The worst setup
-  path at 714 ps of the base and the compact ends at the enable of an SRAM
-  clock gate, whose enable is the SRAM's chip enable.
+  carry a 10% derate in the constraints and are estimates. At 943 ps the
+  base's worst setup path ends at the enable of an SRAM clock gate, whose
+  enable is the SRAM's chip enable.
 - The SRAM power in the power and drop figures is the allowance above. It
   stands for a read in every cycle at 943 ps on every product, but at 714 ps
   only on the wide derivative. The base and the compact count the 943 ps
@@ -1074,7 +1078,7 @@ Estimates and what the views leave out
 - At FF each product takes more power at 714 ps than the 23.5 mW goal that
   the specification sets at TT (Power and IR drop).
 - Power comes from the workload's activity without cell delays
-  (``runs/release60.rst``).
+  (``runs/release61.rst``).
 - Equivalence proves each final netlist, spare cells included, equal to its
   RTL with scan_en held at 0 and the SRAMs compared at their pins. The scan
   paths are covered by the scan flush simulation instead.

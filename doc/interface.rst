@@ -579,7 +579,7 @@ product do not fit another. The compact derivative has the base's lengths and
 inversions in another order of flops. The scan shift simulation (``make
 scan-sim``, with ``PRODUCT=wide`` or ``PRODUCT=compact`` for a derivative)
 traced the chains from each product's final netlist, as recorded in
-``runs/release60.rst``. Each cell gives the chain's flops, and "inv." marks a
+``runs/release61.rst``. Each cell gives the chain's flops, and "inv." marks a
 chain whose scan_out inverts:
 
 .. list-table::

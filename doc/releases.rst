@@ -2067,3 +2067,79 @@ unless named):
    * - Wide derivative's configurations and views
      - ``calicut_npd_wide*`` and ``views/wide/`` in place of
        ``calicut_npd_wide41*`` and ``views/wide41/``
+
+Release 6.1
+-----------
+
+Release 6.1 (build inputs of commit 349997e, ``runs/release61.rst``) mends
+one fault of the command handshake in ``npd_coef`` and lays out every
+product again from the mended RTL. Firmware sees the same register map,
+command lengths and load edges.
+
+- The core could accept a command whose request the APB side had already
+  dropped without an acknowledge (CORE_READY low or an APB reset), and then
+  carried it out with CMD, the clear flag and DATA0 to DATA3 as they stood
+  at the accept edge. A clear cut by an APB reset wrote DATA0 to DATA3 into
+  the word that CMD named (review row R12-5), and a write cut by a core
+  reset could store data that firmware staged after it (row R13-1). The core
+  now goes on only while its synchronizer still shows the command's own
+  request at the ends of ISSUE and ACCESS, and otherwise returns to IDLE
+  with no SRAM write and no LOAD_OVERLAP clear. LOAD_OVERLAP is cleared one
+  core_clk edge before the clear's acknowledge, where it was two. An APB
+  reset clears the clear flag only once the request is low.
+- Layout flow: an input port whose buffer placement took into a gate gets a
+  buffer again after the tree (scan_en of the compact).
+
+Every product gave SIGNOFF PASS in its whole sign-off at both grades and at
+714 ps with power at SS. The compact's hold cells (989 against 1,024) and
+the base's input hold with no driver are now met. One own check misses:
+input hold with no driver at hz_head[2] of the wide derivative (-0.3 ps at
+FF), which is not a limit. Figures (714 ps, SS unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Wide
+     - Compact
+   * - Setup (943 ps)
+     - +24.9 ps (+140.3)
+     - +29.6 ps (+145.1)
+     - +23.7 ps (+139.1)
+   * - Hold, FF
+     - +13.4 ps
+     - +12.8 ps
+     - +10.7 ps
+   * - Power, TT (SS, FF)
+     - 20.79 mW (18.70, 25.68)
+     - 22.23 mW (20.27, 27.17)
+     - 21.18 mW (19.00, 26.19)
+   * - Leakage, SS 100 C (TT)
+     - 1.095 mW (0.593)
+     - 0.902 mW (0.345)
+     - 1.092 mW (0.592)
+   * - Drop, SS
+     - 0.33%, 2.09 mV
+     - 0.29%, 1.83 mV
+     - 0.31%, 1.94 mV
+   * - Placed cells, hold cells
+     - 29,772, 965
+     - 29,740, 520
+     - 29,966, 989
+
+.. list-table:: Taking release 6.1
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Abstract
+     - Unchanged on every product, byte for byte
+   * - GDS, netlist, SPEF, Liberty, scan chains, manifest
+     - New on every product: new layouts from new RTL
+   * - Firmware
+     - No change is needed. The workaround of release 6.0 for a clear cut
+       by an APB reset (writing CMD's word again) is no longer needed, and
+       DATA0 to DATA3 and CMD may be written straight after a command that
+       ended with apb_pslverr or was cut by an APB reset

@@ -23,9 +23,9 @@ and ports. Each has a layout of its own, signed off at both speed grades
      - Wide derivative
      - Compact derivative
    * - Layout
-     - release 6.0
-     - release 6.0, its own, from the RTL by the same flow as the base
-     - release 6.0
+     - release 6.1
+     - release 6.1, its own, from the RTL by the same flow as the base
+     - release 6.1
    * - SRAMs
      - four 256x128
      - two 256x256
@@ -727,7 +727,8 @@ gated branches of their own, and on its first layout of release 6.0 the
 coefficient branch came 26 ps later at FF than the hold register's, so hold
 cells padded the load paths from the hold registers and the SRAMs into the
 coefficient flops. With both settings it took 1,047 hold cells, and with
-the skew bound alone 1,092 (``runs/release60.rst``).
+the skew bound alone 1,092 (``runs/release60.rst``). The layouts of release
+6.1 keep every setting of this section.
 
 The hold cells of each product's layout, against the limit of 1,165 (1,024
 for the compact derivative, see Compact derivative):
@@ -740,32 +741,32 @@ for the compact derivative, see Compact derivative):
      - Wide derivative
      - Compact derivative
    * - On scan links
-     - 313
-     - 287
-     - 171
+     - 290
+     - 248
+     - 199
    * - At the SRAMs
-     - 91
-     - 6
-     - 38
+     - 61
+     - 9
+     - 28
    * - At ports
-     - 93
-     - 112
-     - 132
+     - 110
+     - 108
+     - 92
    * - Elsewhere
-     - 544
-     - 372
-     - 706
+     - 504
+     - 155
+     - 670
    * - Total
-     - 1,041
-     - 777
-     - 1,047, over its limit
+     - 965
+     - 520
+     - 989
    * - Run
-     - ``runs/release60.rst``
-     - ``runs/release60.rst``
-     - ``runs/release60.rst``
+     - ``runs/release61.rst``
+     - ``runs/release61.rst``
+     - ``runs/release61.rst``
 
-The compact derivative's 1,047 hold cells are 23 over its limit of 1,024,
-and that limit is open.
+Every product is within its limit, the compact derivative with 35 hold
+cells to spare.
 
 Spare cells
 ~~~~~~~~~~~
@@ -831,8 +832,8 @@ the 943 ps grade, and paths from and to half-period ports lose 114.5 ps.
 Synthesis maps the logic at 943 ps. Mapped at 714 ps in release 3.0, the
 netlist, with the flops counted as their scan twins, took 4,747 um², 55.2% of
 the fixed core (``runs/release30.rst``), and the base's outline, fixed since
-release 1.0, allows a start at 53% at most. The 943 ps netlist of release 6.0
-takes 4,246.7 um², 52.5% (``runs/release60.rst``). The layout closes 714 ps
+release 1.0, allows a start at 53% at most. The 943 ps netlist of release 6.1
+takes 4,248.3 um², 52.5% (``runs/release61.rst``). The layout closes 714 ps
 from placement on: repair sizes the cells and uses SLVT where a path needs it,
 with 25 ps of setup in hand at the placement's estimate. No RTL register was
 moved.
@@ -853,15 +854,15 @@ The static drop limit, 3% per rail, holds at SS (0.63 V, 100 C), the corner
 of the targets, and sign-off checks it at SS at 714 ps and at TT at both
 grades. The 714 ps grade bounds the 943 ps one at each corner
 (:doc:`integration`, Power and IR drop). At SS and 714 ps the worse rail drops
-0.31% on the base, 0.41% on the wide derivative and 0.29% on the compact
-derivative (``runs/release60.rst``). The check counts each SRAM at the
+0.33% on the base, 0.29% on the wide derivative and 0.31% on the compact
+derivative (``runs/release61.rst``). The check counts each SRAM at the
 1.2 mW of the limits, a figure for 1.06 GHz, at every corner. Scaled with
 the clock it is 1.585 mW at 1.40 GHz, so the drop was analysed a second time
 with that figure, at TT, on release 3.0's layout (``runs/release30.rst``),
 and the derivatives with their own SRAM figures on release 4.0's wide layout
 (``runs/release40.rst``) and release 5.0's compact layout
 (``runs/release50.rst``). These analyses were not repeated on the layouts of
-release 6.0.
+release 6.0 or 6.1.
 
 Wide derivative
 ---------------
@@ -1024,7 +1025,7 @@ byte. ``u_sram01`` stands upright at the west end of the core, mirrored so
 that its pins face east, and ``u_sram23`` at the east end with its pins facing
 west. Each keeps a 3 um pin channel. The two macros take 5,586 um² against
 5,618 um² for the four, and the band between their pin channels is 122.4 um
-wide against 102.1 um (``runs/release60.rst``). All 523 signal pins of a
+wide against 102.1 um (``runs/release61.rst``). All 523 signal pins of a
 macro lie on its inner edge, 267 more than on one 256x128, which makes pin
 escape and the channel in front of each macro the floorplan's main risk. The
 grid, the clock gates at the macros' clock pins and the spare cells
@@ -1093,8 +1094,8 @@ edge R: the word then takes its new value (:doc:`interface`, Wide derivative,
 Core reset). Every other step reads or does nothing at edge R, and a read at
 edge R is never captured, because the command and any load end there. The
 base and the compact derivative keep the term. With no reset term, the worst
-input hold of core_rst_n with no driver at FF is +28.7 ps, into
-``u_coef.ideal[89]`` (``runs/release60.rst``).
+input hold of core_rst_n with no driver at FF is +26.8 ps, into
+``u_coef.sample_weight[210]`` (``runs/release61.rst``).
 
 The scan enable term stays, so no macro is enabled in shift, and the rule
 behind the write-data hold exception holds: ``sram_write`` is high only in
@@ -1130,8 +1131,8 @@ The height stays 98.55 um, so the west and east pins keep their rows: the
 equalizer abuts the west edge as before, and the LDPC front end's channel
 keeps its rows on the east edge. The core keeps the margin of 1.08 um, which
 gives 170.64 x 96.39 um (357 rows of 3,160 sites). The base's netlist, with
-the flops counted as their scan twins, and the four SRAMs take 9,864.6 um²,
-60.0% of this core against 52.5% in the base (``runs/release60.rst``). The
+the flops counted as their scan twins, and the four SRAMs take 9,866.2 um²,
+60.0% of this core against 52.5% in the base (``runs/release61.rst``). The
 compact thus departs from the 53% start and the 2:1 outline of the floorplan
 rule above, by the choice of its outline. ``flow/floorplan.tcl`` stops above
 61%, and the floorplan check holds the compact to 172.8 x 98.55 um and 60%.
@@ -1194,9 +1195,9 @@ base's port budgets.
 The targets are those of the base: 23.5 mW at 714 ps, 19.0 mW and at least
 +100 ps of setup at SS at 943 ps, and the locked limits with a die area of at
 most 17,030 um². Hold cells stay at most 1,024, the base's count in release
-3.0, and the own checks pass at both grades. Both targets are open. The
-layout of release 6.0 has 1,047 hold cells, so the hold-cell check fails and
-8 of the 9 own checks pass at each grade (``runs/release60.rst``).
+3.0, and the own checks pass at both grades. The layout of release 6.1 meets
+both, with 989 hold cells and all 9 own checks passed at each grade
+(``runs/release61.rst``).
 
 Verification
 ------------
@@ -1237,10 +1238,10 @@ die. A larger netlist therefore breaks the build instead of moving the
 outline that the hand-off carries. The script tests the starting utilization
 itself and prints the rule's die only for information, because the rule can
 round up a netlist that fits. The base's cells as they stand come to
-4,246.7 um² (synthesized at 943 ps, Speed grades), and with the four SRAMs
-they fill 52.5% of the fixed core. The wide derivative's come to 4,322.5 um²
+4,248.3 um² (synthesized at 943 ps, Speed grades), and with the four SRAMs
+they fill 52.5% of the fixed core. The wide derivative's come to 4,315.2 um²
 and fill 52.7% with its two macros, and the rule's die for them rounds up by
-one row and a few sites to 197.64 x 98.82 um (``runs/release60.rst``).
+one row and a few sites to 197.64 x 98.82 um (``runs/release61.rst``).
 
 The SRAMs stand upright in pairs, SRAMs 0 and 1 at the west end and 2 and 3 at
 the east end, each pair with a 10 um channel between its two SRAMs and with
@@ -1285,14 +1286,14 @@ product:
      - Wide derivative
      - Compact derivative
    * - Placed standard cells
+     - 29,772
+     - 29,740
      - 29,966
-     - 30,038
-     - 30,188
    * - Standard-cell area
-     - 4,568.3 um²
-     - 4,627.1 um²
-     - 4,594.9 um²
+     - 4,560.3 um²
+     - 4,612.9 um²
+     - 4,575.9 um²
    * - Run
-     - ``runs/release60.rst``
-     - ``runs/release60.rst``
-     - ``runs/release60.rst``
+     - ``runs/release61.rst``
+     - ``runs/release61.rst``
+     - ``runs/release61.rst``

@@ -731,6 +731,47 @@ the fix.
        SIGNOFF PASS for all nine whole configurations (30 checks each), the
        six partial power runs passed; own checks 8 of 9 for each, as above;
        exit status 2 after 64 minutes
+   * - Release 6.1, SRAM chip enables gated by the command check
+       (``release61.rst``)
+     - 8
+     - post-route ECO
+     - -8.1
+     -
+     -
+     -
+     -
+     -
+     - compact: ECO stopped at -8.1 ps setup into the SRAM clock gates
+       (core_rst_n entered the enable cone ahead of the check); base +0.8;
+       the write enable is gated instead
+   * - Release 6.1, compact, first layout of the final RTL
+       (``release61.rst``)
+     - 8
+     - GDS, sign-off
+     - +20.2
+     - 0
+     - +10.5
+     -
+     - 0
+     - 4,603.7
+     - SIGNOFF FAIL at all three configurations on ``electrical``: scan_en
+       met an OR2 with no port buffer; 1,058 hold cells; the flow gives such
+       a port its buffer again after the tree
+   * - Release 6.1, final, whole sign-off of the three products with
+       ``--record`` (``release61.rst``)
+     - 8
+     - GDS, sign-off
+     - +24.9
+     - 0
+     - +13.4
+     -
+     - 0
+     - 4,560
+     - SIGNOFF PASS for all nine whole configurations; own checks 9 of 9 on
+       the base and the compact, 8 of 9 on the wide (input hold with no
+       driver -0.3 ps FF at hz_head[2]); compact hold cells 989 against
+       1,024; figures of the base (wide +29.6 and +12.8, compact +23.7 and
+       +10.7)
 
 The ECO rows and the release 2.0 rows give the stage's own figures after its
 repair, and sign-off's where it ran. The ECO 1 rows are the functional ECO of release 1.1 on the
