@@ -1028,6 +1028,88 @@ module npd_coef_wide_tb;
     $display("apb_reset_slow: %0d cases, %0d failures", cases, failures - earlier);
   endtask
 
+  // A clear command cut by an APB reset, after a write that left CMD naming
+  // a word with WRITE set and with other data staged since. The clear's
+  // setup phase ends at access, the core_clk edge after it comes at access +
+  // phase, and the reset's first low edge at access + reset_at cycles. tally
+  // counts the cases and those in which the core accepted the clear after
+  // that edge, which the late fall of the crossing model makes possible.
+  task automatic clear_cut_case(int phase, int reset_at, int length, inout int tally [2]);
+    int n;
+    int a;
+    word_t staging;
+    word_t data;
+    longint access;
+    longint first_low;
+    longint last_low;
+    transfer_t t;
+    string what;
+
+    do begin
+      n = $urandom_range(0, SRAMS - 1);
+      a = $urandom_range(0, SRAM_WORDS - 1);
+    end while (sram_or && $countones(~sram[n][a]) < 8);
+    sram_write(n, a, random_word());
+    do
+      staging = random_word();
+    while (stored(sram[n][a], staging) === sram[n][a]);
+    stage(staging);
+
+    next_access(3 * longint'(core_period) + APB_PERIOD, access);
+    @(posedge core_clk);
+    core_stretch = int'(((access + phase - longint'($time) - core_period) % core_period + core_period)
+                        % core_period);
+    accept_at = -1;
+    fork
+      begin
+        wait_until(access - APB_PERIOD - APB_PERIOD / 2);
+        apb_transfer(1, STATUS, 32'h2, t);
+        if (!t.aborted && t.access != access)
+          fail($sformatf("timed clear set up at %0t, not at %0t", t.access, access));
+      end
+      begin
+        wait_until(access + longint'(reset_at - 1) * APB_PERIOD - APB_PERIOD / 2);
+        apb_reset(length, first_low, last_low);
+      end
+    join
+    what = $sformatf("clear cut by an APB reset at access + %0d, phase %0d ps, accepted at %0t", reset_at,
+                     phase, accept_at);
+    tally[0]++;
+    if (accept_at > first_low)
+      tally[1]++;
+
+    repeat (3) @(posedge apb_clk);
+    sram_read(n, a, data);
+    if (data !== sram[n][a])
+      fail($sformatf("%s: SRAM %0d word %0d that CMD names reads %032h, expected %032h", what, n, a, data,
+                     sram[n][a]));
+  endtask
+
+  // Clear commands cut by APB resets of the documented minimum length, with
+  // the request's fall crossing late and the core_clk phase swept, so that
+  // some are accepted after the reset's first edge from a request that the
+  // core still sees. A run that reaches no such case fails.
+  task automatic test_clear_cut_slow();
+    int length = ceil_div(3 * core_period + 2 * CROSSING_BOUND, APB_PERIOD);
+    int earlier = failures;
+    int tally [2] = '{0, 0};
+
+    force dut.u_sync_request.d[0] = request_at_core;
+    force dut.u_sync_acknowledge.d[0] = acknowledge_at_apb;
+    for (int reset_at = 1; reset_at <= 3; reset_at++)
+      for (int phase = PHASE_FIRST; phase <= core_period; phase += PHASE_STEP)
+        clear_cut_case(phase, reset_at, length, tally);
+    release dut.u_sync_request.d[0];
+    release dut.u_sync_acknowledge.d[0];
+
+    $display("clear_cut_slow: %0d clears cut by APB resets of %0d cycles, %0d accepted after the first low edge",
+             tally[0], length, tally[1]);
+    if (tally[1] == 0)
+      fail("clear_cut_slow: no clear was accepted after the reset's first low edge");
+    sram_check(0, 0, "clear_cut_slow, later command");
+    $display("clear_cut_slow: %0d failures", failures - earlier);
+  endtask
+
   // Scan shift at 100 MHz on both clocks, with scan_en changing 2 ns after
   // a shift edge. No command and no strobe runs meanwhile.
   task automatic test_scan();
@@ -1633,6 +1715,7 @@ module npd_coef_wide_tb;
       "load_meets_write": test_load_meets_write();
       "reset_meets_write": test_reset_meets_write();
       "apb_reset_slow": test_apb_reset_slow();
+      "clear_cut_slow": test_clear_cut_slow();
       "scan": test_scan();
       "reset_states": test_reset_states();
       "all": begin
