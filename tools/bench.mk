@@ -29,6 +29,8 @@ WRITE_BENCH_RUNS ?= \
 	scan:kit:test=scan,core_period_ps=714 \
 	apb_reset_slow_6000:kit:test=apb_reset_slow,core_period_ps=6000 \
 	apb_reset_slow_4500:kit:test=apb_reset_slow,core_period_ps=4500 \
+	clear_cut_slow_4500:kit:test=clear_cut_slow,core_period_ps=4500 \
+	clear_cut_slow_6000:kit:test=clear_cut_slow,core_period_ps=6000 \
 	all_714:kit:test=all,core_period_ps=714 \
 	all_943:kit:test=all,core_period_ps=943 \
 	all_3300:kit:test=all,core_period_ps=3300 \
