@@ -1170,10 +1170,11 @@ each one. Test names are the testbench runs (``+test=NAME``) and the cases of
        (before the mend 11 and 5 errors on the base, 11 and 10 on the wide
        derivative, at 714 and 943 ps, with R13-1's check), on the base and
        the wide derivative at both grades. The clear flag's reset rule
-       guards a request that falls at the core's accept edge itself, which
-       a simulation with no skew between the clocks' paths cannot show; it
-       rests on the RTL's construction, and the testbench passes with it
-       taken out (``runs/release61.rst``).
+       guards a request whose fall reaches the core late, up to the
+       crossing bound after the reset's first edge, which the locked
+       testbench cannot show: the unit testbench's ``clear_cut_slow`` runs
+       at core_clk 4500 and 6000 ps (``make write-bench``) fail without it
+       (``runs/release61.rst``).
    * - R13-1
      - Release 6.1, a write cut by a core reset with new data staged after
        it. With core_rst_n low for one core_clk cycle just before the write's
