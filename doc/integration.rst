@@ -77,8 +77,9 @@ the three layouts built from the sources of commit 349997e, whose views are
 committed there, and the runs that ``make checks-base``, ``checks-wide`` and
 ``checks-compact`` made on them: the whole sign-off at 714 ps, at 943 ps and
 at 714 ps with power at SS, the own checks and port paths at each grade, and
-``make power-corners``. The own checks that read parasitics take the
-sign-off run's of their grade. Where a figure comes from another run, that
+``make power-corners``. ``make signoff`` in a fresh clone of 349997e
+rebuilt the layouts and views byte for byte and repeated these figures. The
+own checks that read parasitics take the sign-off run's of their grade. Where a figure comes from another run, that
 run is named beside it. The history of the releases, with what each one
 changed, is in :doc:`releases`.
 

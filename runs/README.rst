@@ -772,6 +772,20 @@ the fix.
        driver -0.3 ps FF at hz_head[2]); compact hold cells 989 against
        1,024; figures of the base (wide +29.6 and +12.8, compact +23.7 and
        +10.7)
+   * - Release 6.1, fresh clone of 349997e, ``make signoff``
+       (``release61.rst``)
+     - 8
+     - GDS, sign-off
+     - +24.9
+     - 0
+     - +13.4
+     -
+     - 0
+     - 4,560
+     - the three products rebuilt byte for byte, views and manifests equal;
+       SIGNOFF PASS for all nine whole configurations (30 checks each), the
+       six partial power runs passed; own checks as above; exit status 2
+       after 60 minutes
 
 The ECO rows and the release 2.0 rows give the stage's own figures after its
 repair, and sign-off's where it ran. The ECO 1 rows are the functional ECO of release 1.1 on the

@@ -18,13 +18,13 @@ written after its layout's clock tree, repair and scan stitching.
 
 ![layout of the base](runs/layout.png)
 
-The base's layout, drawn by `make picture` from release 6.0's final DEF
-(`runs/release60.rst`).
+The base's layout, drawn by `make picture` from release 6.1's final DEF
+(`runs/release61.rst`).
 
 ## Targets and results
 
-Every figure below comes from release 6.0's runs on the layouts that commit
-d348835 builds (`runs/release60.rst`, `runs/signoff.csv`). Each is at
+Every figure below comes from release 6.1's runs on the layouts that commit
+349997e builds (`runs/release61.rst`, `runs/signoff.csv`). Each is at
 714 ps, with the 943 ps figure added where it differs. Slack is at SS unless
 a corner is named. Power is at TT, where its goals were set; power, leakage
 and drop at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) are from the SS
@@ -32,35 +32,35 @@ sign-off runs and `make power-corners`, drop on the worse rail.
 
 | Target | Limit or goal | Base | Wide | Compact | From |
 | --- | --- | --- | --- | --- | --- |
-| core_clk setup | 5% OCV, 28 ps uncertainty, at least +100 ps at 943 ps | +27.8 ps, FF +108.2 (943 ps: +142.3, FF +252.9) | +35.4 ps, FF +114.2 (943 ps: +152.2, FF +276.1) | +25.4 ps, FF +119.0 (943 ps: +139.9, FF +247.4) | sign-off `slack`, `goals` |
-| Hold | 8 ps uncertainty, SS and FF | +9.8 ps FF, +34.5 ps SS | +10.9 ps FF, +23.1 ps SS | +11.7 ps FF, +32.2 ps SS | sign-off `slack` |
-| Input hold without a driver | not a limit, for the equalizer abutting | **missed**: -1.6 ps SS at hz_zone[2], +0.5 ps FF; eq_* +13.2 ps FF | **missed**: -0.2 ps FF at hz_zone[3], +1.8 ps SS; eq_* +13.0 ps FF | +2.0 ps FF (hz_head[0]), +15.5 ps SS; eq_* +17.2 ps FF | `make input-hold` |
-| Worst ACS loop path | reported | +56 ps (943 ps: +285) | +56 ps (943 ps: +285) | +47 ps (943 ps: +276) | `make acs-path` |
+| core_clk setup | 5% OCV, 28 ps uncertainty, at least +100 ps at 943 ps | +24.9 ps, FF +114.6 (943 ps: +140.3, FF +253.8) | +29.6 ps, FF +116.4 (943 ps: +145.1, FF +271.6) | +23.7 ps, FF +113.3 (943 ps: +139.1, FF +255.4) | sign-off `slack`, `goals` |
+| Hold | 8 ps uncertainty, SS and FF | +13.4 ps FF, +34.7 ps SS | +12.8 ps FF, +34.6 ps SS | +10.7 ps FF, +28.5 ps SS | sign-off `slack` |
+| Input hold without a driver | not a limit, for the equalizer abutting | +3.7 ps FF (hz_zone[2]), +19.8 ps SS; eq_* +17.9 ps FF | **missed**: -0.3 ps FF at hz_head[2], +5.1 ps SS; eq_* +13.0 ps FF | +5.1 ps FF (hz_zone[2]), +24.0 ps SS; eq_* +15.5 ps FF | `make input-hold` |
+| Worst ACS loop path | reported | +55 ps (943 ps: +284) | +65 ps (943 ps: +294) | +60 ps (943 ps: +289) | `make acs-path` |
 | apb_clk | 5 ns, 150 ps uncertainty | met | met | met | sign-off `slack` |
-| Port budgets | eq 380 ps in, ldpc 425 ps out, hz 470 ps in, APB 2.5 ns, at both grades | met, core_clk port-register skew 7.1 ps | met, 8.3 ps | met, 3.4 ps | sign-off `sdc`, `slack`, `clocks` |
-| Scan shift | 100 MHz, 3 ns ports, scan_en timed | setup +747.0 ps, 16 chains flushed | setup +786.4 ps, 16 chains flushed with both SRAMs disabled | setup +768.4 ps, 16 chains flushed | sign-off, `make scan-sim` |
-| Power at the workload | 23.5 mW at 714 ps, 19.0 mW at 943 ps (wide 17.5 mW), SRAMs at 1.2 mW each (wide 3.17 and 2.4 mW) | 20.78 mW, 14.8 pJ a decision of 16.8 allowed, SS 18.63 (943 ps: 17.11, SS 15.59) | 22.21 mW, SS 20.18 (943 ps: 16.97, SS 15.55) | 21.17 mW, SS 19.00 (943 ps: 17.40, SS 15.88) | sign-off `power`, `goals` |
-| Leakage | recorded, for the SoC's standby budget | 1.06 mW at SS 100 C, 0.59 at TT, 0.56 at FF; SRAMs 0.52 of each, typical-only | 0.87 mW at SS, 0.34 at TT, 0.31 at FF; SRAMs 0.26 | 1.10 mW at SS, 0.59 at TT, 0.56 at FF; SRAMs 0.52 | sign-off `power`, `make power-corners` |
-| SLVT share | at most 25% of cells | 15.21% (4,557 of 29,966) | 20.36% (6,116 of 30,038) | 17.77% (5,364 of 30,188) | `make slvt-share` |
-| Starting utilization | 53% in a 2:1 outline | 52.5% at the floorplan, 54.4% routed | 52.7%, 54.6% routed | 60.0%, 62.3% routed, in its own outline | flow log, sign-off `placement` |
+| Port budgets | eq 380 ps in, ldpc 425 ps out, hz 470 ps in, APB 2.5 ns, at both grades | met, core_clk port-register skew 8.8 ps | met, 13.1 ps | met, 5.5 ps | sign-off `sdc`, `slack`, `clocks` |
+| Scan shift | 100 MHz, 3 ns ports, scan_en timed | setup +734.6 ps, 16 chains flushed | setup +793.9 ps, 16 chains flushed with both SRAMs disabled | setup +757.8 ps, 16 chains flushed | sign-off, `make scan-sim` |
+| Power at the workload | 23.5 mW at 714 ps, 19.0 mW at 943 ps (wide 17.5 mW), SRAMs at 1.2 mW each (wide 3.17 and 2.4 mW) | 20.79 mW, 14.8 pJ a decision of 16.8 allowed, SS 18.70 (943 ps: 17.12, SS 15.64) | 22.23 mW, SS 20.27 (943 ps: 16.99, SS 15.63) | 21.18 mW, SS 19.00 (943 ps: 17.41, SS 15.87) | sign-off `power`, `goals` |
+| Leakage | recorded, for the SoC's standby budget | 1.10 mW at SS 100 C, 0.59 at TT, 0.56 at FF; SRAMs 0.52 of each, typical-only | 0.90 mW at SS, 0.35 at TT, 0.31 at FF; SRAMs 0.26 | 1.09 mW at SS, 0.59 at TT, 0.56 at FF; SRAMs 0.52 | sign-off `power`, `make power-corners` |
+| SLVT share | at most 25% of cells | 18.45% (5,492 of 29,772) | 22.36% (6,651 of 29,740) | 17.94% (5,375 of 29,966) | `make slvt-share` |
+| Starting utilization | 53% in a 2:1 outline | 52.5% at the floorplan, 54.4% routed | 52.7%, 54.5% routed | 60.0%, 62.2% routed, in its own outline | flow log, sign-off `placement` |
 | Outline | die area at most 19,425 um² (compact 17,030 um²) | 197.1 x 98.55 um, 19,424 um², fixed | the base's | 172.8 x 98.55 um, 17,029 um² | sign-off `goals` |
 | Pin edges | eq west, ldpc east, APB and hz north | as required, release 1.0's pins | the base's | the base's west pins and east rows, north and south pins in place | `scripts/check_floorplan.tcl`, `make abstract-pins` |
 | Abstract | unchanged from release 1.0 | equal byte for byte | the base's, byte for byte | its own, held to the base's by pin, strap and obstruction | sign-off `rebuilt`, `make abstract-pins` |
 | Layers | signals up to M7, M8 and M9 for power | nothing above M7 | nothing above M7 | nothing above M7 | sign-off `routing` |
-| Static IR drop | 3% per rail at SS, block and chip grid together | 0.31%, 1.93 mV at SS (TT 0.30%, 2.12 mV; 943 ps: SS 0.23%, TT 0.23%) | 0.41%, 2.58 mV at SS (TT 0.41%, 2.87 mV; 943 ps: SS 0.31%, TT 0.31%) | 0.29%, 1.81 mV at SS (TT 0.28%, 1.95 mV; 943 ps: SS 0.22%, TT 0.21%) | sign-off `ir` |
+| Static IR drop | 3% per rail at SS, block and chip grid together | 0.33%, 2.09 mV at SS (TT 0.33%, 2.33 mV; 943 ps: SS 0.25%, TT 0.25%) | 0.29%, 1.83 mV at SS (TT 0.28%, 1.96 mV; 943 ps: SS 0.22%, TT 0.21%) | 0.31%, 1.94 mV at SS (TT 0.30%, 2.12 mV; 943 ps: SS 0.23%, TT 0.23%) | sign-off `ir` |
 | Throughput, latency, loop | 1 decision a cycle, at most 40 cycles and constant, at most 12 cycles | 1.0, 39, 12 | 1.0, 39, 12 | 1.0, 39, 12 | testbench `workload` |
-| Size | about 48,000 placed cells | 29,966 with 810 spare cells, N = 8 | 30,038 | 30,188 | `runs/size.rst`, sign-off `placement` |
+| Size | about 48,000 placed cells | 29,772 with 810 spare cells, N = 8 | 29,740 | 29,966 | `runs/size.rst`, sign-off `placement` |
 | DRC, LVS | no marker | 0 markers on the 40 of the die's 200 windows that sign-off's deck ran on, LVS clean (SRAMs as black boxes) | the same | the same | sign-off `drc`, `lvs` |
-| Coverage, mutants | 90% of lines and branches, 85% and 70% of mutants | 99.2% and 98.5%, 100% and 90% | 99.2% and 98.6%, 100% and 90% | 99.2% and 98.5%, 100% and 90% | sign-off `coverage`, `mutants` |
-| Hold cells | at most 1,165 (compact 1,024) | 1,041 | 777 | **missed**: 1,047 | `make hold-cells` |
-| Spare cells | about 2% of the cell area, every row within about 30 um | 810 in 15 clusters, 1.99%, 28.3 um | 810, 1.97%, 27.8 um | 810, 1.98%, 27.2 um | `make spare-cells` |
+| Coverage, mutants | 90% of lines and branches, 85% and 70% of mutants | 99.2% and 98.6%, 100% and 95% | 99.2% and 98.7%, 100% and 95% | 99.2% and 98.6%, 100% and 95% | sign-off `coverage`, `mutants` |
+| Hold cells | at most 1,165 (compact 1,024) | 965 | 520 | 989 | `make hold-cells` |
+| Spare cells | about 2% of the cell area, every row within about 30 um | 810 in 15 clusters, 2.00%, 28.3 um | 810, 1.97%, 27.8 um | 810, 1.99%, 27.2 um | `make spare-cells` |
 
 The size is the one figure away from the plan, because no hidden-neuron count
 from 4 to 8 comes near 48,000 cells (`doc/releases.rst`, Release 1.0).
 
 At 714 ps the base and compact power counts each 256x128 at 1.2 mW, the rate
 of a read every 943 ps cycle. At FF, where no goal is set, each product takes
-more than 23.5 mW at 714 ps: 25.67, 27.14 and 26.15 mW.
+more than 23.5 mW at 714 ps: 25.68, 27.17 and 26.19 mW.
 
 ## Products
 
@@ -79,42 +79,45 @@ in the tree outside the build and CI, and run in commit fd8ef1b (release
 
 ## Status
 
-This is release 6.0. It mends two faults of the command handshake in
-`npd_coef` (a command starved by strobes 9 cycles apart, and a read that took
-the acknowledge of a command cut by a core reset), on every product, and
-lays out all three products again from the mended RTL (`doc/releases.rst`,
-Release 6.0; `runs/release60.rst`). The figures above come from the whole
-sign-off runs and own checks of the layouts that commit d348835 builds. Its
-`make signoff` in a fresh clone ran 64 minutes and rebuilt every layout and
-view byte for byte, with SIGNOFF PASS for all nine whole configurations (30
-checks each) and the six partial power runs passed; it ended with exit
-status 2 because of the three own-check misses below. CI on d348835 and
-on 992e08f: 14 passed, 0 failed (408 s).
+This is release 6.1. It mends a fault of the command handshake in
+`npd_coef`: the core could carry out a command that the APB side had already
+ended without an acknowledge, with CMD, the clear flag or DATA0 to DATA3 as
+firmware had changed them since, so a clear cut by an APB reset wrote DATA0
+to DATA3 into CMD's word and a write cut by a core reset could store data
+staged after it. The mend is on every product, and all three are laid out
+again from the mended RTL (`doc/releases.rst`, Release 6.1;
+`runs/release61.rst`). The figures above come from the whole sign-off runs
+and own checks of the layouts that commit 349997e builds. Its `make signoff`
+in a fresh clone ran 60 minutes and rebuilt every layout and view byte for
+byte, with SIGNOFF PASS for all nine whole configurations (30 checks each,
+the record among them) and the six partial power runs passed; it ended with
+exit status 2 because of the one own-check miss below. CI on 1097bfd: 14
+passed, 0 failed (407 s).
 
 Closed: every sign-off item of the three products at both grades and at
 714 ps with power at SS (SIGNOFF PASS in all nine whole runs), every target
-above but the three marked missed, the two handshake faults (testbench checks
-`command_in_strobe_train` and `command_behind_cut_command`), and thirteen
-interface statements that a reader of the ports could not verify.
+above but the one marked missed, the compact's hold cells (989 against
+1,024) and the base's input hold with no driver, the command faults of
+releases 6.0 and 6.1 (testbench checks `command_in_strobe_train`,
+`command_behind_cut_command`, `clear_cut_by_apb_reset` and
+`write_cut_then_new_data`), and thirteen interface statements that a reader
+of the ports could not verify.
 
 Open:
 
-- The compact derivative has 1,047 hold cells against its limit of 1,024.
-  Most of the excess pads the load paths into the coefficient flops, whose
-  gated clock branch comes later than the hold register's. A lower hold
-  margin, a tighter skew bound and both were tried; both is the best
-  (`runs/release60.rst`).
-- Input hold with no driver misses at the hz_* inputs of the base (-1.6 ps
-  at SS) and of the wide derivative (-0.2 ps at FF). It is not a limit; the
-  eq_* inputs, which the equalizer abuts, hold +13 ps or more at FF. The
+- Input hold with no driver misses at hz_head[2] of the wide derivative
+  (-0.3 ps at FF, at both grades). It is not a limit; the eq_* inputs, which
+  the equalizer abuts, hold +13.0 ps or more at FF on every product. The
   layout flow's post-route view of these paths differs from the own check's
-  by up to 32 ps, so its repair did not see them.
-- Because of these two own checks, `make signoff` ends with exit status 1
-  after SIGNOFF PASS for every configuration.
-- A clear command cut by an APB reset can be carried out as the read or
-  write that CMD names, and can then write DATA0 to DATA3 into CMD's word
-  (`doc/design_review.rst`, R12-5). It is not mended in this release.
-  Firmware that cuts a clear with an APB reset writes CMD's word again.
+  by up to 32 ps, because the two count the port delays from different
+  clock pins, so its repair did not see them (`runs/release60.rst`).
+- Because of this own check, `make signoff` ends with exit status 2 after
+  SIGNOFF PASS for every configuration.
+- One part of the mend, the check at the end of ISSUE, rests on the RTL's
+  construction, because no committed simulation fails without it: under the
+  reset rules of `doc/interface.rst`, Resets, the check at the end of ACCESS
+  covers every case it covers. `runs/release61.rst` shows the runs with each
+  part taken out.
 - No committed simulation puts skew between the request and tag bits of the
   command handshake; the tag's safety against it rests on its construction
   (`doc/design_review.rst`, R12-3).
@@ -132,7 +135,7 @@ Open:
   view. Sign-off counts each 256x128 at 1.2 mW, a 1.06 GHz figure, at both
   grades, and each 256x256 at twice the 256x128's figure for its grade. The
   `ir` variants with the SRAMs at 1.585 and 3.77 mW were not run on the
-  release 6.0 layouts.
+  layouts of release 6.0 or 6.1.
 - Power corners: power, leakage and drop are signed off at TT and at SS for
   714 ps; SS at 943 ps (power and drop) and FF at 714 ps (power and leakage)
   are partial runs, and FF at 943 ps was not run. The kit has SS, TT and FF
