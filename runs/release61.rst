@@ -369,5 +369,6 @@ run time, and the partial runs repeat theirs (943 ps at SS: 15.64, 15.63 and
 15.87 mW; FF: 25.68, 27.17 and 26.19 mW).
 
 CI (``.ci/run`` in a fresh clone of 1097bfd with an empty HOME) ran 14
-steps in 407 s: ``14 passed, 0 failed``. CI on the release commit, with the
-unit testbench's two new runs, is recorded below.
+steps in 407 s: ``14 passed, 0 failed``. CI on 3309944, with the unit
+testbench's two new runs (15 of 15 passed), ran alone in 373 s with the same
+result.

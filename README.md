@@ -91,8 +91,8 @@ and own checks of the layouts that commit 349997e builds. Its `make signoff`
 in a fresh clone ran 60 minutes and rebuilt every layout and view byte for
 byte, with SIGNOFF PASS for all nine whole configurations (30 checks each,
 the record among them) and the six partial power runs passed; it ended with
-exit status 2 because of the one own-check miss below. CI on 1097bfd: 14
-passed, 0 failed (407 s).
+exit status 2 because of the one own-check miss below. CI on 1097bfd and
+on 3309944: 14 passed, 0 failed (407 s and 373 s).
 
 Closed: every sign-off item of the three products at both grades and at
 714 ps with power at SS (SIGNOFF PASS in all nine whole runs), every target
